@@ -37,6 +37,9 @@ package sic_pkg;
   localparam int STATE_WRITE_OFFSET = 31;
   localparam int RING_HOP_CYCLES = 2;
 
+  // Cycles from an admit pulse to beat 0 in tile 0's chain input register
+  localparam int ADMIT_TO_TILE = 3;
+
   // Snapshot framing
   localparam int SNAPSHOT_BEATS = 32;
   localparam int SEQUENCE_BITS = 3;
