@@ -1,59 +1,599 @@
 Shinyanga-SIC interface
 =======================
 
-.. Register map and stream formats are fixed here first; the behaviour
-   sections follow.
+Shinyanga-SIC removes transmit leakage from 16 receive ports. You send it
+snapshots of one subband, each made of 16 reference samples (the transmit
+streams x_0 to x_15) and 16 receive samples (d_0 to d_15), and it returns 16
+residuals per snapshot, one per receive port, after subtracting its least
+squares estimate of the leakage. It keeps a separate solution for each of 16
+subbands. This page describes everything you see at the macro's ports and
+registers. The arithmetic behind each residual is given bit-exactly in the
+specification (section Arithmetic), and the reference model follows it.
+
+Ports
+-----
+
+All stream ports run on ``clk`` and the register port on ``axil_clk``.
+``axil_clk`` runs at half the rate of ``clk`` and each of its rising edges
+coincides with a rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 6 10 55
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - main clock, 1.0 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - main-domain reset, active low
+   * - ``axil_clk``
+     - 1
+     - in
+     -
+     - register clock, 500 MHz, rising edges aligned with every other
+       ``clk`` rising edge
+   * - ``axil_rst_n``
+     - 1
+     - in
+     - async
+     - register-domain reset, active low
+   * - ``s_ref_tdata``
+     - 32
+     - in
+     - clk
+     - reference sample, I in bits 15:0, Q in bits 31:16
+   * - ``s_ref_tuser``
+     - 8
+     - in
+     - clk
+     - {frame[2:0], update, subband[3:0]}
+   * - ``s_ref_tlast``
+     - 1
+     - in
+     - clk
+     - last beat of a reference frame
+   * - ``s_ref_tvalid``
+     - 1
+     - in
+     - clk
+     - reference beat valid
+   * - ``s_ref_tready``
+     - 1
+     - out
+     - clk
+     - reference beat accepted
+   * - ``s_rx_tdata``
+     - 32
+     - in
+     - clk
+     - receive sample, I in bits 15:0, Q in bits 31:16
+   * - ``s_rx_tuser``
+     - 8
+     - in
+     - clk
+     - {frame[2:0], update, subband[3:0]}
+   * - ``s_rx_tlast``
+     - 1
+     - in
+     - clk
+     - last beat of a receive frame
+   * - ``s_rx_tvalid``
+     - 1
+     - in
+     - clk
+     - receive beat valid
+   * - ``s_rx_tready``
+     - 1
+     - out
+     - clk
+     - receive beat accepted
+   * - ``m_res_tdata``
+     - 32
+     - out
+     - clk
+     - residual, I in bits 15:0, Q in bits 31:16
+   * - ``m_res_tuser``
+     - 8
+     - out
+     - clk
+     - {frame[2:0], update, subband[3:0]} of the snapshot
+   * - ``m_res_tlast``
+     - 1
+     - out
+     - clk
+     - last residual of a snapshot (port 15)
+   * - ``m_res_tvalid``
+     - 1
+     - out
+     - clk
+     - residual beat valid
+   * - ``m_res_tready``
+     - 1
+     - in
+     - clk
+     - residual beat accepted by the downstream
+   * - ``s_axil_awaddr``
+     - 8
+     - in
+     - axil_clk
+     - write byte address
+   * - ``s_axil_awvalid``
+     - 1
+     - in
+     - axil_clk
+     - write address valid
+   * - ``s_axil_awready``
+     - 1
+     - out
+     - axil_clk
+     - write address accepted
+   * - ``s_axil_wdata``
+     - 32
+     - in
+     - axil_clk
+     - write data
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+     - axil_clk
+     - write byte strobes
+   * - ``s_axil_wvalid``
+     - 1
+     - in
+     - axil_clk
+     - write data valid
+   * - ``s_axil_wready``
+     - 1
+     - out
+     - axil_clk
+     - write data accepted
+   * - ``s_axil_bresp``
+     - 2
+     - out
+     - axil_clk
+     - write response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_bvalid``
+     - 1
+     - out
+     - axil_clk
+     - write response valid
+   * - ``s_axil_bready``
+     - 1
+     - in
+     - axil_clk
+     - write response accepted
+   * - ``s_axil_araddr``
+     - 8
+     - in
+     - axil_clk
+     - read byte address
+   * - ``s_axil_arvalid``
+     - 1
+     - in
+     - axil_clk
+     - read address valid
+   * - ``s_axil_arready``
+     - 1
+     - out
+     - axil_clk
+     - read address accepted
+   * - ``s_axil_rdata``
+     - 32
+     - out
+     - axil_clk
+     - read data
+   * - ``s_axil_rresp``
+     - 2
+     - out
+     - axil_clk
+     - read response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_rvalid``
+     - 1
+     - out
+     - axil_clk
+     - read data valid
+   * - ``s_axil_rready``
+     - 1
+     - in
+     - axil_clk
+     - read data accepted
+   * - ``scan_en``
+     - 1
+     - in
+     - clk
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - 8
+     - in
+     - clk
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - clk
+     - scan chain outputs
+
+The register port is AXI4-Lite without the protection signals. Every stream
+port follows the AXI4-Stream handshake.
 
 Streams
 -------
 
+Beat format
+~~~~~~~~~~~
+
 Each stream beat carries one complex sample, I in TDATA[15:0] and Q in
-TDATA[31:16], 16-bit two's complement. TUSER is 8 bits:
+TDATA[31:16], 16-bit two's complement with full scale at 1.0. TUSER is 8 bits:
 
-============  ======  ===================================================
-bits          name    meaning
-============  ======  ===================================================
-3:0           subband subband of the frame
-4             update  1 = update, 0 = freeze
-7:5           frame   frame sequence number, modulo 8
-============  ======  ===================================================
+============  =======  ===================================================
+bits          name     meaning
+============  =======  ===================================================
+3:0           subband  subband of the frame
+4             update   1 = update, 0 = freeze
+7:5           frame    frame sequence number, modulo 8
+============  =======  ===================================================
 
-A reference frame is x_0 .. x_15 and a receive frame is d_0 .. d_15 of one
-snapshot. The source gives both frames of one snapshot the same sequence
-number and increments it by one for each snapshot. The residual port sends
-16 beats per snapshot, port 0 first, with the TUSER of the snapshot's frames
-and TLAST on the 16th beat.
+A reference frame is x_0 to x_15 and a receive frame is d_0 to d_15 of one
+snapshot, each 16 beats with TLAST on the 16th. You give both frames of one
+snapshot the same TUSER and the same frame number, and you increment the
+frame number by one for each snapshot. The two streams are independent at
+the beat level, so the frames of one snapshot need not arrive together.
+
+The residual port sends 16 beats per snapshot, the residual of port 0 first,
+with the TUSER of the snapshot's frames and TLAST on the 16th beat.
+Snapshots leave in the order they were admitted. While ``m_res_tready`` is
+high, a snapshot's 16 residuals leave on 16 consecutive cycles.
+
+Collection and admission
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input stream has a collector that holds two frames: the head frame,
+which waits for admission, and the frame being received behind it. A frame
+ends at its TLAST or at its 16th beat, whichever comes first, and the next
+beat starts a new frame. A collector drops TREADY while both of its frames
+are complete, while its logic is in reset, and while a subband change waits
+(see Subband changes).
+
+A snapshot is admitted when both heads are complete and carry the same frame
+number, and the enable bit (CONTROL bit 0) is set. The array then takes its
+32 samples on 32 consecutive cycles, so at most one snapshot is admitted
+every 32 cycles. The forgetting exponent k and the receive gain shift G of
+the snapshot's subband are sampled at admission and apply to that snapshot
+alone, including the scaling of its residuals.
+
+With both streams offering beats on every cycle and ``m_res_tready`` high,
+one snapshot is admitted every 32 clk cycles, so each TREADY is high for 16
+cycles in 32 on average. The latency from admission to the first residual is
+fixed by the build (about 16 times the tile latency of 50 cycles) and is the
+same for every snapshot.
+
+Update and freeze
+~~~~~~~~~~~~~~~~~
+
+An update snapshot (TUSER bit 4 set) updates the subband's least squares
+solution with its samples and returns the a posteriori residual, which is
+d minus the prediction from the weights that include this snapshot. The
+forgetting factor is 1 - 2^-k.
+
+A freeze snapshot (TUSER bit 4 clear) returns d - W x with the stored
+weights W and changes no state. It still loads its subband when the subband
+changes, still counts as a snapshot and still reports saturation. Use it to
+cancel with a fixed solution, for example while the leakage must not be
+learned from the current samples.
+
+A new or cleared subband starts from zero weights, and every stored diagonal
+is held at or above 2^-6 of full scale (the diagonal floor). A reference
+stream that is silent or very weak therefore keeps weights near zero and does
+not disturb the other streams. Until a subband has seen enough snapshots to
+converge, its residuals contain part of the leakage.
+
+Receive gain shift
+~~~~~~~~~~~~~~~~~~
+
+Each subband has a receive gain shift G from 0 to 5 (registers RX_SHIFT_LO
+and RX_SHIFT_HI). Receive samples are scaled by 2^G before they enter the
+array, and the residual is scaled back by 2^-G in its final rounding, so the
+residual has the same scale as the receive samples for every G. A larger G
+lets the solution learn weaker leakage. At k = 8 with G = 0, leakage below
+about -42 dBFS is never learned, and each step of G lowers that level by
+about 6 dB. The receive samples times 2^G must stay below the saturation
+limit given in the specification (section Saturation limit). A change of G
+changes the scale of the stored receive terms, so write CLEAR for the
+subband together with it. Otherwise the residuals are off by the factor
+2^(G_new - G_old) until the solution has learned again.
+
+Saturation
+~~~~~~~~~~
+
+Any saturation in a snapshot's arithmetic, including a freeze quotient at
+its limit and a residual clamped to 16 bits, sets the sticky bit of the
+snapshot's subband in SATURATION. The snapshot's residuals still leave,
+clamped. A snapshot that is later discarded still sets its bit.
+
+Subband changes
+~~~~~~~~~~~~~~~
+
+A snapshot whose subband differs from that of the snapshot admitted before
+it is a subband change, and so is the first snapshot after a main reset. The
+state of the old subband is written back to the memories and the state of
+the new one is loaded through the tiles. A change waits for its slot on the
+state ring, and both TREADYs are low while it waits. A change adds at most
+128 cycles to the 32 of its snapshot. The worst case is a change on every
+snapshot, which costs about 104 cycles each. Snapshots of one subband in a
+row cost nothing extra. Measured at the input ports with both streams
+offering on every cycle, the interval between the last accepted beats of
+two consecutive snapshots is at most 32 cycles without a change and at most
+160 cycles with one.
+
+Clear
+~~~~~
+
+A write to CLEAR marks the subbands whose bits are 1. The next load of a
+marked subband loads zero weights and the diagonal floor, and removes the
+mark. The mark acts only at a load, so a subband that is loaded in the tiles
+(the subband of the most recently admitted snapshot) keeps its state and
+goes on adapting until the stream changes away from it and back. To clear
+the current subband at once, send one snapshot of another subband after the
+write. A clear of a subband whose load or write-back is in progress applies
+to the next load of that subband. A clear of a subband that is not loaded
+and not being loaded applies to its next load. Clear marks accumulate, and
+a write of 0 to a bit does not remove a mark. Every subband is marked after a
+main reset.
+
+Residual buffer and discards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The residual port has a 32-entry buffer. The array cannot stall, so when a
+snapshot's residuals reach the buffer and it has fewer than 16 free entries,
+the whole snapshot is discarded. No beat of it leaves, DISCARDS counts it and
+STATUS bit 1 is set. A snapshot never leaves in part.
+
+You must keep ``m_res_tready`` high apart from gaps that the buffer covers.
+At the full input rate a snapshot's residuals arrive every 32 cycles, so the
+buffer covers one low period of up to 48 cycles that starts with the buffer
+empty, and it empties again after 64 cycles with ``m_res_tready`` high. At a
+lower snapshot rate it covers longer gaps. A longer gap at the full rate
+discards snapshots, which is reported but never stalls the inputs.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A collector drops a frame alone, as a framing error, when the frame ends
+early (TLAST before its 16th beat), when its 16th beat has no TLAST, or when
+the TUSER of any of its beats differs from that of its first beat. Beats
+that follow a dropped frame start a new frame, and a collector never skips
+ahead to a later TLAST. A 17-beat frame is therefore dropped, and its 17th
+beat forms a one-beat frame that is also dropped.
+
+When both heads are complete and their frame numbers differ, the older head
+is dropped as a framing error. The reference head is the older when the
+receive number minus the reference number, modulo 8, is 1 to 4, and the
+receive head is the older when it is 5 to 7. The newer head stays and waits
+for its partner. Two heads with the same number that differ in subband or
+update are both dropped as framing errors. Pairing does not depend on the
+enable bit.
+
+Each dropped frame adds one to FRAMING_ERRORS and sets STATUS bit 0, so a
+pair that disagrees adds two. Because the halves are paired by number, a
+dropped frame costs its snapshot alone and the streams never stay apart.
+Frames dropped by a reset are not framing errors.
 
 Registers
 ---------
 
-AXI4-Lite on ``axil_clk``, 8-bit byte address, 32-bit data. Unused bits read
-as zero. An address not listed returns SLVERR, with read data zero, and a write to
-it is ignored.
+Map
+~~~
 
-=======  ===============  ======  =========  ==========================================
-offset   name             access  reset      fields
-=======  ===============  ======  =========  ==========================================
-0x00     ID               RO      0x53494301 identification
-0x04     CONTROL          RW      0x0        bit 0 enable
-0x08     CLEAR            WO      -          bits 15:0, 1 marks the subband for clear
-0x0C     STATUS           RW1C    0x0        bit 0 framing error, bit 1 residual
-                                             discard (sticky); bit 2 main domain in
-                                             reset (live, read only)
-0x10     SATURATION       RW1C    0x0        bits 15:0, sticky saturation per subband
-0x20     EXPONENT_LO      RW      0x66666666 k of subbands 0 to 7, 4 bits each
-0x24     EXPONENT_HI      RW      0x66666666 k of subbands 8 to 15
-0x28     RX_SHIFT_LO      RW      0x0        receive gain shift G of subbands 0 to 7,
-                                             bits 4s+2:4s
-0x2C     RX_SHIFT_HI      RW      0x0        G of subbands 8 to 15
-0x30     SNAPSHOTS        RO      0x0        admitted snapshots, wraps
-0x34     CHANGES          RO      0x0        subband changes, wraps
-0x38     FRAMING_ERRORS   RO      0x0        framing errors, wraps
-0x3C     DISCARDS         RO      0x0        discarded residual snapshots, wraps
-=======  ===============  ======  =========  ==========================================
+The registers are on ``axil_clk``, at 8-bit byte addresses with 32-bit data.
+Address bits 1:0 are ignored. Unused bits read as zero and ignore writes. An
+address not listed returns SLVERR with read data zero, and a write to it is
+ignored.
 
-A write of k below 4 stores 4 and above 8 stores 8. A write of G above 5
-stores 5. CLEAR returns SLVERR while the main domain is in reset, which
-marks every subband anyway. Counters and sticky bits belong to the register
-domain: a reset of the main domain alone keeps them, and ``axil_rst_n``
-clears them.
+=======  ===============  ======  ==========  ==========================================
+offset   name             access  reset       fields
+=======  ===============  ======  ==========  ==========================================
+0x00     ID               RO      0x53494301  identification
+0x04     CONTROL          RW      0x0         bit 0 enable
+0x08     CLEAR            WO      -           bits 15:0, 1 marks the subband for clear
+0x0C     STATUS           RW1C    0x0         bit 0 framing error, bit 1 residual
+                                              discard (sticky); bit 2 main domain in
+                                              reset (live, read only)
+0x10     SATURATION       RW1C    0x0         bits 15:0, sticky saturation per subband
+0x20     EXPONENT_LO      RW      0x66666666  k of subbands 0 to 7, 4 bits each
+0x24     EXPONENT_HI      RW      0x66666666  k of subbands 8 to 15
+0x28     RX_SHIFT_LO      RW      0x0         receive gain shift G of subbands 0 to 7,
+                                              bits 4s+2:4s
+0x2C     RX_SHIFT_HI      RW      0x0         G of subbands 8 to 15
+0x30     SNAPSHOTS        RO      0x0         admitted snapshots, wraps
+0x34     CHANGES          RO      0x0         subband changes, wraps
+0x38     FRAMING_ERRORS   RO      0x0         framing errors, wraps
+0x3C     DISCARDS         RO      0x0         discarded residual snapshots, wraps
+=======  ===============  ======  ==========  ==========================================
+
+Fields
+~~~~~~
+
+Subband s has bits 4s+3:4s of EXPONENT_LO (s = 0 to 7) or bits
+4(s-8)+3:4(s-8) of EXPONENT_HI, and bits 4s+2:4s or 4(s-8)+2:4(s-8) of
+RX_SHIFT_LO or RX_SHIFT_HI. A write of k below 4 stores 4 and above 8 stores
+8. A write of G above 5 stores 5. Reads return the stored value.
+
+A read of CLEAR returns zero with OKAY. A write to a read-only register (ID,
+the counters) is ignored and returns OKAY. In STATUS and SATURATION, writing
+1 to a sticky bit clears it, and writing 1 to STATUS bit 2 has no effect.
+The counters are 32 bits, count every event and wrap at 2^32.
+
+STATUS bit 2 reads 1 from the clk edge at which the main reset takes effect
+until the stream ports are ready again (see Main reset). CLEAR returns SLVERR
+while that bit is set and marks nothing, because the reset marks every
+subband anyway.
+
+Counters and sticky bits belong to the register domain. A reset of the main
+domain alone keeps them, and ``axil_rst_n`` clears them. An event reaches
+its counter or sticky bit within 4 clk cycles.
+
+Accesses
+~~~~~~~~
+
+The port handles one write and one read at a time, and the two proceed
+independently. A write takes effect at the ``axil_clk`` edge that completes
+the later of its AW and W handshakes, and its response follows no later than
+the second edge after it. A read samples the register at the edge that
+completes its AR handshake, and its data follows no later than the second
+edge after it. The port may wait for both AWVALID and WVALID before it
+raises either ready. Responses stay valid until accepted, and a new request
+of the same kind is not accepted until the previous response has been.
+
+Only the bytes whose WSTRB bit is 1 are written. This applies to clearing
+sticky bits and to the bits of CLEAR, and each k or G field lies in a single
+byte and is clamped as written. A write with WSTRB zero changes nothing and
+returns OKAY, except that a write to CLEAR during a main reset still returns
+SLVERR.
+
+The main domain sees a register's new value from the clk edge at which the
+write takes effect. Hardware and bus can meet on one register as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests at the same edge
+     - outcome
+   * - a write and a read of one register
+     - the read returns the old value
+   * - an event that sets a sticky bit and a write of 1 to that bit
+     - the bit stays set
+   * - an event and a read of its counter or sticky bit
+     - the read returns the old or the new value (order free)
+   * - a write of CONTROL and a snapshot pair that becomes complete
+     - the admission uses the old enable
+   * - a write of EXPONENT or RX_SHIFT and the admission of a snapshot of
+       that subband
+     - the snapshot uses the old value
+   * - a write of CLEAR and the admission of a snapshot that loads that
+       subband
+     - the mark applies to this load or to the next (order free)
+   * - two writes of CLEAR before a load
+     - the marks accumulate
+
+Enable
+~~~~~~
+
+The enable bit is sampled when a complete pair is offered for admission. A
+snapshot already admitted always completes, so clearing the enable in the
+middle of a snapshot stops admission after that snapshot. While the enable
+is clear, frames are collected and paired until both collectors are full,
+and TREADY then stays low. Setting the enable admits the waiting pair.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, sampled by a two-stage
+synchronizer, so both its assertion and its release take effect at the second
+rising edge of that domain's clock after the change. Hold each reset low for
+at least 4 cycles of its clock, and keep both clocks running during reset.
+The two resets need no order, and you assert both at power-up. No port
+accepts a transfer while the logic behind it is in reset.
+
+Main reset
+~~~~~~~~~~
+
+A main reset alone, at any point in the traffic, does the following:
+
+* Every snapshot in flight is dropped, with the frames in the collectors and
+  any residuals in the buffer. Beats accepted before the reset took effect
+  belong to dropped frames.
+* Every swap in progress is dropped and every subband is marked for clear,
+  so each subband starts from zero weights at its next load. The first
+  snapshot after the reset is a subband change.
+* ``s_ref_tready`` and ``s_rx_tready`` go low when the reset takes effect.
+  The reset then travels down the tile chain, and both stay low until it has
+  reached tile 15, plus one cycle. This is at most 40 clk cycles after
+  ``rst_n`` rises.
+* ``m_res_tvalid`` goes low when the reset takes effect and stays low until
+  the first residual of a snapshot admitted after the reset.
+* The registers, counters and sticky bits keep their values, and the enable
+  stays as it was. STATUS bit 2 is set for the duration and CLEAR returns
+  SLVERR.
+
+A beat offered in the first cycle in which TREADY is high again is accepted
+and starts a frame. If your source was in the middle of a frame, the rest of
+that frame is dropped as a framing error and the pairing rule drops its
+partner, so traffic resumes with the next snapshot of each stream.
+
+Register reset
+~~~~~~~~~~~~~~
+
+A register reset alone returns every register to its reset value, which
+clears the enable, the counters and the sticky bits and sets k to 6 and G to
+0. The AXI4-Lite ready and valid outputs are low while the register domain
+is in reset, and a transaction in progress when the reset takes effect is
+lost without a response, so reset your bus master with it. The first request
+offered after the reset has ended is accepted and sees the reset values.
+
+The main domain keeps running. The snapshot in progress completes, the
+snapshots in flight leave as residuals with the k and G they were admitted
+with, and admission then stops until you set the enable again. Events during
+the register reset are not counted.
+
+Timing at the ports
+-------------------
+
+Port delays count from the mean clock arrival at the port registers inside
+the macro, and the macro's timing model carries the clock insertion delay to
+your clock pin. A handshake signal that runs against its interface's data
+direction has the interface's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - ports
+     - clock
+     - input max
+     - output max
+     - notes
+   * - ``s_ref_*``
+     - clk
+     - 500 ps
+     - 500 ps
+     - min 0 ps
+   * - ``s_rx_*``
+     - clk
+     - 400 ps
+     - 400 ps
+     - min 0 ps
+   * - ``m_res_*``
+     - clk
+     - 450 ps
+     - 450 ps
+     - min 0 ps
+   * - ``s_axil_*``
+     - axil_clk
+     - 800 ps
+     - 800 ps
+     - min 0 ps
+   * - ``rst_n``, ``axil_rst_n``
+     -
+     -
+     -
+     - asynchronous, synchronized inside
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - clk
+     -
+     -
+     - timed in shift mode only, 10 ns
+
+In functional operation ``clk`` runs at 1.0 GHz and ``axil_clk`` at 500 MHz.
+In scan shift both run at 100 MHz with ``scan_en`` high, and eight scan
+chains run from ``scan_in[n]`` to ``scan_out[n]``.
