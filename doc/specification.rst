@@ -1,8 +1,540 @@
 Shinyanga-SIC specification
 ===========================
 
-.. This file is being written section by section. The arithmetic and the
-   formats below are fixed; the other sections follow.
+Shinyanga-SIC is a self-interference canceller for a sub-band full-duplex
+radio unit. For each of 16 subbands it keeps a recursive QR least squares
+solution that predicts the leakage seen at 16 receive ports from 16 transmit
+reference streams, and it emits each port's a posteriori residual ahead of
+receive beamforming. The radio unit carries eight instances, four per
+100 MHz carrier, each owning a quarter of the subcarriers. The macro is built
+in ASAP7 and closed at 1.0 GHz. It holds 16 identical tiles, one per row of
+the triangular array, and a top partition with the bus interfaces, the swap
+sequencer and eight SRAMs that keep the state of the subbands that are not
+loaded.
+
+This page is the specification of the design, with its floorplan and
+clocking. What you see at the ports and registers is given in the interface
+description, and the bit-exact rules are in the sections Arithmetic, Chain
+beat, State slots and State ring word below.
+
+Levels and names
+----------------
+
+The macro is built in two levels. The tile is hardened once and placed 16
+times, and the top is the delivered macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+   * - tile
+     - ``sic_tile``
+     - 16, placed N (tiles 0 to 7) or MY (tiles 8 to 15)
+     - ``sic_tile``, with its own port budgets
+   * - top
+     - ``sic_top``
+     - 1
+     - ``sic_top``, with the port budgets of the interface
+
+The sizing parameter is ``MICRO_ROTATIONS``, a constant in ``sic_pkg``
+(planned 12, accepted from 10 to 14 once the first synthesis reports area).
+It is a package constant rather than a module parameter, so no instance
+overrides a parameter. The memories are the kit's ``fakeram_256x128`` behind
+the wrapper ``sic_sram``, the clock gates are behind ``sic_clock_gate`` and
+the reset synchronizers behind ``sic_reset_sync``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 14 36
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+     - relation
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - main clock
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 2.0 ns
+     - 10 ns
+     - rising edges aligned with every other ``clk`` rising edge
+
+Both clocks come from the radio unit's clock generator and are timed as
+synchronous, so no synchronizer sits between them and every crossing is an
+ordinary timed path. The SDC clock names are the port names. There are two
+modes: ``func`` with ``scan_en`` at 0, and ``shift`` with ``scan_en`` at 1
+and both clocks at 100 MHz.
+
+Setup is closed at SS (0.63 V, 100 C) with 5% on-chip variation and a setup
+uncertainty of 30 ps. Hold is closed at SS and at FF with an uncertainty of
+8 ps.
+
+Snapshot and chain
+------------------
+
+A snapshot is 16 reference samples x_0 to x_15 and 16 receive samples d_0
+to d_15 of one subband, in update or freeze mode. When both collectors in
+the top hold a matching pair, the snapshot is admitted, and the forgetting
+exponent k and receive gain shift G of its subband are attached. The top
+sends it to tile 0 as 32 chain beats on consecutive cycles, x_0 to x_15 then
+d_0 to d_15. Beat x_0 reaches tile 0's chain input register ``ADMIT_TO_TILE``
+(3) cycles after admission. The array cannot stall, so the next snapshot can
+follow 32 cycles later.
+
+Tile i takes x_i as its diagonal and receives x_i to x_15, d_0 to d_15 and,
+for i of 1 or more, the cosine product g_i. It sends x_{i+1} to x_15, d_0 to
+d_15 and g_{i+1}, so no tile receives or sends more than 32 beats per
+snapshot. Tile 0 has no g beat and takes g_0 = 1.0 because its ``tile_id``
+strap is zero. Its rotation unit handles g_0 in the slot that the next
+snapshot's diagonal leaves free, so tile 0 also sends exactly 32 beats. The g
+beat must come last, because its Givens angle is known only one cycle after
+the diagonal and every earlier slot already holds a beat.
+
+Each tile delays the snapshot by ``TILE_LATENCY``, 50 cycles at 12
+micro-rotations. The tile's own path is about 47 cycles, and it is padded
+after the back-rotation so that ``TILE_LATENCY - 2`` is a multiple of 8, which
+the ring schedule needs (section State swap). The array therefore holds
+about 800 / 32 = 25 snapshots in flight. The top receives tile 15's 16 values
+a_p and then g_16, holds the a values for one snapshot and forms each
+residual from g_16 and a_p (section Arithmetic, Top conversions). The first
+residual leaves about 840 cycles after admission.
+
+Tile
+----
+
+A tile holds one row of the triangular array: a vectoring rotator for the
+diagonal, a rotation unit that applies its angles to every other beat, and
+the row state. Both rotators are CORDIC with ``MICRO_ROTATIONS``
+micro-rotations and a fixed gain correction.
+
+The vectoring rotator has two sections. The phase section turns x_i onto the
+positive real axis and records the quadrant code and the direction bits of
+the phase angle. The magnitude section then vectors the pair of the scaled
+old diagonal and the new magnitude, writes back the new diagonal (never
+below the floor of 2^-6) and records the direction bits of the Givens angle.
+The floor matters for a silent or very weak reference stream. With a zero
+diagonal and a zero input, the vectoring still takes every micro-rotation in
+one direction, turns the row by about 99.9 degrees and corrupts every later
+entry and every residual.
+
+The rotation unit handles one beat per cycle in three sections that share
+those direction bits. The phase section rotates the incoming value by the
+negative phase angle. The Givens section rotates the pairs of the scaled
+stored entry and the incoming value, once for the real parts and once for
+the imaginary parts. The first members give the new entry and the second
+members go on. The back-rotation section turns the outgoing value by the
+phase angle again, so that every tile sends the standard complex Givens
+result. The g beat goes through the Givens section alone, paired with zero,
+and leaves as c g_i.
+
+The direction bits travel with the snapshot. Each section loads its copy from
+the section before it when the snapshot's first beat passes and holds it
+until the next snapshot's first beat. With 2 input stages and one stage per
+micro-rotation, a section is 14 stages deep at 12 micro-rotations, so beat j
+of a snapshot (j = 1 to 31 after the diagonal) reaches the back-rotation at
+cycle j + 28. That is after the next diagonal has replaced the vectoring
+rotator's bits at cycle 32, so the back-rotation must never read them in
+place.
+
+In freeze mode the magnitude and Givens sections run in linear CORDIC mode.
+The vectoring then computes the quotient of the new value and the stored
+diagonal, the rotation subtracts the quotient times each stored entry, the
+cosine product stays 1.0 and nothing is written. The residual is d - W x with
+the stored weights. Running an update and discarding its state would not do,
+because its residual is the a posteriori one, which is the a priori residual
+scaled by the squared cosine product, and it attenuates the wanted signal.
+
+The row state is 32 entries of 32 bits in flip-flops, organised as eight
+128-bit words (section State slots). Tile i uses 15 - i entries of R, 16
+projected receive terms and its real diagonal. An entry is read
+``STATE_READ_OFFSET`` (15) cycles after the snapshot's diagonal leaves the
+chain input register, offset by its beat position, and written back
+``STATE_WRITE_OFFSET`` (31) cycles after it. The write lands 16 cycles before
+the next snapshot reads the same entry, so every snapshot sees the state
+updated by the one before it.
+
+Each tile has a ring input register and a ring output register on the
+136-bit state ring, two cycles per tile. A valid ring word whose tile field
+matches ``tile_id`` is swapped: its payload goes into state word w and the old
+word w leaves in the same slot with the same tag.
+
+Top
+---
+
+The top holds the stream collectors, the residual unit and its buffer, the
+swap sequencer with the eight SRAMs, and the AXI4-Lite registers.
+
+Each collector holds two frames, one waiting for admission and one being
+received. It checks each frame's length and TUSER, and a pairing stage
+compares the two heads by frame number. A dropped frame costs its own
+snapshot alone, so the two streams never slip against each other. The
+collectors convert the samples to Q6.14, applying the receive gain shift to
+receive samples (section Arithmetic, Top conversions).
+
+The residual unit takes tile 15's d outputs, multiplies each by g_16 and
+rounds it to 16 bits. Its 32-entry buffer is not reserved at admission,
+because about 25 snapshots are in flight. A snapshot whose residuals find
+fewer than 16 free entries is discarded whole, counted and flagged. The k
+of a snapshot travels on the chain, and the G of each snapshot in flight is
+kept in admission order, so a register write never changes the scaling of a
+snapshot already admitted.
+
+The swap sequencer detects a subband change at admission and moves the old
+subband's state to the SRAMs and the new subband's state into the tiles over
+the state ring. Row {subband, tile} of SRAM w holds word w of that tile's row
+state, so the 16 subbands fill all 256 rows of all eight macros. A 16-bit
+clear mark, all ones after a main reset, makes the next load of a marked
+subband load zeros with the diagonal floor and then drops the mark, so the
+SRAMs need no sweep after reset. The schedule of the bursts, the spacing
+rule for changes and the separation of reads and writes on the single-port
+SRAMs are given in the section State swap. A change on every snapshot costs
+104 cycles beyond the snapshot's 32, and an isolated change about 25 cycles
+plus the wait for its ring phase, both within the limit of 128.
+
+The registers run on ``axil_clk`` and the main domain reads them directly,
+since the clocks are synchronous. Events of the main domain (snapshots,
+changes, framing errors, discards and saturations) are gathered over the two
+``clk`` cycles of each ``axil_clk`` cycle and added to the counters and
+sticky bits at the next ``axil_clk`` edge.
+
+Receive gain shift
+------------------
+
+A stored receive term learns from zero at the rate of the Givens sine. In
+steady state the diagonal tends to ``r = 2^(k/2) * abs(x)``, because the sum
+of lambda^n is 1 / (1 - lambda) = 2^k. The sine is ``abs(x) / r = 2^(-k/2)``,
+so from a stored value of zero one update moves a receive term by about
+``2^(-k/2) * 2^G * abs(d)`` for a receive level ``abs(d)`` with nothing else at
+the port. The move is lost in the Q6.10 rounding when it is below half an
+LSB, 2^-11. Leakage is therefore learned only above::
+
+    abs(d) = 2^(k/2 - 11 - G)
+
+which is 2^-7 (-42 dBFS) at k = 8 and G = 0, and 2^-9 (-54 dBFS) at k = 4.
+Each step of G lowers the level by 6 dB, down to -72 dBFS at k = 8 and
+G = 5. The receive terms tend to ``2^(k/2) * 2^G * abs(d)`` and saturate at 32
+(section Saturation limit), so the receive level must stay below
+``2^(5 - k/2 - G)``. The usable window is 16 - k bits wide, 48 dB at k = 8,
+and G moves it. You choose for each subband the largest G whose upper limit
+stays above the receive peak. The model gives both levels for every k and G.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_n`` and
+``axil_rst_n``. Each is sampled by a two-stage synchronizer on its own
+clock, so assertion and release both take effect on clock edges, and both
+clocks must run during reset. Every flip-flop has a synchronous reset or
+none, because ASAP7 scan flip-flops have no asynchronous reset.
+
+The synchronized main reset resets the collectors, the residual unit and the
+swap sequencer, and sets all 16 clear marks. It also enters the chain as the
+beat's reset bit and travels with it, one register per hop. Each tile resets
+its valid bits, direction bits and ring valid bits when the reset passes its
+chain input register, and drops every beat and ring word it holds. The row
+state and the data paths have no reset. The state is loaded before it is
+used, and the clear marks make every first load after a reset load zeros. A
+tile that holds no subband has its first write-back discarded. The top
+watches the reset bit on tile 15's chain output and keeps both stream
+TREADYs low until one cycle after it has fallen. The residual unit ignores
+tile 15's outputs until then, so no residual of a snapshot admitted before
+the reset leaves.
+
+The synchronized register reset returns every register to its default,
+which clears the enable, and holds the AXI4-Lite ready and valid outputs
+low. The main domain keeps running with the default k and G for later
+snapshots, but admits none until the enable is set again. The interface
+description gives both resets as seen at the ports.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Eight scan chains start in the top, pass
+tiles 0 to 15 in chain order through matching west and east edge pins, and
+end in the top. ``scan_en`` passes through each tile as a buffered
+feedthrough (``scan_en_in`` to ``scan_en_out``) and is timed in shift mode
+only, where both clocks run at 100 MHz. The chains are balanced, and their
+length follows from the flip-flop count, which the first synthesis fixes.
+
+Clock gates come from ``sic_clock_gate`` with the test enable tied to
+``scan_en``, so every gated register shifts in shift mode. They gate each
+rotator section on its valid bit, each state word on its write, the ring
+registers on their valid bit and the top's buffers on their writes.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is sized from cell area rather than cell count, because the scan
+flip-flops of the row state and the rotator pipelines dominate. About 4,500
+scan flip-flops, 144 twenty-bit adders and the row-state multiplexers take
+about 3,500 um2. At 60% utilization and 2:3 width to height:
+
+* core area 3,500 / 0.6 = 5,830 um2,
+* width sqrt(5,830 x 2 / 3) = 62.3 um, height 1.5 x 62.3 = 93.5 um,
+* rounded up to 63 x 95 um (5,985 um2), where 3,500 um2 sits at 58%.
+
+The first synthesis fixes the cell area, and the outline follows from it by
+the same steps.
+
+Data enters at the tile's west edge and leaves at its east edge. The
+vectoring rotator sits in the west third, the rotation sections follow
+eastward, the row state sits beside the Givens section, and the 136-bit ring
+band runs along the north part of the tile on M6. Each tile must be legal in
+both orientations N and MY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - tile pins
+     - edge (N)
+     - notes
+   * - ``chain_in_*``, ``ring_in_*``, ``scan_in[7:0]``, ``scan_en_in``
+     - west
+     - each into a register, except ``scan_en_in``
+   * - ``chain_out_*``, ``ring_out_*``, ``scan_out[7:0]``, ``scan_en_out``
+     - east
+     - at the heights of the matching inputs
+   * - ``clk``
+     - south, middle
+     - M5
+   * - ``tile_id[3:0]``
+     - south
+     - tied in the top
+
+Die
+~~~
+
+Tiles 0 to 7 run west to east in the north row. Tiles 8 to 15 run east to
+west in the south row, mirrored (MY), so tile 8 sits under tile 7 and tile 15
+under tile 0. Chain and ring pins thus meet at matching heights across every
+channel. The die is:
+
+* width 110 (top region) + 10 (channel to the tiles) + 8 x 63 + 7 x 10
+  (channels) + 10 (east margin) = 704, about 705 um,
+* height 10 (south margin) + 95 + 10 (centre channel) + 95 + 5 (north
+  margin) = 215 um.
+
+The channels between tiles are 10 um wide and hold no logic on the hops.
+The south margin holds the clock trunk and the south spine, and the centre
+channel the north spine. The east margin holds the far-end turn from tile 7
+to tile 8, about 105 um of vertical wire per bit (95 um of tile height and
+the 10 um centre channel), with no cell in it.
+
+Top region
+~~~~~~~~~~
+
+The top region takes the west 110 um, 23,650 um2. Its eight SRAMs (16.72 x
+84 um each, 11,236 um2 together) stand in two rows of four. The columns are
+placed in back-to-back pairs, so each macro's pin edge faces a logic strip,
+and the two rows take 168 of the 215 um. About 12,400 um2 remain for the
+top's logic, which needs about 3,500 um2 at 60% (14,000 cells at the tile's
+mean cell area). The first synthesis fixes the top's cell area.
+
+The stream collectors and the registers sit at the west edge beside their
+pins. The sequencer and the ring and chain registers sit at the region's
+east edge, beside tile 0 in the north and tile 15 in the south. Every port
+is on the west edge, in this order from north to south: reference, receive,
+registers with ``axil_clk``, residual, scan and resets. ``clk`` enters at the
+southwest corner.
+
+Clocking
+--------
+
+The top's clock tree is designed, not left to the stock tool. From the
+``clk`` pin at the southwest corner a trunk runs east along the south
+margin. A south spine in that margin taps the clock pins of tiles 8 to 15,
+which face it. A riser in the channel at the middle of the array (between
+tiles 3 and 4 in the north and 12 and 11 in the south) feeds a north spine in
+the centre channel, which taps tiles 0 to 7 from below. Each spine is a
+balanced binary tree with its buffers in the channels. The top's own
+registers and the SRAM clocks hang on a branch balanced to the same arrival
+as the tiles' flip-flops, since tile 0 and tile 15 hop to and from the top's
+registers.
+
+Insertion delay is the latest clock arrival at any flip-flop at SS with the
+5% late derate. Skew is the spread of arrivals over the array's flip-flops
+at each corner without derate, because the hop timing already judges the
+variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - budget
+     - value
+     - limit
+   * - ``clk`` pin to any tile's clock pin
+     - 360 ps
+     -
+   * - tile clock pin to any flip-flop
+     - 190 ps
+     -
+   * - insertion before derate
+     - 550 ps
+     -
+   * - insertion with 5% late derate (550 x 1.05)
+     - 578 ps
+     - 595 ps
+   * - tile clock pins, spread
+     - 30 ps
+     -
+   * - skew inside one tile
+     - 50 ps
+     -
+   * - skew over the array (30 + 50)
+     - 80 ps
+     - 100 ps
+   * - top port registers from their mean arrival
+     - 30 ps
+     - 30 ps
+
+A first budget of 380 + 200 ps gave 580 ps, which the late derate turns into
+609 ps, above the limit. The budgets above leave 17 ps of insertion and 20 ps
+of skew.
+
+Port budgets count from the mean clock arrival at the port registers, and
+the macro's timing model carries the insertion delay to the chip. The port
+registers must therefore sit within 30 ps of their mean, not early on the
+tree.
+
+Timing budgets
+--------------
+
+Every hop, including the far-end turn, is one cycle from a launch register
+behind a tile's east pins, through at most a buffer, the channel and at most
+a buffer, to a capture register behind the next tile's west pins. The tiles
+are closed separately, so each tile's SDC takes port delays from its own mean
+register arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - tile port delay
+     - value
+     - purpose
+   * - input and output max
+     - 570 ps
+     - leaves 430 ps inside each tile (400 ps after its 30 ps uncertainty)
+   * - output min
+     - -40 ps
+     - guarantees 40 ps of launch delay at FF
+   * - input min
+     - -10 ps
+     - allows 10 ps of early data at the capture register
+
+Setup at SS across a hop, flat:
+
+* the launch and capture tiles use at most 400 + 400 = 800 ps,
+* the flat uncertainty takes 30 ps and the clock pin spread up to 30 ps,
+* 1,000 - 800 - 30 - 30 = 140 ps remain for the channel,
+* a 10 um channel with two buffers takes about 30 ps, and the far-end turn
+  adds up to 60 ps at SS, leaving at least 50 ps.
+
+Hold at FF across a hop: the launch side guarantees 40 ps and the capture
+side tolerates 10 ps of early data, so neighbouring tiles may differ by up to
+50 ps in clock arrival against the 30 ps that the tree allows.
+
+The top's hops to tile 0 and from tile 15 follow the same rules. Flat timing
+across both levels, with the tiles' and the top's parasitics together, is
+the judge, since the sign-off of the top times the tiles by their Liberty
+alone.
+
+The ports of the macro have the budgets of the interface description, from
+the mean clock arrival at the port registers: 500 ps on the reference
+stream, 400 ps on the receive stream, 450 ps on the residual stream and
+800 ps on the register port, each way.
+
+Power
+-----
+
+A tile uses M1 and M2 rails and M5 and M6 straps. Its M6 straps run across
+the full width and are its supply pins, so a tile connects in either
+orientation. The top meshes M8 and M9 over the whole die, drops through M7
+to the tiles' M6 pins and to its own M5 and M6 grid, and has its supply pins
+on M9. Signals in the tiles route on M1 to M6 and in the top up to M7.
+
+The drops of the two levels add, so the 2% static drop per rail is split:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - share
+     - limit
+     - at 0.7 V
+   * - inside a tile, M6 pins to cells
+     - 1.0%
+     - 7 mV
+   * - in the top, M9 pins to the tiles' M6 pins and the top's cells
+     - 1.0%
+     - 7 mV
+
+The top's IR analysis loads each tile instance with its own routed power
+from the sustained workload, which the sign-off command takes by default for
+a hardened block, and each SRAM with 4 mW (32 mW in all). Note that the
+kit's technology LEF gives M8 and M9 no sheet resistance, so the analysis
+shows no drop along the mesh itself. The top's figure covers M7, the vias
+and the lower grid.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the primary flavour and is not restricted. SLVT is limited to 25% of
+the cells of each tile and of the top, counted per level.
+
+Cells and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - estimated cells
+   * - vectoring rotator (2 sections)
+     - 5,000
+   * - rotation unit (4 CORDIC pairs)
+     - 9,500
+   * - gain correction, forgetting, rounding
+     - 3,000
+   * - row state with read and write
+     - 3,000
+   * - ring stage, chain registers, control
+     - 2,500
+   * - tile total
+     - 23,000
+   * - top (collectors, residual unit, buffer, sequencer, registers)
+     - 14,000
+   * - macro (16 tiles and the top)
+     - 382,000
+
+The first synthesis fixes the cell counts and areas of both levels, and this
+table then gives them beside the estimates. The micro-rotation count moves
+the area most, and it is chosen from 10 to 14 on the first synthesis.
+
+Estimates
+~~~~~~~~~
+
+The SRAM model of the kit has a typical view only, so these figures rest on
+it and are estimates: the SRAM access and setup times at SS and FF (timed
+with a 10% derate), the top's paths to and from the SRAMs, the 4 mW per
+SRAM, and the top's power and IR drop.
 
 Arithmetic
 ----------
