@@ -274,8 +274,8 @@ alone, including the scaling of its residuals.
 With both streams offering beats on every cycle and ``m_res_tready`` high,
 one snapshot is admitted every 32 clk cycles, so each TREADY is high for 16
 cycles in 32 on average. The latency from admission to the first residual is
-fixed by the build (about 16 times the tile latency of 50 cycles) and is the
-same for every snapshot.
+fixed by the build (about 840 cycles at 12 micro-rotations) and is the same
+for every snapshot.
 
 Update and freeze
 ~~~~~~~~~~~~~~~~~
@@ -502,8 +502,9 @@ Each clock domain has its own active-low reset, sampled by a two-stage
 synchronizer, so both its assertion and its release take effect at the second
 rising edge of that domain's clock after the change. Hold each reset low for
 at least 4 cycles of its clock, and keep both clocks running during reset.
-The two resets need no order, and you assert both at power-up. No port
-accepts a transfer while the logic behind it is in reset.
+The two resets need no order, and you assert both at power-up. Asserted
+together or overlapping, each acts as it does alone. No port accepts a
+transfer while the logic behind it is in reset.
 
 Main reset
 ~~~~~~~~~~
@@ -526,8 +527,11 @@ A main reset alone, at any point in the traffic, does the following:
   stays as it was. STATUS bit 2 is set for the duration and CLEAR returns
   SLVERR.
 
-A beat offered in the first cycle in which TREADY is high again is accepted
-and starts a frame. If your source was in the middle of a frame, the rest of
+A beat offered in the first cycle after ``rst_n`` rises waits for TREADY,
+and a write to CLEAR in that cycle returns SLVERR. A beat offered in the
+first cycle in which TREADY is high again is accepted and starts a frame,
+and a write to CLEAR in the first cycle after STATUS bit 2 has fallen
+returns OKAY and marks its subbands. If your source was in the middle of a frame, the rest of
 that frame is dropped as a framing error and the pairing rule drops its
 partner, so traffic resumes with the next snapshot of each stream.
 
@@ -538,8 +542,10 @@ A register reset alone returns every register to its reset value, which
 clears the enable, the counters and the sticky bits and sets k to 6 and G to
 0. The AXI4-Lite ready and valid outputs are low while the register domain
 is in reset, and a transaction in progress when the reset takes effect is
-lost without a response, so reset your bus master with it. The first request
-offered after the reset has ended is accepted and sees the reset values.
+lost without a response, so reset your bus master with it. The ready outputs
+rise again no later than the fourth ``axil_clk`` edge after ``axil_rst_n``
+rises. A request offered in the first cycle after ``axil_rst_n`` rises waits
+for them, is accepted and sees the reset values.
 
 The main domain keeps running. The snapshot in progress completes, the
 snapshots in flight leave as residuals with the k and G they were admitted
