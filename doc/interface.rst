@@ -383,8 +383,9 @@ for its partner. Two heads with the same number that differ in subband or
 update are both dropped as framing errors. Pairing does not depend on the
 enable bit.
 
-Each dropped frame adds one to FRAMING_ERRORS and sets STATUS bit 0, so a
-pair that disagrees adds two. Because the halves are paired by number, a
+Each framing error adds one to FRAMING_ERRORS and sets STATUS bit 0. A
+frame dropped by its collector is one error, an older head dropped by the
+pairing is one, and a pair dropped because its halves disagree is one. Because the halves are paired by number, a
 dropped frame costs its snapshot alone and the streams never stay apart.
 Frames dropped by a reset are not framing errors.
 
@@ -395,9 +396,9 @@ Map
 ~~~
 
 The registers are on ``axil_clk``, at 8-bit byte addresses with 32-bit data.
-Address bits 1:0 are ignored. Unused bits read as zero and ignore writes. An
-address not listed returns SLVERR with read data zero, and a write to it is
-ignored.
+Unused bits read as zero and ignore writes. An address not listed, which
+includes every address whose bits 1:0 are not zero, returns SLVERR with read
+data zero, and a write to it is ignored.
 
 =======  ===============  ======  ==========  ==========================================
 offset   name             access  reset       fields
