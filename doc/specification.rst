@@ -12,10 +12,9 @@ the triangular array, and a top partition with the bus interfaces, the swap
 sequencer and eight SRAMs that keep the state of the subbands that are not
 loaded.
 
-This page is the specification of the design, with its floorplan and
-clocking. What you see at the ports and registers is given in the interface
-description, and the bit-exact rules are in the sections Arithmetic, Chain
-beat, State slots and State ring word below.
+What you see at the ports and registers is given in the interface
+description. The bit-exact rules are in the sections Arithmetic, Chain beat,
+State slots and State ring word.
 
 Levels and names
 ----------------
@@ -101,10 +100,12 @@ snapshot's diagonal leaves free, so tile 0 also sends exactly 32 beats. The g
 beat must come last, because its Givens angle is known only one cycle after
 the diagonal and every earlier slot already holds a beat.
 
-Each tile delays the snapshot by ``TILE_LATENCY``, 50 cycles at 12
-micro-rotations. The tile's own path is about 47 cycles, and it is padded
-after the back-rotation so that ``TILE_LATENCY - 2`` is a multiple of 8, which
-the ring schedule needs (section State swap). The array therefore holds
+Each tile delays the snapshot by ``TILE_LATENCY``, counted from its chain
+input register to the next tile's, 50 cycles at 12 micro-rotations. The
+sections need ``TILE_LATENCY_MINIMUM`` cycles (about 46), and padding after
+the back-rotation brings the total to the next value for which
+``TILE_LATENCY - 2`` is a multiple of 8, which the ring schedule needs
+(section State swap). The array therefore holds
 about 800 / 32 = 25 snapshots in flight. The top receives tile 15's 16 values
 a_p and then g_16, holds the a values for one snapshot and forms each
 residual from g_16 and a_p (section Arithmetic, Top conversions). The first
@@ -140,12 +141,12 @@ and leaves as c g_i.
 
 The direction bits travel with the snapshot. Each section loads its copy from
 the section before it when the snapshot's first beat passes and holds it
-until the next snapshot's first beat. With 2 input stages and one stage per
-micro-rotation, a section is 14 stages deep at 12 micro-rotations, so beat j
-of a snapshot (j = 1 to 31 after the diagonal) reaches the back-rotation at
-cycle j + 28. That is after the next diagonal has replaced the vectoring
-rotator's bits at cycle 32, so the back-rotation must never read them in
-place.
+until the next snapshot's first beat. The phase and Givens sections are
+``PHASE_DEPTH`` and ``GIVENS_DEPTH`` stages deep, about 15 and 14 at 12
+micro-rotations, so beat j of a snapshot (j = 1 to 31 after the diagonal)
+reaches the back-rotation about j + 29 cycles after the diagonal. That is
+after the next diagonal has replaced the vectoring rotator's bits at cycle
+32, so the back-rotation must never read them in place.
 
 In freeze mode the magnitude and Givens sections run in linear CORDIC mode.
 The vectoring then computes the quotient of the new value and the stored
@@ -157,12 +158,13 @@ scaled by the squared cosine product, and it attenuates the wanted signal.
 
 The row state is 32 entries of 32 bits in flip-flops, organised as eight
 128-bit words (section State slots). Tile i uses 15 - i entries of R, 16
-projected receive terms and its real diagonal. An entry is read
-``STATE_READ_OFFSET`` (15) cycles after the snapshot's diagonal leaves the
-chain input register, offset by its beat position, and written back
-``STATE_WRITE_OFFSET`` (31) cycles after it. The write lands 16 cycles before
-the next snapshot reads the same entry, so every snapshot sees the state
-updated by the one before it.
+projected receive terms and its real diagonal. Counted from the cycle in
+which the diagonal is in the chain input register, the entry of beat j is
+read at ``STATE_READ_OFFSET + j`` and written at ``STATE_WRITE_OFFSET + j``,
+and the diagonal has its own pair of offsets. The next snapshot reads the
+same entry 32 cycles after this one. Because the write follows the read by
+fewer than 32 cycles (18 at 12 micro-rotations), every snapshot sees the
+state updated by the one before it.
 
 Each tile has a ring input register and a ring output register on the
 136-bit state ring, two cycles per tile. A valid ring word whose tile field
@@ -201,6 +203,11 @@ rule for changes and the separation of reads and writes on the single-port
 SRAMs are given in the section State swap. A change on every snapshot costs
 104 cycles beyond the snapshot's 32, and an isolated change about 25 cycles
 plus the wait for its ring phase, both within the limit of 128.
+
+The kit's simulation model of the SRAM ORs each write into the old word,
+which would merge two subbands' states after A, B, A. The project's own
+model with plain writes stands for the macro in every simulation and is
+named as its model in sign-off.
 
 The registers run on ``axil_clk`` and the main domain reads them directly,
 since the clocks are synchronous. Events of the main domain (snapshots,
