@@ -1,0 +1,162 @@
+// Chain feeder
+
+module sic_chain_feeder
+  import sic_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset,
+
+  // Admission
+  input  logic                         admit,
+  input  logic [TUSER_BITS-1:0]        head_user,
+  input  logic                         reference_slot,
+  input  logic                         receive_slot,
+  input  logic [SUBBANDS-1:0][3:0]     exponents,
+  input  logic [SUBBANDS-1:0][2:0]     shifts,
+  output logic                         launch_ready,
+
+  // Admitted snapshot for the residual queue
+  output logic                         admitted,
+  output logic [SEQUENCE_BITS-1:0]     admitted_frame,
+  output logic [2:0]                   admitted_shift,
+
+  // Collector reads
+  output logic                         reference_read_slot,
+  output logic                         receive_read_slot,
+  output logic [3:0]                   read_index,
+  output logic                         reference_release,
+  output logic                         receive_release,
+  input  logic [31:0]                  reference_data,
+  input  logic [31:0]                  receive_data,
+
+  // Chain to tile 0
+  output logic                         chain_reset,
+  output logic                         chain_valid,
+  output logic                         chain_first,
+  output logic [1:0]                   chain_kind,
+  output logic [3:0]                   chain_subband,
+  output logic                         chain_update,
+  output logic [3:0]                   chain_exponent,
+  output logic                         chain_saturated,
+  output logic [2*WORD_BITS-1:0]       chain_data
+);
+
+  logic                 active;
+  logic [4:0]           beat;
+  logic [3:0]           subband;
+  logic                 update;
+  logic [SEQUENCE_BITS-1:0] frame;
+  logic [3:0]           exponent;
+  logic [2:0]           shift;
+
+  logic [31:0]          sample;
+  logic [WORD_BITS-1:0] converted_i;
+  logic [WORD_BITS-1:0] converted_q;
+
+  // Input rounding to Q6.14, half away from zero
+  function automatic logic [WORD_BITS-1:0] round_in(input logic [SAMPLE_BITS-1:0] value);
+    logic signed [SAMPLE_BITS:0] widened;
+    widened = $signed({value[SAMPLE_BITS-1], value}) + $signed({{SAMPLE_BITS{1'b0}}, !value[SAMPLE_BITS-1]});
+    return WORD_BITS'($signed(widened) >>> 1);
+  endfunction
+
+  // Receive gain shift, s << (G - 1) for G = 1 to 5
+  function automatic logic [WORD_BITS-1:0] scale_up(input logic [SAMPLE_BITS-1:0] value, input logic [2:0] gain);
+    logic signed [WORD_BITS-1:0] widened;
+    widened = WORD_BITS'($signed(value));
+    case (gain)
+      3'd1:    return widened;
+      3'd2:    return widened <<< 1;
+      3'd3:    return widened <<< 2;
+      3'd4:    return widened <<< 3;
+      default: return widened <<< 4;
+    endcase
+  endfunction
+
+  // Count the beats of the admitted snapshot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+      beat <= 5'd0;
+    end else if (admit) begin
+      active <= 1'b1;
+      beat <= 5'd0;
+    end else if (active) begin
+      active <= beat != 5'd31;
+      beat <= beat + 5'd1;
+    end
+  end
+
+  // Attach subband, mode, k and G at admission
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      reference_read_slot <= reference_slot;
+      receive_read_slot <= receive_slot;
+      subband <= head_user[3:0];
+      update <= head_user[4];
+      frame <= head_user[7:5];
+      exponent <= exponents[head_user[3:0]];
+      shift <= shifts[head_user[3:0]];
+    end
+  end
+
+  assign admitted = active && beat == 5'd0;
+  assign admitted_frame = frame;
+  assign admitted_shift = shift;
+
+  // Admit again once beat 31 is being sent
+  assign launch_ready = (!active || beat >= 5'd30) && !admit;
+
+  // Read the collectors
+  assign read_index = beat[3:0];
+  assign reference_release = active && beat == 5'd15;
+  assign receive_release = active && beat == 5'd31;
+  assign sample = beat[4] ? receive_data : reference_data;
+
+  // Convert to Q6.14
+  always_comb begin
+    if (beat[4] && shift != 3'd0) begin
+      converted_i = scale_up(sample[15:0], shift);
+      converted_q = scale_up(sample[31:16], shift);
+    end else begin
+      converted_i = round_in(sample[15:0]);
+      converted_q = round_in(sample[31:16]);
+    end
+  end
+
+  // Drive tile 0
+  always_ff @(posedge clk) begin
+    chain_reset <= reset;
+    if (reset) begin
+      chain_valid <= 1'b0;
+    end else begin
+      chain_valid <= active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chain_first <= 1'b0;
+      chain_kind <= KIND_X;
+      chain_subband <= 4'd0;
+      chain_update <= 1'b0;
+      chain_exponent <= 4'd0;
+    end else if (active) begin
+      chain_first <= beat == 5'd0;
+      chain_kind <= beat[4] ? KIND_D : KIND_X;
+      chain_subband <= subband;
+      chain_update <= update;
+      chain_exponent <= exponent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      chain_data <= {converted_q, converted_i};
+    end
+  end
+
+  // The top adds no saturation of its own
+  assign chain_saturated = 1'b0;
+
+endmodule

@@ -1,0 +1,297 @@
+// Residual unit
+
+module sic_residual_unit
+  import sic_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         array_ready,
+  input  logic                         scan_en,
+
+  // Chain from tile 15
+  input  logic                         chain_reset,
+  input  logic                         chain_valid,
+  input  logic                         chain_first,
+  input  logic [1:0]                   chain_kind,
+  input  logic [3:0]                   chain_subband,
+  input  logic                         chain_update,
+  input  logic                         chain_saturated,
+  input  logic [2*WORD_BITS-1:0]       chain_data,
+  output logic                         chain_reset_returned,
+
+  // Admitted snapshot queue
+  output logic                         queue_pop,
+  input  logic [SEQUENCE_BITS-1:0]     queue_frame,
+  input  logic [2:0]                   queue_shift,
+
+  // Residuals
+  output logic                         residual_valid,
+  output logic                         residual_first,
+  output logic [31:0]                  residual_data,
+  output logic [TUSER_BITS-1:0]        residual_user,
+
+  // Snapshot saturation
+  output logic                         saturation_event,
+  output logic [3:0]                   saturation_subband
+);
+
+  localparam int PRODUCT_BITS = 2 * WORD_BITS;
+  localparam int LOW_BITS = WORD_BITS / 2;
+
+  // Chain input register
+  logic                         in_valid;
+  logic                         in_first;
+  logic [1:0]                   in_kind;
+  logic [3:0]                   in_subband;
+  logic                         in_update;
+  logic                         in_saturated;
+  logic [2*WORD_BITS-1:0]       in_data;
+
+  logic                         take_d;
+  logic                         take_g;
+  logic [3:0]                   write_index;
+  logic [3:0]                   next_index;
+
+  logic [2*WORD_BITS-1:0]       a_entry [PORTS];
+  logic [PORTS-1:0]             a_clk;
+
+  // Snapshot held from its g beat
+  logic                         run;
+  logic [3:0]                   port;
+  logic signed [WORD_BITS-1:0]  g_value;
+  logic                         g_saturated;
+  logic [2:0]                   shift;
+  logic [TUSER_BITS-1:0]        user;
+
+  // Select stage
+  logic                         select_valid;
+  logic                         select_first;
+  logic                         select_last;
+  logic signed [WORD_BITS-1:0]  select_i;
+  logic signed [WORD_BITS-1:0]  select_q;
+
+  // First multiply stage
+  logic                         partial_valid;
+  logic                         partial_first;
+  logic                         partial_last;
+  logic signed [WORD_BITS+LOW_BITS:0]   low_i;
+  logic signed [WORD_BITS+LOW_BITS:0]   low_q;
+  logic signed [WORD_BITS+LOW_BITS-1:0] high_i;
+  logic signed [WORD_BITS+LOW_BITS-1:0] high_q;
+  logic                         negative_i;
+  logic                         negative_q;
+
+  // Second multiply stage
+  logic                         sum_valid;
+  logic                         sum_first;
+  logic                         sum_last;
+  logic signed [PRODUCT_BITS-1:0] sum_i;
+  logic signed [PRODUCT_BITS-1:0] sum_q;
+  logic signed [PRODUCT_BITS-1:0] half_positive;
+
+  // Rounding stage
+  logic [SAMPLE_BITS-1:0]       rounded_i;
+  logic [SAMPLE_BITS-1:0]       rounded_q;
+  logic                         clamped_i;
+  logic                         clamped_q;
+  logic                         any_clamped;
+
+  // Capture the chain
+  always_ff @(posedge clk) begin
+    chain_reset_returned <= chain_reset;
+    if (reset) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= chain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_first <= chain_first;
+    in_kind <= chain_kind;
+    in_subband <= chain_subband;
+    in_update <= chain_update;
+    in_saturated <= chain_saturated;
+    in_data <= chain_data;
+  end
+
+  // Beats from before the reset wave are still leaving the array; array_ready
+  // keeps them out
+  assign take_d = in_valid && array_ready && in_kind == KIND_D;
+  assign take_g = in_valid && array_ready && in_kind == KIND_G;
+
+  // Store d'_0 .. d'_15
+  assign write_index = in_first ? 4'd0 : next_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_index <= 4'd0;
+    end else if (take_d) begin
+      next_index <= write_index + 4'd1;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    sic_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_d && write_index == 4'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (a_clk[p])
+    );
+
+    logic [2*WORD_BITS-1:0] stored;
+
+    always_ff @(posedge a_clk[p]) begin
+      stored <= in_data;
+    end
+
+    assign a_entry[p] = stored;
+  end
+
+  // Latch the cosine product and the queued frame
+  // Snapshots leave tile 15 at least 32 cycles apart, so the held fields and
+  // the stored values last until the last port has been selected.
+  assign queue_pop = take_g;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run <= 1'b0;
+      port <= 4'd0;
+    end else if (take_g) begin
+      run <= 1'b1;
+      port <= 4'd0;
+    end else if (run) begin
+      run <= port != 4'(PORTS - 1);
+      port <= port + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_g) begin
+      g_value <= in_data[WORD_BITS-1:0];
+      g_saturated <= in_saturated;
+      shift <= queue_shift;
+      user <= {queue_frame, in_update, in_subband};
+    end
+  end
+
+  // Select a_p
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      select_first <= port == 4'd0;
+      select_last <= port == 4'(PORTS - 1);
+      select_i <= a_entry[port][WORD_BITS-1:0];
+      select_q <= a_entry[port][2*WORD_BITS-1:WORD_BITS];
+    end
+  end
+
+  // Multiply by the low and high halves of g
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      partial_first <= select_first;
+      partial_last <= select_last;
+      low_i <= select_i * $signed({1'b0, g_value[LOW_BITS-1:0]});
+      low_q <= select_q * $signed({1'b0, g_value[LOW_BITS-1:0]});
+      high_i <= select_i * $signed(g_value[WORD_BITS-1:LOW_BITS]);
+      high_q <= select_q * $signed(g_value[WORD_BITS-1:LOW_BITS]);
+      negative_i <= select_i != '0 && g_value != '0 && (select_i[WORD_BITS-1] != g_value[WORD_BITS-1]);
+      negative_q <= select_q != '0 && g_value != '0 && (select_q[WORD_BITS-1] != g_value[WORD_BITS-1]);
+    end
+  end
+
+  // Add the halves and the rounding offset
+  // The offset is 2^(12+G) for a non-negative product and one less for a
+  // negative one, which rounds half away from zero after the shift.
+  assign half_positive = PRODUCT_BITS'(1) <<< (12 + shift);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      sum_first <= partial_first;
+      sum_last <= partial_last;
+      sum_i <= (PRODUCT_BITS'(high_i) <<< LOW_BITS) + PRODUCT_BITS'(low_i) + half_positive
+             - PRODUCT_BITS'(negative_i);
+      sum_q <= (PRODUCT_BITS'(high_q) <<< LOW_BITS) + PRODUCT_BITS'(low_q) + half_positive
+             - PRODUCT_BITS'(negative_q);
+    end
+  end
+
+  // Shift by 13 + G and saturate
+  function automatic logic [SAMPLE_BITS:0] shift_saturate(
+    input logic signed [PRODUCT_BITS-1:0] value,
+    input logic [2:0]                     gain
+  );
+    logic signed [PRODUCT_BITS-1:0] shifted;
+    shifted = value >>> (13 + gain);
+    if (shifted > PRODUCT_BITS'(32767)) begin
+      return {1'b1, 16'h7fff};
+    end else if (shifted < -PRODUCT_BITS'(32768)) begin
+      return {1'b1, 16'h8000};
+    end else begin
+      return {1'b0, shifted[SAMPLE_BITS-1:0]};
+    end
+  endfunction
+
+  assign {clamped_i, rounded_i} = shift_saturate(sum_i, shift);
+  assign {clamped_q, rounded_q} = shift_saturate(sum_q, shift);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      residual_valid <= 1'b0;
+    end else begin
+      residual_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      residual_first <= sum_first;
+      residual_data <= {rounded_q, rounded_i};
+      residual_user <= user;
+    end
+  end
+
+  // Report the snapshot's saturation after its last port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      any_clamped <= 1'b0;
+      saturation_event <= 1'b0;
+    end else begin
+      saturation_event <= 1'b0;
+      if (sum_valid) begin
+        any_clamped <= (any_clamped && !sum_first) || clamped_i || clamped_q;
+        saturation_event <= sum_last && (g_saturated || (any_clamped && !sum_first) || clamped_i || clamped_q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && sum_last) begin
+      saturation_subband <= user[3:0];
+    end
+  end
+
+endmodule
