@@ -257,15 +257,16 @@ high, a snapshot's 16 residuals leave on 16 consecutive cycles.
 Collection and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each input stream has a collector that holds two frames: the head frame,
-which waits for admission, and the frame being received behind it. A frame
-ends at its TLAST or at its 16th beat, whichever comes first, and the next
-beat starts a new frame. A collector drops TREADY while both of its frames
-are complete, while its logic is in reset, and while a subband change waits
-(see Subband changes).
+Each input stream has a collector with room for two frames. A frame ends
+at its TLAST or at its 16th beat, whichever comes first, and the next beat
+starts a new frame. The oldest complete frame is the head, which waits for
+admission. A frame keeps its room until it has been admitted and sent into
+the array, or dropped. TREADY is low while the collector has no room left
+for another beat and while its logic is in reset.
 
-A snapshot is admitted when both heads are complete and carry the same frame
-number, and the enable bit (CONTROL bit 0) is set. The array then takes its
+A snapshot is admitted when both heads are complete and carry the same
+TUSER, the enable bit (CONTROL bit 0) is set and, for a subband change, the
+change's slot on the state ring has come. The array then takes its
 32 samples on 32 consecutive cycles, so at most one snapshot is admitted
 every 32 cycles. The forgetting exponent k and the receive gain shift G of
 the snapshot's subband are sampled at admission and apply to that snapshot
@@ -327,7 +328,8 @@ A snapshot whose subband differs from that of the snapshot admitted before
 it is a subband change, and so is the first snapshot after a main reset. The
 state of the old subband is written back to the memories and the state of
 the new one is loaded through the tiles. A change waits for its slot on the
-state ring, and both TREADYs are low while it waits. A change adds at most
+state ring. While it waits, each collector fills the room behind the
+waiting frame and then holds TREADY low. A change adds at most
 128 cycles to the 32 of its snapshot. The worst case is a change on every
 snapshot, which costs about 104 cycles each. Snapshots of one subband in a
 row cost nothing extra. Measured at the input ports with both streams
