@@ -151,9 +151,9 @@ Residual output
 The array cannot stall, so the residual port cannot hold back the inputs.
 Your downstream must keep ``m_res_tready`` high apart from gaps that the
 32-entry residual buffer covers. At the full rate of one snapshot every 32
-cycles, the buffer covers one low period of up to 48 cycles that starts with
-the buffer empty, and it needs 64 cycles with ``m_res_tready`` high to empty
-again. A longer gap discards whole snapshots, which DISCARDS counts and
+cycles, the buffer covers one low period of up to 40 cycles that starts with
+the buffer empty, and it needs about 64 cycles with ``m_res_tready`` high to
+empty again. A longer gap discards whole snapshots, which DISCARDS counts and
 STATUS bit 1 flags.
 
 Scan

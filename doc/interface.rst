@@ -361,10 +361,12 @@ the whole snapshot is discarded. No beat of it leaves, DISCARDS counts it and
 STATUS bit 1 is set. A snapshot never leaves in part.
 
 You must keep ``m_res_tready`` high apart from gaps that the buffer covers.
-At the full input rate a snapshot's residuals arrive every 32 cycles, so the
-buffer covers one low period of up to 48 cycles that starts with the buffer
-empty, and it empties again after 64 cycles with ``m_res_tready`` high. At a
-lower snapshot rate it covers longer gaps. A longer gap at the full rate
+At the full input rate a snapshot's residuals arrive every 32 cycles. The
+buffer then holds two snapshots, so it covers one low period of up to 40
+cycles that starts with the buffer empty (two arrivals, less the port's own
+pipeline), and it empties again after about 64 cycles with ``m_res_tready``
+high, since it drains 16 entries net per 32 cycles. At a lower snapshot rate
+it covers longer gaps. A longer gap at the full rate
 discards snapshots, which is reported but never stalls the inputs.
 
 Framing errors
