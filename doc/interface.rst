@@ -494,10 +494,12 @@ write takes effect. Hardware and bus can meet on one register as follows.
 Enable
 ~~~~~~
 
-The enable bit is sampled when a complete pair is offered for admission. A
-snapshot already admitted always completes, so clearing the enable in the
-middle of a snapshot stops admission after that snapshot. While the enable
-is clear, frames are collected and paired until both collectors are full,
+The enable bit is sampled once, when a complete and matching pair is
+offered for admission, and a pair offered with the enable set is admitted
+even if the enable is cleared while it waits (for example for its ring
+slot). A snapshot already admitted always completes, so clearing the enable
+in the middle of a snapshot stops admission after that snapshot and any pair
+already offered. While the enable is clear, frames are collected and paired until both collectors are full,
 and TREADY then stays low. Setting the enable admits the waiting pair.
 
 Resets
@@ -554,7 +556,8 @@ for them, is accepted and sees the reset values.
 
 The main domain keeps running. The snapshot in progress completes, the
 snapshots in flight leave as residuals with the k and G they were admitted
-with, and admission then stops until you set the enable again. Events during
+with, and admission stops after any pair already offered, until you set
+the enable again. Events during
 the register reset are not counted.
 
 Timing at the ports
