@@ -328,14 +328,13 @@ A snapshot whose subband differs from that of the snapshot admitted before
 it is a subband change, and so is the first snapshot after a main reset. The
 state of the old subband is written back to the memories and the state of
 the new one is loaded through the tiles. A change waits for its slot on the
-state ring. While it waits, each collector fills the room behind the
-waiting frame and then holds TREADY low. A change adds at most
-128 cycles to the 32 of its snapshot. The worst case is a change on every
-snapshot, which costs about 104 cycles each. Snapshots of one subband in a
-row cost nothing extra. Measured at the input ports with both streams
-offering on every cycle, the interval between the last accepted beats of
-two consecutive snapshots is at most 32 cycles without a change and at most
-160 cycles with one.
+state ring. While it waits, each collector fills the room behind the waiting
+frame and then holds TREADY low. A change adds at most 128 cycles to the 32
+of its snapshot. The worst case is a change on every snapshot, which costs
+about 104 cycles each. Snapshots of one subband in a row cost nothing extra.
+Measured at the input ports with both streams offering on every cycle, the
+interval between the last accepted beats of two consecutive snapshots is at
+most 32 cycles without a change and at most 160 cycles with one.
 
 Clear
 ~~~~~
@@ -366,8 +365,8 @@ buffer then holds two snapshots, so it covers one low period of up to 40
 cycles that starts with the buffer empty (two arrivals, less the port's own
 pipeline), and it empties again after about 64 cycles with ``m_res_tready``
 high, since it drains 16 entries net per 32 cycles. At a lower snapshot rate
-it covers longer gaps. A longer gap at the full rate
-discards snapshots, which is reported but never stalls the inputs.
+it covers longer gaps. A longer gap at the full rate discards snapshots,
+which is reported but never stalls the inputs.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -387,11 +386,12 @@ for its partner. Two heads with the same number that differ in subband or
 update are both dropped as framing errors. Pairing does not depend on the
 enable bit.
 
-Each framing error adds one to FRAMING_ERRORS and sets STATUS bit 0. A
-frame dropped by its collector is one error, an older head dropped by the
-pairing is one, and a pair dropped because its halves disagree is one. Because the halves are paired by number, a
-dropped frame costs its snapshot alone and the streams never stay apart.
-Frames dropped by a reset are not framing errors.
+Each framing error adds one to FRAMING_ERRORS and sets STATUS bit 0. A frame
+dropped by its collector is one error, an older head dropped by the pairing
+is one, and a pair dropped because its halves disagree is one. Because the
+halves are paired by number, a dropped frame costs its snapshot alone and
+the streams never stay apart. Frames dropped by a reset are not framing
+errors.
 
 Registers
 ---------
