@@ -247,9 +247,9 @@ none, because ASAP7 scan flip-flops have no asynchronous reset.
 
 The synchronized main reset resets the collectors, the residual unit and the
 swap sequencer, and sets all 16 clear marks. It also enters the chain as the
-beat's reset bit and travels with it, one register per hop. Each tile resets
-its valid bits, direction bits and ring valid bits when the reset passes its
-chain input register, and drops every beat and ring word it holds. The row
+beat's reset bit and travels with it, one register per hop. Each tile clears
+its pipeline valid bits and ring valid bits when the reset passes its chain
+input register, so it drops every beat and ring word it holds. The row
 state and the data paths have no reset. The state is loaded before it is
 used, and the clear marks make every first load after a reset load zeros. A
 tile that holds no subband has its first write-back discarded. The top
