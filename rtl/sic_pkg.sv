@@ -31,10 +31,28 @@ package sic_pkg;
   localparam int RING_TAG_BITS = 8;
   localparam int RING_BITS = STATE_WORD_BITS + RING_TAG_BITS;
 
-  // Tile timing, in cycles after a snapshot's diagonal beat leaves the chain input register
-  localparam int TILE_LATENCY = 50;
-  localparam int STATE_READ_OFFSET = 15;
-  localparam int STATE_WRITE_OFFSET = 31;
+  // Tile section depths in cycles
+  localparam int PHASE_DEPTH = MICRO_ROTATIONS + 3;
+  localparam int GIVENS_DEPTH = MICRO_ROTATIONS + 2;
+  localparam int BACK_DEPTH = MICRO_ROTATIONS + 3;
+  localparam int SCALING_DEPTH = 5;
+
+  // Tile latency, chain input register to the next tile's, padded so that TILE_LATENCY - 2 is a multiple of 8
+  localparam int TILE_LATENCY_MINIMUM = PHASE_DEPTH + GIVENS_DEPTH + BACK_DEPTH + 2;
+  localparam int TILE_LATENCY = ((TILE_LATENCY_MINIMUM + 5) / 8) * 8 + 2;
+  localparam int TILE_PADDING = TILE_LATENCY - TILE_LATENCY_MINIMUM;
+
+  // State access times, in cycles after the cycle in which the diagonal beat is in the chain input
+  // register. A read samples the slot at the end of that cycle; a write replaces it at the end of it.
+  // The diagonal slot tile_id is read at DIAGONAL_READ_OFFSET and written at DIAGONAL_WRITE_OFFSET.
+  localparam int DIAGONAL_READ_OFFSET = PHASE_DEPTH + 2 - SCALING_DEPTH;
+  localparam int DIAGONAL_WRITE_OFFSET = PHASE_DEPTH + GIVENS_DEPTH + 1;
+  // Slot tile_id + 1 + j is read at STATE_READ_OFFSET + j and written at STATE_WRITE_OFFSET + j
+  localparam int STATE_READ_OFFSET = DIAGONAL_READ_OFFSET + 1;
+  localparam int STATE_WRITE_OFFSET = DIAGONAL_WRITE_OFFSET + 1;
+  // A matching ring word swaps state word w at the end of the cycle in which it is in the ring input
+  // register: a chain read in an earlier cycle sees the old word, a chain write in that same cycle is lost
+  localparam int RING_SWAP_OFFSET = 0;
   localparam int RING_HOP_CYCLES = 2;
 
   // Cycles from an admit pulse to beat 0 in tile 0's chain input register
