@@ -7,7 +7,7 @@ module sic_entry_scaling
   input  logic                        reset,
   input  logic                        scan_en,
 
-  // Read of the beat at DIAGONAL_READ_OFFSET or STATE_READ_OFFSET
+  // Read of the diagonal or of a later beat
   input  logic                        read_valid,
   input  logic                        read_diagonal,
   input  logic                        read_update,

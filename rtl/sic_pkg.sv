@@ -42,16 +42,18 @@ package sic_pkg;
   localparam int TILE_LATENCY = ((TILE_LATENCY_MINIMUM + 5) / 8) * 8 + 2;
   localparam int TILE_PADDING = TILE_LATENCY - TILE_LATENCY_MINIMUM;
 
-  // State access times, in cycles after the cycle in which the diagonal beat is in the chain input
-  // register. A read samples the slot at the end of that cycle; a write replaces it at the end of it.
-  // The diagonal slot tile_id is read at DIAGONAL_READ_OFFSET and written at DIAGONAL_WRITE_OFFSET.
-  localparam int DIAGONAL_READ_OFFSET = PHASE_DEPTH + 2 - SCALING_DEPTH;
-  localparam int DIAGONAL_WRITE_OFFSET = PHASE_DEPTH + GIVENS_DEPTH + 1;
-  // Slot tile_id + 1 + j is read at STATE_READ_OFFSET + j and written at STATE_WRITE_OFFSET + j
-  localparam int STATE_READ_OFFSET = DIAGONAL_READ_OFFSET + 1;
-  localparam int STATE_WRITE_OFFSET = DIAGONAL_WRITE_OFFSET + 1;
-  // A matching ring word swaps state word w at the end of the cycle in which it is in the ring input
-  // register: a chain read in an earlier cycle sees the old word, a chain write in that same cycle is lost
+  // State access cycles, counted from the cycle in which the diagonal beat is in the chain input
+  // register. A read samples its slot at the end of that cycle, and a write replaces it then.
+  // Beat j (j = 1 to 31 after the diagonal) reads slot tile_id + j at STATE_READ_OFFSET + j and
+  // writes it at STATE_WRITE_OFFSET + j. Freeze snapshots read but never write.
+  localparam int STATE_READ_OFFSET = PHASE_DEPTH + 2 - SCALING_DEPTH;
+  localparam int STATE_WRITE_OFFSET = PHASE_DEPTH + GIVENS_DEPTH + 1;
+  localparam int DIAGONAL_READ_OFFSET = STATE_READ_OFFSET;
+  localparam int DIAGONAL_WRITE_OFFSET = STATE_WRITE_OFFSET;
+
+  // A ring word for this tile swaps its state word at the end of the cycle in which it is in the
+  // ring input register. A read in that cycle still sees the old word and a write in it is lost,
+  // so the swap must fall strictly between the last write and the first read.
   localparam int RING_SWAP_OFFSET = 0;
   localparam int RING_HOP_CYCLES = 2;
 

@@ -30,7 +30,6 @@ module sic_row_state
 
   localparam int SLOTS = STATE_WORDS * ENTRIES_PER_WORD;
   localparam int ENTRY_WIDTH = 2 * ENTRY_BITS;
-  localparam logic signed [ENTRY_BITS-1:0] FLOOR = ENTRY_BITS'(DIAGONAL_FLOOR);
 
   logic [ENTRY_WIDTH-1:0] entry [SLOTS];
   logic [4:0]             read_slot_q;
@@ -74,19 +73,6 @@ module sic_row_state
     end
   end
 
-  // Apply the diagonal floor to a loaded word
-  logic [STATE_WORD_BITS-1:0] load_data;
-
-  for (genvar e = 0; e < ENTRIES_PER_WORD; e++) begin : g_load
-    logic signed [ENTRY_BITS-1:0] low;
-    logic                         diagonal_here;
-
-    assign low = swap_data[ENTRY_WIDTH*e +: ENTRY_BITS];
-    assign diagonal_here = (swap_word == {1'b0, tile_id[3:2]}) && (tile_id[1:0] == 2'(e));
-    assign load_data[ENTRY_WIDTH*e +: ENTRY_BITS] = (diagonal_here && low < FLOOR) ? FLOOR : low;
-    assign load_data[ENTRY_WIDTH*e+ENTRY_BITS +: ENTRY_BITS] = swap_data[ENTRY_WIDTH*e+ENTRY_BITS +: ENTRY_BITS];
-  end
-
   // Store each slot behind its own clock gate
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                   swap_here;
@@ -103,7 +89,7 @@ module sic_row_state
     );
 
     always_ff @(posedge slot_clk) begin
-      entry_q <= swap_here ? load_data[ENTRY_WIDTH*(s%ENTRIES_PER_WORD) +: ENTRY_WIDTH] : write_data_q;
+      entry_q <= swap_here ? swap_data[ENTRY_WIDTH*(s%ENTRIES_PER_WORD) +: ENTRY_WIDTH] : write_data_q;
     end
 
     assign entry[s] = entry_q;
