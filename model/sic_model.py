@@ -1,0 +1,487 @@
+# Shinyanga-SIC reference model
+
+import math
+import os
+import re
+from dataclasses import dataclass, field
+
+import numpy as np
+
+TILES = 16
+STREAMS = 16
+PORTS = 16
+SUBBANDS = 16
+SLOTS = 32
+SNAPSHOT_PERIOD = 32
+
+WORD_MIN = -(1 << 19)
+WORD_MAX = (1 << 19) - 1
+ENTRY_MIN = -(1 << 15)
+ENTRY_MAX = (1 << 15) - 1
+SAMPLE_MIN = -(1 << 15)
+SAMPLE_MAX = (1 << 15) - 1
+
+DIAGONAL_FLOOR = 16
+UNIT_GAIN = 1 << 14
+DROPPED_SHIFT = 19
+
+MICRO_ROTATIONS_DEFAULT = 12
+MICRO_ROTATIONS_RANGE = range(10, 15)
+EXPONENT_RANGE = range(4, 9)
+SHIFT_RANGE = range(0, 6)
+
+PACKAGE_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "sic_pkg.sv")
+
+
+# Scalar helpers, one per rule of the Arithmetic section
+
+def rnd_in(s):
+    return (s + (1 if s >= 0 else 0)) >> 1
+
+
+def sat20(v):
+    return min(max(v, WORD_MIN), WORD_MAX)
+
+
+def sat16(v):
+    return min(max(v, ENTRY_MIN), ENTRY_MAX)
+
+
+def rnd16(v):
+    return sat16((v + (8 if v >= 0 else 7)) >> 4)
+
+
+def _rnd16_flag(v):
+    value = (v + (8 if v >= 0 else 7)) >> 4
+    clamped = sat16(value)
+    return clamped, clamped != value
+
+
+def C(v):
+    return (v >> 1) + (v >> 3) - (v >> 6) - (v >> 9) - (v >> 13) - (v >> 14)
+
+
+def scale_shifts(k):
+    """Shifts of the forgetting scale S_k that survive the dropped-term rule."""
+    return [shift for shift in (k + 1, 2 * k + 3, 3 * k + 4) if shift < DROPPED_SHIFT]
+
+
+def S_k(v, k):
+    out = v
+    for shift in scale_shifts(k):
+        out = out - (v >> shift)
+    return out
+
+
+def widen(e):
+    return e << 4
+
+
+def receive_input(s, shift):
+    """Receive sample to Q6.14 for gain shift G."""
+    if shift == 0:
+        return rnd_in(s)
+    return s << (shift - 1)
+
+
+def residual_output(g, a, shift):
+    """Residual of one rail, and whether it saturated."""
+    product = g * a
+    half = (1 << (12 + shift)) - (0 if product >= 0 else 1)
+    value = (product + half) >> (13 + shift)
+    clamped = sat16(value)
+    return clamped, clamped != value
+
+
+# Array helpers
+
+def _sat20_array(v):
+    clamped = np.clip(v, WORD_MIN, WORD_MAX)
+    return clamped, clamped != v
+
+
+def _rnd16_array(v):
+    value = (v + np.where(v >= 0, 8, 7)) >> 4
+    clamped = np.clip(value, ENTRY_MIN, ENTRY_MAX)
+    return clamped, clamped != value
+
+
+def _vector_circular(x, y, n):
+    bits = []
+    for m in range(n):
+        if y < 0:
+            x, y = x - (y >> m), y + (x >> m)
+            bits.append(1)
+        else:
+            x, y = x + (y >> m), y - (x >> m)
+            bits.append(0)
+    return x, y, bits
+
+
+def _vector_linear(x, y, n):
+    bits = []
+    for m in range(n):
+        if y < 0:
+            y = y + (x >> m)
+            bits.append(1)
+        else:
+            y = y - (x >> m)
+            bits.append(0)
+    return y, bits
+
+
+def _rotate_circular(x, y, bits):
+    for m, b in enumerate(bits):
+        dx = y >> m
+        dy = x >> m
+        if b:
+            x = x - dx
+            y = y + dy
+        else:
+            x = x + dx
+            y = y - dy
+    return x, y
+
+
+def _rotate_linear(x, y, bits):
+    for m, b in enumerate(bits):
+        if b:
+            y = y + (x >> m)
+        else:
+            y = y - (x >> m)
+    return y
+
+
+def _quadrant_move(i, q, inverse=False):
+    """Quadrant pre-rotation (or its inverse) on a pair (I, Q)."""
+    real, imag = i
+    if q == 1:
+        return (-imag, real) if inverse else (imag, -real)
+    if q == 2:
+        return (imag, -real) if inverse else (-imag, real)
+    return real, imag
+
+
+# Tile
+
+@dataclass
+class TileResult:
+    """Outputs of one tile for one snapshot.
+
+    beats: chain output in order x_{i+1}..x_15, d_0..d_15, g_{i+1}, each (I, Q) Q6.14.
+    saturated_beats: the flag sent with each output beat.
+    state: the 32 slots after the snapshot, each (I, Q) Q6.10 (unchanged in freeze).
+    saturated: any saturation in this tile for this snapshot.
+    quadrant, sigma, tau: recorded direction information of the vectoring rotator.
+    """
+    beats: list
+    saturated_beats: list
+    state: list
+    saturated: bool
+    quadrant: int = 0
+    sigma: list = field(default_factory=list)
+    tau: list = field(default_factory=list)
+
+
+def _tile_core(tile_id, update, k, n, row, diagonal, beat_i, beat_q, g):
+    """One tile on numpy arrays.
+
+    row: int64 array (32, 2) of Q6.10 entries, written in place for an update.
+    diagonal: (I, Q) of x_i. beat_i, beat_q: int64 arrays of x_{i+1}..x_15, d_0..d_15.
+    Returns (out_i, out_q, g_out, beat_flags, g_flag, quadrant, sigma, tau).
+    """
+    count = beat_i.shape[0]
+    tile_flag = False
+
+    # Phase section, diagonal
+    real = C(diagonal[0])
+    imag = C(diagonal[1])
+    if real >= 0:
+        q = 0
+    elif imag >= 0:
+        q = 1
+    else:
+        q = 2
+    real, imag = _quadrant_move((real, imag), q)
+    real, imag, sigma = _vector_circular(real, imag, n)
+    mag = sat20(real)
+    tile_flag |= mag != real
+
+    # Magnitude section
+    diagonal_entry = int(row[tile_id, 0])
+    if update:
+        a = C(S_k(widen(diagonal_entry), k))
+        b = C(mag)
+        a, b, tau = _vector_circular(a, b, n)
+        new_diagonal, flag = _rnd16_flag(a)
+        tile_flag |= flag
+        new_diagonal = max(new_diagonal, DIAGONAL_FLOOR)
+    else:
+        a = widen(diagonal_entry)
+        b, tau = _vector_linear(a, mag, n)
+        tile_flag |= b > (a >> (n - 2))
+
+    # Phase section, rotation unit
+    real = C(beat_i)
+    imag = C(beat_q)
+    real, imag = _quadrant_move((real, imag), q)
+    real, imag = _rotate_circular(real, imag, sigma)
+    u_i, flag_i = _sat20_array(real)
+    u_q, flag_q = _sat20_array(imag)
+    beat_flags = flag_i | flag_q
+
+    # Givens section, real and imaginary pairs and the g beat in one array
+    slots = row[tile_id + 1:, :]
+    if update:
+        first = np.concatenate((C(S_k(widen(slots[:, 0]), k)), C(S_k(widen(slots[:, 1]), k)), [0]))
+        second = np.concatenate((C(u_i), C(u_q), [C(g)]))
+        first, second = _rotate_circular(first, second, tau)
+        entries, entry_flags = _rnd16_array(first[:-1])
+        beat_flags = beat_flags | entry_flags[:count] | entry_flags[count:]
+    else:
+        first = np.concatenate((widen(slots[:, 0]), widen(slots[:, 1]), [0]))
+        second = np.concatenate((u_i, u_q, [g]))
+        second = _rotate_linear(first, second, tau)
+    second, second_flags = _sat20_array(second)
+    beat_flags = beat_flags | second_flags[:count] | second_flags[count:2 * count]
+    g_out = int(second[-1])
+    tile_flag |= bool(second_flags[-1])
+
+    # Back-rotation
+    real = C(second[:count])
+    imag = C(second[count:2 * count])
+    real, imag = _quadrant_move((real, imag), q, inverse=True)
+    real, imag = _rotate_circular(real, imag, [1 - b for b in sigma])
+    out_i, flag_i = _sat20_array(real)
+    out_q, flag_q = _sat20_array(imag)
+    beat_flags = beat_flags | flag_i | flag_q
+    tile_flag |= bool(beat_flags.any())
+
+    # State write
+    if update:
+        row[tile_id, 0] = new_diagonal
+        row[tile_id, 1] = 0
+        row[tile_id + 1:, 0] = entries[:count]
+        row[tile_id + 1:, 1] = entries[count:]
+
+    return out_i, out_q, g_out, beat_flags, tile_flag, q, sigma, tau
+
+
+def tile_step(tile_id, update, exponent, state, beats, saturated_beats=None,
+              micro_rotations=MICRO_ROTATIONS_DEFAULT):
+    """Run one tile for one snapshot, as the tile sees it on its chain pins.
+
+    state: 32 slots, each (I, Q) Q6.10; slot s holds global column s.
+    beats: chain input, each (I, Q) Q6.14, in order x_i..x_15, d_0..d_15 and,
+    for tile_id >= 1, g_i last (its Q is ignored). Tile 0 uses g_0 = 2^14.
+    saturated_beats: optional input flag of each beat. An output beat's flag is
+    its input flag ORed with its own saturations; the g beat's flag is the g
+    input flag ORed with every saturation of the tile in this snapshot.
+    """
+    _check_parameters(exponent, 0, micro_rotations)
+    expected = 32 if tile_id == 0 else 33 - tile_id
+    if len(beats) != expected:
+        raise ValueError(f"tile {tile_id} takes {expected} beats, got {len(beats)}")
+    if saturated_beats is None:
+        saturated_beats = [False] * expected
+
+    row = np.zeros((SLOTS, 2), dtype=np.int64)
+    for slot, (real, imag) in enumerate(state):
+        row[slot] = (real, imag)
+
+    diagonal = (int(beats[0][0]), int(beats[0][1]))
+    rotated = beats[1:] if tile_id == 0 else beats[1:-1]
+    g = UNIT_GAIN if tile_id == 0 else int(beats[-1][0])
+    g_in_flag = False if tile_id == 0 else bool(saturated_beats[-1])
+    beat_i = np.array([b[0] for b in rotated], dtype=np.int64)
+    beat_q = np.array([b[1] for b in rotated], dtype=np.int64)
+
+    out_i, out_q, g_out, flags, tile_flag, q, sigma, tau = _tile_core(
+        tile_id, update, exponent, micro_rotations, row, diagonal, beat_i, beat_q, g)
+
+    out_beats = [(int(a), int(b)) for a, b in zip(out_i, out_q)] + [(g_out, 0)]
+    in_flags = list(saturated_beats[1:1 + len(rotated)])
+    out_flags = [bool(f) or bool(i) for f, i in zip(flags, in_flags)] + [g_in_flag or tile_flag]
+    return TileResult(
+        beats=out_beats,
+        saturated_beats=out_flags,
+        state=[(int(a), int(b)) for a, b in row],
+        saturated=tile_flag,
+        quadrant=q,
+        sigma=sigma,
+        tau=tau,
+    )
+
+
+def cleared_state(tile_id):
+    """Row state of a tile after a cleared load."""
+    state = [(0, 0)] * SLOTS
+    state[tile_id] = (DIAGONAL_FLOOR, 0)
+    return state
+
+
+def _check_parameters(exponent, shift, micro_rotations):
+    if exponent not in EXPONENT_RANGE:
+        raise ValueError(f"exponent {exponent} outside 4..8")
+    if shift not in SHIFT_RANGE:
+        raise ValueError(f"gain shift {shift} outside 0..5")
+    if micro_rotations not in MICRO_ROTATIONS_RANGE:
+        raise ValueError(f"micro-rotation count {micro_rotations} outside 10..14")
+
+
+# Whole array with the top's subband handling
+
+class Canceller:
+    """Bit-exact model of the array and the top's value path.
+
+    process() takes one snapshot as 16 reference and 16 receive samples, each
+    an (I, Q) pair of int16, and returns the 16 residuals as (I, Q) int16 pairs
+    and the snapshot's saturation flag.
+    """
+
+    def __init__(self, micro_rotations=MICRO_ROTATIONS_DEFAULT):
+        _check_parameters(4, 0, micro_rotations)
+        self.micro_rotations = micro_rotations
+        self.states = np.zeros((SUBBANDS, TILES, SLOTS, 2), dtype=np.int64)
+        self.main_reset()
+
+    def main_reset(self):
+        """Main-domain reset: every subband is marked for clear and none is loaded."""
+        self.clear_mark = [True] * SUBBANDS
+        self.loaded = None
+
+    def clear(self, mask):
+        """Clear request: mark the subbands of a 16-bit mask, effective at their next load."""
+        for subband in range(SUBBANDS):
+            if (mask >> subband) & 1:
+                self.clear_mark[subband] = True
+
+    def _load(self, subband):
+        if subband == self.loaded:
+            return
+        if self.clear_mark[subband]:
+            self.states[subband] = 0
+            for tile_id in range(TILES):
+                self.states[subband, tile_id, tile_id, 0] = DIAGONAL_FLOOR
+            self.clear_mark[subband] = False
+        self.loaded = subband
+
+    def state(self, subband):
+        """Row states of a subband as stored now: [tile][slot] -> (I, Q)."""
+        return [[(int(a), int(b)) for a, b in tile] for tile in self.states[subband]]
+
+    def process(self, subband, update, exponent, shift, x, d):
+        _check_parameters(exponent, shift, self.micro_rotations)
+        if len(x) != STREAMS or len(d) != PORTS:
+            raise ValueError("a snapshot has 16 reference and 16 receive samples")
+        for real, imag in list(x) + list(d):
+            if not (SAMPLE_MIN <= real <= SAMPLE_MAX and SAMPLE_MIN <= imag <= SAMPLE_MAX):
+                raise ValueError("sample outside int16")
+        self._load(subband)
+        rows = self.states[subband]
+        n = self.micro_rotations
+
+        # Convert the inputs
+        beat_i = np.array([rnd_in(int(s[0])) for s in x] + [receive_input(int(s[0]), shift) for s in d],
+                          dtype=np.int64)
+        beat_q = np.array([rnd_in(int(s[1])) for s in x] + [receive_input(int(s[1]), shift) for s in d],
+                          dtype=np.int64)
+        g = UNIT_GAIN
+        saturated = False
+
+        # Run the tiles
+        for tile_id in range(TILES):
+            diagonal = (int(beat_i[0]), int(beat_q[0]))
+            beat_i, beat_q, g, _, tile_flag, _, _, _ = _tile_core(
+                tile_id, update, exponent, n, rows[tile_id], diagonal, beat_i[1:], beat_q[1:], g)
+            saturated |= tile_flag
+
+        # Form the residuals
+        residuals = []
+        for a_i, a_q in zip(beat_i.tolist(), beat_q.tolist()):
+            real, flag_i = residual_output(g, a_i, shift)
+            imag, flag_q = residual_output(g, a_q, shift)
+            saturated |= flag_i or flag_q
+            residuals.append((real, imag))
+        return residuals, saturated
+
+
+# Direction-bit timing rule of the rotation unit
+
+def package_constants(path=PACKAGE_PATH, micro_rotations=None):
+    """Integer localparams of sic_pkg, evaluated for a micro-rotation count."""
+    constants = {}
+    with open(path) as handle:
+        text = handle.read()
+    for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        if name == "MICRO_ROTATIONS" and micro_rotations is not None:
+            constants[name] = micro_rotations
+            continue
+        try:
+            constants[name] = int(eval(expression.replace("/", "//"), {"__builtins__": {}}, dict(constants)))
+        except (NameError, SyntaxError, TypeError):
+            pass
+    return constants
+
+
+@dataclass
+class DirectionBitRule:
+    micro_rotations: int
+    section_depth: int
+    depth_source: str
+    first_entry: int
+    last_entry: int
+    snapshot_period: int
+    vectoring_bits_replaced: int
+    bits_must_travel: bool
+    first_entry_latch_margin: int
+
+
+def direction_bit_rule(micro_rotations, path=PACKAGE_PATH):
+    """Cycles from a diagonal's arrival to the back-rotation's use of its phase bits.
+
+    The rotation unit runs one cycle behind the vectoring rotator, so beat j of
+    a snapshot (j = 1..31 after the diagonal) enters the back-rotation at
+    j + depth(phase) + depth(Givens). The vectoring rotator records the next
+    snapshot's bits SNAPSHOT_PERIOD cycles after the current ones, stage by
+    stage, so the back-rotation cannot read them in place once its use of them
+    reaches past that cycle. The section depth comes from SECTION_STAGES in
+    sic_pkg when that constant exists, else 2 input stages plus one stage per
+    micro-rotation.
+    """
+    constants = package_constants(path, micro_rotations) if os.path.exists(path) else {}
+    if "SECTION_STAGES" in constants:
+        depth = constants["SECTION_STAGES"]
+        source = "sic_pkg SECTION_STAGES"
+    else:
+        depth = 2 + micro_rotations
+        source = "2 input stages + micro-rotations"
+    first_entry = 1 + 2 * depth
+    last_entry = (SNAPSHOT_PERIOD - 1) + 2 * depth
+    return DirectionBitRule(
+        micro_rotations=micro_rotations,
+        section_depth=depth,
+        depth_source=source,
+        first_entry=first_entry,
+        last_entry=last_entry,
+        snapshot_period=SNAPSHOT_PERIOD,
+        vectoring_bits_replaced=SNAPSHOT_PERIOD,
+        bits_must_travel=last_entry >= SNAPSHOT_PERIOD,
+        first_entry_latch_margin=SNAPSHOT_PERIOD - first_entry,
+    )
+
+
+# Derived levels
+
+def saturation_level(exponent, shift):
+    """Receive magnitude (full scale 1.0) at which a projected receive term reaches 32."""
+    return 2.0 ** (5 - exponent / 2 - shift)
+
+
+def smallest_learned_leakage(exponent, shift):
+    """Receive magnitude below which one update step moves a stored term by less than half an LSB."""
+    return 2.0 ** (exponent / 2 - 11 - shift)
+
+
+def to_dbfs(level):
+    return 20 * math.log10(level)
