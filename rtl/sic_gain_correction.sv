@@ -15,6 +15,8 @@ module sic_gain_correction
   localparam int WIDE_BITS = WORD_BITS + 2;
 
   logic signed [WIDE_BITS-1:0] value [2];
+  logic signed [WIDE_BITS-1:0] positive_sum [2];
+  logic signed [WIDE_BITS-1:0] negative_sum [2];
   logic signed [WIDE_BITS-1:0] positive_next [2];
   logic signed [WIDE_BITS-1:0] negative_next [2];
   logic signed [WIDE_BITS-1:0] positive_q [2];
@@ -26,8 +28,10 @@ module sic_gain_correction
 
   // Split the six terms into two three-input sums
   for (genvar p = 0; p < 2; p++) begin : g_part
-    assign positive_next[p] = bypass ? value[p] : (value[p] >>> 1) + (value[p] >>> 3) - (value[p] >>> 6);
-    assign negative_next[p] = bypass ? '0 : (value[p] >>> 9) + (value[p] >>> 13) + (value[p] >>> 14);
+    assign positive_sum[p] = (value[p] >>> 1) + (value[p] >>> 3) - (value[p] >>> 6);
+    assign negative_sum[p] = (value[p] >>> 9) + (value[p] >>> 13) + (value[p] >>> 14);
+    assign positive_next[p] = bypass ? value[p] : positive_sum[p];
+    assign negative_next[p] = bypass ? WIDE_BITS'(0) : negative_sum[p];
   end
 
   always_ff @(posedge clk_first) begin

@@ -141,8 +141,8 @@ module sic_givens_section
   );
 
   // Pair the g beat with zero
-  assign real_x[0] = gain[2] ? '0 : stored_real;
-  assign imag_x[0] = gain[2] ? '0 : stored_imag;
+  assign real_x[0] = gain[2] ? WIDE_BITS'(0) : stored_real;
+  assign imag_x[0] = gain[2] ? WIDE_BITS'(0) : stored_imag;
 
   // Rotate both pairs by the Givens angle
   for (genvar m = 0; m < N; m++) begin : g_rotate

@@ -21,8 +21,8 @@ module sic_micro_rotation
   // Select the shifted terms
   assign x_shifted = x_in >>> shift;
   assign y_shifted = y_in >>> shift;
-  assign x_term = hold ? '0 : x_shifted;
-  assign y_term = (hold || linear) ? '0 : y_shifted;
+  assign x_term = hold ? (WORD_BITS+2)'(0) : x_shifted;
+  assign y_term = (hold || linear) ? (WORD_BITS+2)'(0) : y_shifted;
 
   // Direction 1 turns counterclockwise
   assign x_out = direction ? x_in - y_term : x_in + y_term;
