@@ -49,6 +49,9 @@ module sic_chain_feeder
   logic [3:0]           exponent;
   logic [2:0]           shift;
 
+  logic                 reference_latched;
+  logic                 sample_valid;
+  logic [4:0]           sample_beat;
   logic [31:0]          sample;
   logic [WORD_BITS-1:0] converted_i;
   logic [WORD_BITS-1:0] converted_q;
@@ -74,13 +77,16 @@ module sic_chain_feeder
   endfunction
 
   // Count the beats of the admitted snapshot
+  // Beat 0 is read in the admit cycle itself from the head slots, which is
+  // what the read port shows while the feeder is idle; beat b is read b
+  // cycles later.
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
       beat <= 5'd0;
     end else if (admit) begin
       active <= 1'b1;
-      beat <= 5'd0;
+      beat <= 5'd1;
     end else if (active) begin
       active <= beat != 5'd31;
       beat <= beat + 5'd1;
@@ -90,7 +96,7 @@ module sic_chain_feeder
   // Attach subband, mode, k and G at admission
   always_ff @(posedge clk) begin
     if (admit) begin
-      reference_read_slot <= reference_slot;
+      reference_latched <= reference_slot;
       receive_read_slot <= receive_slot;
       subband <= head_user[3:0];
       update <= head_user[4];
@@ -100,22 +106,36 @@ module sic_chain_feeder
     end
   end
 
-  assign admitted = active && beat == 5'd0;
-  assign admitted_frame = frame;
-  assign admitted_shift = shift;
-
-  // Admit again once beat 31 is being sent
-  assign launch_ready = (!active || beat >= 5'd30) && !admit;
+  // Admit again once beat 31 is being read
+  assign launch_ready = (!active || beat == 5'd31) && !admit;
 
   // Read the collectors
+  assign reference_read_slot = active ? reference_latched : reference_slot;
   assign read_index = beat[3:0];
   assign reference_release = active && beat == 5'd15;
   assign receive_release = active && beat == 5'd31;
-  assign sample = beat[4] ? receive_data : reference_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sample_valid <= 1'b0;
+      sample_beat <= 5'd0;
+    end else begin
+      sample_valid <= admit || active;
+      sample_beat <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample <= beat[4] ? receive_data : reference_data;
+  end
+
+  assign admitted = sample_valid && sample_beat == 5'd0;
+  assign admitted_frame = frame;
+  assign admitted_shift = shift;
 
   // Convert to Q6.14
   always_comb begin
-    if (beat[4] && shift != 3'd0) begin
+    if (sample_beat[4] && shift != 3'd0) begin
       converted_i = scale_up(sample[15:0], shift);
       converted_q = scale_up(sample[31:16], shift);
     end else begin
@@ -130,7 +150,7 @@ module sic_chain_feeder
     if (reset) begin
       chain_valid <= 1'b0;
     end else begin
-      chain_valid <= active;
+      chain_valid <= sample_valid;
     end
   end
 
@@ -141,9 +161,9 @@ module sic_chain_feeder
       chain_subband <= 4'd0;
       chain_update <= 1'b0;
       chain_exponent <= 4'd0;
-    end else if (active) begin
-      chain_first <= beat == 5'd0;
-      chain_kind <= beat[4] ? KIND_D : KIND_X;
+    end else if (sample_valid) begin
+      chain_first <= sample_beat == 5'd0;
+      chain_kind <= sample_beat[4] ? KIND_D : KIND_X;
       chain_subband <= subband;
       chain_update <= update;
       chain_exponent <= exponent;
@@ -151,7 +171,7 @@ module sic_chain_feeder
   end
 
   always_ff @(posedge clk) begin
-    if (active) begin
+    if (sample_valid) begin
       chain_data <= {converted_q, converted_i};
     end
   end

@@ -36,7 +36,9 @@ module sic_residual_unit
 );
 
   localparam int PRODUCT_BITS = 2 * WORD_BITS;
-  localparam int LOW_BITS = WORD_BITS / 2;
+  localparam int SLICE_BITS = WORD_BITS / 4;
+  localparam int SLICES = 4;
+  localparam int PAIR_BITS = WORD_BITS + 2 * SLICE_BITS + 1;
 
   // Chain input register
   logic                         in_valid;
@@ -70,24 +72,31 @@ module sic_residual_unit
   logic signed [WORD_BITS-1:0]  select_i;
   logic signed [WORD_BITS-1:0]  select_q;
 
-  // First multiply stage
+  // Multiply stages
   logic                         partial_valid;
   logic                         partial_first;
   logic                         partial_last;
-  logic signed [WORD_BITS+LOW_BITS:0]   low_i;
-  logic signed [WORD_BITS+LOW_BITS:0]   low_q;
-  logic signed [WORD_BITS+LOW_BITS-1:0] high_i;
-  logic signed [WORD_BITS+LOW_BITS-1:0] high_q;
-  logic                         negative_i;
-  logic                         negative_q;
+  logic signed [WORD_BITS+SLICE_BITS:0] partial_i [SLICES];
+  logic signed [WORD_BITS+SLICE_BITS:0] partial_q [SLICES];
+  logic                         partial_negative_i;
+  logic                         partial_negative_q;
 
-  // Second multiply stage
+  logic                         pair_valid;
+  logic                         pair_first;
+  logic                         pair_last;
+  logic signed [PAIR_BITS-1:0] low_i;
+  logic signed [PAIR_BITS-1:0] low_q;
+  logic signed [PAIR_BITS-1:0] high_i;
+  logic signed [PAIR_BITS-1:0] high_q;
+  logic                         pair_negative_i;
+  logic                         pair_negative_q;
+
   logic                         sum_valid;
   logic                         sum_first;
   logic                         sum_last;
   logic signed [PRODUCT_BITS-1:0] sum_i;
   logic signed [PRODUCT_BITS-1:0] sum_q;
-  logic signed [PRODUCT_BITS-1:0] half_positive;
+  logic [PRODUCT_BITS-1:0]      half;
 
   // Rounding stage
   logic [SAMPLE_BITS-1:0]       rounded_i;
@@ -171,6 +180,7 @@ module sic_residual_unit
       g_value <= in_data[WORD_BITS-1:0];
       g_saturated <= in_saturated;
       shift <= queue_shift;
+      half <= PRODUCT_BITS'(1) << (12 + queue_shift);
       user <= {queue_frame, in_update, in_subband};
     end
   end
@@ -193,7 +203,8 @@ module sic_residual_unit
     end
   end
 
-  // Multiply by the low and high halves of g
+  // Multiply by four 5-bit slices of g
+  // g is unsigned in its lower slices and signed in the top one.
   always_ff @(posedge clk) begin
     if (reset) begin
       partial_valid <= 1'b0;
@@ -206,36 +217,58 @@ module sic_residual_unit
     if (select_valid) begin
       partial_first <= select_first;
       partial_last <= select_last;
-      low_i <= select_i * $signed({1'b0, g_value[LOW_BITS-1:0]});
-      low_q <= select_q * $signed({1'b0, g_value[LOW_BITS-1:0]});
-      high_i <= select_i * $signed(g_value[WORD_BITS-1:LOW_BITS]);
-      high_q <= select_q * $signed(g_value[WORD_BITS-1:LOW_BITS]);
-      negative_i <= select_i != '0 && g_value != '0 && (select_i[WORD_BITS-1] != g_value[WORD_BITS-1]);
-      negative_q <= select_q != '0 && g_value != '0 && (select_q[WORD_BITS-1] != g_value[WORD_BITS-1]);
+      for (int k = 0; k < SLICES - 1; k++) begin
+        partial_i[k] <= select_i * $signed({1'b0, g_value[SLICE_BITS*k+:SLICE_BITS]});
+        partial_q[k] <= select_q * $signed({1'b0, g_value[SLICE_BITS*k+:SLICE_BITS]});
+      end
+      partial_i[SLICES-1] <= select_i * $signed(g_value[WORD_BITS-1-:SLICE_BITS]);
+      partial_q[SLICES-1] <= select_q * $signed(g_value[WORD_BITS-1-:SLICE_BITS]);
+      partial_negative_i <= select_i != '0 && g_value != '0 && (select_i[WORD_BITS-1] != g_value[WORD_BITS-1]);
+      partial_negative_q <= select_q != '0 && g_value != '0 && (select_q[WORD_BITS-1] != g_value[WORD_BITS-1]);
+    end
+  end
+
+  // Add the slices in pairs
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      pair_first <= partial_first;
+      pair_last <= partial_last;
+      low_i <= PAIR_BITS'(partial_i[0]) + (PAIR_BITS'(partial_i[1]) <<< SLICE_BITS);
+      low_q <= PAIR_BITS'(partial_q[0]) + (PAIR_BITS'(partial_q[1]) <<< SLICE_BITS);
+      high_i <= PAIR_BITS'(partial_i[2]) + (PAIR_BITS'(partial_i[3]) <<< SLICE_BITS);
+      high_q <= PAIR_BITS'(partial_q[2]) + (PAIR_BITS'(partial_q[3]) <<< SLICE_BITS);
+      pair_negative_i <= partial_negative_i;
+      pair_negative_q <= partial_negative_q;
     end
   end
 
   // Add the halves and the rounding offset
   // The offset is 2^(12+G) for a non-negative product and one less for a
   // negative one, which rounds half away from zero after the shift.
-  assign half_positive = PRODUCT_BITS'(1) <<< (12 + shift);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= partial_valid;
+      sum_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      sum_first <= partial_first;
-      sum_last <= partial_last;
-      sum_i <= (PRODUCT_BITS'(high_i) <<< LOW_BITS) + PRODUCT_BITS'(low_i) + half_positive
-             - PRODUCT_BITS'(negative_i);
-      sum_q <= (PRODUCT_BITS'(high_q) <<< LOW_BITS) + PRODUCT_BITS'(low_q) + half_positive
-             - PRODUCT_BITS'(negative_q);
+    if (pair_valid) begin
+      sum_first <= pair_first;
+      sum_last <= pair_last;
+      sum_i <= (PRODUCT_BITS'(high_i) <<< (2 * SLICE_BITS)) + PRODUCT_BITS'(low_i) + half
+             - PRODUCT_BITS'(pair_negative_i);
+      sum_q <= (PRODUCT_BITS'(high_q) <<< (2 * SLICE_BITS)) + PRODUCT_BITS'(low_q) + half
+             - PRODUCT_BITS'(pair_negative_q);
     end
   end
 
