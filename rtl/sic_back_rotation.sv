@@ -14,8 +14,8 @@ module sic_back_rotation
   input  logic                        beat_update,
   input  logic                        beat_saturated,
   input  logic                        beat_local,
-  input  logic signed [WORD_BITS-1:0] beat_real,
-  input  logic signed [WORD_BITS-1:0] beat_imag,
+  input  logic signed [WORD_BITS+1:0] beat_real,
+  input  logic signed [WORD_BITS+1:0] beat_imag,
 
   // Snapshot context and the diagonal's saturations
   input  logic                        diagonal_saturated,

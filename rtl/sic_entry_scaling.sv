@@ -96,8 +96,8 @@ module sic_entry_scaling
     .clk_first  (stage_clk[4]),
     .clk_second (stage_clk[5]),
     .bypass     (!update[3]),
-    .real_in    (scaled_real_word),
-    .imag_in    (scaled_imag_word),
+    .real_in    ((WORD_BITS+2)'(scaled_real_word)),
+    .imag_in    ((WORD_BITS+2)'(scaled_imag_word)),
     .real_out   (scaled_real),
     .imag_out   (scaled_imag)
   );

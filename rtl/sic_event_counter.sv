@@ -14,14 +14,13 @@ module sic_event_counter (
 );
 
   logic [3:0] tally;
-  logic [3:0] sampled;
   logic [3:0] taken;
   logic [3:0] increment;
 
   // Tally events on clk
-  // The tally wraps; the register domain adds the difference since its last
-  // sample, so no event between two axil_clk edges is lost or counted twice.
-  // The register-domain reset clears both sides on the same edges.
+  // The tally wraps; at each axil_clk edge the register domain adds what it
+  // gained over the last two clk cycles, so no event is lost or counted
+  // twice. The register-domain reset clears both sides on the same edges.
   always_ff @(posedge clk) begin
     if (register_reset) begin
       tally <= 4'd0;
@@ -31,19 +30,16 @@ module sic_event_counter (
   end
 
   // Accumulate on axil_clk
-  assign increment = sampled - taken;
+  assign increment = tally - taken;
+  assign counted = increment != 4'd0;
 
   always_ff @(posedge axil_clk) begin
     if (register_reset) begin
-      sampled <= 4'd0;
       taken <= 4'd0;
       count <= 32'd0;
-      counted <= 1'b0;
     end else begin
-      sampled <= tally;
-      taken <= sampled;
+      taken <= tally;
       count <= count + {28'd0, increment};
-      counted <= increment != 4'd0;
     end
   end
 

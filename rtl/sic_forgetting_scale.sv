@@ -14,14 +14,15 @@ module sic_forgetting_scale
 );
 
   localparam int WIDE_BITS = WORD_BITS + 2;
+  localparam int SMALL_BITS = WIDE_BITS - 10;
 
   logic [3:0]                  k;
   logic signed [WIDE_BITS-1:0] value [2];
   logic signed [WIDE_BITS-1:0] first_term [2];
   logic signed [WIDE_BITS-1:0] second_term [2];
   logic signed [WIDE_BITS-1:0] third_term [2];
-  logic signed [WIDE_BITS-1:0] kept_q [2];
-  logic signed [WIDE_BITS-1:0] removed_q [2];
+  logic signed [WIDE_BITS-1:0]  kept_q [2];
+  logic signed [SMALL_BITS-1:0] removed_q [2];
   logic signed [WIDE_BITS-1:0] result [2];
 
   // Clamp the exponent to 4..8
@@ -75,13 +76,13 @@ module sic_forgetting_scale
   always_ff @(posedge clk_first) begin
     for (int p = 0; p < 2; p++) begin
       kept_q[p] <= value[p] - first_term[p];
-      removed_q[p] <= second_term[p] + third_term[p];
+      removed_q[p] <= SMALL_BITS'(second_term[p] + third_term[p]);
     end
   end
 
   // Subtract the small terms
   for (genvar p = 0; p < 2; p++) begin : g_combine
-    assign result[p] = kept_q[p] - removed_q[p];
+    assign result[p] = kept_q[p] - WIDE_BITS'(removed_q[p]);
   end
 
   always_ff @(posedge clk_second) begin

@@ -6,32 +6,59 @@ module sic_gain_correction
   input  logic                        clk_first,
   input  logic                        clk_second,
   input  logic                        bypass,
-  input  logic signed [WORD_BITS-1:0] real_in,
-  input  logic signed [WORD_BITS-1:0] imag_in,
+  input  logic signed [WORD_BITS+1:0] real_in,
+  input  logic signed [WORD_BITS+1:0] imag_in,
   output logic signed [WORD_BITS+1:0] real_out,
   output logic signed [WORD_BITS+1:0] imag_out
 );
 
   localparam int WIDE_BITS = WORD_BITS + 2;
+  localparam int SMALL_BITS = WIDE_BITS - 8;
+  localparam logic signed [WIDE_BITS-1:0] WORD_HIGH = (1 <<< (WORD_BITS - 1)) - 1;
+  localparam logic signed [WIDE_BITS-1:0] WORD_LOW = -(1 <<< (WORD_BITS - 1));
+  localparam logic signed [WIDE_BITS-1:0] POSITIVE_HIGH = (WORD_HIGH >>> 1) + (WORD_HIGH >>> 3) - (WORD_HIGH >>> 6);
+  localparam logic signed [WIDE_BITS-1:0] POSITIVE_LOW = (WORD_LOW >>> 1) + (WORD_LOW >>> 3) - (WORD_LOW >>> 6);
+  localparam logic signed [WIDE_BITS-1:0] NEGATIVE_HIGH = (WORD_HIGH >>> 9) + (WORD_HIGH >>> 13) + (WORD_HIGH >>> 14);
+  localparam logic signed [WIDE_BITS-1:0] NEGATIVE_LOW = (WORD_LOW >>> 9) + (WORD_LOW >>> 13) + (WORD_LOW >>> 14);
 
-  logic signed [WIDE_BITS-1:0] value [2];
-  logic signed [WIDE_BITS-1:0] positive_sum [2];
-  logic signed [WIDE_BITS-1:0] negative_sum [2];
-  logic signed [WIDE_BITS-1:0] positive_next [2];
-  logic signed [WIDE_BITS-1:0] negative_next [2];
-  logic signed [WIDE_BITS-1:0] positive_q [2];
-  logic signed [WIDE_BITS-1:0] negative_q [2];
-  logic signed [WIDE_BITS-1:0] result [2];
+  logic signed [WIDE_BITS-1:0]  value [2];
+  logic signed [WIDE_BITS-1:0]  positive_sum [2];
+  logic signed [WIDE_BITS-1:0]  negative_sum [2];
+  logic signed [WIDE_BITS-1:0]  positive_next [2];
+  logic signed [SMALL_BITS-1:0] negative_next [2];
+  logic signed [WIDE_BITS-1:0]  positive_q [2];
+  logic signed [SMALL_BITS-1:0] negative_q [2];
+  logic signed [WIDE_BITS-1:0]  result [2];
 
-  assign value[0] = WIDE_BITS'(real_in);
-  assign value[1] = WIDE_BITS'(imag_in);
+  assign value[0] = real_in;
+  assign value[1] = imag_in;
 
-  // Split the six terms into two three-input sums
+  // Split the six terms into two three-input sums; a value outside Q6.14 takes the sums of its
+  // saturated value, selected after the adders so that the saturation check runs beside them
   for (genvar p = 0; p < 2; p++) begin : g_part
+    logic high;
+    logic low;
+
+    assign high = value[p] > WORD_HIGH;
+    assign low = value[p] < WORD_LOW;
     assign positive_sum[p] = (value[p] >>> 1) + (value[p] >>> 3) - (value[p] >>> 6);
     assign negative_sum[p] = (value[p] >>> 9) + (value[p] >>> 13) + (value[p] >>> 14);
-    assign positive_next[p] = bypass ? value[p] : positive_sum[p];
-    assign negative_next[p] = bypass ? WIDE_BITS'(0) : negative_sum[p];
+
+    always_comb begin
+      if (bypass) begin
+        positive_next[p] = high ? WORD_HIGH : (low ? WORD_LOW : value[p]);
+        negative_next[p] = SMALL_BITS'(0);
+      end else if (high) begin
+        positive_next[p] = POSITIVE_HIGH;
+        negative_next[p] = SMALL_BITS'(NEGATIVE_HIGH);
+      end else if (low) begin
+        positive_next[p] = POSITIVE_LOW;
+        negative_next[p] = SMALL_BITS'(NEGATIVE_LOW);
+      end else begin
+        positive_next[p] = positive_sum[p];
+        negative_next[p] = negative_sum[p][SMALL_BITS-1:0];
+      end
+    end
   end
 
   always_ff @(posedge clk_first) begin
@@ -41,7 +68,7 @@ module sic_gain_correction
 
   // Combine the sums
   for (genvar p = 0; p < 2; p++) begin : g_combine
-    assign result[p] = positive_q[p] - negative_q[p];
+    assign result[p] = positive_q[p] - WIDE_BITS'(negative_q[p]);
   end
 
   always_ff @(posedge clk_second) begin

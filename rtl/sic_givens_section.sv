@@ -14,8 +14,8 @@ module sic_givens_section
   input  logic                        beat_update,
   input  logic                        beat_saturated,
   input  logic                        beat_local,
-  input  logic signed [WORD_BITS-1:0] beat_real,
-  input  logic signed [WORD_BITS-1:0] beat_imag,
+  input  logic signed [WORD_BITS+1:0] beat_real,
+  input  logic signed [WORD_BITS+1:0] beat_imag,
 
   // Scaled stored entry of the beat's slot
   input  logic signed [WORD_BITS+1:0] stored_real,
@@ -34,15 +34,15 @@ module sic_givens_section
   // Updated entry of the beat's slot
   output logic [2*ENTRY_BITS-1:0]     entry_value,
 
-  // Beat leaving the section, v saturated to Q6.14
+  // Beat leaving the section, v before its saturation to Q6.14
   output logic                        out_valid,
   output logic                        out_first,
   output logic [1:0]                  out_kind,
   output logic                        out_update,
   output logic                        out_saturated,
   output logic                        out_local,
-  output logic signed [WORD_BITS-1:0] out_real,
-  output logic signed [WORD_BITS-1:0] out_imag
+  output logic signed [WORD_BITS+1:0] out_real,
+  output logic signed [WORD_BITS+1:0] out_imag
 );
 
   localparam int N = MICRO_ROTATIONS;
@@ -227,37 +227,15 @@ module sic_givens_section
 
   assign entry_value = {imag_entry, real_entry};
 
-  // Saturate v; the g beat keeps its real part only
+  // Flag the saturation of v; the g beat keeps its real part only
   logic real_saturated;
   logic imag_saturated;
   logic entry_saturated;
 
-  always_comb begin
-    real_saturated = 1'b1;
-    if (real_y[N] > WORD_HIGH) begin
-      out_real = WORD_BITS'(WORD_HIGH);
-    end else if (real_y[N] < WORD_LOW) begin
-      out_real = WORD_BITS'(WORD_LOW);
-    end else begin
-      out_real = real_y[N][WORD_BITS-1:0];
-      real_saturated = 1'b0;
-    end
-  end
-
-  always_comb begin
-    imag_saturated = 1'b1;
-    if (gain[LAST]) begin
-      out_imag = '0;
-      imag_saturated = 1'b0;
-    end else if (imag_y[N] > WORD_HIGH) begin
-      out_imag = WORD_BITS'(WORD_HIGH);
-    end else if (imag_y[N] < WORD_LOW) begin
-      out_imag = WORD_BITS'(WORD_LOW);
-    end else begin
-      out_imag = imag_y[N][WORD_BITS-1:0];
-      imag_saturated = 1'b0;
-    end
-  end
+  assign real_saturated = (real_y[N] > WORD_HIGH) || (real_y[N] < WORD_LOW);
+  assign imag_saturated = !gain[LAST] && ((imag_y[N] > WORD_HIGH) || (imag_y[N] < WORD_LOW));
+  assign out_real = real_y[N];
+  assign out_imag = gain[LAST] ? WIDE_BITS'(0) : imag_y[N];
 
   assign entry_saturated = update[LAST] && !gain[LAST] && (real_entry_saturated || imag_entry_saturated);
 

@@ -22,15 +22,15 @@ module sic_phase_section
   // Stage valids of beats that read the state, indexed by cycles after the chain input register
   output logic [PHASE_DEPTH:0]        stage_reads,
 
-  // Beat leaving the section, u saturated to Q6.14
+  // Beat leaving the section, u before its saturation to Q6.14
   output logic                        out_valid,
   output logic                        out_first,
   output logic [1:0]                  out_kind,
   output logic                        out_update,
   output logic                        out_saturated,
   output logic                        out_local,
-  output logic signed [WORD_BITS-1:0] out_real,
-  output logic signed [WORD_BITS-1:0] out_imag
+  output logic signed [WORD_BITS+1:0] out_real,
+  output logic signed [WORD_BITS+1:0] out_imag
 );
 
   localparam int N = MICRO_ROTATIONS;
@@ -108,8 +108,8 @@ module sic_phase_section
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),
     .bypass     (gain[0]),
-    .real_in    (beat_data[WORD_BITS-1:0]),
-    .imag_in    (beat_data[2*WORD_BITS-1:WORD_BITS]),
+    .real_in    (WIDE_BITS'(signed'(beat_data[WORD_BITS-1:0]))),
+    .imag_in    (WIDE_BITS'(signed'(beat_data[2*WORD_BITS-1:WORD_BITS]))),
     .real_out   (corrected_real),
     .imag_out   (corrected_imag)
   );
@@ -158,33 +158,14 @@ module sic_phase_section
     assign y[m+1] = y_q;
   end
 
-  // Saturate u
+  // Flag the saturation of u; the next section's gain correction applies it
   logic real_saturated;
   logic imag_saturated;
 
-  always_comb begin
-    real_saturated = 1'b1;
-    if (x[N] > WORD_HIGH) begin
-      out_real = WORD_BITS'(WORD_HIGH);
-    end else if (x[N] < WORD_LOW) begin
-      out_real = WORD_BITS'(WORD_LOW);
-    end else begin
-      out_real = x[N][WORD_BITS-1:0];
-      real_saturated = 1'b0;
-    end
-  end
-
-  always_comb begin
-    imag_saturated = 1'b1;
-    if (y[N] > WORD_HIGH) begin
-      out_imag = WORD_BITS'(WORD_HIGH);
-    end else if (y[N] < WORD_LOW) begin
-      out_imag = WORD_BITS'(WORD_LOW);
-    end else begin
-      out_imag = y[N][WORD_BITS-1:0];
-      imag_saturated = 1'b0;
-    end
-  end
+  assign real_saturated = (x[N] > WORD_HIGH) || (x[N] < WORD_LOW);
+  assign imag_saturated = (y[N] > WORD_HIGH) || (y[N] < WORD_LOW);
+  assign out_real = x[N];
+  assign out_imag = y[N];
 
   assign out_valid = valid[LAST];
   assign out_first = first[LAST];

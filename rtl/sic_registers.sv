@@ -6,7 +6,6 @@ module sic_registers
   input  logic                     clk,
   input  logic                     axil_clk,
   input  logic                     register_reset,
-  input  logic                     main_reset,
   input  logic                     main_in_reset,
 
   // AXI4-Lite slave
@@ -99,9 +98,7 @@ module sic_registers
   // Saturation report across the domains
   logic                     saturation_toggle;
   logic [3:0]               saturation_last;
-  logic                     saturation_sampled;
   logic                     saturation_taken;
-  logic [3:0]               saturation_index;
 
   // Clear request across the domains
   logic                     clear_seen;
@@ -229,7 +226,7 @@ module sic_registers
         discard_sticky <= 1'b0;
       end
       for (int s = 0; s < SUBBANDS; s++) begin
-        if (saturation_sampled != saturation_taken && saturation_index == 4'(s)) begin
+        if (saturation_toggle != saturation_taken && saturation_last == 4'(s)) begin
           saturation[s] <= 1'b1;
         end else if (write_ready && write_address == ADDRESS_SATURATION && write_bits[s]) begin
           saturation[s] <= 1'b0;
@@ -346,26 +343,17 @@ module sic_registers
 
   always_ff @(posedge axil_clk) begin
     if (register_reset) begin
-      saturation_sampled <= 1'b0;
       saturation_taken <= 1'b0;
-      saturation_index <= 4'd0;
     end else begin
-      saturation_sampled <= saturation_toggle;
-      saturation_taken <= saturation_sampled;
-      saturation_index <= saturation_last;
+      saturation_taken <= saturation_toggle;
     end
   end
 
   // Pass settings to the main domain
-  // A clear request is a toggle in the register domain; the main domain turns
-  // each change into one clk pulse.
-  always_ff @(posedge clk) begin
-    if (main_reset) begin
-      enable <= 1'b0;
-    end else begin
-      enable <= control_enable;
-    end
-  end
+  // The main domain reads the register-domain flops directly. A clear request
+  // is a toggle there, and the main domain turns each change into one clk
+  // pulse.
+  assign enable = control_enable;
 
   always_ff @(posedge clk) begin
     if (register_reset) begin

@@ -36,6 +36,7 @@ module sic_residual_buffer
   logic                  write_enable;
   logic                  advance;
   logic                  load;
+  logic                  port_valid;
 
   logic [31:0]           entry [DEPTH];
   logic [DEPTH-1:0]      entry_clk;
@@ -92,20 +93,23 @@ module sic_residual_buffer
   // Drive the port
   // m_res_tready reaches only the load enable of the port register, so the
   // port stays at full rate with its other inputs and outputs on flops.
-  assign advance = !m_res_tvalid || m_res_tready;
+  assign advance = !port_valid || m_res_tready;
   assign load = advance && occupied != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_res_tvalid <= 1'b0;
+      port_valid <= 1'b0;
       read_pointer <= '0;
     end else if (advance) begin
-      m_res_tvalid <= occupied != '0;
+      port_valid <= occupied != '0;
       if (load) begin
         read_pointer <= read_pointer + 1'b1;
       end
     end
   end
+
+  // Drop TVALID in the cycle the synchronized reset rises
+  assign m_res_tvalid = port_valid && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -34,6 +34,7 @@ module sic_stream_collector
 
   localparam int BEATS = 16;
 
+  logic                  ready;
   logic                  beat_valid;
   logic [31:0]           beat_data;
   logic [TUSER_BITS-1:0] beat_user;
@@ -66,7 +67,7 @@ module sic_stream_collector
     if (reset) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= s_tvalid && s_tready;
+      beat_valid <= s_tvalid && ready;
     end
   end
 
@@ -166,11 +167,14 @@ module sic_stream_collector
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      s_tready <= array_ready && room > {5'd0, s_tready};
+      ready <= array_ready && room > {5'd0, ready};
     end
   end
+
+  // Drop TREADY in the cycle the synchronized reset rises
+  assign s_tready = ready && !reset;
 
   // Store the beats
   for (genvar e = 0; e < 2 * BEATS; e++) begin : g_entry

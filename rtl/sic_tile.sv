@@ -128,8 +128,8 @@ module sic_tile
   logic                           phase_update;
   logic                           phase_saturated;
   logic                           phase_local;
-  logic signed [WORD_BITS-1:0]    phase_real;
-  logic signed [WORD_BITS-1:0]    phase_imag;
+  logic signed [WORD_BITS+1:0]    phase_real;
+  logic signed [WORD_BITS+1:0]    phase_imag;
 
   sic_phase_section u_phase (
     .clk            (clk),
@@ -186,8 +186,8 @@ module sic_tile
   logic                           givens_update;
   logic                           givens_saturated;
   logic                           givens_local;
-  logic signed [WORD_BITS-1:0]    givens_real;
-  logic signed [WORD_BITS-1:0]    givens_imag;
+  logic signed [WORD_BITS+1:0]    givens_real;
+  logic signed [WORD_BITS+1:0]    givens_imag;
 
   sic_givens_section u_givens (
     .clk             (clk),

@@ -15,7 +15,7 @@ module sic_vectoring_rotator
   // Scaled stored diagonal, aligned with the magnitude section input
   input  logic signed [WORD_BITS+1:0]    stored_diagonal,
 
-  // Direction bits, each held until the next diagonal passes its stage
+  // Direction bits, each held until the next diagonal records it
   output logic [1:0]                     quadrant,
   output logic [MICRO_ROTATIONS-1:0]     phase_bits,
   output logic [MICRO_ROTATIONS-1:0]     givens_bits,
@@ -31,6 +31,7 @@ module sic_vectoring_rotator
 
   localparam int N = MICRO_ROTATIONS;
   localparam int WIDE_BITS = WORD_BITS + 2;
+  localparam int PHASE_START = 3;
   localparam int MAGNITUDE_START = PHASE_DEPTH + 2;
   localparam int LAST = DIAGONAL_WRITE_OFFSET;
   localparam logic signed [WIDE_BITS-1:0] WORD_HIGH = (1 <<< (WORD_BITS - 1)) - 1;
@@ -39,28 +40,15 @@ module sic_vectoring_rotator
   localparam logic signed [WIDE_BITS-1:0] ENTRY_LOW = -(1 <<< (ENTRY_BITS - 1));
   localparam logic signed [ENTRY_BITS-1:0] FLOOR = ENTRY_BITS'(DIAGONAL_FLOOR);
 
-  logic [LAST:0]               valid;
-  logic [LAST:0]               update;
-  logic [LAST:0]               stage_clk;
-  logic signed [WIDE_BITS-1:0] phase_x [N+1];
-  logic signed [WIDE_BITS-1:0] phase_y [N+1];
-  logic signed [WIDE_BITS-1:0] magnitude_x [N+1];
-  logic signed [WIDE_BITS-1:0] magnitude_y [N+1];
-  logic signed [WIDE_BITS-1:0] phase_real;
-  logic signed [WIDE_BITS-1:0] phase_imag;
-  logic signed [WORD_BITS-1:0] magnitude;
-  logic                        magnitude_saturated;
-  logic                        magnitude_saturated_q;
-  logic [1:0]                  quadrant_next;
-  logic [1:0]                  quadrant_q;
-  logic signed [WIDE_BITS-1:0] turned_x_q;
-  logic signed [WIDE_BITS-1:0] turned_y_q;
+  logic [LAST:0] valid;
+  logic [LAST:0] update;
+  logic [LAST:0] stage_clk;
 
   assign valid[0] = diagonal_valid;
   assign update[0] = diagonal_update;
   assign stage_clk[0] = clk;
 
-  // Pipeline valids and modes
+  // Track the diagonal's position and mode
   for (genvar k = 1; k <= LAST; k++) begin : g_stage
     logic valid_q;
     logic update_q;
@@ -73,7 +61,6 @@ module sic_vectoring_rotator
       end
     end
 
-    // Gate each stage on the valid of the stage before it
     sic_clock_gate u_gate (
       .clk         (clk),
       .enable      (valid[k-1]),
@@ -90,92 +77,114 @@ module sic_vectoring_rotator
   end
 
   // Correct the gain of the diagonal
+  logic signed [WIDE_BITS-1:0] phase_real;
+  logic signed [WIDE_BITS-1:0] phase_imag;
+
   sic_gain_correction u_phase_gain (
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),
     .bypass     (1'b0),
-    .real_in    (diagonal_data[WORD_BITS-1:0]),
-    .imag_in    (diagonal_data[2*WORD_BITS-1:WORD_BITS]),
+    .real_in    (WIDE_BITS'(signed'(diagonal_data[WORD_BITS-1:0]))),
+    .imag_in    (WIDE_BITS'(signed'(diagonal_data[2*WORD_BITS-1:WORD_BITS]))),
     .real_out   (phase_real),
     .imag_out   (phase_imag)
   );
 
-  // Move the diagonal into the right half-plane
+  // Choose the quadrant move into the right half-plane
+  logic [1:0]                  quadrant_next;
+  logic [1:0]                  quadrant_q;
+  logic signed [WIDE_BITS-1:0] turned_x;
+  logic signed [WIDE_BITS-1:0] turned_y;
+
   always_comb begin
     if (phase_real >= 0) begin
       quadrant_next = 2'd0;
+      turned_x = phase_real;
+      turned_y = phase_imag;
     end else if (phase_imag >= 0) begin
       quadrant_next = 2'd1;
+      turned_x = phase_imag;
+      turned_y = -phase_real;
     end else begin
       quadrant_next = 2'd2;
+      turned_x = -phase_imag;
+      turned_y = phase_real;
     end
   end
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage_clk[PHASE_START]) begin
     quadrant_q <= quadrant_next;
-    case (quadrant_next)
-      2'd1: begin
-        turned_x_q <= phase_imag;
-        turned_y_q <= -phase_real;
-      end
-      2'd2: begin
-        turned_x_q <= -phase_imag;
-        turned_y_q <= phase_real;
-      end
-      default: begin
-        turned_x_q <= phase_real;
-        turned_y_q <= phase_imag;
-      end
-    endcase
   end
 
-  assign phase_x[0] = turned_x_q;
-  assign phase_y[0] = turned_y_q;
+  // Step through the phase micro-rotations on one stage; a diagonal arrives at most every 32 cycles
+  logic                        phase_enable_q;
+  logic                        phase_clk;
+  logic [3:0]                  phase_step_q;
+  logic signed [WIDE_BITS-1:0] phase_x_q;
+  logic signed [WIDE_BITS-1:0] phase_y_q;
+  logic signed [WIDE_BITS-1:0] phase_x_next;
+  logic signed [WIDE_BITS-1:0] phase_y_next;
+  logic                        phase_direction;
+  logic [N-1:0]                phase_bits_q;
 
-  // Vector the diagonal onto the real axis
-  for (genvar m = 0; m < N; m++) begin : g_phase
-    logic signed [WIDE_BITS-1:0] x_next;
-    logic signed [WIDE_BITS-1:0] y_next;
-    logic signed [WIDE_BITS-1:0] x_q;
-    logic signed [WIDE_BITS-1:0] y_q;
-    logic                        direction;
-    logic                        direction_q;
-
-    assign direction = phase_y[m] < 0;
-
-    sic_micro_rotation u_step (
-      .shift     (5'(m)),
-      .direction (direction),
-      .linear    (1'b0),
-      .hold      (1'b0),
-      .x_in      (phase_x[m]),
-      .y_in      (phase_y[m]),
-      .x_out     (x_next),
-      .y_out     (y_next)
-    );
-
-    always_ff @(posedge stage_clk[4+m]) begin
-      x_q <= x_next;
-      y_q <= y_next;
-      direction_q <= direction;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_enable_q <= 1'b0;
+    end else begin
+      phase_enable_q <= |valid[PHASE_START-2 +: N+1];
     end
+  end
 
-    assign phase_x[m+1] = x_q;
-    assign phase_y[m+1] = y_q;
-    assign phase_bits[m] = direction_q;
+  sic_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (phase_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  assign phase_direction = phase_y_q < 0;
+
+  sic_micro_rotation u_phase_step (
+    .shift     ({1'b0, phase_step_q}),
+    .direction (phase_direction),
+    .linear    (1'b0),
+    .hold      (1'b0),
+    .x_in      (phase_x_q),
+    .y_in      (phase_y_q),
+    .x_out     (phase_x_next),
+    .y_out     (phase_y_next)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    if (valid[PHASE_START-1]) begin
+      phase_x_q <= turned_x;
+      phase_y_q <= turned_y;
+      phase_step_q <= '0;
+    end else begin
+      phase_x_q <= phase_x_next;
+      phase_y_q <= phase_y_next;
+      phase_step_q <= phase_step_q + 4'd1;
+    end
+  end
+
+  // Record each phase direction bit at its step
+  for (genvar m = 0; m < N; m++) begin : g_phase_bit
+    always_ff @(posedge clk) begin
+      if (valid[PHASE_START+m]) begin
+        phase_bits_q[m] <= phase_direction;
+      end
+    end
   end
 
   // Saturate the magnitude
-  always_comb begin
-    magnitude_saturated = 1'b1;
-    if (phase_x[N] > WORD_HIGH) begin
-      magnitude = WORD_BITS'(WORD_HIGH);
-    end else if (phase_x[N] < WORD_LOW) begin
-      magnitude = WORD_BITS'(WORD_LOW);
-    end else begin
-      magnitude = phase_x[N][WORD_BITS-1:0];
-      magnitude_saturated = 1'b0;
-    end
+  logic                        magnitude_saturated;
+  logic                        magnitude_saturated_q;
+  logic signed [WIDE_BITS-1:0] magnitude_corrected;
+
+  assign magnitude_saturated = (phase_x_q > WORD_HIGH) || (phase_x_q < WORD_LOW);
+
+  always_ff @(posedge stage_clk[PHASE_DEPTH+1]) begin
+    magnitude_saturated_q <= magnitude_saturated;
   end
 
   // Correct the magnitude gain; freeze runs the linear mode without it
@@ -183,50 +192,85 @@ module sic_vectoring_rotator
     .clk_first  (stage_clk[PHASE_DEPTH+1]),
     .clk_second (stage_clk[PHASE_DEPTH+2]),
     .bypass     (!update[PHASE_DEPTH]),
-    .real_in    (magnitude),
-    .imag_in    ('0),
-    .real_out   (magnitude_y[0]),
+    .real_in    (phase_x_q),
+    .imag_in    (WIDE_BITS'(0)),
+    .real_out   (magnitude_corrected),
     .imag_out   ()
   );
 
-  assign magnitude_x[0] = stored_diagonal;
+  // Take the first magnitude step on its own adders, then step through the rest on one stage
+  logic                        magnitude_enable_q;
+  logic                        magnitude_clk;
+  logic [3:0]                  magnitude_step_q;
+  logic signed [WIDE_BITS-1:0] magnitude_x_q;
+  logic signed [WIDE_BITS-1:0] magnitude_y_q;
+  logic signed [WIDE_BITS-1:0] first_x_next;
+  logic signed [WIDE_BITS-1:0] first_y_next;
+  logic signed [WIDE_BITS-1:0] magnitude_x_next;
+  logic signed [WIDE_BITS-1:0] magnitude_y_next;
+  logic                        first_direction;
+  logic                        magnitude_direction;
+  logic [N-1:0]                givens_bits_q;
 
-  // Hold the magnitude saturation until the diagonal is written
-  always_ff @(posedge stage_clk[PHASE_DEPTH+1]) begin
-    magnitude_saturated_q <= magnitude_saturated;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      magnitude_enable_q <= 1'b0;
+    end else begin
+      magnitude_enable_q <= |valid[MAGNITUDE_START-1 +: N];
+    end
   end
 
-  // Vector the pair (scaled stored diagonal, magnitude)
-  for (genvar m = 0; m < N; m++) begin : g_magnitude
-    logic signed [WIDE_BITS-1:0] x_next;
-    logic signed [WIDE_BITS-1:0] y_next;
-    logic signed [WIDE_BITS-1:0] x_q;
-    logic signed [WIDE_BITS-1:0] y_q;
-    logic                        direction;
-    logic                        direction_q;
+  sic_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
 
-    assign direction = magnitude_y[m] < 0;
+  assign first_direction = magnitude_corrected < 0;
+  assign magnitude_direction = magnitude_y_q < 0;
 
-    sic_micro_rotation u_step (
-      .shift     (5'(m)),
-      .direction (direction),
-      .linear    (!update[MAGNITUDE_START+m]),
-      .hold      (1'b0),
-      .x_in      (magnitude_x[m]),
-      .y_in      (magnitude_y[m]),
-      .x_out     (x_next),
-      .y_out     (y_next)
-    );
+  sic_micro_rotation u_first_step (
+    .shift     (5'd0),
+    .direction (first_direction),
+    .linear    (!update[MAGNITUDE_START]),
+    .hold      (1'b0),
+    .x_in      (stored_diagonal),
+    .y_in      (magnitude_corrected),
+    .x_out     (first_x_next),
+    .y_out     (first_y_next)
+  );
 
-    always_ff @(posedge stage_clk[MAGNITUDE_START+1+m]) begin
-      x_q <= x_next;
-      y_q <= y_next;
-      direction_q <= direction;
+  sic_micro_rotation u_magnitude_step (
+    .shift     ({1'b0, magnitude_step_q}),
+    .direction (magnitude_direction),
+    .linear    (!update[MAGNITUDE_START]),
+    .hold      (1'b0),
+    .x_in      (magnitude_x_q),
+    .y_in      (magnitude_y_q),
+    .x_out     (magnitude_x_next),
+    .y_out     (magnitude_y_next)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    if (valid[MAGNITUDE_START]) begin
+      magnitude_x_q <= first_x_next;
+      magnitude_y_q <= first_y_next;
+      magnitude_step_q <= 4'd1;
+    end else begin
+      magnitude_x_q <= magnitude_x_next;
+      magnitude_y_q <= magnitude_y_next;
+      magnitude_step_q <= magnitude_step_q + 4'd1;
     end
+  end
 
-    assign magnitude_x[m+1] = x_q;
-    assign magnitude_y[m+1] = y_q;
-    assign givens_bits[m] = direction_q;
+  // Record each Givens direction bit at its step
+  for (genvar m = 0; m < N; m++) begin : g_givens_bit
+    always_ff @(posedge clk) begin
+      if (valid[MAGNITUDE_START+m]) begin
+        givens_bits_q[m] <= (m == 0) ? first_direction : magnitude_direction;
+      end
+    end
   end
 
   // Round the new diagonal
@@ -236,7 +280,7 @@ module sic_vectoring_rotator
   logic                         quotient_limit;
   logic                         saturated_q;
 
-  assign diagonal_rounded = (magnitude_x[N] + (magnitude_x[N] >= 0 ? WIDE_BITS'(8) : WIDE_BITS'(7))) >>> 4;
+  assign diagonal_rounded = (magnitude_x_q + (magnitude_x_q >= 0 ? WIDE_BITS'(8) : WIDE_BITS'(7))) >>> 4;
 
   always_comb begin
     diagonal_saturated = 1'b1;
@@ -254,13 +298,15 @@ module sic_vectoring_rotator
   assign write_value = (diagonal_entry < FLOOR) ? FLOOR : diagonal_entry;
 
   // Flag a freeze quotient at its limit of 2
-  assign quotient_limit = magnitude_y[N] > (magnitude_x[N] >>> (N - 2));
+  assign quotient_limit = magnitude_y_q > (magnitude_x_q >>> (N - 2));
 
   always_ff @(posedge stage_clk[LAST]) begin
     saturated_q <= magnitude_saturated_q | (update[LAST-1] ? diagonal_saturated : quotient_limit);
   end
 
   assign quadrant = quadrant_q;
+  assign phase_bits = phase_bits_q;
+  assign givens_bits = givens_bits_q;
   assign stage_valid = valid;
   assign stage_update = update;
   assign saturated = saturated_q;
