@@ -1,0 +1,69 @@
+// Bench constants and fail task
+
+package sic_bench_pkg;
+
+  // Register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h04;
+  localparam logic [7:0] REG_CLEAR = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_SATURATION = 8'h10;
+  localparam logic [7:0] REG_SNAPSHOTS = 8'h30;
+  localparam logic [7:0] REG_DISCARDS = 8'h3C;
+
+  localparam logic [1:0] RESP_OKAY = 2'd0;
+  localparam logic [1:0] RESP_SLVERR = 2'd2;
+
+  // Script operations, written by tb/gen_vectors.py
+  localparam int OP_END = 'h00;
+  localparam int OP_NOTE = 'h01;
+  localparam int OP_WRITE = 'h02;
+  localparam int OP_READ = 'h03;
+  localparam int OP_RELEASE = 'h04;
+  localparam int OP_WAIT_HALT = 'h05;
+  localparam int OP_WAIT = 'h06;
+  localparam int OP_WAIT_COUNT = 'h07;
+  localparam int OP_WAIT_OUTPUT = 'h08;
+  localparam int OP_READY_GAP = 'h09;
+  localparam int OP_MAIN_RESET_ASSERT = 'h0A;
+  localparam int OP_MAIN_RESET_RELEASE = 'h0B;
+  localparam int OP_AXIL_RESET_ASSERT = 'h0C;
+  localparam int OP_AXIL_RESET_RELEASE = 'h0D;
+  localparam int OP_CHECK_ACCEPTED = 'h0E;
+  localparam int OP_QUIET = 'h0F;
+  localparam int OP_SAME_EDGE = 'h10;
+  localparam int OP_THROUGHPUT = 'h11;
+  localparam int OP_CHECK_DISCARDS = 'h12;
+  localparam int OP_HEADER = 'h13;
+
+  localparam int FIGURE_SNAPSHOT = 1;
+  localparam int FIGURE_CHANGE = 2;
+
+  // Vector sizes
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_EXPECTED = 16384;
+  localparam int MAX_STEPS = 1024;
+  localparam int MAX_NOTES = 128;
+  localparam int MAX_FRAMES = MAX_BEATS / 16;
+
+  // Beat and expected-word fields
+  localparam int BEAT_LAST_BIT = 40;
+  localparam int EXPECT_OPTIONAL_BIT = 44;
+
+  // Limits from the interface description
+  localparam int SNAPSHOT_CYCLES = 32;
+  localparam int CHANGE_INTERVAL_LIMIT = 160;
+  localparam int RESET_EFFECT_EDGES = 2;
+  localparam int READY_AFTER_RESET_MIN = 18;
+  localparam int READY_AFTER_RESET_MAX = 40;
+  localparam int RESPONSE_EDGES = 2;
+  localparam int AXIL_READY_EDGES = 4;
+  localparam int EVENT_CYCLES = 4;
+
+  // End the run on the first fault
+  task automatic bench_fail(input string reason);
+    $display("BENCH FAIL: %s", reason);
+    $finish;
+  endtask
+
+endpackage

@@ -1,0 +1,71 @@
+// Input stream source
+
+module sic_stream_source
+  import sic_bench_pkg::*;
+(
+  input  logic        clk,
+  input  longint      cycle,
+  input  logic        running,
+  input  int          release_level,
+  output logic [31:0] tdata,
+  output logic [7:0]  tuser,
+  output logic        tlast,
+  output logic        tvalid,
+  input  logic        tready
+);
+
+  // Beat words: data 31:0, user 39:32, last 40, idle cycles 55:48, barrier 62:56, end 63
+  logic [63:0] beats [0:MAX_BEATS-1];
+  logic [63:0] word;
+  int index = 0;
+  int idle_left = 0;
+  int accepted = 0;
+  int frames_done = 0;
+  longint done_cycle [0:MAX_FRAMES-1];
+  logic blocked;
+  logic ended;
+  int blocked_barrier;
+
+  // Fill with end marks so that a short file ends the stream
+  task automatic load(input string path);
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      beats[i] = {1'b1, 63'd0};
+    end
+    for (int i = 0; i < MAX_FRAMES; i++) begin
+      done_cycle[i] = -1;
+    end
+    $readmemh(path, beats);
+    index = 0;
+    idle_left = int'(beats[0][55:48]);
+    accepted = 0;
+    frames_done = 0;
+  endtask
+
+  // Present the current beat unless idle or held at a barrier
+  assign word = beats[index];
+  assign ended = word[63];
+  assign blocked = !ended && (int'(word[62:56]) > release_level);
+  assign blocked_barrier = blocked ? int'(word[62:56]) : 0;
+  assign tvalid = running && !ended && !blocked && (idle_left == 0);
+  assign tdata = word[31:0];
+  assign tuser = word[39:32];
+  assign tlast = word[BEAT_LAST_BIT];
+
+  // Advance on each handshake
+  always @(posedge clk) begin
+    if (tvalid && tready) begin
+      accepted <= accepted + 1;
+      if (word[BEAT_LAST_BIT]) begin
+        if (frames_done < MAX_FRAMES) begin
+          done_cycle[frames_done] <= cycle;
+        end
+        frames_done <= frames_done + 1;
+      end
+      index <= index + 1;
+      idle_left <= int'(beats[index + 1][55:48]);
+    end else if (running && !ended && !blocked && idle_left != 0) begin
+      idle_left <= idle_left - 1;
+    end
+  end
+
+endmodule
