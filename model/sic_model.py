@@ -13,6 +13,7 @@ PORTS = 16
 SUBBANDS = 16
 SLOTS = 32
 SNAPSHOT_PERIOD = 32
+SNAPSHOT_BEATS = 32
 
 WORD_MIN = -(1 << 19)
 WORD_MAX = (1 << 19) - 1
@@ -336,12 +337,15 @@ class Canceller:
 
     process() takes one snapshot as 16 reference and 16 receive samples, each
     an (I, Q) pair of int16, and returns the 16 residuals as (I, Q) int16 pairs
-    and the snapshot's saturation flag.
+    and the snapshot's saturation flag. After each call, cosine_product holds
+    g_16 (Q6.14) and chain_output tile 15's d outputs a_p (Q6.14 pairs).
     """
 
     def __init__(self, micro_rotations=MICRO_ROTATIONS_DEFAULT):
         _check_parameters(4, 0, micro_rotations)
         self.micro_rotations = micro_rotations
+        self.cosine_product = None
+        self.chain_output = None
         self.states = np.zeros((SUBBANDS, TILES, SLOTS, 2), dtype=np.int64)
         self.main_reset()
 
@@ -396,6 +400,9 @@ class Canceller:
                 tile_id, update, exponent, n, rows[tile_id], diagonal, beat_i[1:], beat_q[1:], g)
             saturated |= tile_flag
 
+        self.cosine_product = g
+        self.chain_output = list(zip(beat_i.tolist(), beat_q.tolist()))
+
         # Form the residuals
         residuals = []
         for a_i, a_q in zip(beat_i.tolist(), beat_q.tolist()):
@@ -427,12 +434,12 @@ def package_constants(path=PACKAGE_PATH, micro_rotations=None):
 @dataclass
 class DirectionBitRule:
     micro_rotations: int
-    section_depth: int
+    phase_depth: int
+    givens_depth: int
     depth_source: str
     first_entry: int
     last_entry: int
     snapshot_period: int
-    vectoring_bits_replaced: int
     bits_must_travel: bool
     first_entry_latch_margin: int
 
@@ -440,32 +447,33 @@ class DirectionBitRule:
 def direction_bit_rule(micro_rotations, path=PACKAGE_PATH):
     """Cycles from a diagonal's arrival to the back-rotation's use of its phase bits.
 
-    The rotation unit runs one cycle behind the vectoring rotator, so beat j of
-    a snapshot (j = 1..31 after the diagonal) enters the back-rotation at
-    j + depth(phase) + depth(Givens). The vectoring rotator records the next
-    snapshot's bits SNAPSHOT_PERIOD cycles after the current ones, stage by
-    stage, so the back-rotation cannot read them in place once its use of them
-    reaches past that cycle. The section depth comes from SECTION_STAGES in
-    sic_pkg when that constant exists, else 2 input stages plus one stage per
-    micro-rotation.
+    Beat j of a snapshot (j = 1..31 after the diagonal) enters the
+    back-rotation at j + PHASE_DEPTH + GIVENS_DEPTH. The vectoring rotator's
+    phase section has the back-rotation's stage layout and records the next
+    snapshot's bits SNAPSHOT_PERIOD cycles after the current ones, so reading
+    them in place is correct only for beats that enter before that cycle. The
+    depths come from sic_pkg when it defines them, else each section is taken
+    as 2 input stages plus one stage per micro-rotation.
     """
     constants = package_constants(path, micro_rotations) if os.path.exists(path) else {}
-    if "SECTION_STAGES" in constants:
-        depth = constants["SECTION_STAGES"]
-        source = "sic_pkg SECTION_STAGES"
+    if "PHASE_DEPTH" in constants and "GIVENS_DEPTH" in constants:
+        phase_depth = constants["PHASE_DEPTH"]
+        givens_depth = constants["GIVENS_DEPTH"]
+        source = "sic_pkg"
     else:
-        depth = 2 + micro_rotations
+        phase_depth = 2 + micro_rotations
+        givens_depth = 2 + micro_rotations
         source = "2 input stages + micro-rotations"
-    first_entry = 1 + 2 * depth
-    last_entry = (SNAPSHOT_PERIOD - 1) + 2 * depth
+    first_entry = 1 + phase_depth + givens_depth
+    last_entry = (SNAPSHOT_BEATS - 1) + phase_depth + givens_depth
     return DirectionBitRule(
         micro_rotations=micro_rotations,
-        section_depth=depth,
+        phase_depth=phase_depth,
+        givens_depth=givens_depth,
         depth_source=source,
         first_entry=first_entry,
         last_entry=last_entry,
         snapshot_period=SNAPSHOT_PERIOD,
-        vectoring_bits_replaced=SNAPSHOT_PERIOD,
         bits_must_travel=last_entry >= SNAPSHOT_PERIOD,
         first_entry_latch_margin=SNAPSHOT_PERIOD - first_entry,
     )

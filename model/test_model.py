@@ -1,0 +1,475 @@
+# Reference model tests
+
+import math
+import os
+import sys
+import time
+import traceback
+from fractions import Fraction
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sic_model as sic
+
+FULL_SCALE = 32768
+SETTLE_SNAPSHOTS = 800
+MEASURE_SNAPSHOTS = 200
+CONVERGED_CANCELLERS = {}
+
+
+# Stimulus helpers
+
+def to_samples(values):
+    out = []
+    for value in values:
+        real = int(np.clip(round(value.real * FULL_SCALE), sic.SAMPLE_MIN, sic.SAMPLE_MAX))
+        imag = int(np.clip(round(value.imag * FULL_SCALE), sic.SAMPLE_MIN, sic.SAMPLE_MAX))
+        out.append((real, imag))
+    return out
+
+
+def to_complex(samples):
+    return np.array([real + 1j * imag for real, imag in samples])
+
+
+def leakage_matrix(seed=1):
+    rng = np.random.default_rng(seed)
+    return (rng.normal(size=(16, 16)) + 1j * rng.normal(size=(16, 16))) / math.sqrt(2 * 16)
+
+
+def random_streams(rng, rms):
+    return (rng.normal(size=16) + 1j * rng.normal(size=16)) * (rms / math.sqrt(2))
+
+
+def power_db(signal_power, residual_power):
+    return 10 * math.log10(signal_power / max(residual_power, 1e-30))
+
+
+def train(canceller, exponent, shift, leakage, rms, snapshots, seed, stream_hook=None, subband=0):
+    """Run update snapshots; return the cancellation over the last MEASURE_SNAPSHOTS and the flag."""
+    rng = np.random.default_rng(seed)
+    receive_power = 0.0
+    residual_power = 0.0
+    saturated = False
+    for index in range(snapshots):
+        x = random_streams(rng, rms)
+        if stream_hook:
+            x = stream_hook(rng, x)
+        x_samples = to_samples(x)
+        d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+        residuals, flag = canceller.process(subband, 1, exponent, shift, x_samples, d_samples)
+        saturated |= flag
+        if index >= snapshots - MEASURE_SNAPSHOTS:
+            receive_power += np.sum(np.abs(to_complex(d_samples)) ** 2)
+            residual_power += np.sum(np.abs(to_complex(residuals)) ** 2)
+    return power_db(receive_power, residual_power), saturated
+
+
+def freeze_cancellation(canceller, exponent, shift, leakage, rms, snapshots, seed, subband=0):
+    rng = np.random.default_rng(seed)
+    receive_power = 0.0
+    residual_power = 0.0
+    for _ in range(snapshots):
+        x_samples = to_samples(random_streams(rng, rms))
+        d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+        residuals, _ = canceller.process(subband, 0, exponent, shift, x_samples, d_samples)
+        receive_power += np.sum(np.abs(to_complex(d_samples)) ** 2)
+        residual_power += np.sum(np.abs(to_complex(residuals)) ** 2)
+    return power_db(receive_power, residual_power)
+
+
+def forward_substitution(canceller, subband, shift, x_samples, d_samples):
+    """Floating-point d - W x with the stored weights, in residual LSB."""
+    rows = canceller.states[subband].astype(float) / 1024
+    chain = np.concatenate((
+        [complex(sic.rnd_in(a), sic.rnd_in(b)) for a, b in x_samples],
+        [complex(sic.receive_input(a, shift), sic.receive_input(b, shift)) for a, b in d_samples],
+    )) / 16384
+    for i in range(sic.TILES):
+        quotient = chain[i] / rows[i, i, 0]
+        entries = rows[i, i + 1:, 0] + 1j * rows[i, i + 1:, 1]
+        chain[i + 1:] -= quotient * entries
+    return chain[16:] * FULL_SCALE / 2 ** shift
+
+
+def converged(exponent):
+    """A canceller trained on the standard leakage at -9 dBFS, shared by several tests."""
+    if exponent not in CONVERGED_CANCELLERS:
+        canceller = sic.Canceller()
+        cancellation, saturated = train(canceller, exponent, 0, leakage_matrix(), 0.35,
+                                        SETTLE_SNAPSHOTS, seed=10 + exponent)
+        CONVERGED_CANCELLERS[exponent] = (canceller, cancellation, saturated)
+    return CONVERGED_CANCELLERS[exponent]
+
+
+# Helpers of the Arithmetic section
+
+def test_helpers():
+    assert [sic.rnd_in(s) for s in (3, 2, 1, 0, -1, -2, -3)] == [2, 1, 1, 0, -1, -1, -2]
+    assert [sic.rnd16(v) for v in (8, 7, -8, -9, 24, -24)] == [1, 0, -1, -1, 2, -2]
+    assert sic.rnd16((1 << 19) - 1) == sic.ENTRY_MAX
+    assert sic.rnd16(-(1 << 19)) == sic.ENTRY_MIN
+    assert sic.sat20(1 << 20) == sic.WORD_MAX and sic.sat20(-(1 << 20)) == sic.WORD_MIN
+    value = 1 << 18
+    assert abs(sic.C(value) / value - 0.6072388) < 1e-6
+    assert sic.C(-1) == 2, "floor shifts turn C(-1) positive"
+    assert sic.receive_input(-32768, 5) == -(1 << 19)
+    assert sic.residual_output(1 << 14, 3, 0) == (6, False)
+    assert sic.residual_output(1 << 14, -3, 1) == (-3, False)
+    assert sic.residual_output(1 << 14, 1 << 19, 0) == (sic.SAMPLE_MAX, True)
+    print("  helpers match the worked values")
+
+
+# Finding R4: forgetting scale
+
+def test_forgetting_scale():
+    for k in range(4, 9):
+        epsilon = Fraction(1, 2 ** k)
+        series = 1 - epsilon / 2 - epsilon ** 2 / 8 - epsilon ** 3 / 16
+        error = abs(float(series) - math.sqrt(1 - 2.0 ** -k))
+        assert series == 1 - Fraction(1, 2 ** (k + 1)) - Fraction(1, 2 ** (2 * k + 3)) - Fraction(1, 2 ** (3 * k + 4))
+        assert error < 2.0 ** -20, f"k={k}: series error {error:.3g}"
+        print(f"  k={k}: series error {error:.3g} (bound {2.0 ** -20:.3g}), kept shifts {sic.scale_shifts(k)}")
+
+    two_term = 1 - 2.0 ** -5 - 2.0 ** -11
+    print(f"  two-term scale at k=4 is off by {abs(two_term - math.sqrt(15 / 16)):.3g}")
+    assert abs(two_term - math.sqrt(15 / 16)) > 2.0 ** -16
+
+    expected = {4: [5, 11, 16], 5: [6, 13], 6: [7, 15], 7: [8, 17], 8: [9]}
+    words = np.arange(sic.WORD_MIN, sic.WORD_MAX + 1, dtype=np.int64)
+    for k in range(4, 9):
+        assert sic.scale_shifts(k) == expected[k]
+        scaled = sic.S_k(words, k)
+        full = words - (words >> (k + 1)) - (words >> (2 * k + 3)) - (words >> (3 * k + 4))
+        dropped = [shift for shift in (k + 1, 2 * k + 3, 3 * k + 4) if shift >= 19]
+        positive = words >= 0
+        assert np.array_equal(scaled[positive], full[positive]), "a dropped term is not zero for v >= 0"
+        assert np.all(scaled[~positive] - full[~positive] == -len(dropped)), "dropped terms of v < 0 are -1 each"
+        error = np.abs(scaled - words * math.sqrt(1 - 2.0 ** -k))
+        assert error.max() < 4, f"k={k}: S_k off by {error.max():.2f} LSB"
+        assert sic.S_k(int(words[12345]), k) == int(scaled[12345])
+    print("  dropped-term rule holds over every 20-bit word, S_k within 4 LSB of v sqrt(lambda)")
+
+
+# Tile entry point against the array
+
+def test_tile_chain_matches_canceller():
+    rng = np.random.default_rng(3)
+    leakage = leakage_matrix()
+    canceller = sic.Canceller()
+    train(canceller, 6, 2, leakage, 0.3, 40, seed=4)
+    states = canceller.state(0)
+    for update in (1, 0):
+        x_samples = to_samples(random_streams(rng, 0.3))
+        d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+        beats = [(sic.rnd_in(a), sic.rnd_in(b)) for a, b in x_samples]
+        beats += [(sic.receive_input(a, 2), sic.receive_input(b, 2)) for a, b in d_samples]
+        flags = [False] * len(beats)
+        new_states = []
+        for tile_id in range(sic.TILES):
+            result = sic.tile_step(tile_id, update, 6, states[tile_id], beats, flags)
+            new_states.append(result.state)
+            if update == 0:
+                assert result.state == states[tile_id], "freeze wrote the state"
+            beats = result.beats
+            flags = result.saturated_beats
+        g = beats[-1][0]
+        expected = [(sic.residual_output(g, a, 2)[0], sic.residual_output(g, b, 2)[0]) for a, b in beats[:-1]]
+        residuals, _ = canceller.process(0, update, 6, 2, x_samples, d_samples)
+        assert residuals == expected, "tile chain and canceller differ"
+        assert canceller.state(0) == new_states
+        states = new_states
+    print("  16 tile_step calls give the canceller's residuals and states, update and freeze")
+
+
+# Clear, load and reset rules
+
+def test_clear_rules():
+    rng = np.random.default_rng(7)
+    canceller = sic.Canceller()
+    snapshot = lambda: (to_samples(random_streams(rng, 0.3)), to_samples(random_streams(rng, 0.3)))
+
+    def is_cleared(subband):
+        return all(canceller.state(subband)[t] == sic.cleared_state(t) for t in range(16))
+
+    x, d = snapshot()
+    canceller.process(0, 0, 6, 0, x, d)
+    assert is_cleared(0), "first load after reset is not a cleared state"
+    canceller.process(0, 1, 6, 0, x, d)
+    trained = canceller.state(0)
+    assert not is_cleared(0)
+
+    canceller.clear(1)
+    canceller.process(0, 0, 6, 0, x, d)
+    assert canceller.state(0) == trained, "clear took effect without a load"
+    canceller.process(1, 1, 6, 0, x, d)
+    canceller.process(0, 0, 6, 0, x, d)
+    assert is_cleared(0), "clear did not take effect at the next load"
+
+    canceller.process(0, 1, 6, 0, x, d)
+    trained = canceller.state(0)
+    canceller.process(1, 1, 6, 0, x, d)
+    canceller.process(0, 0, 6, 0, x, d)
+    assert canceller.state(0) == trained, "A, B, A lost the state of A"
+
+    canceller.main_reset()
+    canceller.process(0, 0, 6, 0, x, d)
+    assert is_cleared(0), "main reset did not mark the loaded subband"
+    print("  clear waits for a load, A, B, A keeps A, main reset clears every subband")
+
+
+# Finding R1: direction bits
+
+def test_direction_bit_rule():
+    print("  n  phase givens  first entry  last entry  latch margin  source")
+    for n in range(10, 15):
+        rule = sic.direction_bit_rule(n)
+        print(f"  {n:2d}  {rule.phase_depth:5d} {rule.givens_depth:6d}  {rule.first_entry:11d}"
+              f"  {rule.last_entry:10d}  {rule.first_entry_latch_margin:12d}  {rule.depth_source}")
+        assert rule.last_entry > sic.SNAPSHOT_PERIOD
+        assert rule.bits_must_travel
+        assert rule.phase_depth < sic.SNAPSHOT_PERIOD and rule.givens_depth < sic.SNAPSHOT_PERIOD
+    assert sic.direction_bit_rule(14).first_entry > sic.SNAPSHOT_PERIOD
+
+
+def test_direction_bits_travel_with_snapshot():
+    rng = np.random.default_rng(8)
+    state = [(0, 0)] + [(int(a), int(b)) for a, b in rng.integers(-4000, 4000, size=(31, 2))]
+    state[0] = (3000, 0)
+    beats = [(3000, 200)] + [(int(a), int(b)) for a, b in rng.integers(-6000, 6000, size=(31, 2))]
+    rotated = [(-200, 3000)] + beats[1:]
+    first = sic.tile_step(0, 0, 6, state, beats)
+    second = sic.tile_step(0, 0, 6, state, rotated)
+    assert first.quadrant == 0 and second.quadrant == 1
+    assert max(abs(a - c) + abs(b - e) for (a, b), (c, e) in zip(first.beats, second.beats)) > 1000
+    print("  diagonals 90 degrees apart give different outputs, so each snapshot needs its own bits")
+
+
+# Convergence
+
+def test_convergence():
+    for exponent in (4, 8):
+        canceller, cancellation, saturated = converged(exponent)
+        print(f"  k={exponent}: update residual {cancellation:.1f} dB below the receive power")
+        assert not saturated
+        assert cancellation > 20, f"k={exponent}: only {cancellation:.1f} dB"
+
+
+def test_convergence_level_dependence():
+    for exponent in (4, 8):
+        cancellation, _ = train(sic.Canceller(), exponent, 0, leakage_matrix(), 0.035,
+                                SETTLE_SNAPSHOTS, seed=20 + exponent)
+        print(f"  k={exponent}: at -29 dBFS the update residual is {cancellation:.1f} dB below")
+        assert cancellation > 20, f"k={exponent}: only {cancellation:.1f} dB at -29 dBFS"
+
+
+# Freeze
+
+def test_freeze_uses_stored_weights():
+    rng = np.random.default_rng(30)
+    leakage = leakage_matrix()
+    for exponent in (4, 8):
+        canceller, _, _ = converged(exponent)
+        before = canceller.state(0)
+        worst = 0.0
+        worst_bound = 0.0
+        for _ in range(50):
+            x_samples = to_samples(random_streams(rng, 0.35))
+            d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+            expected = forward_substitution(canceller, 0, 0, x_samples, d_samples)
+            residuals, _ = canceller.process(0, 0, exponent, 0, x_samples, d_samples)
+            error = np.abs(to_complex(residuals) - expected)
+
+            # Bound each port by the quotient resolution times its stored terms plus 16 LSB per tile
+            terms = np.abs(canceller.states[0, :, 16:, 0] + 1j * canceller.states[0, :, 16:, 1]) / 1024
+            bound = terms.sum(axis=0) * 2.0 ** -(canceller.micro_rotations - 1) * FULL_SCALE + 16 * 16
+            worst = max(worst, float(error.max()))
+            worst_bound = max(worst_bound, float(bound.max()))
+            assert np.all(error <= bound), f"k={exponent}: freeze off by {error.max():.0f} LSB"
+        assert canceller.state(0) == before, "freeze wrote the state"
+        cancellation = freeze_cancellation(canceller, exponent, 0, leakage, 0.35, 100, seed=31)
+        print(f"  k={exponent}: freeze within {worst:.0f} LSB of d - W x with the stored weights"
+              f" (bound {worst_bound:.0f}), a priori residual {cancellation:.1f} dB below d")
+
+
+def test_freeze_against_true_leakage():
+    rng = np.random.default_rng(32)
+    leakage = leakage_matrix()
+    for exponent in (4, 8):
+        canceller, _, _ = converged(exponent)
+        worst = 0
+        for _ in range(20):
+            x_samples = to_samples(random_streams(rng, 0.35))
+            d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+            exact = to_complex(d_samples) - leakage @ to_complex(x_samples)
+            residuals, _ = canceller.process(0, 0, exponent, 0, x_samples, d_samples)
+            worst = max(worst, float(np.abs(to_complex(residuals) - exact).max()))
+        print(f"  k={exponent}: freeze differs from d - W x (true W) by up to {worst:.0f} LSB")
+        assert worst <= 8, f"k={exponent}: {worst:.0f} LSB from d - W x"
+
+
+def test_freeze_cleared_subband():
+    rng = np.random.default_rng(33)
+    canceller = sic.Canceller()
+    worst = 0.0
+    for _ in range(20):
+        x_samples = to_samples(random_streams(rng, 0.35))
+        d_samples = to_samples(random_streams(rng, 0.35))
+        residuals, _ = canceller.process(5, 0, 8, 0, x_samples, d_samples)
+        worst = max(worst, float(np.abs(to_complex(residuals) - to_complex(d_samples)).max()))
+    print(f"  a cleared subband in freeze returns d within {worst:.0f} LSB")
+    assert worst <= 8, f"cleared freeze off by {worst:.0f} LSB"
+
+
+# Silent and weak streams
+
+def silent_stream(rng, x):
+    x[5] = 0
+    return x
+
+
+def weak_stream(rng, x):
+    x[5] = complex(rng.integers(-10, 11), rng.integers(-10, 11)) / FULL_SCALE
+    return x
+
+
+def stream_case(hook):
+    """Update and freeze cancellation, flag, r55 and cosine product for one x5 case."""
+    leakage = leakage_matrix()
+    canceller = sic.Canceller()
+    update, saturated = train(canceller, 8, 0, leakage, 0.35, 500, seed=40, stream_hook=hook)
+    cosine = canceller.cosine_product / sic.UNIT_GAIN
+    rng = np.random.default_rng(41)
+    receive_power = 0.0
+    residual_power = 0.0
+    for _ in range(50):
+        x = random_streams(rng, 0.35)
+        if hook:
+            x = hook(rng, x)
+        x_samples = to_samples(x)
+        d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+        residuals, flag = canceller.process(0, 0, 8, 0, x_samples, d_samples)
+        saturated |= flag
+        receive_power += np.sum(np.abs(to_complex(d_samples)) ** 2)
+        residual_power += np.sum(np.abs(to_complex(residuals)) ** 2)
+    freeze = power_db(receive_power, residual_power)
+    return update, freeze, saturated, canceller.state(0)[5][5][0], cosine
+
+
+def test_silent_and_weak_streams():
+    reference = stream_case(None)
+    print(f"  all streams: update {reference[0]:.1f} dB, freeze {reference[1]:.1f} dB, g16 {reference[4]:.3f}")
+    for name, hook in (("silent", silent_stream), ("weak", weak_stream)):
+        update, freeze, saturated, diagonal, cosine = stream_case(hook)
+        print(f"  {name} x5: update {update:.1f} dB, freeze {freeze:.1f} dB, r55 = {diagonal}, g16 {cosine:.3f}")
+        assert not saturated
+        assert diagonal >= sic.DIAGONAL_FLOOR
+        assert cosine > 0.8
+        assert update > reference[0] - 3 and freeze > reference[1] - 3
+
+    # Remove the floor once to show that the checks catch a zero diagonal
+    saved = sic.DIAGONAL_FLOOR
+    sic.DIAGONAL_FLOOR = 0
+    try:
+        update, freeze, _, diagonal, cosine = stream_case(silent_stream)
+    finally:
+        sic.DIAGONAL_FLOOR = saved
+    print(f"  without the floor, silent x5: update {update:.1f} dB, freeze {freeze:.1f} dB,"
+          f" r55 = {diagonal}, g16 {cosine:.3f}")
+    assert diagonal == 0 and cosine < 0.5 and freeze < reference[1] - 3
+
+
+# Receive gain shift
+
+def test_gain_shift():
+    print("  smallest learned leakage 2^(k/2 - 11 - G) in dBFS")
+    print("  k   " + "".join(f"  G={shift:<4d}" for shift in range(6)))
+    for exponent in range(4, 9):
+        levels = [sic.to_dbfs(sic.smallest_learned_leakage(exponent, shift)) for shift in range(6)]
+        print(f"  {exponent}   " + "".join(f"{level:8.1f}" for level in levels))
+    assert sic.to_dbfs(sic.smallest_learned_leakage(8, 0)) > -48 > sic.to_dbfs(sic.smallest_learned_leakage(8, 4))
+
+    leakage = leakage_matrix() * (10 ** (-48 / 20) / 0.35)
+    results = {}
+    for shift in (0, 4):
+        canceller = sic.Canceller()
+        update, _ = train(canceller, 8, shift, leakage, 0.35, 1200, seed=50)
+        results[shift] = freeze_cancellation(canceller, 8, shift, leakage, 0.35, 100, seed=51)
+        print(f"  k=8, -48 dBFS, G={shift}: freeze {results[shift]:.1f} dB, update {update:.1f} dB")
+    assert results[4] > 6, "leakage at -48 dBFS not learned with G=4"
+    assert results[0] < 3, "leakage at -48 dBFS learned with G=0"
+
+
+# Saturation limit
+
+def test_saturation_limit():
+    exponent = 8
+    shift = 1
+    limit = sic.saturation_level(exponent, shift)
+    print(f"  k={exponent}, G={shift}: receive terms reach 32 at |d| = {limit:.2f}")
+    for level, expect in ((0.7, False), (math.sqrt(2) * 32767 / 32768, True)):
+        rng = np.random.default_rng(60)
+        canceller = sic.Canceller()
+        flagged = False
+        for _ in range(1500):
+            phases = rng.integers(0, 4, size=16)
+            x = 0.5 * np.exp(1j * (np.pi / 4 + np.pi / 2 * phases))
+            x[1:] *= 0.2
+            x_samples = to_samples(x)
+            d_value = to_complex(x_samples[:1])[0] / abs(to_complex(x_samples[:1])[0]) * level
+            d_samples = to_samples([d_value] * 16)
+            _, flag = canceller.process(0, 1, exponent, shift, x_samples, d_samples)
+            flagged |= flag
+        terms = canceller.states[0, 0, 16:, :]
+        peak = np.abs(terms).max() / 1024
+        predicted = 2 ** (exponent / 2 + shift) * level
+        print(f"  |d| = {level:.2f}: flag {flagged}, largest stored rail {peak:.2f}, predicted magnitude {predicted:.1f}")
+        assert flagged == expect
+
+
+# Speed
+
+def test_speed():
+    rng = np.random.default_rng(70)
+    canceller = sic.Canceller()
+    leakage = leakage_matrix()
+    snapshots = [to_samples(random_streams(rng, 0.3)) for _ in range(100)]
+    start = time.perf_counter()
+    for x_samples in snapshots:
+        d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+        canceller.process(3, 1, 6, 0, x_samples, d_samples)
+    elapsed = (time.perf_counter() - start) / len(snapshots)
+    print(f"  {elapsed * 1e3:.1f} ms per snapshot")
+    assert elapsed < 0.020
+
+
+# Runner
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    passed = 0
+    failed = []
+    for name, function in tests:
+        print(f"{name}")
+        start = time.perf_counter()
+        try:
+            function()
+        except AssertionError as error:
+            failed.append(name)
+            print(f"  FAIL {name}: {error}")
+        except Exception:
+            failed.append(name)
+            traceback.print_exc()
+            print(f"  FAIL {name}: exception")
+        else:
+            passed += 1
+            print(f"  ok ({time.perf_counter() - start:.1f} s)")
+    if failed:
+        print("failed: " + ", ".join(failed))
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
