@@ -705,3 +705,60 @@ field       bits   meaning
 ``word``    3      state word index w
 ``data``    128    payload: entries 4w to 4w+3
 ==========  =====  ===================================================
+
+Saturation limit
+----------------
+
+Stored entries are Q6.10 and saturate at 32. For a reference stream of
+steady magnitude ``abs(x)`` the diagonal tends to ``2^(k/2) * abs(x)``,
+because the sum of lambda^n is 2^k, and an entry of R never exceeds the
+diagonal of its column. A reference sample reaches at most sqrt(2)
+(I = Q = -1), so the diagonal stays below 16 x 1.414 = 22.6 at k = 8 and R
+never saturates.
+
+The projected receive terms set the limit. Receive samples enter the chain
+multiplied by 2^G, so when a port's leakage d = w x_0 comes from one stream,
+the term in tile 0 tends to ``r_00 * 2^G * w``, of magnitude
+``2^(k/2 + G) * abs(d)``. Leakage spread over several streams gives smaller
+terms, since their squares add up to the same total, so one stream is the
+worst case. A rail saturates when its share of the term reaches 32, so the
+receive magnitude must stay below::
+
+    abs(d) = 2^(5 - k/2 - G)
+
+for leakage that lies on a rail in tile 0's frame, and up to sqrt(2) times
+more at 45 degrees. From a cleared load the term grows as
+``sqrt(1 - lambda^n)`` after n updates, so a receive level a factor ``a``
+above the limit raises the flag after about ``-2^k * ln(1 - 1/a^2)``
+snapshots.
+
+The limit in dBFS, with full scale at a magnitude of 1.0. A dash marks a
+limit above the largest complex sample (+3.0 dBFS), which cannot be reached.
+
+=====  ======  ======  ======  ======  ======  ======
+k      G = 0   G = 1   G = 2   G = 3   G = 4   G = 5
+=====  ======  ======  ======  ======  ======  ======
+4      -       -       -       0.0     -6.0    -12.0
+5      -       -       +3.0    -3.0    -9.0    -15.1
+6      -       -       0.0     -6.0    -12.0   -18.1
+7      -       +3.0    -3.0    -9.0    -15.1   -21.1
+8      -       0.0     -6.0    -12.0   -18.1   -24.1
+=====  ======  ======  ======  ======  ======  ======
+
+At G = 0 no receive level reaches the limit for any k, and the gain shift
+trades this margin for the learning floor of section Receive gain shift.
+
+The testbench checks both sides at k = 8 and G = 1, with x_0 of constant
+magnitude and d_p in phase with x_0, so that the terms lie on the I rail:
+
+=====================================  ===========  ================  ==================
+receive level                          abs(d)       term tends to     flag
+=====================================  ===========  ================  ==================
+0.7 of full scale                      0.70         22.4              never
+full-scale complex (I, Q = +-32767)    1.414        45.3              from snapshot 178
+=====================================  ===========  ================  ==================
+
+The model gives a largest stored term of 22.2 after 1,500 snapshots at 0.7
+and raises the flag at snapshot 178 at full scale. A bench that cannot run
+several hundred snapshots uses k = 4 and G = 4 (limit 0.5) with the same
+ratios, 0.35 and 0.7, where the flag rises at snapshot 12.
