@@ -711,10 +711,10 @@ Saturation limit
 
 Stored entries are Q6.10 and saturate at 32. For a reference stream of
 steady magnitude ``abs(x)`` the diagonal tends to ``2^(k/2) * abs(x)``,
-because the sum of lambda^n is 2^k, and an entry of R never exceeds the
-diagonal of its column. A reference sample reaches at most sqrt(2)
-(I = Q = -1), so the diagonal stays below 16 x 1.414 = 22.6 at k = 8 and R
-never saturates.
+because the sum of lambda^n is 2^k. No entry of R exceeds the root of its
+stream's weighted energy, which has the same bound. A reference sample
+reaches at most sqrt(2) (I = Q = -1), so the diagonal stays below
+16 x 1.414 = 22.6 at k = 8 and R never saturates.
 
 The projected receive terms set the limit. Receive samples enter the chain
 multiplied by 2^G, so when a port's leakage d = w x_0 comes from one stream,
@@ -733,7 +733,8 @@ above the limit raises the flag after about ``-2^k * ln(1 - 1/a^2)``
 snapshots.
 
 The limit in dBFS, with full scale at a magnitude of 1.0. A dash marks a
-limit above the largest complex sample (+3.0 dBFS), which cannot be reached.
+limit that no complex sample reaches. The largest complex sample lies
+within 0.001 dB of the two limits shown as +3.0.
 
 =====  ======  ======  ======  ======  ======  ======
 k      G = 0   G = 1   G = 2   G = 3   G = 4   G = 5
