@@ -21,8 +21,6 @@ module sic_forgetting_scale
   logic signed [WIDE_BITS-1:0] first_term [2];
   logic signed [WIDE_BITS-1:0] second_term [2];
   logic signed [WIDE_BITS-1:0] third_term [2];
-  logic signed [WIDE_BITS-1:0]  kept_q [2];
-  logic signed [SMALL_BITS-1:0] removed_q [2];
   logic signed [WIDE_BITS-1:0] result [2];
 
   // Clamp the exponent to 4..8
@@ -73,16 +71,17 @@ module sic_forgetting_scale
     end
   end
 
-  always_ff @(posedge clk_first) begin
-    for (int p = 0; p < 2; p++) begin
-      kept_q[p] <= value[p] - first_term[p];
-      removed_q[p] <= SMALL_BITS'(second_term[p] + third_term[p]);
-    end
-  end
-
-  // Subtract the small terms
+  // Register the partial sums and subtract the small terms
   for (genvar p = 0; p < 2; p++) begin : g_combine
-    assign result[p] = kept_q[p] - WIDE_BITS'(removed_q[p]);
+    logic signed [WIDE_BITS-1:0]  kept_q;
+    logic signed [SMALL_BITS-1:0] removed_q;
+
+    always_ff @(posedge clk_first) begin
+      kept_q <= value[p] - first_term[p];
+      removed_q <= SMALL_BITS'(second_term[p] + third_term[p]);
+    end
+
+    assign result[p] = kept_q - WIDE_BITS'(removed_q);
   end
 
   always_ff @(posedge clk_second) begin

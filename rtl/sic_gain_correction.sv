@@ -26,8 +26,6 @@ module sic_gain_correction
   logic signed [WIDE_BITS-1:0]  negative_sum [2];
   logic signed [WIDE_BITS-1:0]  positive_next [2];
   logic signed [SMALL_BITS-1:0] negative_next [2];
-  logic signed [WIDE_BITS-1:0]  positive_q [2];
-  logic signed [SMALL_BITS-1:0] negative_q [2];
   logic signed [WIDE_BITS-1:0]  result [2];
 
   assign value[0] = real_in;
@@ -61,14 +59,17 @@ module sic_gain_correction
     end
   end
 
-  always_ff @(posedge clk_first) begin
-    positive_q <= positive_next;
-    negative_q <= negative_next;
-  end
-
-  // Combine the sums
+  // Register the sums and combine them
   for (genvar p = 0; p < 2; p++) begin : g_combine
-    assign result[p] = positive_q[p] - WIDE_BITS'(negative_q[p]);
+    logic signed [WIDE_BITS-1:0]  positive_q;
+    logic signed [SMALL_BITS-1:0] negative_q;
+
+    always_ff @(posedge clk_first) begin
+      positive_q <= positive_next[p];
+      negative_q <= negative_next[p];
+    end
+
+    assign result[p] = positive_q - WIDE_BITS'(negative_q);
   end
 
   always_ff @(posedge clk_second) begin

@@ -74,7 +74,7 @@ module tile_unit_tb;
   always #0.5 clk = ~clk;
 
   // Expected outputs
-  typedef struct {
+  typedef struct packed {
     int                     cycle;
     logic                   first;
     logic [1:0]             kind;
@@ -85,7 +85,7 @@ module tile_unit_tb;
     logic [2*WORD_BITS-1:0] data;
   } chain_beat_t;
 
-  typedef struct {
+  typedef struct packed {
     int                         cycle;
     logic [3:0]                 tile;
     logic [2:0]                 word;
@@ -93,8 +93,8 @@ module tile_unit_tb;
     logic [STATE_WORD_BITS-1:0] data;
   } ring_word_t;
 
-  chain_beat_t chain_expected [$];
-  ring_word_t  ring_expected [$];
+  logic [$bits(chain_beat_t)-1:0] chain_expected [$];
+  logic [$bits(ring_word_t)-1:0]  ring_expected [$];
   logic        reset_applied [$];
   int          edge_count = -1;
   int          errors = 0;
@@ -108,8 +108,21 @@ module tile_unit_tb;
   end
 
   // Compare every output after each edge
+  chain_beat_t pending;
+  bit          armed = 1'b0;
+
+  // Judge the outputs from the cycle after the reset has reached them
   always @(negedge clk) begin
-    if (running && edge_count >= 0) begin
+    if (chain_out_reset === 1'b1) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (running && armed) begin
+      if (chain_seen < chain_expected.size()) begin
+        pending = chain_expected[chain_seen];
+      end
       if (chain_out_reset !== reset_applied[edge_count]) begin
         if (errors < 20) $display("cycle %0d: chain_out_reset %b, expected %b", edge_count, chain_out_reset, reset_applied[edge_count]);
         errors++;
@@ -139,7 +152,7 @@ module tile_unit_tb;
       end else if (chain_out_valid !== 1'b0) begin
         if (errors < 20) $display("cycle %0d: chain_out_valid unknown", edge_count);
         errors++;
-      end else if (chain_seen < chain_expected.size() && chain_expected[chain_seen].cycle <= edge_count) begin
+      end else if (chain_seen < chain_expected.size() && pending.cycle <= edge_count) begin
         if (errors < 20) $display("cycle %0d: chain beat %0d missing", edge_count, chain_seen);
         errors++;
         chain_seen++;
@@ -190,10 +203,18 @@ module tile_unit_tb;
       $finish;
     end
     while (!$feof(handle)) begin
-      chain_beat_t e;
-      count = $fscanf(handle, "%h %h %h %h %h %h %h %h\n", e.cycle, e.first, e.kind, e.subband, e.update,
-                      e.exponent, e.saturated, e.data);
-      if (count == 8) chain_expected.push_back(e);
+      int                     cycle_value;
+      logic                   first_value;
+      logic [1:0]             kind_value;
+      logic [3:0]             subband_value;
+      logic                   update_value;
+      logic [3:0]             exponent_value;
+      logic                   saturated_value;
+      logic [2*WORD_BITS-1:0] data_value;
+      count = $fscanf(handle, "%h %h %h %h %h %h %h %h\n", cycle_value, first_value, kind_value, subband_value,
+                      update_value, exponent_value, saturated_value, data_value);
+      if (count == 8) chain_expected.push_back({cycle_value, first_value, kind_value, subband_value, update_value,
+                                                exponent_value, saturated_value, data_value});
     end
     $fclose(handle);
 
@@ -203,9 +224,13 @@ module tile_unit_tb;
       $finish;
     end
     while (!$feof(handle)) begin
-      ring_word_t r;
-      count = $fscanf(handle, "%h %h %h %h %h\n", r.cycle, r.tile, r.word, r.check, r.data);
-      if (count == 5) ring_expected.push_back(r);
+      int                         cycle_value;
+      logic [3:0]                 tile_value;
+      logic [2:0]                 word_value;
+      logic                       check_value;
+      logic [STATE_WORD_BITS-1:0] data_value;
+      count = $fscanf(handle, "%h %h %h %h %h\n", cycle_value, tile_value, word_value, check_value, data_value);
+      if (count == 5) ring_expected.push_back({cycle_value, tile_value, word_value, check_value, data_value});
     end
     $fclose(handle);
 

@@ -134,7 +134,7 @@ def build(tile_id, seed, snapshots, micro_rotations):
             counts["back_to_back"] += 1
         elif choice < 0.6:
             next_cycle += rng.randint(1, 40)
-        elif choice < 0.92 or index == snapshots - 1:
+        elif choice < 0.88 or index == snapshots - 1:
             # Swap in a new state after the last write
             new_state = random_state(rng, tile_id)
             cycle = last_write + 1 + rng.randint(0, 3)
@@ -149,6 +149,27 @@ def build(tile_id, seed, snapshots, micro_rotations):
             state = new_state
             counts["swaps"] += 1
             next_cycle = max(next_cycle, cycle - read_offset + rng.randint(0, 6))
+        elif choice < 0.96:
+            # Reset with beats in flight; beats after the reset edge are dropped and the state is reloaded
+            start = diagonal_cycle + rng.randint(1, latency + 30)
+            while any(schedule.ring[c] is not None for c in range(start - 2, start + 5)):
+                start += 1
+            for reset_cycle in range(start, start + 3):
+                schedule.reset[reset_cycle] = 1
+            schedule.chain_expected = [row for row in schedule.chain_expected if row[0] <= start]
+            for cycle in range(start, diagonal_cycle + len(beats)):
+                schedule.chain[cycle] = None
+            cycle = max(start + 4, last_write + 2)
+            new_state = random_state(rng, tile_id)
+            order = list(range(WORDS))
+            rng.shuffle(order)
+            for word in order:
+                schedule.ring[cycle] = (1, tile_id, word, ring_word(new_state, word), None)
+                schedule.ring_expected.append((cycle + 1, tile_id, word, 0, 0))
+                cycle += 1
+            state = new_state
+            counts["resets"] += 1
+            next_cycle = max(next_cycle, cycle + 2)
         else:
             # Reset while idle, then reload the state
             start = last_write + latency + 4
