@@ -136,7 +136,8 @@ module sic_back_rotation
     end
   end
 
-  // Correct the gain; the g beat passes the section unchanged
+  // Correct the gain
+  // The g beat passes the whole section unchanged.
   sic_gain_correction u_gain (
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),

@@ -103,7 +103,8 @@ module sic_chain_input
   assign subband = context_subband_q;
   assign exponent = context_exponent_q;
 
-  // Route the other beats; tile 0 makes g_0 = 1.0 in the slot after d_15
+  // Route the other beats
+  // Tile 0 makes g_0 = 1.0 itself, in the slot after d_15.
   assign beat_valid = ((valid_q && !first_q) || gain_slot_q) && !reset_q;
   assign beat_first = !gain_slot_q && after_diagonal_q;
   assign beat_kind = gain_slot_q ? KIND_G : kind_q;

@@ -80,7 +80,7 @@ module sic_entry_scaling
     entry_imag_q <= read_data[2*ENTRY_BITS-1:ENTRY_BITS];
   end
 
-  // Scale by sqrt(lambda); freeze takes the stored entry as it is
+  // Scale by the forgetting factor
   sic_forgetting_scale u_scale (
     .clk_first  (stage_clk[2]),
     .clk_second (stage_clk[3]),

@@ -38,7 +38,8 @@ module sic_forgetting_scale
   assign value[0] = WIDE_BITS'(real_in) <<< 4;
   assign value[1] = WIDE_BITS'(imag_in) <<< 4;
 
-  // Select the shifted terms; shifts of 19 and above are dropped
+  // Select the shifted terms
+  // A term whose shift is 19 or more is dropped, as the model drops it.
   for (genvar p = 0; p < 2; p++) begin : g_terms
     always_comb begin
       first_term[p] = '0;

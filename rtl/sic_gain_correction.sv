@@ -31,8 +31,9 @@ module sic_gain_correction
   assign value[0] = real_in;
   assign value[1] = imag_in;
 
-  // Split the six terms into two three-input sums; a value outside Q6.14 takes the sums of its
-  // saturated value, selected after the adders so that the saturation check runs beside them
+  // Split the six terms into two three-input sums
+  // A value outside Q6.14 takes the sums of its saturated value. They are selected after the
+  // adders, so the range check runs beside the adders instead of ahead of them.
   for (genvar p = 0; p < 2; p++) begin : g_part
     logic high;
     logic low;

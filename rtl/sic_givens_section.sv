@@ -129,7 +129,7 @@ module sic_givens_section
     end
   end
 
-  // Correct the gain of u; freeze runs the linear mode without it
+  // Correct the gain of u
   sic_gain_correction u_gain (
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),
@@ -227,7 +227,8 @@ module sic_givens_section
 
   assign entry_value = {imag_entry, real_entry};
 
-  // Flag the saturation of v; the g beat keeps its real part only
+  // Flag the saturation of v
+  // The back-rotation clamps the value. The g beat keeps its real part only.
   logic real_saturated;
   logic imag_saturated;
   logic entry_saturated;

@@ -103,7 +103,8 @@ module sic_phase_section
     assign stage_reads[k] = valid[k] && !gain[k];
   end
 
-  // Correct the gain; the g beat passes the section unchanged
+  // Correct the gain
+  // The g beat passes the whole section unchanged.
   sic_gain_correction u_gain (
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),
@@ -158,7 +159,8 @@ module sic_phase_section
     assign y[m+1] = y_q;
   end
 
-  // Flag the saturation of u; the next section's gain correction applies it
+  // Flag the saturation of u
+  // The Givens section's gain correction clamps the value itself.
   logic real_saturated;
   logic imag_saturated;
 

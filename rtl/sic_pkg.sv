@@ -37,7 +37,8 @@ package sic_pkg;
   localparam int BACK_DEPTH = MICRO_ROTATIONS + 3;
   localparam int SCALING_DEPTH = 5;
 
-  // Tile latency, chain input register to the next tile's, padded so that TILE_LATENCY - 2 is a multiple of 8
+  // Tile latency from the chain input register to the next tile's
+  // The padding makes TILE_LATENCY - 2 a multiple of 8 for the ring schedule.
   localparam int TILE_LATENCY_MINIMUM = PHASE_DEPTH + GIVENS_DEPTH + BACK_DEPTH + 2;
   localparam int TILE_LATENCY = ((TILE_LATENCY_MINIMUM + 5) / 8) * 8 + 2;
   localparam int TILE_PADDING = TILE_LATENCY - TILE_LATENCY_MINIMUM;
@@ -52,8 +53,8 @@ package sic_pkg;
   localparam int DIAGONAL_WRITE_OFFSET = STATE_WRITE_OFFSET;
 
   // A ring word for this tile swaps its state word at the end of the cycle in which it is in the
-  // ring input register. A read in that cycle still sees the old word and a write in it is lost,
-  // so the swap must fall strictly between the last write and the first read.
+  // ring input register. A read in that cycle still sees the old word, and a write to that word in
+  // that cycle is lost, so the swap must fall strictly between the last write and the first read.
   localparam int RING_SWAP_OFFSET = 0;
   localparam int RING_HOP_CYCLES = 2;
 

@@ -116,7 +116,8 @@ module sic_vectoring_rotator
     quadrant_q <= quadrant_next;
   end
 
-  // Step through the phase micro-rotations on one stage; a diagonal arrives at most every 32 cycles
+  // Step through the phase micro-rotations on one stage
+  // A diagonal arrives at most once in 32 cycles, so one stage serves every step.
   logic                        phase_enable_q;
   logic                        phase_clk;
   logic [3:0]                  phase_step_q;
@@ -187,7 +188,7 @@ module sic_vectoring_rotator
     magnitude_saturated_q <= magnitude_saturated;
   end
 
-  // Correct the magnitude gain; freeze runs the linear mode without it
+  // Correct the magnitude gain
   sic_gain_correction u_magnitude_gain (
     .clk_first  (stage_clk[PHASE_DEPTH+1]),
     .clk_second (stage_clk[PHASE_DEPTH+2]),
