@@ -963,12 +963,12 @@ def build_registers(micro_rotations, scale):
         run.snapshot(4, 1, x, d)
     first = len(run.expected) - 24
     run.wait_output(first + 2)
-    run.op(OP_READY_GAP, 300, 1)
+    run.op(OP_READY_GAP, 200, 1)
     for index in range(first + 2, first + 16):
         run.expected[index]['optional'] = True
     run.wait_output()
     run.op(OP_QUIET, 200)
-    run.op(OP_CHECK_DISCARDS, 0, 4, 14)
+    run.op(OP_CHECK_DISCARDS, 0, 4, 5)
     run.write(STATUS, 0x2)
     run.read(STATUS, 0x0)
     run.read(SNAPSHOTS, run.snapshots)

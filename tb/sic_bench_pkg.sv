@@ -60,9 +60,14 @@ package sic_bench_pkg;
   localparam int AXIL_READY_EDGES = 4;
   localparam int EVENT_CYCLES = 4;
 
-  // End the run on the first fault
+  bit failed = 1'b0;
+
+  // End the run on the first fault; the flag keeps a later BENCH PASS out of the same time step
   task automatic bench_fail(input string reason);
-    $display("BENCH FAIL: %s", reason);
+    if (!failed) begin
+      $display("BENCH FAIL: %s", reason);
+    end
+    failed = 1'b1;
     $finish;
   endtask
 

@@ -54,8 +54,10 @@ module sic_residual_monitor
   endfunction
 
   function automatic string describe(input logic [31:0] data, input logic [7:0] user);
+    string mode;
+    mode = user[4] ? "update" : "freeze";
     return $sformatf("I %0d Q %0d (frame %0d, %s, subband %0d)", $signed(data[15:0]), $signed(data[31:16]),
-                     user[7:5], user[4] ? "update" : "freeze", user[3:0]);
+                     user[7:5], mode, user[3:0]);
   endfunction
 
   // Check every residual beat against the expected snapshots in order

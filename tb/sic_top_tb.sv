@@ -568,17 +568,21 @@ module sic_top_tb;
     end
     $display("%s: %0d snapshots exact, %0d discarded, %0d dropped by resets, %0d cycles", test_name,
              u_monitor.received, u_monitor.skipped, u_monitor.reset_dropped, cycle);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   endtask
 
   // Run the script
   initial begin
+    bit finished;
     longint assert_cycle;
     longint axil_assert;
     longint release_cycle;
     longint deadline;
 
+    finished = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       bench_fail("no +test=NAME given");
     end
@@ -625,7 +629,7 @@ module sic_top_tb;
     $display("%s: resets released at cycle %0d, stream TREADY high at cycles %0d and %0d", test_name, release_cycle,
              ref_ready_cycle, rx_ready_cycle);
 
-    for (int index = 0; index < MAX_STEPS; index++) begin
+    for (int index = 0; index < MAX_STEPS && !finished; index++) begin
       int op;
       int a;
       int b;
@@ -655,8 +659,9 @@ module sic_top_tb;
         end
         OP_WAIT_HALT: begin
           deadline = cycle + b;
-          while (!((u_ref_source.blocked_barrier == a || u_ref_source.ended)
-                   && (u_rx_source.blocked_barrier == a || u_rx_source.ended))) begin
+          // A later stop at the same place stands for this one, since the script waits before it releases
+          while (!((u_ref_source.blocked_barrier >= a || u_ref_source.ended)
+                   && (u_rx_source.blocked_barrier >= a || u_rx_source.ended))) begin
             if (cycle > deadline) begin
               bench_fail($sformatf("sources did not reach stop %0d within %0d cycles (reference %0d, receive %0d beats accepted)",
                                    a, b, u_ref_source.accepted, u_rx_source.accepted));
@@ -763,13 +768,16 @@ module sic_top_tb;
         end
         OP_END: begin
           finish_run();
+          finished = 1;
         end
         default: begin
           bench_fail($sformatf("unknown script step 0x%02h at %0d", op, index));
         end
       endcase
     end
-    bench_fail("script ran past its end");
+    if (!finished) begin
+      bench_fail("script ran past its end");
+    end
   end
 
 endmodule
