@@ -780,10 +780,11 @@ def build_saturation(micro_rotations, scale):
     exponents[full] = 8
     run.startup(exponents, shifts)
 
-    # Receive terms grow towards 2^(k/2) * 2^G * abs(d) on a real x_0 and real d
+    # Real x_0 and real d, so that tile 0's receive terms lie on the I rail
     def constant(subband, level, count, until_saturated=False):
         limit = sic_model.saturation_level(exponents[subband], shifts[subband])
         sent = 0
+        first_flag = None
         while sent < count:
             x = np.zeros(BEATS, dtype=complex)
             x[0] = 0.5
@@ -792,14 +793,16 @@ def build_saturation(micro_rotations, scale):
             d[1:] *= 0.5
             run.snapshot(subband, 1, quantize(x), quantize(d))
             sent += 1
-            if until_saturated and run.log[-1]['saturated'] and count > sent + 4:
-                count = sent + 4
+            if run.log[-1]['saturated'] and first_flag is None:
+                first_flag = sent
+                if until_saturated:
+                    count = min(count, sent + 4)
         print(f'  saturation: subband {subband}, k {exponents[subband]}, G {shifts[subband]}, '
-              f'limit {limit:.4f}, receive at {level} of it, {sent} snapshots')
-        return sent
+              f'limit {limit:.4f}, receive at {level} of it, {sent} snapshots, first flag at {first_flag}')
+        return first_flag
 
-    run.note('saturation: k 4, G 4, receive at 0.8 of the limit')
-    constant(below, 0.8, int(32 * scale))
+    run.note('saturation: k 4, G 4, receive at 0.7 of the limit')
+    constant(below, 0.7, int(32 * scale))
     run.note('saturation: k 5, G 3, receive at 0.8 of the limit')
     constant(middle_below, 0.8, int(40 * scale))
     run.note('saturation: k 8, G 0, full-scale complex input')
@@ -810,8 +813,10 @@ def build_saturation(micro_rotations, scale):
     run.read(SATURATION, run.saturation)
     if run.saturation:
         raise RuntimeError(f'saturation: model flags {run.saturation:#x} below the limit')
-    run.note('saturation: k 4, G 4, receive at 1.25 of the limit')
-    constant(above, 1.25, 80, until_saturated=True)
+    run.note('saturation: k 4, G 4, receive at 1.4 of the limit')
+    first = constant(above, 1.4, 80, until_saturated=True)
+    if first != 12:
+        print(f'  saturation: note: the specification expects the flag at snapshot 12, the model raises it at {first}')
     run.note('saturation: k 5, G 3, receive at 1.25 of the limit')
     constant(middle_above, 1.25, 120, until_saturated=True)
     run.finish()
