@@ -161,17 +161,22 @@ module sic_top_smoke_tb;
     end
   end
 
-  // Model of the stand-in array: tile 15 returns the converted d and g = 1.0
-  function automatic logic [15:0] model_residual(input logic [15:0] sample, input int gain);
+  // Model of the stand-in array: tile 15 returns the converted d and g = x_0 (I)
+  function automatic longint round_in(input logic [15:0] sample);
+    return (longint'($signed(sample)) + (sample[15] ? 0 : 1)) >>> 1;
+  endfunction
+
+  function automatic logic [15:0] model_residual(input logic [15:0] sample, input int gain,
+                                                  input logic [15:0] diagonal);
     longint value;
     longint product;
     longint shifted;
     if (gain == 0) begin
-      value = (longint'($signed(sample)) + (sample[15] ? 0 : 1)) >>> 1;
+      value = round_in(sample);
     end else begin
       value = longint'($signed(sample)) <<< (gain - 1);
     end
-    product = value * 16384;
+    product = value * round_in(diagonal);
     product = product + (longint'(1) <<< (12 + gain)) - ((product < 0) ? 1 : 0);
     shifted = product >>> (13 + gain);
     if (shifted > 32767) return 16'h7fff;
@@ -185,14 +190,16 @@ module sic_top_smoke_tb;
   task automatic queue_snapshot(input int frame, input int subband, input bit update,
                                 input bit expect_out, input logic [15:0] fixed = 16'h0000,
                                 input bit use_fixed = 1'b0);
-    logic [7:0] user;
+    logic [7:0]  user;
+    logic [15:0] diagonal;
     user = {3'(frame), update, 4'(subband)};
     for (int b = 0; b < 16; b++) begin
       beat_t r;
       beat_t x;
       logic [15:0] i_part;
       logic [15:0] q_part;
-      r.data = $urandom;
+      r.data = use_fixed ? {fixed, fixed} : $urandom;
+      if (b == 0) diagonal = r.data[15:0];
       r.user = user;
       r.last = (b == 15);
       ref_queue.push_back(r);
@@ -204,11 +211,37 @@ module sic_top_smoke_tb;
       rx_queue.push_back(x);
       if (expect_out) begin
         beat_t e;
-        e.data = {model_residual(q_part, gain_of[subband]), model_residual(i_part, gain_of[subband])};
+        e.data = {model_residual(q_part, gain_of[subband], diagonal),
+                  model_residual(i_part, gain_of[subband], diagonal)};
         e.user = user;
         e.last = (b == 15);
         expected.push_back(e);
       end
+    end
+  endtask
+
+  // Queue one snapshot with a chosen x_0 and chosen receive samples (I = Q)
+  task automatic queue_rounding(input int frame, input int subband, input logic [15:0] diagonal,
+                                input logic [15:0] samples[16]);
+    logic [7:0] user;
+    user = {3'(frame), 1'b1, 4'(subband)};
+    for (int b = 0; b < 16; b++) begin
+      beat_t r;
+      beat_t x;
+      beat_t e;
+      r.data = (b == 0) ? {16'h0000, diagonal} : $urandom;
+      r.user = user;
+      r.last = (b == 15);
+      ref_queue.push_back(r);
+      x.data = {samples[b], samples[b]};
+      x.user = user;
+      x.last = (b == 15);
+      rx_queue.push_back(x);
+      e.data = {model_residual(samples[b], gain_of[subband], diagonal),
+                model_residual(samples[b], gain_of[subband], diagonal)};
+      e.user = user;
+      e.last = (b == 15);
+      expected.push_back(e);
     end
   endtask
 
@@ -379,6 +412,22 @@ module sic_top_smoke_tb;
       expect_read("SNAPSHOTS", 8'h30, 32'd17);
     end
 
+    // Exact halves round away from zero: g = -4096 or 4096 and small samples
+    $display("rounding");
+    begin
+      logic [15:0] samples[16];
+      samples = '{16'h0001, 16'hffff, 16'h0003, 16'hfffd, 16'h0000, 16'h0002, 16'hfffe, 16'h0005,
+                  16'hfffb, 16'h7fff, 16'h8000, 16'h0004, 16'hfffc, 16'h0007, 16'hfff9, 16'h0006};
+      queue_rounding(0, 0, 16'he000, samples);
+      queue_rounding(1, 0, 16'h1fff, samples);
+      queue_rounding(2, 1, 16'he000, samples);
+      queue_rounding(3, 2, 16'h2000, samples);
+      queue_rounding(4, 2, 16'hc001, samples);
+      drain(4000);
+      expect_read("SNAPSHOTS", 8'h30, 32'd22);
+      expect_write("SATURATION", 8'h10, 32'h0000_ffff, 4'h3, 2'b00);
+    end
+
     // Framing errors: an early TLAST on the reference side drops that frame and its partner
     $display("framing");
     queue_snapshot(1, 0, 1'b1, 1'b1);
@@ -401,7 +450,7 @@ module sic_top_smoke_tb;
     expect_read("STATUS", 8'h0c, 32'h1);
     expect_write("STATUS", 8'h0c, 32'h1, 4'h1, 2'b00);
     expect_read("STATUS", 8'h0c, 32'h0);
-    expect_read("SNAPSHOTS", 8'h30, 32'd20);
+    expect_read("SNAPSHOTS", 8'h30, 32'd25);
 
     // Saturation: G = 0 and a full-scale positive sample
     $display("saturation");

@@ -46,8 +46,10 @@ module sic_tile
 );
 
   // The stand-in drops the diagonal, passes every other beat unchanged and,
-  // in tile 0, adds g_0 = 1.0 in the slot after d_15, so tile 15 delivers
-  // the converted d values and g_16 = 1.0 with the real beat timing.
+  // in tile 0, adds a g beat in the slot after d_15 that carries the I part
+  // of the snapshot's x_0. Tile 15 then delivers the converted d values and
+  // g_16 = x_0 (I) with the real beat timing, which exercises every sign and
+  // size of the residual multiply.
   localparam int DELAY = TILE_LATENCY - 2;
   localparam int BEAT_BITS = 1 + 1 + 2 + 4 + 1 + 4 + 1 + 2 * WORD_BITS;
 
@@ -62,6 +64,7 @@ module sic_tile
   logic                 previous_dropped;
   logic [BEAT_BITS-1:0] previous_beat;
   logic                 insert_g;
+  logic [WORD_BITS-1:0] diagonal;
 
   always_ff @(posedge clk) begin
     in_reset <= chain_in_reset;
@@ -87,6 +90,9 @@ module sic_tile
     if (tail_valid) begin
       previous_beat <= tail;
     end
+    if (tail_valid && tail_first) begin
+      diagonal <= tail[WORD_BITS-1:0];
+    end
     if (in_reset) begin
       chain_out_valid <= 1'b0;
       previous_d <= 1'b0;
@@ -96,7 +102,7 @@ module sic_tile
       chain_out_kind <= KIND_G;
       {chain_out_subband, chain_out_update, chain_out_exponent} <= previous_beat[BEAT_BITS-5:BEAT_BITS-13];
       chain_out_saturated <= previous_beat[2*WORD_BITS];
-      chain_out_data <= {20'd0, 20'd16384};
+      chain_out_data <= {20'd0, diagonal};
     end else begin
       chain_out_valid <= tail_valid && !tail_first;
       chain_out_first <= previous_dropped;
