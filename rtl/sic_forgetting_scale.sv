@@ -16,37 +16,26 @@ module sic_forgetting_scale
   localparam int WIDE_BITS = WORD_BITS + 2;
   localparam int SMALL_BITS = WIDE_BITS - 10;
 
-  logic [3:0]                  k;
   logic signed [WIDE_BITS-1:0] value [2];
   logic signed [WIDE_BITS-1:0] first_term [2];
   logic signed [WIDE_BITS-1:0] second_term [2];
   logic signed [WIDE_BITS-1:0] third_term [2];
   logic signed [WIDE_BITS-1:0] result [2];
 
-  // Clamp the exponent to 4..8
-  always_comb begin
-    if (exponent < 4'd4) begin
-      k = 4'd4;
-    end else if (exponent > 4'd8) begin
-      k = 4'd8;
-    end else begin
-      k = exponent;
-    end
-  end
-
   // Widen the stored entries to Q6.14
   assign value[0] = WIDE_BITS'(real_in) <<< 4;
   assign value[1] = WIDE_BITS'(imag_in) <<< 4;
 
   // Select the shifted terms
-  // A term whose shift is 19 or more is dropped, as the model drops it.
+  // A term whose shift is 19 or more is dropped. The registers keep k within 4 to 8, and 8 takes
+  // the default arm.
   for (genvar p = 0; p < 2; p++) begin : g_terms
     always_comb begin
       first_term[p] = '0;
       second_term[p] = '0;
       third_term[p] = '0;
       if (!bypass) begin
-        case (k)
+        case (exponent)
           4'd4: begin
             first_term[p] = value[p] >>> 5;
             second_term[p] = value[p] >>> 11;
