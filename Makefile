@@ -1,0 +1,23 @@
+# Shinyanga-SIC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+ROOT := $(abspath .)
+BUILD := build
+export TMPDIR ?= /tmp
+
+-include mk/tile.mk
+-include mk/top.mk
+-include mk/model.mk
+include mk/check.mk
+
+.PHONY: help test
+help:
+	@echo "make test        checks that run on every landing (CI)"
+	@echo "make model       Murphi models of the state swap (outside CI)"
+	@echo "make tile-place  tile flow through global placement"
+	@echo "make top-place   top flow through global placement"
+	@echo "make signoff     every level to GDS and the sign-off command"
+
+test: check

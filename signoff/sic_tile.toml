@@ -1,0 +1,21 @@
+include = "signoff/sic_tile.limits.toml"
+design = "designs/sic_tile.json"
+
+[files]
+synth = "build/flow/sic_tile/results/asap7/sic_tile/base/1_2_yosys.v"
+odb = "build/flow/sic_tile/results/asap7/sic_tile/base/6_final.odb"
+gds = "build/flow/sic_tile/results/asap7/sic_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sic_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sic_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
