@@ -97,13 +97,13 @@ def residual_output(g, a, shift):
 # Array helpers
 
 def _sat20_array(v):
-    clamped = np.clip(v, WORD_MIN, WORD_MAX)
+    clamped = np.minimum(np.maximum(v, WORD_MIN), WORD_MAX)
     return clamped, clamped != v
 
 
 def _rnd16_array(v):
-    value = (v + np.where(v >= 0, 8, 7)) >> 4
-    clamped = np.clip(value, ENTRY_MIN, ENTRY_MAX)
+    value = (v + 7 + (v >= 0)) >> 4
+    clamped = np.minimum(np.maximum(value, ENTRY_MIN), ENTRY_MAX)
     return clamped, clamped != value
 
 
@@ -223,8 +223,7 @@ def _tile_core(tile_id, update, k, n, row, diagonal, beat_i, beat_q, g):
         tile_flag |= b > (a >> (n - 2))
 
     # Phase section, rotation unit
-    real = C(beat_i)
-    imag = C(beat_q)
+    real, imag = C(np.stack((beat_i, beat_q)))
     real, imag = _quadrant_move((real, imag), q)
     real, imag = _rotate_circular(real, imag, sigma)
     u_i, flag_i = _sat20_array(real)
@@ -234,13 +233,13 @@ def _tile_core(tile_id, update, k, n, row, diagonal, beat_i, beat_q, g):
     # Givens section, real and imaginary pairs and the g beat in one array
     slots = row[tile_id + 1:, :]
     if update:
-        first = np.concatenate((C(S_k(widen(slots[:, 0]), k)), C(S_k(widen(slots[:, 1]), k)), [0]))
-        second = np.concatenate((C(u_i), C(u_q), [C(g)]))
+        first = np.append(C(S_k(widen(slots.T.ravel()), k)), 0)
+        second = np.append(C(np.concatenate((u_i, u_q))), C(g))
         first, second = _rotate_circular(first, second, tau)
         entries, entry_flags = _rnd16_array(first[:-1])
         beat_flags = beat_flags | entry_flags[:count] | entry_flags[count:]
     else:
-        first = np.concatenate((widen(slots[:, 0]), widen(slots[:, 1]), [0]))
+        first = np.append(widen(slots.T.ravel()), 0)
         second = np.concatenate((u_i, u_q, [g]))
         second = _rotate_linear(first, second, tau)
     second, second_flags = _sat20_array(second)
@@ -249,8 +248,7 @@ def _tile_core(tile_id, update, k, n, row, diagonal, beat_i, beat_q, g):
     tile_flag |= bool(second_flags[-1])
 
     # Back-rotation
-    real = C(second[:count])
-    imag = C(second[count:2 * count])
+    real, imag = C(second[:2 * count].reshape(2, count))
     real, imag = _quadrant_move((real, imag), q, inverse=True)
     real, imag = _rotate_circular(real, imag, [1 - b for b in sigma])
     out_i, flag_i = _sat20_array(real)
