@@ -1,0 +1,36 @@
+# Tile constraints, functional mode
+# Times in ps, capacitances in fF.
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Test mode
+# Scan enable is low in functional operation. Its paths are timed in shift mode.
+set_case_analysis 0 [get_ports scan_en_in]
+
+# Boundary
+set tile_inputs [get_ports {chain_in_* ring_in_* scan_in[*] scan_en_in tile_id[*]}]
+set tile_outputs [get_ports {chain_out_* ring_out_* scan_out[*] scan_en_out}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $tile_inputs
+set_load 4 $tile_outputs
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hop budget from the mean register clock arrival
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 570 $tile_inputs
+set_input_delay {*}$outside -min -10 $tile_inputs
+set_output_delay {*}$outside -max 570 $tile_outputs
+set_output_delay {*}$outside -min -40 $tile_outputs

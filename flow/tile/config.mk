@@ -1,0 +1,54 @@
+# Tile flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_FLOW := $(PROJECT_ROOT)/flow/tile
+
+export DESIGN_NAME = sic_tile
+export DESIGN_NICKNAME = sic_tile
+export PLATFORM = asap7
+
+# Sources
+ifeq ($(TILE_RTL),)
+TILE_RTL := $(shell python3 $(TILE_FLOW)/rtl_files.py $(PROJECT_ROOT))
+endif
+export VERILOG_FILES = $(TILE_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sic_tile/func.sdc
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+# Outline from the trial synthesis: 5,115 um2 of cells and 379 um2 more for the
+# scan flops make 5,494 um2, which at 60% needs a 9,156 um2 core. The die is
+# 2:3 with a core margin of 0.54 um. Its width is a multiple of the 0.054 um
+# site whose half lies on an M5 track (0.012 + 0.048 k), so that the clock pin
+# sits on the track grid in both orientations: 78.84 x 118.26 um, 438 rows,
+# a 77.76 x 117.18 um core (9,112 um2, 60.3%).
+export DIE_AREA = 0 0 78.84 118.26
+export CORE_AREA = 0.54 0.54 78.30 117.72
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TILE_FLOW)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place.tcl
+
+# Timing repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,115 @@
+# Tile flow
+
+TILE_WORK := $(ROOT)/build/flow/sic_tile
+TILE_CONFIG := $(ROOT)/flow/tile/config.mk
+TILE_RESULTS := $(TILE_WORK)/results/asap7/sic_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/sic_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/sic_tile/base
+TILE_THREADS := 6
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the tile's
+# list goes on ORFS's command line. DFFHQx4 has no scan twin, so synthesis must
+# map to DFFHQN, which the floorplan swaps for SDFH.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
+	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	$(if $(TILE_RTL),TILE_RTL='$(TILE_RTL)')
+TILE_OPENROAD = openroad -threads $(TILE_THREADS) -no_splash -no_init -exit
+
+# Stage stamps
+# A stamp holds the hash of a stage's inputs: the stamp of the stage before it,
+# the contents of its files, its paragraphs of config.mk and the tool versions.
+# It is rewritten only when that hash changes, so make reruns a stage when its
+# inputs change in content, not in date.
+# $(1) stamp, $(2) files, $(3) config.mk paragraphs, $(4) further text
+define tile_stamp
+	@mkdir -p $(TILE_WORK)
+	@{ for file in $(2); do sha256sum < $$file; done; \
+	   for title in $(3); do awk -v RS= -v title="# $$title" 'index($$0, title "\n") == 1' $(TILE_CONFIG); done; \
+	   echo '$(4)'; } | sha256sum | cut -c1-64 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; \
+	 else mv $(1).new $(1); echo "tile: inputs of $(notdir $(1:.sha=)) changed"; fi
+endef
+
+TILE_TOOLS = $(shell yosys -V) $(shell openroad -version) $(FLOW_HOME)
+
+.PHONY: FORCE
+FORCE:
+
+$(TILE_WORK)/synth.sha: FORCE
+	$(call tile_stamp,$@,$$($(TILE_ORFS) -s print-VERILOG_FILES | cut -d: -f2) \
+		$(ROOT)/constraints/sic_tile/func.sdc $(addprefix $(ROOT)/flow/tile/,cell_count.tcl rtl_files.py), \
+		Sources Synthesis,$(TILE_TOOLS) $(TILE_DONT_USE))
+
+$(TILE_WORK)/floorplan.sha: $(TILE_WORK)/synth.sha FORCE
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_swap.tcl pdn.tcl pins.tcl), \
+		Floorplan Timing)
+
+$(TILE_WORK)/place.sha: $(TILE_WORK)/floorplan.sha FORCE
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_stitch.tcl resize.tcl detail_place.tcl),Placement)
+
+# Synthesis
+$(TILE_WORK)/synth.done: $(TILE_WORK)/synth.sha
+	@echo "== tile: synthesis"
+	@rm -f $@
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	TILE_DB=$(TILE_RESULTS)/1_synth.odb $(TILE_OPENROAD) -log $(TILE_REPORTS)/synth_cells.log \
+		-metrics $(TILE_REPORTS)/synth_cells.json $(ROOT)/flow/tile/cell_count.tcl \
+		| tee $(TILE_REPORTS)/synth_cells.txt
+	@cp $< $@
+
+# Floorplan, scan swap, power grid and pins
+$(TILE_WORK)/floorplan.done: $(TILE_WORK)/floorplan.sha $(TILE_WORK)/synth.done
+	@echo "== tile: floorplan"
+	@rm -f $@
+	$(TILE_ORFS) do-floorplan
+	@cp $< $@
+
+# Global placement, scan stitching, buffering and legalization
+$(TILE_WORK)/place.done: $(TILE_WORK)/place.sha $(TILE_WORK)/floorplan.done
+	@echo "== tile: placement"
+	@rm -f $@
+	$(TILE_ORFS) do-place
+	@cp $< $@
+
+.PHONY: tile-synth tile-floorplan tile-place tile-place-checks tile-place-timing tile-clean
+tile-synth: $(TILE_WORK)/synth.done
+tile-floorplan: $(TILE_WORK)/floorplan.done
+tile-place: tile-place-checks tile-place-timing
+
+# Checks on the placed tile
+# The flow's own checks (constraints, placement, supplies) and the floorplan
+# rules run on every call, also when the placement is current.
+TILE_PLACED := $(TILE_RESULTS)/3_place.odb
+TILE_VARS := $(TILE_WORK)/objects/asap7/sic_tile/base/vars.tcl
+tile-place-checks: $(TILE_WORK)/place.done
+	@echo "== tile: flow checks on the placed tile"
+	rm -f $(TILE_VARS:.tcl=).*
+	$(TILE_ORFS) -s vars >/dev/null
+	@for mode in func shift; do \
+		log=$(TILE_REPORTS)/flow_checks_$$mode.log; \
+		echo "== tile: $$mode constraints, log $$log"; \
+		(cd $(TILE_WORK) && TILE_VARS=$(TILE_VARS) TILE_DB=$(TILE_PLACED) \
+			TILE_SDC=$(ROOT)/constraints/sic_tile/$$mode.sdc \
+			$(TILE_OPENROAD) -log $$log $(ROOT)/flow/tile/check_flow.tcl >/dev/null); status=$$?; \
+		grep -E '^(==|pass|FAIL|FLOW|  )' $$log; \
+		if [ $$status -ne 0 ]; then tail -5 $$log; exit 1; fi; \
+	done
+	@echo "== tile: floorplan and scan rules"
+	cd $(TILE_WORK) && TILE_VARS=$(TILE_VARS) \
+		TILE_DB=$(TILE_PLACED) TILE_FLOORPLAN_DB=$(TILE_RESULTS)/2_floorplan.odb \
+		$(TILE_OPENROAD) -log $(TILE_REPORTS)/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
+
+# Setup timing at placement, grouped by register bus
+tile-place-timing: $(TILE_WORK)/place.done | tile-place-checks
+	@echo "== tile: timing at placement, report $(TILE_REPORTS)/place_timing.txt"
+	@cd $(TILE_WORK) && TILE_VARS=$(TILE_VARS) TILE_DB=$(TILE_PLACED) \
+		TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc \
+		$(TILE_OPENROAD) -log $(TILE_REPORTS)/place_timing.log $(ROOT)/flow/tile/timing_report.tcl >/dev/null
+	@sed -n '/^== summary/,/^== worst/p' $(TILE_REPORTS)/place_timing.log | grep -v '^\[' | tee $(TILE_REPORTS)/place_timing.txt
+
+tile-clean:
+	rm -rf $(TILE_WORK)
