@@ -74,6 +74,7 @@ module sic_registers
 
   // Write channel
   logic                     write_ready;
+  logic                     write_response;
   logic [7:0]               write_address;
   logic [31:0]              write_data;
   logic [3:0]               write_strobe;
@@ -83,6 +84,7 @@ module sic_registers
 
   // Read channel
   logic                     read_ready;
+  logic                     read_response;
   logic [7:0]               read_address;
   logic [31:0]              read_value;
   logic                     read_listed;
@@ -126,8 +128,8 @@ module sic_registers
   // Ready is raised for one cycle after both valids are seen, and the
   // address, data and strobes were captured in that cycle; the master holds
   // them until the handshake.
-  assign s_axil_awready = write_ready;
-  assign s_axil_wready = write_ready;
+  assign s_axil_awready = write_ready && !register_reset;
+  assign s_axil_wready = write_ready && !register_reset;
 
   always_ff @(posedge axil_clk) begin
     if (!write_ready) begin
@@ -157,18 +159,21 @@ module sic_registers
   always_ff @(posedge axil_clk) begin
     if (register_reset) begin
       write_ready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
       s_axil_bresp <= OKAY;
     end else begin
-      write_ready <= !write_ready && !s_axil_bvalid && s_axil_awvalid && s_axil_wvalid;
+      write_ready <= !write_ready && !write_response && s_axil_awvalid && s_axil_wvalid;
       if (write_ready) begin
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
         s_axil_bresp <= write_error ? SLVERR : OKAY;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
+
+  // Drop the handshakes in the cycle the synchronized reset rises
+  assign s_axil_bvalid = write_response && !register_reset;
 
   // Update the registers
   // A sticky bit set by an event in the same cycle as a write that clears
@@ -236,7 +241,7 @@ module sic_registers
   end
 
   // Accept a read
-  assign s_axil_arready = read_ready;
+  assign s_axil_arready = read_ready && !register_reset;
 
   always_ff @(posedge axil_clk) begin
     if (!read_ready) begin
@@ -276,20 +281,22 @@ module sic_registers
   always_ff @(posedge axil_clk) begin
     if (register_reset) begin
       read_ready <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
       s_axil_rresp <= OKAY;
       s_axil_rdata <= 32'd0;
     end else begin
-      read_ready <= !read_ready && !s_axil_rvalid && s_axil_arvalid;
+      read_ready <= !read_ready && !read_response && s_axil_arvalid;
       if (read_ready) begin
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
         s_axil_rresp <= read_listed ? OKAY : SLVERR;
         s_axil_rdata <= read_value;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end
+
+  assign s_axil_rvalid = read_response && !register_reset;
 
   // Count the main domain's events
   sic_event_counter u_snapshots (
