@@ -153,6 +153,17 @@ module sic_top_smoke_tb;
     end
   end
 
+  longint first_admit = -1;
+  bit     latency_shown = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.admit && first_admit < 0) first_admit = cycle;
+    if (m_res_tvalid && first_admit >= 0 && !latency_shown) begin
+      $display("  first residual on m_res %0d cycles after its admit cycle", cycle - first_admit);
+      latency_shown = 1'b1;
+    end
+  end
+
   logic   residual_seen = 1'b0;
   always @(posedge clk) begin
     if (dut.u_residual.residual_valid && dut.u_residual.residual_first && !residual_seen && g_cycle >= 0) begin
@@ -491,18 +502,28 @@ module sic_top_smoke_tb;
     expect_read("STATUS in reset", 8'h0c, 32'h6);
     expect_write("CLEAR in reset", 8'h08, 32'h1, 4'hf, 2'b10);
     rst_n <= 1'b1;
-    reset_end = cycle;
     ref_queue.delete();
     rx_queue.delete();
     s_ref_tvalid <= 1'b0;
     s_rx_tvalid <= 1'b0;
-    ready_cycles = 0;
-    @(posedge clk);
-    while (!s_ref_tready) begin
-      @(posedge clk);
-      ready_cycles++;
+
+    // Count edges from R, the first clk edge after rst_n rises
+    begin
+      int edge_count;
+      int tready_edge;
+      int status_edge;
+      edge_count = 0;
+      tready_edge = -1;
+      status_edge = -1;
+      while ((tready_edge < 0 || status_edge < 0) && edge_count < 200) begin
+        @(posedge clk);
+        if (tready_edge < 0 && s_ref_tready && s_rx_tready) tready_edge = edge_count;
+        if (status_edge < 0 && !dut.u_registers.main_busy) status_edge = edge_count;
+        edge_count++;
+      end
+      $display("  both TREADYs first high at edge R+%0d, STATUS bit 2 first clear at edge R+%0d",
+               tready_edge, status_edge);
     end
-    $display("  stream ready %0d cycles after rst_n rose", cycle - reset_end);
     repeat (200) @(posedge clk);
     check_residuals = 1'b1;
     expect_read("CONTROL kept", 8'h04, 32'h1);
