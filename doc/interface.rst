@@ -53,10 +53,10 @@ coincides with a rising edge of ``clk``.
      - clk
      - reference sample, I in bits 15:0, Q in bits 31:16
    * - ``s_ref_tuser``
-     - 8
+     - 13
      - in
      - clk
-     - {frame[2:0], update, subband[3:0]}
+     - {frame[7:0], update, subband[3:0]}
    * - ``s_ref_tlast``
      - 1
      - in
@@ -78,10 +78,10 @@ coincides with a rising edge of ``clk``.
      - clk
      - receive sample, I in bits 15:0, Q in bits 31:16
    * - ``s_rx_tuser``
-     - 8
+     - 13
      - in
      - clk
-     - {frame[2:0], update, subband[3:0]}
+     - {frame[7:0], update, subband[3:0]}
    * - ``s_rx_tlast``
      - 1
      - in
@@ -103,10 +103,10 @@ coincides with a rising edge of ``clk``.
      - clk
      - residual, I in bits 15:0, Q in bits 31:16
    * - ``m_res_tuser``
-     - 8
+     - 13
      - out
      - clk
-     - {frame[2:0], update, subband[3:0]} of the snapshot
+     - {frame[7:0], update, subband[3:0]} of the snapshot
    * - ``m_res_tlast``
      - 1
      - out
@@ -233,21 +233,30 @@ Beat format
 ~~~~~~~~~~~
 
 Each stream beat carries one complex sample, I in TDATA[15:0] and Q in
-TDATA[31:16], 16-bit two's complement with full scale at 1.0. TUSER is 8 bits:
+TDATA[31:16], 16-bit two's complement with full scale at 1.0. TUSER is 13 bits:
 
 ============  =======  ===================================================
 bits          name     meaning
 ============  =======  ===================================================
 3:0           subband  subband of the frame
 4             update   1 = update, 0 = freeze
-7:5           frame    frame sequence number, modulo 8
+12:5          frame    frame sequence number, modulo 256
 ============  =======  ===================================================
 
 A reference frame is x_0 to x_15 and a receive frame is d_0 to d_15 of one
 snapshot, each 16 beats with TLAST on the 16th. You give both frames of one
 snapshot the same TUSER and the same frame number, and you increment the
-frame number by one for each snapshot. The two streams are independent at
-the beat level, so the frames of one snapshot need not arrive together.
+frame number by one for each snapshot, modulo 256. The numbering may start
+at any value. The two streams are independent at the beat level, so the
+frames of one snapshot need not arrive together.
+
+A source that restarts its numbering (for example after a reset of its own)
+must do so together with a main reset of the macro, so that every frame that
+starts after the reset has taken effect carries the new numbering (section
+Main reset). The reset empties both collectors, so no frame of the old
+numbering is left to meet one of the new. A restart without it can pair an
+old frame with a new frame of the same number, or make the pairing drop the
+wrong heads.
 
 The residual port sends 16 beats per snapshot, the residual of port 0 first,
 with the TUSER of the snapshot's frames and TLAST on the 16th beat.
@@ -275,8 +284,9 @@ alone, including the scaling of its residuals.
 With both streams offering beats on every cycle and ``m_res_tready`` high,
 one snapshot is admitted every 32 clk cycles, so each TREADY is high for 16
 cycles in 32 on average. The latency from admission to the first residual is
-fixed by the build (about 840 cycles at 12 micro-rotations) and is the same
-for every snapshot.
+about 16 TILE_LATENCY + 40 cycles and is the same for every snapshot.
+TILE_LATENCY is a constant of the build (specification, section Snapshot and
+chain).
 
 Update and freeze
 ~~~~~~~~~~~~~~~~~
@@ -308,10 +318,17 @@ residual has the same scale as the receive samples for every G. A larger G
 lets the solution learn weaker leakage. At k = 8 with G = 0, leakage below
 about -42 dBFS is never learned, and each step of G lowers that level by
 about 6 dB. The receive samples times 2^G must stay below the saturation
-limit given in the specification (section Saturation limit). A change of G
-changes the scale of the stored receive terms, so write CLEAR for the
-subband together with it. Otherwise the residuals are off by the factor
-2^(G_new - G_old) until the solution has learned again.
+limit given in the specification (section Saturation limit).
+
+The stored receive terms carry the scale of G, so a write to RX_SHIFT_LO or
+RX_SHIFT_HI that changes a subband's G also marks that subband for clear
+(section Clear) in the same transfer. The main domain sees the new G and the
+mark from the same clk edge, and both are taken at admission, so the first
+snapshot admitted with the new G starts from zero weights and the stored
+terms never mix two scales. Snapshots admitted before the write keep the old
+G, also in the scaling of their residuals. G is compared after clamping, so a write that stores
+the value already held marks nothing, and neither does a byte whose WSTRB
+bit is 0.
 
 Saturation
 ~~~~~~~~~~
@@ -325,9 +342,11 @@ Subband changes
 ~~~~~~~~~~~~~~~
 
 A snapshot whose subband differs from that of the snapshot admitted before
-it is a subband change, and so is the first snapshot after a main reset. The
-state of the old subband is written back to the memories and the state of
-the new one is loaded through the tiles. A change waits for its slot on the
+it is a subband change. So is the first snapshot after a main reset, and so
+is a snapshot of the loaded subband (that of the snapshot admitted before
+it) while that subband is marked for clear. The state in the tiles is
+written back to the memories and the state of the snapshot's subband is
+loaded through the tiles. A change waits for its slot on the
 state ring. While it waits, each collector fills the room behind the waiting
 frame and then holds TREADY low. A change adds at most 128 cycles to the 32
 of its snapshot. The worst case is a change on every snapshot, which costs
@@ -339,17 +358,24 @@ most 32 cycles without a change and at most 160 cycles with one.
 Clear
 ~~~~~
 
-A write to CLEAR marks the subbands whose bits are 1. The next load of a
-marked subband loads zero weights and the diagonal floor, and removes the
-mark. The mark acts only at a load, so a subband that is loaded in the tiles
-(the subband of the most recently admitted snapshot) keeps its state and
-goes on adapting until the stream changes away from it and back. To clear
-the current subband at once, send one snapshot of another subband after the
-write. A clear of a subband whose load or write-back is in progress applies
-to the next load of that subband. A clear of a subband that is not loaded
-and not being loaded applies to its next load. Clear marks accumulate, and
-a write of 0 to a bit does not remove a mark. Every subband is marked after a
-main reset.
+A write to CLEAR marks the subbands whose bits are 1. The next snapshot of
+a marked subband admitted after the write starts from zero weights and the
+diagonal floor, and its admission removes the mark. This holds wherever the
+subband's state is:
+
+* A subband that is not loaded in the tiles is loaded with zeros at its next
+  snapshot, which is a subband change anyway.
+* For the loaded subband (that of the most recently admitted snapshot), the
+  mark makes its next snapshot a subband change. The tiles' state is written
+  back and the subband is then loaded with zeros. The snapshot waits for its
+  ring slot and counts in CHANGES like any other change.
+* A subband whose load is in progress already counts as loaded, and one
+  whose write-back is in progress as not loaded.
+
+Snapshots admitted before the write complete with the state they started
+from. Clear marks accumulate, and a write of 0 to a bit does not remove a
+mark. Every subband is marked after a main reset, and a write that changes a
+subband's G marks that subband (section Receive gain shift).
 
 Residual buffer and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,11 +406,15 @@ beat forms a one-beat frame that is also dropped.
 
 When both heads are complete and their frame numbers differ, the older head
 is dropped as a framing error. The reference head is the older when the
-receive number minus the reference number, modulo 8, is 1 to 4, and the
-receive head is the older when it is 5 to 7. The newer head stays and waits
-for its partner. Two heads with the same number that differ in subband or
-update are both dropped as framing errors. Pairing does not depend on the
+receive number minus the reference number, modulo 256, is 1 to 127, and the
+receive head is the older when it is 128 to 255. The newer head stays and
+waits for its partner. Two heads with the same number that differ in subband
+or update are both dropped as framing errors. Pairing does not depend on the
 enable bit.
+
+Pairing recovers from a run of up to 127 consecutive frames dropped on one
+stream, whichever stream it is. A longer run can leave the two streams
+paired out of step, which the frame numbers then cannot show.
 
 Each framing error adds one to FRAMING_ERRORS and sets STATUS bit 0. A frame
 dropped by its collector is one error, an older head dropped by the pairing
@@ -431,7 +461,9 @@ Fields
 Subband s has bits 4s+3:4s of EXPONENT_LO (s = 0 to 7) or bits
 4(s-8)+3:4(s-8) of EXPONENT_HI, and bits 4s+2:4s or 4(s-8)+2:4(s-8) of
 RX_SHIFT_LO or RX_SHIFT_HI. A write of k below 4 stores 4 and above 8 stores
-8. A write of G above 5 stores 5. Reads return the stored value.
+8. A write of G above 5 stores 5. Reads return the stored value. A write
+that changes a stored G also marks that subband for clear (section Receive
+gain shift).
 
 A read of CLEAR returns zero with OKAY. A write to a read-only register (ID,
 the counters) is ignored and returns OKAY. In STATUS and SATURATION, writing
@@ -466,30 +498,50 @@ returns OKAY, except that a write to CLEAR during a main reset still returns
 SLVERR.
 
 The main domain sees a register's new value from the clk edge at which the
-write takes effect. Hardware and bus can meet on one register as follows.
+write takes effect. Hardware and bus can meet on one register or one
+subband's state as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - requests at the same edge
+   * - requests that meet
      - outcome
-   * - a write and a read of one register
+   * - a write and a read of one register at the same edge
      - the read returns the old value
-   * - an event that sets a sticky bit and a write of 1 to that bit
+   * - an event that sets a sticky bit and a write of 1 to that bit at the
+       same edge
      - the bit stays set
-   * - an event and a read of its counter or sticky bit
+   * - an event and a read of its counter or sticky bit at the same edge
      - the read returns the old or the new value (order free)
-   * - a write of CONTROL and a snapshot pair that becomes complete
+   * - a write of CONTROL and a snapshot pair that becomes complete at the
+       same edge
      - the admission uses the old enable
-   * - a write of EXPONENT or RX_SHIFT and the admission of a snapshot of
-       that subband
-     - the snapshot uses the old value
-   * - a write of CLEAR and the admission of a snapshot that loads that
-       subband
-     - the mark applies to this load or to the next (order free)
-   * - two writes of CLEAR before a load
-     - the marks accumulate
+   * - a write of EXPONENT and the admission of a snapshot of that subband
+       at the same edge
+     - the snapshot uses the old k
+   * - a write that changes G and the admission of a snapshot of that
+       subband at the same edge
+     - the snapshot uses the old G and is not cleared by the write. The
+       subband's next snapshot uses the new G and starts from zero weights
+   * - a write that changes G while a snapshot of that subband waits for
+       admission (for its ring slot or for the array to take it)
+     - the snapshot uses the new G and starts from zero weights. If the
+       subband is loaded, the snapshot becomes a subband change and waits
+       for a ring slot
+   * - a write of CLEAR and the admission of a snapshot of that subband at
+       the same edge
+     - the mark clears this snapshot or the subband's next one (order free)
+   * - a write of CLEAR for the loaded subband while snapshots of it are in
+       flight
+     - those snapshots complete with the state they started from, and the
+       subband's next snapshot is a subband change that loads zeros
+   * - two writes of CLEAR, or a write of CLEAR and a write that changes G,
+       for one subband before its next snapshot
+     - the marks accumulate, and that snapshot starts from zero weights once
+   * - a write that changes G during a main reset
+     - the write returns OKAY and stores G, and the subband starts from zero
+       weights because the reset has marked it
 
 Enable
 ~~~~~~
@@ -522,7 +574,7 @@ A main reset alone, at any point in the traffic, does the following:
   any residuals in the buffer. Beats accepted before the reset took effect
   belong to dropped frames.
 * Every swap in progress is dropped and every subband is marked for clear,
-  so each subband starts from zero weights at its next load. The first
+  so each subband starts from zero weights at its next snapshot. The first
   snapshot after the reset is a subband change.
 * ``s_ref_tready`` and ``s_rx_tready`` go low when the reset takes effect.
   The reset then travels down the tile chain, and both stay low until it has
@@ -538,9 +590,11 @@ A beat offered in the first cycle after ``rst_n`` rises waits for TREADY,
 and a write to CLEAR in that cycle returns SLVERR. A beat offered in the
 first cycle in which TREADY is high again is accepted and starts a frame,
 and a write to CLEAR in the first cycle after STATUS bit 2 has fallen
-returns OKAY and marks its subbands. If your source was in the middle of a frame, the rest of
-that frame is dropped as a framing error and the pairing rule drops its
-partner, so traffic resumes with the next snapshot of each stream.
+returns OKAY and marks its subbands. If your source was in the middle of a
+frame, the rest of that frame is dropped as a framing error and the pairing
+rule drops its partner, so traffic resumes with the next snapshot of each
+stream. A main reset is also the only point at which your source may restart
+its frame numbering (section Beat format).
 
 Register reset
 ~~~~~~~~~~~~~~
@@ -557,8 +611,13 @@ for them, is accepted and sees the reset values.
 The main domain keeps running. The snapshot in progress completes, the
 snapshots in flight leave as residuals with the k and G they were admitted
 with, and admission stops after any pair already offered, until you set
-the enable again. Events during
-the register reset are not counted.
+the enable again. A pair admitted after the reset has taken effect uses
+k = 6 and G = 0. Events during the register reset are not counted.
+
+The reset returns G to 0 without a write, so it marks no subband for clear,
+and a subband whose G was not 0 keeps stored terms at the old scale. Before
+you set the enable again, write CLEAR for those subbands, or write their G
+again, which marks them.
 
 Timing at the ports
 -------------------
