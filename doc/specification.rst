@@ -39,12 +39,13 @@ times, and the top is the delivered macro.
      - 1
      - ``sic_top``, with the port budgets of the interface
 
-The sizing parameter is ``MICRO_ROTATIONS``, a constant in ``sic_pkg``
-(planned 12, accepted from 10 to 14 once the first synthesis reports area).
-It is a package constant rather than a module parameter, so no instance
-overrides a parameter. The memories are the kit's ``fakeram_256x128`` behind
-the wrapper ``sic_sram``, the clock gates are behind ``sic_clock_gate`` and
-the reset synchronizers behind ``sic_reset_sync``.
+The sizing parameter is ``MICRO_ROTATIONS``, a constant in ``sic_pkg``. It
+is 10, chosen within the accepted range of 10 to 14 from the trial synthesis
+(section Cells and area). It is a package constant rather than a module
+parameter, so no instance overrides a parameter. The memories are the kit's
+``fakeram_256x128`` behind the wrapper ``sic_sram``, the clock gates are
+behind ``sic_clock_gate`` and the reset synchronizers behind
+``sic_reset_sync``.
 
 Clocks and modes
 ----------------
@@ -101,15 +102,15 @@ beat must come last, because its Givens angle is known only one cycle after
 the diagonal and every earlier slot already holds a beat.
 
 Each tile delays the snapshot by ``TILE_LATENCY``, counted from its chain
-input register to the next tile's, 50 cycles at 12 micro-rotations. The
-sections need ``TILE_LATENCY_MINIMUM`` cycles (about 46), and padding after
-the back-rotation brings the total to the next value for which
-``TILE_LATENCY - 2`` is a multiple of 8, which the ring schedule needs
-(section State swap). The array therefore holds
-about 800 / 32 = 25 snapshots in flight. The top receives tile 15's 16 values
-a_p and then g_16, holds the a values for one snapshot and forms each
+input register to the next tile's. The sections need
+``TILE_LATENCY_MINIMUM`` cycles, and padding after the back-rotation brings
+the total to the next value for which ``TILE_LATENCY - 2`` is a multiple of
+8, which the ring schedule needs (section State swap). Both constants follow
+from ``MICRO_ROTATIONS`` in ``sic_pkg``. The array therefore holds about
+16 ``TILE_LATENCY`` / 32 snapshots in flight. The top receives tile 15's 16
+values a_p and then g_16, holds the a values for one snapshot and forms each
 residual from g_16 and a_p (section Arithmetic, Top conversions). The first
-residual leaves about 840 cycles after admission.
+residual leaves about 16 ``TILE_LATENCY`` + 40 cycles after admission.
 
 Tile
 ----
@@ -126,7 +127,7 @@ old diagonal and the new magnitude, writes back the new diagonal (never
 below the floor of 2^-6) and records the direction bits of the Givens angle.
 The floor matters for a silent or very weak reference stream. With a zero
 diagonal and a zero input, the vectoring still takes every micro-rotation in
-one direction, turns the row by about 99.9 degrees and corrupts every later
+one direction, turns the row by about 100 degrees and corrupts every later
 entry and every residual.
 
 The rotation unit handles one beat per cycle in three sections that share
@@ -142,13 +143,15 @@ and leaves as c g_i.
 The direction bits travel with the snapshot. Each section loads its copy from
 the section before it when the snapshot's first beat passes and holds it
 until the next snapshot's first beat. The phase and Givens sections are
-``PHASE_DEPTH`` and ``GIVENS_DEPTH`` stages deep, about 15 and 14 at 12
-micro-rotations, so beat j of a snapshot (j = 1 to 31 after the diagonal)
-reaches the back-rotation about j + 29 cycles after the diagonal. That is
-after the next diagonal has replaced the vectoring rotator's bits at cycle
-32, so the back-rotation must never read them in place.
+``PHASE_DEPTH`` and ``GIVENS_DEPTH`` stages deep, so beat j of a snapshot
+(j = 1 to 31 after the diagonal) reaches the back-rotation about
+j + ``PHASE_DEPTH`` + ``GIVENS_DEPTH`` cycles after the diagonal. For the
+later beats that is after cycle 32, when the next diagonal has replaced the
+vectoring rotator's bits, so the back-rotation must never read them in
+place.
 
-In freeze mode the magnitude and Givens sections run in linear CORDIC mode.
+In freeze mode the magnitude and Givens sections run in linear CORDIC mode,
+with leading steps that widen the quotient's range (section Arithmetic).
 The vectoring then computes the quotient of the new value and the stored
 diagonal, the rotation subtracts the quotient times each stored entry, the
 cosine product stays 1.0 and nothing is written. The residual is d - W x with
@@ -163,8 +166,8 @@ which the diagonal is in the chain input register, the entry of beat j is
 read at ``STATE_READ_OFFSET + j`` and written at ``STATE_WRITE_OFFSET + j``,
 and the diagonal has its own pair of offsets. The next snapshot reads the
 same entry 32 cycles after this one. Because the write follows the read by
-fewer than 32 cycles (18 at 12 micro-rotations), every snapshot sees the
-state updated by the one before it.
+``STATE_WRITE_OFFSET - STATE_READ_OFFSET`` cycles, fewer than 32, every
+snapshot sees the state updated by the one before it.
 
 Each tile has a ring input register and a ring output register on the
 136-bit state ring, two cycles per tile. A valid ring word whose tile field
@@ -179,30 +182,49 @@ swap sequencer with the eight SRAMs, and the AXI4-Lite registers.
 
 Each collector holds two frames, one waiting for admission and one being
 received. It checks each frame's length and TUSER, and a pairing stage
-compares the two heads by frame number. A dropped frame costs its own
-snapshot alone, so the two streams never slip against each other. The
-collectors convert the samples to Q6.14, applying the receive gain shift to
-receive samples (section Arithmetic, Top conversions).
+compares the two heads by their 8-bit frame numbers (``SEQUENCE_BITS``) and
+drops the older head when they differ (interface description, section
+Framing errors). A dropped frame costs its own snapshot alone, and a run of
+up to 127 drops on one stream is recovered, so the two streams never slip
+against each other. The collectors convert the samples to Q6.14, applying
+the receive gain shift to receive samples (section Arithmetic, Top
+conversions).
 
 The residual unit takes tile 15's d outputs, multiplies each by g_16 and
 rounds it to 16 bits. Its 32-entry buffer is not reserved at admission,
-because about 25 snapshots are in flight. A snapshot whose residuals find
-fewer than 16 free entries is discarded whole, counted and flagged. The k
-of a snapshot travels on the chain, and the G of each snapshot in flight is
-kept in admission order, so a register write never changes the scaling of a
-snapshot already admitted.
+because more snapshots are in flight than it can hold. A snapshot whose
+residuals find fewer than 16 free entries is discarded whole, counted and
+flagged.
 
-The swap sequencer detects a subband change at admission and moves the old
-subband's state to the SRAMs and the new subband's state into the tiles over
-the state ring. Row {subband, tile} of SRAM w holds word w of that tile's row
-state, so the 16 subbands fill all 256 rows of all eight macros. A 16-bit
-clear mark, all ones after a main reset, makes the next load of a marked
-subband load zeros with the diagonal floor and then drops the mark, so the
-SRAMs need no sweep after reset. The schedule of the bursts, the spacing
-rule for changes and the separation of reads and writes on the single-port
-SRAMs are given in the section State swap. A change on every snapshot costs
-104 cycles beyond the snapshot's 32, and an isolated change about 25 cycles
-plus the wait for its ring phase, both within the limit of 128.
+The k of a snapshot travels on the chain. Its frame number, update bit,
+subband and G enter a queue in the top at admission, and the residual unit
+takes them in admission order for the snapshot's TUSER and its final
+scaling, so a register write never changes the scaling of a snapshot
+already admitted. The queue has at least 28 entries, more than the snapshots
+admitted within the latency to a snapshot's last residual, about
+(16 ``TILE_LATENCY`` + 56) / 32. The main reset empties it.
+
+The swap sequencer detects a subband change at admission and moves the
+state in the tiles to the SRAMs and the new subband's state into the tiles
+over the state ring. Row {subband, tile} of SRAM w holds word w of that
+tile's row state, so the 16 subbands fill all 256 rows of all eight macros.
+
+A 16-bit clear mark, all ones after a main reset, makes the next load of a
+marked subband load zeros with the diagonal floor, and the admission that
+starts the load drops the mark. The SRAMs therefore need no sweep after
+reset. A snapshot is a change when its subband differs from the loaded one,
+and also when its subband is the loaded one and is marked. The tiles' state
+is then written back and the same subband is loaded with zeros, so a clear
+always acts at the subband's next snapshot. A pair that waits for admission
+is judged again in every cycle, so a mark set during the wait turns it into
+a change. The mark, k and G are taken in the admission cycle. A write of
+CLEAR sets marks, and so does a write that changes a subband's G (below).
+
+The schedule of the bursts, the spacing rule for changes and the separation
+of reads and writes on the single-port SRAMs are given in the section State
+swap. A change on every snapshot costs 104 cycles beyond the snapshot's 32,
+and an isolated change about 25 cycles plus the wait for its ring phase,
+both within the limit of 128.
 
 The kit's simulation model of the SRAM ORs each write into the old word,
 which would merge two subbands' states after A, B, A. The project's own
@@ -214,6 +236,13 @@ since the clocks are synchronous. Events of the main domain (snapshots,
 changes, framing errors, discards and saturations) are gathered over the two
 ``clk`` cycles of each ``axil_clk`` cycle and added to the counters and
 sticky bits at the next ``axil_clk`` edge.
+
+A write to RX_SHIFT_LO or RX_SHIFT_HI compares each written G field, after
+clamping, with the stored one and sets the clear mark of every subband whose
+G changes. The main domain sees the new G and that mark from the same
+``clk`` edge, so no snapshot is admitted with a G other than the one its
+subband's stored receive terms were built with. The register reset is the
+exception (section Resets).
 
 Receive gain shift
 ------------------
@@ -235,6 +264,8 @@ G = 5. The receive terms tend to ``2^(k/2) * 2^G * abs(d)`` and saturate at 32
 ``2^(5 - k/2 - G)``. The usable window is 16 - k bits wide, 48 dB at k = 8,
 and G moves it. You choose for each subband the largest G whose upper limit
 stays above the receive peak. The model gives both levels for every k and G.
+A write that changes G marks the subband for clear (section Top), so the
+subband learns again from zero at the new scale.
 
 Resets
 ------
@@ -245,9 +276,10 @@ clock, so assertion and release both take effect on clock edges, and both
 clocks must run during reset. Every flip-flop has a synchronous reset or
 none, because ASAP7 scan flip-flops have no asynchronous reset.
 
-The synchronized main reset resets the collectors, the residual unit and the
-swap sequencer, and sets all 16 clear marks. It also enters the chain as the
-beat's reset bit and travels with it, one register per hop. Each tile clears
+The synchronized main reset resets the collectors, the residual unit, the
+queue of admitted snapshots and the swap sequencer, and sets all 16 clear
+marks. It also enters the chain as the beat's reset bit and travels with it,
+one register per hop. Each tile clears
 its pipeline valid bits and ring valid bits when the reset passes its chain
 input register, so it drops every beat and ring word it holds. The row
 state and the data paths have no reset. The state is loaded before it is
@@ -261,7 +293,9 @@ the reset leaves.
 The synchronized register reset returns every register to its default,
 which clears the enable, and holds the AXI4-Lite ready and valid outputs
 low. The main domain keeps running with the default k and G for later
-snapshots, but admits none until the enable is set again. The interface
+snapshots, but admits none until the enable is set again. The reset changes
+G without a write, so it sets no clear mark, and a subband whose G was not 0
+keeps its stored terms at the old scale until it is cleared. The interface
 description gives both resets as seen at the ports.
 
 Scan and clock gating
@@ -286,16 +320,22 @@ Tile outline
 ~~~~~~~~~~~~
 
 The tile is sized from cell area rather than cell count, because the scan
-flip-flops of the row state and the rotator pipelines dominate. About 4,500
-scan flip-flops, 144 twenty-bit adders and the row-state multiplexers take
-about 3,500 um2. At 60% utilization and 2:3 width to height:
+flip-flops of the row state and the rotator pipelines dominate. The plan
+estimated about 3,500 um2 for about 4,500 scan flip-flops, 144 twenty-bit
+adders and the row-state multiplexers. At 60% utilization and 2:3 width to
+height that gives:
 
 * core area 3,500 / 0.6 = 5,830 um2,
 * width sqrt(5,830 x 2 / 3) = 62.3 um, height 1.5 x 62.3 = 93.5 um,
 * rounded up to 63 x 95 um (5,985 um2), where 3,500 um2 sits at 58%.
 
-The first synthesis fixes the cell area, and the outline follows from it by
-the same steps.
+The trial synthesis at 12 micro-rotations gave about 4,240 um2 of cells per
+tile, which would fill the 63 x 95 um outline to about 71%. The outline is
+therefore not taken from the estimate. It is fixed from the synthesis at the
+chosen micro-rotation count by the same steps: the tile flow reports the
+synthesized cell area, with the scan flip-flops that replace the plain ones,
+and the core that this area fills to 60% at 2:3, and the tile's floorplan
+settings round that core up to the placement grid.
 
 Data enters at the tile's west edge and leaves at its east edge. The
 vectoring rotator sits in the west third, the rotation sections follow
@@ -329,28 +369,33 @@ Die
 Tiles 0 to 7 run west to east in the north row. Tiles 8 to 15 run east to
 west in the south row, mirrored (MY), so tile 8 sits under tile 7 and tile 15
 under tile 0. Chain and ring pins thus meet at matching heights across every
-channel. The die is:
+channel. For a tile W um wide and H um high the die is:
 
-* width 110 (top region) + 10 (channel to the tiles) + 8 x 63 + 7 x 10
-  (channels) + 10 (east margin) = 704, about 705 um,
-* height 10 (south margin) + 95 + 10 (centre channel) + 95 + 5 (north
-  margin) = 215 um.
+* width 110 (top region) + 10 (channel to the tiles) + 8 W + 7 x 10
+  (channels) + 10 (east margin) = 200 + 8 W,
+* height 10 (south margin) + H + 10 (centre channel) + H + 5 (north
+  margin) = 25 + 2 H,
+
+which came to about 705 x 215 um for the planned 63 x 95 um tile. The top
+flow derives the die from the fixed tile outline by these sums, rounded to
+the routing track and placement grids.
 
 The channels between tiles are 10 um wide and hold no logic on the hops.
 The south margin holds the clock trunk and the south spine, and the centre
 channel the north spine. The east margin holds the far-end turn from tile 7
-to tile 8, about 105 um of vertical wire per bit (95 um of tile height and
+to tile 8, about H + 10 um of vertical wire per bit (the tile height and
 the 10 um centre channel), with no cell in it.
 
 Top region
 ~~~~~~~~~~
 
-The top region takes the west 110 um, 23,650 um2. Its eight SRAMs (16.72 x
-84 um each, 11,236 um2 together) stand in two rows of four. The columns are
-placed in back-to-back pairs, so each macro's pin edge faces a logic strip,
-and the two rows take 168 of the 215 um. About 12,400 um2 remain for the
-top's logic, which needs about 3,500 um2 at 60% (14,000 cells at the tile's
-mean cell area). The first synthesis fixes the top's cell area.
+The top region takes the west 110 um, 23,650 um2 at the planned die height
+of 215 um. Its eight SRAMs (16.72 x 84 um each, 11,236 um2 together) stand
+in two rows of four. The columns are placed in back-to-back pairs, so each
+macro's pin edge faces a logic strip, and the two rows take 168 um of the
+height. About 12,400 um2 remain for the top's logic, which needs about
+3,500 um2 at 60% (14,000 cells at the tile's mean cell area). The first
+synthesis fixes the top's cell area.
 
 The stream collectors and the registers sit at the west edge beside their
 pins. The sequencer and the ring and chain registers sit at the region's
@@ -531,9 +576,27 @@ Cells and area
    * - macro (16 tiles and the top)
      - 382,000
 
-The first synthesis fixes the cell counts and areas of both levels, and this
-table then gives them beside the estimates. The micro-rotation count moves
-the area most, and it is chosen from 10 to 14 on the first synthesis.
+The micro-rotation count moves the area most. The trial synthesis at the
+planned 12 micro-rotations gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - estimated cells
+     - trial synthesis, 12 micro-rotations
+   * - tile
+     - 23,000
+     - about 31,400 (about 4,240 um2)
+   * - macro (16 tiles and the top)
+     - 382,000
+     - about 516,000
+
+``MICRO_ROTATIONS`` is therefore 10, the count nearest the plan within the
+accepted range of 10 to 14. The synthesis at 10 micro-rotations fixes the
+cell counts and areas of both levels, and the tile outline follows from it
+(section Tile outline).
 
 Estimates
 ~~~~~~~~~
