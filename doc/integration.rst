@@ -141,9 +141,13 @@ You may reset either domain alone at any time. A main reset drops every
 snapshot in flight, marks every subband for clear and keeps the registers,
 so traffic resumes once both stream TREADYs rise again, at most 40 ``clk``
 cycles after ``rst_n`` rises. STATUS bit 2 reads 1 until then, and CLEAR
-returns SLVERR. A register reset alone returns the registers to their
+returns SLVERR. If your stream source restarts its frame numbering, assert a
+main reset with it. A register reset alone returns the registers to their
 defaults, which clears the enable and stops admission after the snapshot in
-progress. The interface description gives the full behaviour of each.
+progress. It also returns every receive gain shift to 0 without clearing
+any subband, so write CLEAR for the subbands whose shift was not 0 before
+you set the enable again. The interface description gives the full
+behaviour of each.
 
 Residual output
 ---------------
@@ -183,8 +187,9 @@ What the macro needs from your chip
    * - resets
      - asynchronous, active low, at least 4 cycles of the domain's clock
    * - streams
-     - both halves of a snapshot with the same TUSER and frame number, the
-       frame number incremented per snapshot
+     - both halves of a snapshot with the same 13-bit TUSER
+       {frame[7:0], update, subband[3:0]}, the frame number incremented per
+       snapshot modulo 256 and restarted only together with a main reset
    * - residual downstream
      - ``m_res_tready`` high apart from gaps the buffer covers
    * - scan
