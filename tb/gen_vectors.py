@@ -72,6 +72,7 @@ NOTE_CHARS = 64
 FULL_SCALE = 32768
 BEATS = 16
 SNAPSHOT_CYCLES = 32
+CHANGE_CYCLES = 160
 LATENCY_BOUND = 1200
 SYNC_TIMEOUT = 20000
 DEFAULT_EXPONENT = 6
@@ -339,7 +340,7 @@ class Run:
     def wait_output(self, count=None):
         if count is None:
             count = len(self.expected)
-        self.op(OP_WAIT_OUTPUT, count, LATENCY_BOUND + SNAPSHOT_CYCLES * 200)
+        self.op(OP_WAIT_OUTPUT, count, LATENCY_BOUND + CHANGE_CYCLES * count)
 
     # Common sequences
 
@@ -488,7 +489,7 @@ def build_changes(micro_rotations, scale):
     leakage = {s: Leakage(run.rng, gain_db=-6.0) for s in range(16)}
     sequence = [0, 1, 0, 1, 0, 2, 3, 2, 3, 2] + list(range(4, 16)) + [0, 1, 0, 1, 0]
     previous = sequence[-1]
-    while len(sequence) < int(36 * scale):
+    while len(sequence) < int(48 * scale):
         subband = int(run.rng.integers(0, 16))
         if subband != previous:
             sequence.append(subband)
@@ -768,9 +769,11 @@ def build_backpressure(micro_rotations, scale):
 
 def build_saturation(micro_rotations, scale):
     run = Run('saturation', 707, micro_rotations)
-    below, above, full, middle_below, middle_above = 1, 2, 3, 4, 5
+    below, above, full, middle_below, middle_above, slow = 1, 2, 3, 4, 5, 6
     exponents = [6] * 16
     shifts = [0] * 16
+    exponents[slow] = 8
+    shifts[slow] = 1
     for subband in (below, above):
         exponents[subband] = 4
         shifts[subband] = 4
@@ -806,7 +809,7 @@ def build_saturation(micro_rotations, scale):
     run.note('saturation: k 5, G 3, receive at 0.8 of the limit')
     constant(middle_below, 0.8, int(40 * scale))
     run.note('saturation: k 8, G 0, full-scale complex input')
-    for _ in range(int(32 * scale)):
+    for _ in range(int(64 * scale)):
         run.snapshot(full, 1, [(-FULL_SCALE, -FULL_SCALE)] * BEATS, [(-FULL_SCALE, -FULL_SCALE)] * BEATS)
     run.wait_output()
     run.wait(16)
@@ -819,8 +822,24 @@ def build_saturation(micro_rotations, scale):
         print(f'  saturation: note: the specification expects the flag at snapshot 12, the model raises it at {first}')
     run.note('saturation: k 5, G 3, receive at 1.25 of the limit')
     constant(middle_above, 1.25, 120, until_saturated=True)
+
+    # The specification's own case: full-scale complex d in phase with x_0, flag from snapshot 178
+    run.note('saturation: k 8, G 1, full-scale d in phase with x_0')
+    sent = 0
+    first = None
+    while first is None or sent < first + 4:
+        x = [(16384, 16384)] + [(int(a), int(b)) for a, b in (run.rng.normal(size=(BEATS - 1, 2)) * 60).astype(int)]
+        run.snapshot(slow, 1, x, [(32767, 32767)] * BEATS)
+        sent += 1
+        if first is None and run.log[-1]['saturated']:
+            first = sent
+        if sent > 400:
+            raise RuntimeError('saturation: no flag at k 8, G 1 with full-scale d')
+    print(f'  saturation: subband {slow}, k 8, G 1, full-scale d, first flag at {first}')
+    if first != 178:
+        print(f'  saturation: note: the specification expects the flag at snapshot 178, the model raises it at {first}')
     run.finish()
-    wanted = (1 << above) | (1 << middle_above)
+    wanted = (1 << above) | (1 << middle_above) | (1 << slow)
     if run.saturation != wanted:
         raise RuntimeError(f'saturation: model flags {run.saturation:#x}, the scenario wants {wanted:#x}')
 
