@@ -13,12 +13,7 @@ module sic_chain_feeder
   input  logic                         receive_slot,
   input  logic [SUBBANDS-1:0][3:0]     exponents,
   input  logic [SUBBANDS-1:0][2:0]     shifts,
-  output logic                         launch_ready,
-
-  // Admitted snapshot for the residual queue
-  output logic                         admitted,
-  output logic [SEQUENCE_BITS-1:0]     admitted_frame,
-  output logic [2:0]                   admitted_shift,
+  output logic [2:0]                   head_shift,
 
   // Collector reads
   output logic                         reference_read_slot,
@@ -45,7 +40,6 @@ module sic_chain_feeder
   logic [4:0]           beat;
   logic [3:0]           subband;
   logic                 update;
-  logic [SEQUENCE_BITS-1:0] frame;
   logic [3:0]           exponent;
   logic [2:0]           shift;
 
@@ -100,14 +94,20 @@ module sic_chain_feeder
       receive_read_slot <= receive_slot;
       subband <= head_user[3:0];
       update <= head_user[4];
-      frame <= head_user[7:5];
       exponent <= exponents[head_user[3:0]];
-      shift <= shifts[head_user[3:0]];
+      shift <= head_shift;
     end
   end
 
-  // Admit again once beat 31 is being read
-  assign launch_ready = (!active || beat == 5'd31) && !admit;
+  assign head_shift = shifts[head_user[3:0]];
+
+  // The sequencer spaces admissions by 32 cycles or more, so an admission
+  // never meets a snapshot still being read
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!(admit && active));
+    end
+  end
 
   // Read the collectors
   assign reference_read_slot = active ? reference_latched : reference_slot;
@@ -128,10 +128,6 @@ module sic_chain_feeder
   always_ff @(posedge clk) begin
     sample <= beat[4] ? receive_data : reference_data;
   end
-
-  assign admitted = sample_valid && sample_beat == 5'd0;
-  assign admitted_frame = frame;
-  assign admitted_shift = shift;
 
   // Convert to Q6.14
   always_comb begin

@@ -6,7 +6,7 @@ module sic_snapshot_pairing
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  enable,
-  input  logic                  launch_ready,
+  input  logic                  queue_ready,
 
   // Collector heads
   input  logic                  reference_valid,
@@ -46,7 +46,8 @@ module sic_snapshot_pairing
 
   // Hold the head until admitted
   // Enable is sampled only when the head is offered, so clearing it does not
-  // withdraw a head the sequencer already sees.
+  // withdraw a head the sequencer already sees. The head is offered as soon
+  // as it is paired; the sequencer spaces the admissions.
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -55,7 +56,7 @@ module sic_snapshot_pairing
       if (head_valid) begin
         head_valid <= !admit;
       end else begin
-        head_valid <= pair_ready && enable && launch_ready;
+        head_valid <= pair_ready && enable && queue_ready;
       end
       pair_error <= reference_drop || receive_drop;
     end

@@ -78,7 +78,7 @@ module sic_top
   logic                         admit;
 
   // Feeder
-  logic                         launch_ready;
+  logic [2:0]                   head_shift;
   logic                         reference_read_slot;
   logic                         receive_read_slot;
   logic [3:0]                   read_index;
@@ -86,9 +86,6 @@ module sic_top
   logic                         receive_release;
   logic [31:0]                  reference_data;
   logic [31:0]                  receive_data;
-  logic                         admitted;
-  logic [SEQUENCE_BITS-1:0]     admitted_frame;
-  logic [2:0]                   admitted_shift;
 
   // Admitted snapshot queue
   logic                         queue_full;
@@ -204,7 +201,7 @@ module sic_top
     .clk             (clk),
     .reset           (main_reset),
     .enable          (enable),
-    .launch_ready    (launch_ready && !queue_full),
+    .queue_ready     (!queue_full),
     .reference_valid (reference_head_valid),
     .reference_user  (reference_head_user),
     .reference_drop  (reference_drop),
@@ -247,10 +244,7 @@ module sic_top
     .receive_slot        (receive_head_slot),
     .exponents           (exponents),
     .shifts              (shifts),
-    .launch_ready        (launch_ready),
-    .admitted            (admitted),
-    .admitted_frame      (admitted_frame),
-    .admitted_shift      (admitted_shift),
+    .head_shift          (head_shift),
     .reference_read_slot (reference_read_slot),
     .receive_read_slot   (receive_read_slot),
     .read_index          (read_index),
@@ -273,9 +267,9 @@ module sic_top
     .clk        (clk),
     .reset      (main_reset),
     .scan_en    (scan_en),
-    .push       (admitted),
-    .push_frame (admitted_frame),
-    .push_shift (admitted_shift),
+    .push       (admit),
+    .push_frame (reference_head_user[7:5]),
+    .push_shift (head_shift),
     .full       (queue_full),
     .pop        (queue_pop),
     .pop_frame  (queue_frame),

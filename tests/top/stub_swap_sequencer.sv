@@ -32,22 +32,33 @@ module sic_swap_sequencer
   input  logic [STATE_WORD_BITS-1:0] ring_in_data
 );
 
-  // Admits every head at once and reports a change when the subband moves
+  // Admits a head one cycle after seeing it, at least 32 cycles after the
+  // previous admission, and reports a change when the subband moves
   logic [3:0]          last_subband;
   logic                any_admitted;
+  logic [5:0]          admit_gap;
+  logic                admit_next;
   logic [SUBBANDS-1:0] clear_marks;
 
-  assign admit = head_valid;
+  assign admit_next = head_valid && !admit && admit_gap >= 6'd31;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      admit <= 1'b0;
+      admit_gap <= 6'd32;
       change_event <= 1'b0;
       any_admitted <= 1'b0;
       last_subband <= 4'd0;
       clear_marks <= '1;
     end else begin
-      change_event <= admit && (!any_admitted || head_subband != last_subband);
+      admit <= admit_next;
+      change_event <= admit_next && (!any_admitted || head_subband != last_subband);
       if (admit) begin
+        admit_gap <= 6'd1;
+      end else if (admit_gap != 6'd32) begin
+        admit_gap <= admit_gap + 6'd1;
+      end
+      if (admit_next) begin
         any_admitted <= 1'b1;
         last_subband <= head_subband;
       end
