@@ -463,6 +463,27 @@ module sic_top_smoke_tb;
     expect_read("STATUS", 8'h0c, 32'h0);
     expect_read("SNAPSHOTS", 8'h30, 32'd25);
 
+    // Residual gaps of 40 cycles at the full rate, each at another phase
+    $display("residual gaps");
+    begin
+      int discards_before;
+      logic [31:0] count;
+      logic [1:0]  resp;
+      axi_read(8'h3c, count, resp);
+      discards_before = count;
+      for (int n = 0; n < 36; n++) queue_snapshot(n, 4, 1'b1, 1'b1);
+      while (expected.size() < 16 * 30) @(posedge clk);
+      while (!m_res_tvalid) @(posedge clk);
+      for (int g = 0; g < 8; g++) begin
+        repeat (160 + 7 * g) @(posedge clk);
+        m_res_tready <= 1'b0;
+        repeat (40) @(posedge clk);
+        m_res_tready <= 1'b1;
+      end
+      drain(4000);
+      expect_read("DISCARDS after 40-cycle gaps", 8'h3c, discards_before);
+    end
+
     // Saturation: G = 0 and a full-scale positive sample
     $display("saturation");
     queue_snapshot(6, 3, 1'b1, 1'b1, 16'h7fff, 1'b1);
