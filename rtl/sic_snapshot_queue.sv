@@ -19,7 +19,9 @@ module sic_snapshot_queue
   output logic [2:0]               pop_shift
 );
 
-  localparam int DEPTH = 32;
+  // Hold every snapshot in flight, from admission to its g_16 beat
+  localparam int IN_FLIGHT = (ADMIT_TO_TILE + SNAPSHOT_BEATS + TILES * TILE_LATENCY) / SNAPSHOT_BEATS + 2;
+  localparam int DEPTH = 2 ** $clog2(IN_FLIGHT);
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int RECORD_BITS = SEQUENCE_BITS + 3;
 
