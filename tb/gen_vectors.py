@@ -59,13 +59,17 @@ OP_HEADER = 0x13
 FIGURE_SNAPSHOT = 1
 FIGURE_CHANGE = 2
 
-# Beat word fields
-BEAT_LAST = 1 << 40
-BEAT_IDLE_SHIFT = 48
+# Beat word: data 31:0, user 47:32, last 48, idle 55:49, stop 62:56, end 63
+USER_SHIFT = 32
+BEAT_LAST = 1 << 48
+BEAT_IDLE_SHIFT = 49
+BEAT_IDLE_MAX = 127
 BEAT_BARRIER_SHIFT = 56
 BEAT_END = 1 << 63
-EXPECT_OPTIONAL = 1 << 44
-EXPECT_SECTION_SHIFT = 48
+
+# Expected word: residual 31:0, user 47:32, last 48, optional 49, section 55:52, end 63
+EXPECT_OPTIONAL = 1 << 49
+EXPECT_SECTION_SHIFT = 52
 EXPECT_END = 1 << 63
 
 NOTE_CHARS = 64
@@ -78,8 +82,19 @@ SYNC_TIMEOUT = 20000
 DEFAULT_EXPONENT = 6
 
 
+# Frame number width of the build
+PACKAGE = sic_model.package_constants()
+SEQUENCE_BITS = PACKAGE['SEQUENCE_BITS']
+FRAME_MODULUS = 1 << SEQUENCE_BITS
+TUSER_BITS = SEQUENCE_BITS + 5
+
+
 def tuser(frame, update, subband):
-    return ((frame & 7) << 5) | ((1 if update else 0) << 4) | (subband & 15)
+    return ((frame % FRAME_MODULUS) << 5) | ((1 if update else 0) << 4) | (subband & 15)
+
+
+def frame_of(user):
+    return user >> 5
 
 
 def pack(sample):
@@ -137,10 +152,11 @@ class Collector:
 class Run:
     """Stimulus, script and expected residuals of one bench run."""
 
-    def __init__(self, name, seed, micro_rotations):
+    def __init__(self, name, seed, micro_rotations, first_frame=250):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.model = sic_model.Canceller(micro_rotations)
+        self.marks = set(range(16))
         self.micro_rotations = micro_rotations
         self.beats = {'ref': [], 'rx': []}
         self.pending_barrier = {'ref': 0, 'rx': 0}
@@ -153,7 +169,7 @@ class Run:
         self.section = 0
         self.barrier = 0
         self.halted = False
-        self.frame = 0
+        self.frame = first_frame
         self.log = []
 
         # Register shadow
@@ -202,12 +218,20 @@ class Run:
                 if (strobe >> (index // 2)) & 1:
                     self.exponent[8 * half + index] = min(max(values[8 * half + index], 4), 8)
 
-    def set_shifts(self, values):
+    def set_shifts(self, values, strobe=0xF):
+        """Write both RX_SHIFT registers; a stored G that changes marks its subband for clear."""
         self._require_quiet('RX_SHIFT write')
+        changed = 0
         for half, address in ((0, RX_SHIFT_LO), (1, RX_SHIFT_HI)):
-            self.write(address, field_register(values[8 * half:8 * half + 8]))
+            self.write(address, field_register(values[8 * half:8 * half + 8]), strobe)
             for index in range(8):
-                self.shift[8 * half + index] = min(values[8 * half + index] & 7, 5)
+                subband = 8 * half + index
+                if (strobe >> (index // 2)) & 1:
+                    stored = min(values[subband] & 7, 5)
+                    if stored != self.shift[subband]:
+                        changed |= 1 << subband
+                    self.shift[subband] = stored
+        self._mark(changed)
 
     def exponent_words(self):
         return field_register(self.exponent[:8]), field_register(self.exponent[8:])
@@ -222,7 +246,23 @@ class Run:
         for byte in range(4):
             if (strobe >> byte) & 1:
                 effective |= mask & (0xFF << (8 * byte))
-        self.model.clear(effective & 0xFFFF)
+        self._mark(effective & 0xFFFF)
+
+    def _mark(self, mask):
+        for subband in range(16):
+            if (mask >> subband) & 1:
+                self.marks.add(subband)
+        self.model.clear(mask)
+
+    def main_reset(self):
+        for stream in ('ref', 'rx'):
+            self.collectors[stream].reset()
+            self.heads[stream].clear()
+        self.paired.clear()
+        self.model.main_reset()
+        self.marks = set(range(16))
+        self.last_subband = None
+        self.section += 1
 
     def set_enable(self, value):
         self._require_quiet('CONTROL write')
@@ -233,8 +273,8 @@ class Run:
     # Streams
 
     def push(self, stream, data, user, last, idle=0):
-        word = (data & 0xFFFFFFFF) | (user << 32) | (BEAT_LAST if last else 0)
-        word |= idle << BEAT_IDLE_SHIFT
+        word = (data & 0xFFFFFFFF) | (user << USER_SHIFT) | (BEAT_LAST if last else 0)
+        word |= min(idle, BEAT_IDLE_MAX) << BEAT_IDLE_SHIFT
         word |= self.pending_barrier[stream] << BEAT_BARRIER_SHIFT
         self.pending_barrier[stream] = 0
         self.beats[stream].append(word)
@@ -255,8 +295,8 @@ class Run:
         while self.heads['ref'] and self.heads['rx']:
             ref = self.heads['ref'][0]
             rx = self.heads['rx'][0]
-            ref_number = ref.user >> 5
-            rx_number = rx.user >> 5
+            ref_number = frame_of(ref.user)
+            rx_number = frame_of(rx.user)
             if ref_number == rx_number:
                 self.heads['ref'].popleft()
                 self.heads['rx'].popleft()
@@ -264,7 +304,7 @@ class Run:
                     self.paired.append((ref, rx))
                 else:
                     self._framing_error()
-            elif 1 <= (rx_number - ref_number) % 8 <= 4:
+            elif 1 <= (rx_number - ref_number) % FRAME_MODULUS < FRAME_MODULUS // 2:
                 self.heads['ref'].popleft()
                 self._framing_error()
             else:
@@ -285,9 +325,17 @@ class Run:
         d = [(self._signed(v & 0xFFFF), self._signed(v >> 16)) for v in rx.data]
         exponent = self.exponent[subband]
         shift = self.shift[subband]
+
+        # A marked subband starts from zero weights, so its first snapshot must match a fresh array
+        fresh = None
+        if subband in self.marks:
+            fresh, _ = sic_model.Canceller(self.micro_rotations).process(subband, update, exponent, shift, x, d)
         residuals, saturated = self.model.process(subband, update, exponent, shift, x, d)
-        if subband != self.last_subband:
+        if fresh is not None and fresh != residuals:
+            raise RuntimeError(f'{self.name}: the model does not start marked subband {subband} from zero weights')
+        if subband != self.last_subband or subband in self.marks:
             self.changes += 1
+        self.marks.discard(subband)
         self.last_subband = subband
         self.snapshots += 1
         if saturated:
@@ -346,7 +394,7 @@ class Run:
 
     def startup(self, exponents=None, shifts=None, frames_before_enable=2):
         """Reset values, collection with the enable clear, configuration, enable."""
-        self.op(OP_HEADER, self.micro_rotations)
+        self.op(OP_HEADER, self.micro_rotations, TUSER_BITS)
         self.note(f'{self.name}: startup')
         self.read(ID, ID_VALUE)
         self.read(CONTROL, 0)
@@ -389,7 +437,7 @@ class Run:
             handle.write(HEADER)
             for snapshot in self.expected:
                 for port, residual in enumerate(snapshot['residuals']):
-                    word = pack(residual) | (snapshot['user'] << 32)
+                    word = pack(residual) | (snapshot['user'] << USER_SHIFT)
                     if port == BEATS - 1:
                         word |= BEAT_LAST
                     if snapshot['optional']:
@@ -609,6 +657,20 @@ def build_freeze(micro_rotations, scale):
     send(b, [0, 1, 1])
     send(a, [1, 0, 1])
     send(c, [1, 1, 0, 1])
+
+    run.note('freeze: G changes mark, equal G and masked bytes do not')
+    run.sync()
+    shifts[c] = 1
+    shifts[b] = 2
+    run.set_shifts(shifts)
+    run.set_shifts(shifts)
+    changed = list(shifts)
+    changed[a] = 3
+    run.set_shifts(changed, strobe=0xD)
+    run.resume()
+    send(c, [0, 1, 1])
+    send(b, [0, 1])
+    send(a, [0, 1])
     run.finish()
 
     # Check the scenario: a cleared subband in freeze passes d through
@@ -709,6 +771,10 @@ def build_framing(micro_rotations, scale):
     good(3, subband=6)
     checkpoint('framing: receive frames three numbers ahead')
     for _ in range(3):
+        bad(rx_kind='skip', subband=6)
+    good(3, subband=6)
+    checkpoint('framing: receive frames ten numbers ahead')
+    for _ in range(10):
         bad(rx_kind='skip', subband=6)
     good(3, subband=6)
     checkpoint('framing: sticky bit cleared, then a new error sets it')
@@ -857,7 +923,7 @@ def build_saturation(micro_rotations, scale):
 
 def build_registers(micro_rotations, scale):
     run = Run('registers', 808, micro_rotations)
-    run.op(OP_HEADER, micro_rotations)
+    run.op(OP_HEADER, micro_rotations, TUSER_BITS)
     run.note('registers: reset values')
     resets = [(ID, ID_VALUE), (CONTROL, 0), (CLEAR, 0), (STATUS, 0), (SATURATION, 0),
               (EXPONENT_LO, 0x66666666), (EXPONENT_HI, 0x66666666), (RX_SHIFT_LO, 0), (RX_SHIFT_HI, 0),
@@ -1042,19 +1108,16 @@ def build_main_reset(micro_rotations, scale):
     slo, shi = run.shift_words()
     run.read(RX_SHIFT_LO, slo)
     run.read(RX_SHIFT_HI, shi)
-    run.op(OP_RELEASE, barrier)
-    run.halted = False
 
     # Everything admitted before the reset may still be in flight
     for snapshot in run.expected[-32:]:
         snapshot['optional'] = True
-    for stream in ('ref', 'rx'):
-        run.collectors[stream].reset()
-        run.heads[stream].clear()
-    run.paired.clear()
-    run.model.main_reset()
-    run.last_subband = None
-    run.section += 1
+    run.main_reset()
+    run.note('main_reset: G of subband 8 written during the reset')
+    shifts[8] = 2
+    run.set_shifts(shifts)
+    run.op(OP_RELEASE, barrier)
+    run.halted = False
     run.op(OP_MAIN_RESET_RELEASE, 0, 0x8000)
     run.note('main_reset: streams re-pair after the reset')
 
@@ -1113,7 +1176,10 @@ def build_axil_reset(micro_rotations, scale):
     shifts_after = [0] * 16
     shifts_after[6] = 3
     run.op(OP_AXIL_RESET_RELEASE, EXPONENT_LO, 0x66666666, RX_SHIFT_LO, field_register(shifts_after[:8]))
+
+    # The reset itself marks nothing; the write changes G of subband 6 from 0 and marks it
     run.shift = list(shifts_after)
+    run._mark(1 << 6)
     run.note('axil_reset: registers at their reset values')
     for address, value in ((ID, ID_VALUE), (CONTROL, 0), (STATUS, 0), (SATURATION, 0),
                            (EXPONENT_LO, 0x66666666), (EXPONENT_HI, 0x66666666),
@@ -1159,7 +1225,7 @@ def build_weak(micro_rotations, scale):
     run.note('weak: leakage at -60 dBFS learned with G 3, then with G 0')
     small = Leakage(run.rng, gain_db=-48.0, noise_db=-90.0)
     training = [small.samples() for _ in range(int(40 * scale))]
-    trial = [small.samples() for _ in range(2)]
+    trial = [small.samples() for _ in range(4)]
     learned = {}
     for subband in (gained, plain):
         for x, d in training:
@@ -1170,11 +1236,14 @@ def build_weak(micro_rotations, scale):
             run.snapshot(subband, 0, x, d)
     run.finish()
     depth = cancellation_db(run.log, strong, 4)
+    with_shift = cancellation_db(run.log, gained, 4)
+    without_shift = cancellation_db(run.log, plain, 4)
     print(f'  weak: a priori cancellation {depth:.1f} dB with a silent and a weak stream; '
-          f'{learned[gained]} of 256 receive terms learned with G 3, {learned[plain]} with G 0')
+          f'leakage at -60 dBFS {with_shift:.1f} dB with G 3 ({learned[gained]} of 256 receive terms nonzero), '
+          f'{without_shift:.1f} dB with G 0 ({learned[plain]})')
     if depth > -15:
         raise RuntimeError('weak: the silent and weak streams disturb the cancellation')
-    if learned[gained] < 4 * max(learned[plain], 1):
+    if with_shift > -6 or with_shift > without_shift - 6:
         raise RuntimeError('weak: the gain shift does not help the small leakage')
     return run
 

@@ -46,9 +46,16 @@ package sic_bench_pkg;
   localparam int MAX_NOTES = 128;
   localparam int MAX_FRAMES = MAX_BEATS / 16;
 
-  // Beat and expected-word fields
-  localparam int BEAT_LAST_BIT = 40;
-  localparam int EXPECT_OPTIONAL_BIT = 44;
+  // Beat word: data 31:0, user 47:32, last 48, idle 55:49, stop 62:56, end 63
+  localparam int USER_LSB = 32;
+  localparam int BEAT_LAST_BIT = 48;
+  localparam int IDLE_LSB = 49;
+  localparam int STOP_LSB = 56;
+  localparam int END_BIT = 63;
+
+  // Expected word: residual 31:0, user 47:32, last 48, optional 49, section 55:52, end 63
+  localparam int EXPECT_OPTIONAL_BIT = 49;
+  localparam int SECTION_LSB = 52;
 
   // Limits from the interface description
   localparam int SNAPSHOT_CYCLES = 32;

@@ -1,6 +1,7 @@
 // Residual stream checker
 
 module sic_residual_monitor
+  import sic_pkg::*;
   import sic_bench_pkg::*;
 (
   input logic        clk,
@@ -9,13 +10,12 @@ module sic_residual_monitor
   input logic        hold_check,
   input int          section_request,
   input logic [31:0] tdata,
-  input logic [7:0]  tuser,
+  input logic [TUSER_BITS-1:0] tuser,
   input logic        tlast,
   input logic        tvalid,
   input logic        tready
 );
 
-  // Expected words: residual 31:0, user 39:32, last 40, optional 44, section 51:48, end 63
   logic [63:0] expected [0:MAX_EXPECTED-1];
   int mandatory_left [0:MAX_EXPECTED/16];
   int total = 0;
@@ -27,7 +27,7 @@ module sic_residual_monitor
   int reset_dropped = 0;
   int section = 0;
   logic stalled = 1'b0;
-  logic [40:0] stalled_beat = '0;
+  logic [TUSER_BITS+32:0] stalled_beat = '0;
 
   task automatic load(input string path);
     for (int i = 0; i < MAX_EXPECTED; i++) begin
@@ -35,7 +35,7 @@ module sic_residual_monitor
     end
     $readmemh(path, expected);
     total = 0;
-    while (total < MAX_EXPECTED / 16 && !expected[16 * total][63]) begin
+    while (total < MAX_EXPECTED / 16 && !expected[16 * total][END_BIT]) begin
       total++;
     end
     mandatory_left[total] = 0;
@@ -50,14 +50,18 @@ module sic_residual_monitor
   endfunction
 
   function automatic int section_of(input int s);
-    return int'(expected[16 * s][51:48]);
+    return int'(expected[16 * s][SECTION_LSB +: 4]);
   endfunction
 
-  function automatic string describe(input logic [31:0] data, input logic [7:0] user);
+  function automatic logic [TUSER_BITS-1:0] user_of(input logic [63:0] word);
+    return word[USER_LSB +: TUSER_BITS];
+  endfunction
+
+  function automatic string describe(input logic [31:0] data, input logic [TUSER_BITS-1:0] user);
     string mode;
     mode = user[4] ? "update" : "freeze";
     return $sformatf("I %0d Q %0d (frame %0d, %s, subband %0d)", $signed(data[15:0]), $signed(data[31:16]),
-                     user[7:5], mode, user[3:0]);
+                     user[TUSER_BITS-1:5], mode, user[3:0]);
   endfunction
 
   // Check every residual beat against the expected snapshots in order
@@ -85,7 +89,7 @@ module sic_residual_monitor
       if (beat == 0) begin
         s = position;
         while (s < total && section_of(s) == section && optional(s)
-               && !(expected[16 * s][39:32] == tuser && expected[16 * s][31:0] == tdata)) begin
+               && !(user_of(expected[16 * s]) == tuser && expected[16 * s][31:0] == tdata)) begin
           s++;
         end
         if (s >= total || section_of(s) != section) begin
@@ -93,9 +97,9 @@ module sic_residual_monitor
                                describe(tdata, tuser), received));
         end
         word = expected[16 * s];
-        if (word[39:32] != tuser || word[31:0] != tdata || tlast) begin
+        if (user_of(word) != tuser || word[31:0] != tdata || tlast) begin
           bench_fail($sformatf("snapshot %0d port 0 at cycle %0d: expected %s, seen %s%s", s, cycle,
-                               describe(word[31:0], word[39:32]), describe(tdata, tuser),
+                               describe(word[31:0], user_of(word)), describe(tdata, tuser),
                                tlast ? " with TLAST" : ""));
         end
         skipped += s - position;
@@ -104,9 +108,9 @@ module sic_residual_monitor
         beat = 1;
       end else begin
         word = expected[16 * current + beat];
-        if (word[39:32] != tuser || word[31:0] != tdata || tlast != (beat == 15)) begin
+        if (user_of(word) != tuser || word[31:0] != tdata || tlast != (beat == 15)) begin
           bench_fail($sformatf("snapshot %0d port %0d at cycle %0d: expected %s%s, seen %s%s", current, beat,
-                               cycle, describe(word[31:0], word[39:32]), beat == 15 ? " with TLAST" : "",
+                               cycle, describe(word[31:0], user_of(word)), beat == 15 ? " with TLAST" : "",
                                describe(tdata, tuser), tlast ? " with TLAST" : ""));
         end
         beat++;

@@ -1,6 +1,7 @@
 // Input stream source
 
 module sic_stream_source
+  import sic_pkg::*;
   import sic_bench_pkg::*;
 (
   input  logic        clk,
@@ -8,13 +9,12 @@ module sic_stream_source
   input  logic        running,
   input  int          release_level,
   output logic [31:0] tdata,
-  output logic [7:0]  tuser,
+  output logic [TUSER_BITS-1:0] tuser,
   output logic        tlast,
   output logic        tvalid,
   input  logic        tready
 );
 
-  // Beat words: data 31:0, user 39:32, last 40, idle cycles 55:48, barrier 62:56, end 63
   logic [63:0] beats [0:MAX_BEATS-1];
   logic [63:0] word;
   int index = 0;
@@ -36,19 +36,19 @@ module sic_stream_source
     end
     $readmemh(path, beats);
     index = 0;
-    idle_left = int'(beats[0][55:48]);
+    idle_left = int'(beats[0][IDLE_LSB +: 7]);
     accepted = 0;
     frames_done = 0;
   endtask
 
   // Present the current beat unless idle or held at a barrier
   assign word = beats[index];
-  assign ended = word[63];
-  assign blocked = !ended && (int'(word[62:56]) > release_level);
-  assign blocked_barrier = blocked ? int'(word[62:56]) : 0;
+  assign ended = word[END_BIT];
+  assign blocked = !ended && (int'(word[STOP_LSB +: 7]) > release_level);
+  assign blocked_barrier = blocked ? int'(word[STOP_LSB +: 7]) : 0;
   assign tvalid = running && !ended && !blocked && (idle_left == 0);
   assign tdata = word[31:0];
-  assign tuser = word[39:32];
+  assign tuser = word[USER_LSB +: TUSER_BITS];
   assign tlast = word[BEAT_LAST_BIT];
 
   // Advance on each handshake
@@ -62,7 +62,7 @@ module sic_stream_source
         frames_done <= frames_done + 1;
       end
       index <= index + 1;
-      idle_left <= int'(beats[index + 1][55:48]);
+      idle_left <= int'(beats[index + 1][IDLE_LSB +: 7]);
     end else if (running && !ended && !blocked && idle_left != 0) begin
       idle_left <= idle_left - 1;
     end

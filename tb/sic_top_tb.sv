@@ -597,7 +597,7 @@ module sic_top_tb;
     end
     $readmemh({"tb/vectors/", test_name, "_script.hex"}, steps);
     $readmemh({"tb/vectors/", test_name, "_notes.hex"}, notes);
-    if (steps[0][191:160] != OP_HEADER) begin
+    if (steps[0][191:160] != OP_HEADER || u_monitor.total == 0) begin
       bench_fail($sformatf("no vectors for run %s in tb/vectors", test_name));
     end
 
@@ -639,9 +639,9 @@ module sic_top_tb;
       {op, a, b, c, d, e} = steps[index];
       case (op)
         OP_HEADER: begin
-          if (a != MICRO_ROTATIONS) begin
-            bench_fail($sformatf("vectors made for %0d micro-rotations, sic_pkg has %0d; rerun tb/gen_vectors.py",
-                                 a, MICRO_ROTATIONS));
+          if (a != MICRO_ROTATIONS || b != TUSER_BITS) begin
+            bench_fail($sformatf("vectors made for %0d micro-rotations and %0d TUSER bits, sic_pkg has %0d and %0d; rerun tb/gen_vectors.py",
+                                 a, b, MICRO_ROTATIONS, TUSER_BITS));
           end
         end
         OP_NOTE: begin
