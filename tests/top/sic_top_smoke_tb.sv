@@ -103,6 +103,7 @@ module sic_top_smoke_tb;
   int    received_beats = 0;
   int    beat_in_snapshot = 0;
   bit    check_residuals = 1'b1;
+  bit    data_checks = 1'b1;
 
   always @(posedge clk) begin
     if (m_res_tvalid && m_res_tready) begin
@@ -116,7 +117,7 @@ module sic_top_smoke_tb;
         beat_t e;
         e = expected.pop_front();
         checked++;
-        if (m_res_tdata !== e.data || m_res_tuser !== e.user || m_res_tlast !== e.last) begin
+        if ((data_checks && m_res_tdata !== e.data) || m_res_tuser !== e.user || m_res_tlast !== e.last) begin
           $display("ERROR cycle %0d: residual %h user %h last %b, expected %h user %h last %b",
                    cycle, m_res_tdata, m_res_tuser, m_res_tlast, e.data, e.user, e.last);
           errors++;
@@ -156,10 +157,22 @@ module sic_top_smoke_tb;
   longint first_admit = -1;
   bit     latency_shown = 1'b0;
 
+  longint last_beat_edge = -1;
+  int     last_beats = 0;
+
   always @(posedge clk) begin
+    if (last_beats < 2 && s_ref_tvalid && s_ref_tready && s_ref_tlast) begin
+      last_beats++;
+      last_beat_edge = cycle;
+    end
+    if (last_beats < 2 && s_rx_tvalid && s_rx_tready && s_rx_tlast) begin
+      last_beats++;
+      last_beat_edge = cycle;
+    end
     if (dut.admit && first_admit < 0) first_admit = cycle;
     if (m_res_tvalid && first_admit >= 0 && !latency_shown) begin
-      $display("  first residual on m_res %0d cycles after its admit cycle", cycle - first_admit);
+      $display("  first residual on m_res %0d cycles after its admit cycle, %0d edges after the later TLAST was accepted",
+               cycle - first_admit, cycle - last_beat_edge);
       latency_shown = 1'b1;
     end
   end
@@ -360,6 +373,10 @@ module sic_top_smoke_tb;
 
   initial begin
     for (int s = 0; s < 16; s++) gain_of[s] = 0;
+    if ($test$plusargs("structure_only")) begin
+      data_checks = 1'b0;
+      $display("real array: residual values and saturation are not checked");
+    end
 
     // Reset both domains
     $display("reset");
@@ -488,9 +505,11 @@ module sic_top_smoke_tb;
     $display("saturation");
     queue_snapshot(6, 3, 1'b1, 1'b1, 16'h7fff, 1'b1);
     drain(4000);
-    expect_read("SATURATION", 8'h10, 32'h0000_0008);
-    expect_write("SATURATION", 8'h10, 32'h0000_0008, 4'h1, 2'b00);
-    expect_read("SATURATION", 8'h10, 32'h0);
+    if (data_checks) begin
+      expect_read("SATURATION", 8'h10, 32'h0000_0008);
+      expect_write("SATURATION", 8'h10, 32'h0000_0008, 4'h1, 2'b00);
+      expect_read("SATURATION", 8'h10, 32'h0);
+    end
 
     // Discard: hold TREADY low while eight snapshots come out
     $display("discard");
