@@ -6,6 +6,7 @@ module sic_registers
   input  logic                     clk,
   input  logic                     axil_clk,
   input  logic                     register_reset,
+  input  logic                     main_reset,
   input  logic                     main_in_reset,
 
   // AXI4-Lite slave
@@ -357,10 +358,18 @@ module sic_registers
   end
 
   // Pass settings to the main domain
-  // The main domain reads the register-domain flops directly. A clear request
-  // is a toggle there, and the main domain turns each change into one clk
-  // pulse.
-  assign enable = control_enable;
+  // The main domain reads k and G directly from the register flops. The
+  // enable is sampled on every clk edge, so a pair that completes at the edge
+  // of a CONTROL write still sees the old enable. A clear request is a toggle
+  // in the register domain, and the main domain turns each change into one
+  // clk pulse.
+  always_ff @(posedge clk) begin
+    if (main_reset) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= control_enable;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (register_reset) begin

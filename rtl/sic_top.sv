@@ -366,6 +366,7 @@ module sic_top
     .clk                (clk),
     .axil_clk           (axil_clk),
     .register_reset     (register_reset),
+    .main_reset         (main_reset),
     .main_in_reset      (main_reset || !array_ready),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
