@@ -1,0 +1,4 @@
+# After global placement
+
+# Hook the port buffers onto the supplies and check them
+source $::env(TOP_FLOW)/supply_check.tcl

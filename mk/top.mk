@@ -1,0 +1,122 @@
+# Top flow
+
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_WORK := $(ROOT)/build/flow/sic_top
+TOP_CONFIG := $(ROOT)/flow/top/config.mk
+TOP_FLOW := $(ROOT)/flow/top
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_RESULTS := $(TOP_WORK)/results/asap7/sic_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/sic_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/sic_top/base
+TOP_THREADS := 4
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the list goes on ORFS's command line.
+# DFFHQx4 has no scan twin, so synthesis maps to DFFHQN, which the scan swap turns into SDFH.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = OMP_NUM_THREADS=$(TOP_THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(TOP_VIEWS) \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	$(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)')
+TOP_OPENROAD = OMP_NUM_THREADS=$(TOP_THREADS) openroad -threads $(TOP_THREADS) -no_splash -no_init -exit
+
+# Tile abstract
+# From the tile's floorplan or placed database once the tile flow has one; until then a stand-in at the
+# tile's planned outline, with its planned pin edges and its port budgets as arcs.
+TOP_TILE_RESULTS ?= $(ROOT)/build/flow/sic_tile/results/asap7/sic_tile/base
+TOP_TILE_DB ?= $(firstword $(wildcard $(TOP_TILE_RESULTS)/3_place.odb $(TOP_TILE_RESULTS)/2_floorplan.odb))
+TOP_TILE_OUTLINE ?= $(wordlist 5,6,$(shell grep '^export DIE_AREA' $(ROOT)/flow/tile/config.mk 2>/dev/null | tr -d '='))
+
+# Stage stamps
+# A stamp holds the hash of a stage's inputs: the stamp of the stage before it, the contents of its files,
+# its settings and the tool versions. It is rewritten only when that hash changes, so make reruns a stage
+# when its inputs change in content, not in date. A missing input file fails the stamp.
+# $(1) stamp, $(2) files, $(3) further text
+define top_stamp
+	@mkdir -p $(dir $(1))
+	@{ for file in $(2); do sha256sum < $$file || exit 1; done; echo '$(3)'; } | sha256sum | cut -c1-64 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; \
+	 else mv $(1).new $(1); echo "top: inputs of $(notdir $(1:.sha=)) changed"; fi
+endef
+
+TOP_TOOLS = $(shell yosys -V) $(shell openroad -version) $(FLOW_HOME)
+TOP_SETTINGS = $(TOP_DONT_USE) $(TOP_THREADS) $(TOP_RTL)
+
+.PHONY: FORCE
+FORCE:
+
+$(TOP_WORK)/views.sha: FORCE
+	$(call top_stamp,$@,$(if $(TOP_TILE_DB),$(TOP_TILE_DB) $(ROOT)/constraints/sic_tile/func.sdc \
+		$(TOP_FLOW)/tile_views.tcl,$(ROOT)/rtl/sic_pkg.sv $(ROOT)/rtl/sic_tile.sv $(TOP_FLOW)/tile_stand_in.py), \
+		$(TOP_TILE_DB) $(TOP_TILE_OUTLINE) $(TOP_TOOLS))
+
+$(TOP_WORK)/synth.sha: $(TOP_WORK)/views.sha FORCE
+	$(call top_stamp,$@,$< $$($(TOP_ORFS) -s print-VERILOG_FILES | cut -d: -f2) \
+		$(TOP_CONFIG) $(TOP_FLOW)/top_files.py $(ROOT)/constraints/sic_top/func.sdc,$(TOP_TOOLS) $(TOP_SETTINGS))
+
+$(TOP_WORK)/floorplan.sha: $(TOP_WORK)/synth.sha FORCE
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,outline.py macros.tcl tapcell.tcl pdn.tcl pins.tcl \
+		supply_check.tcl layer_rc.tcl checks.tcl))
+
+$(TOP_WORK)/place.sha: $(TOP_WORK)/floorplan.sha FORCE
+	$(call top_stamp,$@,$< $(TOP_FLOW)/post_global_place.tcl)
+
+# Tile views
+$(TOP_WORK)/views.done: $(TOP_WORK)/views.sha
+	@echo "== top: tile abstract"
+	@rm -f $@
+	@mkdir -p $(TOP_VIEWS)
+ifneq ($(TOP_TILE_DB),)
+	@echo "from the tile's database $(TOP_TILE_DB)"
+	cp $(TOP_TILE_DB) $(TOP_VIEWS)/sic_tile.odb
+	for corner in slow fast; do \
+		TILE_DB=$(TOP_VIEWS)/sic_tile.odb TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc TILE_VIEWS=$(TOP_VIEWS) \
+		TILE_VIEW_CORNER=$$corner $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+		DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TOP_WORK)/tile_abstract NUM_CORES=$(TOP_THREADS) \
+		run RUN_SCRIPT=$(TOP_FLOW)/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner || exit 1; \
+	done
+else
+	@echo "stand-in: the tile flow has no floorplan yet"
+	python3 $(TOP_FLOW)/tile_stand_in.py --package $(ROOT)/rtl/sic_pkg.sv --module $(ROOT)/rtl/sic_tile.sv \
+		--width $(word 1,$(TOP_TILE_OUTLINE)) --height $(word 2,$(TOP_TILE_OUTLINE)) --out $(TOP_VIEWS)
+endif
+	@cp $< $@
+
+# Synthesis with the tiles and SRAMs as black boxes
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sha | $(TOP_WORK)/views.done
+	@echo "== top: synthesis"
+	@rm -f $@
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	@cp $< $@
+
+# Floorplan, macros, taps, power grid and pin regions
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.sha | $(TOP_WORK)/synth.done
+	@echo "== top: floorplan"
+	@rm -f $@
+	$(TOP_ORFS) do-floorplan
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/checks.tcl RUN_LOG_NAME_STEM=top_checks_floorplan TOP_CHECK_STAGE=floorplan
+	@cp $< $@
+
+# Global placement, pin placement and port buffers
+$(TOP_WORK)/place.done: $(TOP_WORK)/place.sha | $(TOP_WORK)/floorplan.done
+	@echo "== top: global placement"
+	@rm -f $@
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/checks.tcl RUN_LOG_NAME_STEM=top_checks_place TOP_CHECK_STAGE=place
+	@cp $< $@
+
+# Plan of the designed clock tree on the placed top: root, trunk, riser, spine branch points and taps
+.PHONY: top-clock-plan
+top-clock-plan: $(TOP_WORK)/place.done
+	@echo "== top: clock tree plan"
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/clock_plan.tcl RUN_LOG_NAME_STEM=top_clock_plan
+
+.PHONY: top-views top-synth top-floorplan top-place top-clean
+top-views: $(TOP_WORK)/views.done
+top-synth: $(TOP_WORK)/synth.done
+top-floorplan: $(TOP_WORK)/floorplan.done
+top-place: $(TOP_WORK)/place.done
+
+top-clean:
+	rm -rf $(TOP_WORK)
