@@ -125,11 +125,8 @@ module sic_stream_collector
         end else if ((head_drop || head_admit) && head_slot == 1'(s)) begin
           slot_full[s] <= 1'b0;
         end
-        if (head_admit && head_slot == 1'(s)) begin
-          slot_busy[s] <= 1'b1;
-        end else if (read_release && read_slot == 1'(s)) begin
-          slot_busy[s] <= 1'b0;
-        end
+        slot_busy[s] <= (slot_busy[s] || (head_admit && head_slot == 1'(s)))
+                        && !(read_release && read_slot == 1'(s));
       end
     end
 

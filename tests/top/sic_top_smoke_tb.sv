@@ -157,6 +157,18 @@ module sic_top_smoke_tb;
   longint first_admit = -1;
   bit     latency_shown = 1'b0;
 
+  longint previous_tlast = -1;
+  longint longest_tlast_gap = 0;
+
+  always @(posedge clk) begin
+    if (measure_gap && s_rx_tvalid && s_rx_tready && s_rx_tlast) begin
+      if (previous_tlast >= 0 && cycle - previous_tlast > longest_tlast_gap) begin
+        longest_tlast_gap = cycle - previous_tlast;
+      end
+      previous_tlast = cycle;
+    end
+  end
+
   longint last_beat_edge = -1;
   int     last_beats = 0;
 
@@ -433,6 +445,11 @@ module sic_top_smoke_tb;
       drain(8000);
       measure_gap = 1'b0;
       $display("  shortest spacing of residual snapshots %0d cycles", shortest_gap);
+      $display("  longest interval between accepted receive TLASTs %0d cycles", longest_tlast_gap);
+      if (longest_tlast_gap > 32) begin
+        $display("ERROR sustained: receive TLASTs %0d cycles apart, at most 32 expected", longest_tlast_gap);
+        errors++;
+      end
       if (shortest_gap != 32) begin
         $display("ERROR sustained: snapshots %0d cycles apart, expected 32", shortest_gap);
         errors++;
