@@ -619,11 +619,19 @@ bits 39:20 and I in bits 19:0. A stored complex entry is 32 bits, Q in bits
 31:16 and I in bits 15:0. The stored diagonal is real and non-negative, in
 bits 15:0 of its entry, with bits 31:16 zero.
 
+Inside each section (phase, magnitude, Givens and back-rotation) values
+carry ``GUARD_BITS`` (4) fractional bits below the rotator word, Q6.18. A
+value is widened to this inner format where it enters a section and rounded
+back where it leaves, so the truncation of the shifts inside a section stays
+far below the word's LSB.
+
 In the rules below, ``>>>`` is an arithmetic shift right (floor), ``n`` is
-``MICRO_ROTATIONS`` and every intermediate is exact in 22 bits. Where a value
-leaves a section (to the next section, to the chain or to the state) it is
-saturated to its format, and any saturation sets the snapshot's saturation
-flag.
+``MICRO_ROTATIONS`` and ``g`` is ``GUARD_BITS``. Every intermediate is exact
+in 25 bits, except the second members of the linear steps in freeze mode,
+which need 27 bits in the magnitude section and 29 bits in the Givens
+section. Where a value leaves a section (to the next section, to the chain
+or to the state) it is rounded and saturated to its format, and any
+saturation sets the snapshot's saturation flag.
 
 Helpers
 ~~~~~~~
@@ -635,67 +643,90 @@ Helpers
 ``sat20(v)``, ``sat16(v)``
   Clamp to [-2^19, 2^19 - 1] and [-2^15, 2^15 - 1].
 
-``rnd16(v)``
-  Q6.14 to Q6.10, half away from zero: ``sat16((v + (v >= 0 ? 8 : 7)) >>> 4)``.
+``enter(v)``, ``enter_entry(e)``
+  A Q6.14 value and a stored Q6.10 value in the inner format: ``v << g`` and
+  ``e << (4 + g)``.
+
+``leave(w)``, ``leave_entry(w)``
+  An inner value to Q6.14 and to Q6.10, rounded half away from zero and
+  saturated: ``sat20((w + 2^(g-1) - (w < 0 ? 1 : 0)) >>> g)`` and
+  ``sat16((w + 2^(g+3) - (w < 0 ? 1 : 0)) >>> (g + 4))``.
+
+``sh(v, s)``
+  Every shifted term below. For s of 1 or more the term is rounded by the bit
+  just below the cut, ``(v + 2^(s-1)) >>> s``, which equals
+  ``(v >>> s) + v[s-1]``. For s = 0 it is v, and for s < 0 it is
+  ``v << -s``.
 
 ``C(v)``
   Gain correction, a fixed shift-and-add close to 1/K (0.6072388 against
-  0.6072529 for 12 micro-rotations; the same constant serves 10 to 14):
-  ``(v>>>1) + (v>>>3) - (v>>>6) - (v>>>9) - (v>>>13) - (v>>>14)``.
+  0.6072533 for 10 micro-rotations; the same constant serves 10 to 14):
+  ``sh(v,1) + sh(v,3) - sh(v,6) - sh(v,9) - sh(v,13) - sh(v,14)``.
 
 ``S_k(v)``
   Forgetting scale sqrt(1 - 2^-k) for k = 4 to 8:
-  ``v - (v>>>(k+1)) - (v>>>(2k+3)) - (v>>>(3k+4))``, where a term whose
-  shift is 19 or more is dropped (taken as zero).
-
-``widen(e)``
-  A 16-bit stored value to Q6.14: ``e << 4``.
+  ``v - sh(v, k+1) - sh(v, 2k+3) - sh(v, 3k+4)``, where a term whose shift is
+  19 + g (23) or more is dropped. The terms kept are shifts 5, 11 and 16 for
+  k = 4, 6, 13 and 19 for k = 5, 7, 15 and 22 for k = 6, 8 and 17 for k = 7,
+  and 9 and 19 for k = 8.
 
 Circular micro-rotation step m with direction bit b on the pair (x, y)::
 
-    b = 1:  (x, y) <- (x - (y >>> m), y + (x >>> m))
-    b = 0:  (x, y) <- (x + (y >>> m), y - (x >>> m))
+    b = 1:  (x, y) <- (x - sh(y, m), y + sh(x, m))
+    b = 0:  (x, y) <- (x + sh(y, m), y - sh(x, m))
 
 Linear step m with bit b (x is held)::
 
-    b = 1:  y <- y + (x >>> m)
-    b = 0:  y <- y - (x >>> m)
+    b = 1:  y <- y + sh(x, m)
+    b = 0:  y <- y - sh(x, m)
 
 In vectoring, b is decided before step m as ``b = (y < 0)``. In rotation, b
 is the recorded bit of the vectoring that the section follows.
+
+The rounding bit of a term costs no adder. It enters the adder that takes
+the term as its carry input (for a subtraction, its inverse replaces the
+carry of the two's complement).
 
 Update snapshot
 ~~~~~~~~~~~~~~~
 
 The diagonal beat x_i = (I, Q) enters the vectoring rotator.
 
-1. Phase section. ``(I, Q) = (C(I), C(Q))``. Quadrant code: ``q = 0`` if
-   ``I >= 0``; otherwise ``q = 1`` if ``Q >= 0`` and ``q = 2`` if ``Q < 0``.
-   For q = 1, ``(I, Q) <- (Q, -I)``; for q = 2, ``(I, Q) <- (-Q, I)``. Then
-   n circular vectoring steps on (I, Q), m = 0 to n-1, record bits
-   sigma_0 .. sigma_{n-1}. The magnitude is ``mag = sat20(I)``.
-2. Magnitude section. ``a = C(S_k(widen(r_ii)))``, ``b = C(mag)``. n circular
-   vectoring steps on (a, b) record bits tau_0 .. tau_{n-1}. The new diagonal
-   is ``r_ii' = max(rnd16(a), DIAGONAL_FLOOR)`` with ``DIAGONAL_FLOOR = 16``
-   (2^-6).
+1. Phase section. ``(I, Q) = (C(enter(I)), C(enter(Q)))``. Quadrant code:
+   ``q = 0`` if ``I >= 0``; otherwise ``q = 1`` if ``Q >= 0`` and ``q = 2``
+   if ``Q < 0``. For q = 1, ``(I, Q) <- (Q, -I)``; for q = 2,
+   ``(I, Q) <- (-Q, I)``. Then n circular vectoring steps on (I, Q), m = 0 to
+   n-1, record bits sigma_0 .. sigma_{n-1}. The magnitude is
+   ``mag = leave(I)``.
+2. Magnitude section. ``a = C(S_k(enter_entry(r_ii)))``,
+   ``b = C(enter(mag))``. n circular vectoring steps on (a, b) record bits
+   tau_0 .. tau_{n-1}. The new diagonal is
+   ``r_ii' = max(leave_entry(a), DIAGONAL_FLOOR)`` with
+   ``DIAGONAL_FLOOR = 16`` (2^-6).
 
 Every other beat of the snapshot enters the rotation unit.
 
-3. Phase section (x and d beats). ``(I, Q) = (C(I), C(Q))``, the quadrant move
-   for the recorded q, then n circular rotation steps with sigma. The output
-   is ``u = (sat20(I), sat20(Q))``.
-4. Givens section (x and d beats). The stored entry r = (rI, rQ) of the beat's
-   slot is read. Two pairs, ``(C(S_k(widen(rI))), C(uI))`` and
-   ``(C(S_k(widen(rQ))), C(uQ))``, each take n circular rotation steps with
-   tau. The first members give the new entry ``r' = (rnd16(.), rnd16(.))``;
-   the second members give ``v = (sat20(.), sat20(.))``.
-5. Back-rotation (x and d beats). ``(I, Q) = (C(vI), C(vQ))``. For q = 1,
-   ``(I, Q) <- (-Q, I)``; for q = 2, ``(I, Q) <- (Q, -I)``. Then n circular
-   rotation steps with the inverted bits ``1 - sigma_m``. The beat leaves as
-   ``(sat20(I), sat20(Q))``.
+3. Phase section (x and d beats). ``(I, Q) = (C(enter(I)), C(enter(Q)))``,
+   the quadrant move for the recorded q, then n circular rotation steps with
+   sigma. The output is ``u = (leave(I), leave(Q))``.
+4. Givens section (x and d beats). The stored entry r = (rI, rQ) of the
+   beat's slot is read. Two pairs, ``(C(S_k(enter_entry(rI))), C(enter(uI)))``
+   and ``(C(S_k(enter_entry(rQ))), C(enter(uQ)))``, each take n circular
+   rotation steps with tau. The first members give the new entry
+   ``r' = (leave_entry(.), leave_entry(.))``; the second members give
+   ``v = (leave(.), leave(.))``.
+5. Back-rotation (x and d beats). ``(I, Q) = (C(enter(vI)), C(enter(vQ)))``.
+   For q = 1, ``(I, Q) <- (-Q, I)``; for q = 2, ``(I, Q) <- (Q, -I)``. Then n
+   circular rotation steps with the inverted bits ``1 - sigma_m``. The beat
+   leaves as ``(leave(I), leave(Q))``.
 6. The g beat (tile 0 takes ``g_0 = 2^14``, 1.0) skips the phase section and
-   the back-rotation. Its Givens pair is ``(0, C(g))`` with the real-part tau
-   steps; the second member leaves as ``sat20(.)``, so ``g_{i+1} = c_i g_i``.
+   the back-rotation. Its Givens pair is ``(0, C(enter(g)))`` with the
+   real-part tau steps; the second member leaves as ``leave(.)``, so
+   ``g_{i+1} = c_i g_i``.
+
+The magnitude and Givens sections have three leading stages for the freeze
+steps below. In an update they pass their values unchanged and use no
+direction bits, so both modes have the same pipeline.
 
 Freeze snapshot
 ~~~~~~~~~~~~~~~
@@ -703,15 +734,23 @@ Freeze snapshot
 A freeze snapshot gives the a priori residual with the stored weights,
 ``d - W x``, and writes no state. Steps 1, 3 and 5 are as for an update. The
 magnitude and Givens sections run in linear mode, with neither ``S_k`` nor
-``C`` on their inputs:
+``C`` on their inputs, and take n + 3 steps, m = -3, -2, -1, 0 .. n-1. The
+three leading steps shift left (``sh(x, -3) = x << 3``), so the quotient
+reaches 16 rather than 2, which covers the transients and the snapshots that
+follow a loud reference.
 
-2. ``a = widen(r_ii)``, ``b = mag``; n linear vectoring steps record tau. The
-   quotient ``t = mag / r_ii`` is implied by the bits. If the final ``b`` is
-   greater than ``a >>> (n - 2)`` the quotient has reached its limit of 2 and
-   the saturation flag is set.
-4. Pairs ``(widen(rI), uI)`` and ``(widen(rQ), uQ)`` take n linear rotation
-   steps with tau, so each second member becomes ``u - t r``; the first
-   members are unchanged and not written.
+2. ``a = enter_entry(r_ii)``, ``b = enter(mag)``; n + 3 linear vectoring
+   steps record tau_-3 .. tau_{n-1}. The quotient ``t = mag / r_ii``, in
+   [0, 16) with a resolution of 2^-(n-1), is implied by the bits. If all
+   n + 3 bits are 0 (every step subtracted) and the final ``b`` is not
+   negative, the quotient has reached its limit and the saturation flag is
+   set. Note that a row whose diagonal is at the floor, as after a clear,
+   reaches the limit for any reference magnitude of 0.25 or more, and the
+   flag is then set even though its zero entries leave the beats exact.
+4. Pairs ``(enter_entry(rI), enter(uI))`` and ``(enter_entry(rQ), enter(uQ))``
+   take n + 3 linear rotation steps with tau, so each second member becomes
+   ``u - t r`` and leaves as ``v = leave(.)``. The first members are
+   unchanged and not written.
 6. The g beat passes the Givens section unchanged, since its first member is
    zero, so the cosine product stays 1.0.
 
@@ -725,6 +764,75 @@ to 5. The residual of port p is
 ``a_p`` is tile 15's d output, both factors Q6.14, and ``h`` is the half LSB
 (``2^(12+G)`` for a non-negative product and ``2^(12+G) - 1`` for a negative
 one). A residual that saturates sets the snapshot's saturation flag.
+
+Precision
+~~~~~~~~~
+
+The figures below come from the reference model at ``MICRO_ROTATIONS`` = 10
+and G = 0, and the model test named with each one requires it: a
+cancellation (in dB) to within 0.5 dB, the other figures as bounds. A level is the
+rms magnitude of one complex sample, with full scale at 1.0.
+
+The 16 references are complex Gaussian at the stated level, and each port's
+leakage d = L x uses the model tests' random matrix L (complex Gaussian
+entries of variance 1/16). The cancellation is the receive power over the
+residual power. An update subband is measured over the last 200 of 800
+update snapshots (``test_convergence``, ``test_convergence_level_dependence``)
+and a freeze over 100 freeze snapshots that follow them
+(``test_freeze_against_true_leakage``).
+
+=======  ===  ======  ======
+level    k    update  freeze
+=======  ===  ======  ======
+-9       4    42.3    41.5
+-9       8    35.5    34.5
+-29      4    32.3    23.5
+-29      8    22.4    20.8
+=======  ===  ======  ======
+
+The freeze figure at k = 8 is set by the quotient's resolution of 2^-(n-1),
+which is absolute. A trained quotient is close to 2^(-k/2), so at k = 8 only
+about n - 5 of its bits count. At -29 dBFS the stored entries sit 20 dB
+closer to their LSB, and a larger G moves them back (section Receive gain
+shift).
+
+In freeze, each residual of a trained subband lies within
+2^-(n-1) times the sum over the tiles of the magnitude of its stored receive
+term, plus 16 LSB per tile, of d - W x computed exactly from the stored
+entries (``test_freeze_uses_stored_weights``).
+
+A cleared subband in freeze returns d, with references at -9 dBFS and d at
+-20 dBFS. The table gives the worst error of a rail in residual LSB and the
+rms error in dBFS (``test_freeze_cleared_subband``). At G = 0 the rounding at
+the 48 section boundaries dominates. From G = 2 on, the gain of the 32
+circular rotations on the path sets the floor, since C is 2.4 x 10^-5 below
+1/K, which leaves the error 62 dB below d.
+
+===  =====  =====
+G    worst  floor
+===  =====  =====
+0    15     -77.2
+1    7      -82.5
+2    6      -84.4
+3    5      -83.7
+4    6      -83.1
+5    5      -82.7
+===  =====  =====
+
+With one real reference stream at -9 dBFS and d = x/2 on every port, the
+stored weight r_0,16 / r_00 averages 0.5 within the bias below (in ppm), over 20,000
+snapshots at k = 4 and 40,000 at k = 8 after the first 2,000
+(``test_weight_bias``). The references are multiples of 4 LSB, so that x/2
+and both conversions are exact. Floor shifts without guard bits gave +3,650
+and +15,700 ppm. The ratio itself moves by about 0.15% rms at k = 4 and 0.25%
+at k = 8 with the rounding of the stored entries.
+
+===  ======
+k    bias
+===  ======
+4    300
+8    1500
+===  ======
 
 Chain beat
 ----------
