@@ -8,7 +8,8 @@ module sic_chain_feeder
 
   // Admission
   input  logic                         admit,
-  input  logic [TUSER_BITS-1:0]        head_user,
+  input  logic [3:0]                   head_subband,
+  input  logic                         head_update,
   input  logic                         reference_slot,
   input  logic                         receive_slot,
   input  logic [SUBBANDS-1:0][3:0]     exponents,
@@ -92,14 +93,14 @@ module sic_chain_feeder
     if (admit) begin
       reference_latched <= reference_slot;
       receive_read_slot <= receive_slot;
-      subband <= head_user[3:0];
-      update <= head_user[4];
-      exponent <= exponents[head_user[3:0]];
+      subband <= head_subband;
+      update <= head_update;
+      exponent <= exponents[head_subband];
       shift <= head_shift;
     end
   end
 
-  assign head_shift = shifts[head_user[3:0]];
+  assign head_shift = shifts[head_subband];
 
   // The sequencer spaces admissions by 32 cycles or more, so an admission
   // never meets a snapshot still being read
