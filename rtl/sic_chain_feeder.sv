@@ -113,6 +113,7 @@ module sic_chain_feeder
   // Read the collectors
   assign reference_read_slot = active ? reference_latched : reference_slot;
   assign read_index = beat[3:0];
+
   // Release a slot once its entry 0 has been read
   // The next frame's writes into the slot then trail the reads, entry by
   // entry, since the port register adds two cycles before the first write.
