@@ -27,7 +27,7 @@ TILE_OPENROAD = openroad -threads $(TILE_THREADS) -no_splash -no_init -exit
 define tile_stamp
 	@mkdir -p $(TILE_WORK)
 	@{ for file in $(2); do sha256sum < $$file; done; \
-	   for title in $(3); do awk -v RS= -v title="# $$title" 'index($$0, title "\n") == 1' $(TILE_CONFIG); done; \
+	   for title in $(3); do awk -v RS= -v title="# $$title" '{ split($$0, lines, "\n") } lines[1] == title' $(TILE_CONFIG); done; \
 	   echo '$(4)'; } | sha256sum | cut -c1-64 > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; \
 	 else mv $(1).new $(1); echo "tile: inputs of $(notdir $(1:.sha=)) changed"; fi
@@ -45,7 +45,7 @@ $(TILE_WORK)/synth.sha: FORCE
 
 $(TILE_WORK)/floorplan.sha: $(TILE_WORK)/synth.sha FORCE
 	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_swap.tcl pdn.tcl pins.tcl), \
-		Floorplan Timing)
+		Floorplan Repair Reports)
 
 $(TILE_WORK)/place.sha: $(TILE_WORK)/floorplan.sha FORCE
 	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_stitch.tcl resize.tcl detail_place.tcl),Placement)
@@ -89,15 +89,18 @@ tile-place-checks: $(TILE_WORK)/place.done
 	@echo "== tile: flow checks on the placed tile"
 	rm -f $(TILE_VARS:.tcl=).*
 	$(TILE_ORFS) -s vars >/dev/null
-	@for mode in func shift; do \
-		log=$(TILE_REPORTS)/flow_checks_$$mode.log; \
-		echo "== tile: $$mode constraints, log $$log"; \
-		(cd $(TILE_WORK) && TILE_VARS=$(TILE_VARS) TILE_DB=$(TILE_PLACED) \
-			TILE_SDC=$(ROOT)/constraints/sic_tile/$$mode.sdc \
-			$(TILE_OPENROAD) -log $$log $(ROOT)/flow/tile/check_flow.tcl >/dev/null); status=$$?; \
-		grep -E '^(==|pass|FAIL|FLOW|  )' $$log; \
-		if [ $$status -ne 0 ]; then tail -5 $$log; exit 1; fi; \
-	done
+	@cd $(TILE_WORK); status=0; \
+	for mode in func shift; do \
+		TILE_VARS=$(TILE_VARS) TILE_DB=$(TILE_PLACED) TILE_SDC=$(ROOT)/constraints/sic_tile/$$mode.sdc \
+		$(TILE_OPENROAD) -log $(TILE_REPORTS)/flow_checks_$$mode.log $(ROOT)/flow/tile/check_flow.tcl >/dev/null & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in func shift; do \
+		echo "== tile: $$mode constraints, log $(TILE_REPORTS)/flow_checks_$$mode.log"; \
+		grep -E '^(==|pass|FAIL|FLOW|  )' $(TILE_REPORTS)/flow_checks_$$mode.log; \
+		grep -q '^FLOW CHECKS PASS' $(TILE_REPORTS)/flow_checks_$$mode.log || status=1; \
+	done; \
+	exit $$status
 	@echo "== tile: floorplan and scan rules"
 	cd $(TILE_WORK) && TILE_VARS=$(TILE_VARS) \
 		TILE_DB=$(TILE_PLACED) TILE_FLOORPLAN_DB=$(TILE_RESULTS)/2_floorplan.odb \

@@ -43,7 +43,20 @@ puts [format "%-20s %10.1f um2" scan_swap_area $scan_area]
 puts [format "%-20s %10.1f um2" area_with_scan [expr {$area + $scan_area}]]
 
 # Outline that gives 60% utilization at a width to height ratio of 2:3
-set core [expr {($area + $scan_area) / 0.60}]
-set width [expr {sqrt($core * 2.0 / 3.0)}]
-puts [format "%-20s %10.1f um2 (%.1f x %.1f um core)" core_at_60pct $core $width [expr {1.5 * $width}]]
+# The width is a multiple of the site (0.054 um) whose half lies on an M5 track
+# (0.012 + 0.048 k), the height whole rows (0.27 um), the core margin 0.54 um.
+set needed [expr {$area + $scan_area}]
+puts [format "%-20s %10.1f um2" core_at_60pct [expr {$needed / 0.60}]]
+set best {}
+for {set sites 4} {$sites < 4000} {incr sites 16} {
+  set width [expr {0.054 * $sites}]
+  set height [expr {0.27 * round(1.5 * $width / 0.27)}]
+  set utilization [expr {100.0 * $needed / (($width - 1.08) * ($height - 1.08))}]
+  if {abs($width / $height * 1.5 - 1) > 0.005} continue
+  if {$best eq "" || abs($utilization - 60) < abs([lindex $best 2] - 60)} {
+    set best [list $width $height $utilization]
+  }
+}
+lassign $best width height utilization
+puts [format "%-20s 0 0 %.3f %.2f (%.1f%%)" outline $width $height $utilization]
 foreach {kind count} $counts { utl::metric_int "synth__cells__$kind" $count }

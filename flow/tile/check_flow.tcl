@@ -18,9 +18,9 @@ proc pass {check message} {
 
 # Run a command and return what it printed
 proc captured {command} {
-  utl::teeStringBegin
+  utl::redirectStringBegin
   set status [catch {uplevel #0 $command} result]
-  set text [utl::teeStringEnd]
+  set text [utl::redirectStringEnd]
   if {$status} { append text "\nError: $result" }
   return $text
 }
@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
 }
 set text [captured {check_placement -verbose}]
 if {$unplaced || [regexp {ERROR|Error|violation} $text]} {
-  fail placement "$unplaced unplaced instances"
+  fail placement "check_placement reports violations, $unplaced instances unplaced"
   puts $text
 } else {
   pass placement "[llength [$block getInsts]] instances legally placed"

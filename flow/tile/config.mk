@@ -45,10 +45,20 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TILE_FLOW)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place.tcl
 
-# Timing repair
+# Repair
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clock tree
+# Not run yet. Timing repair moves from the tree step into the hook, which
+# reads the constraints again once the tree exists.
+export TILE_SDC_FILE = $(PROJECT_ROOT)/constraints/sic_tile/func.sdc
+export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
+
+# Reports
+# Skip the flow's metrics at each stage. Timing comes from tile-place-timing.
+export SKIP_REPORT_METRICS = 1

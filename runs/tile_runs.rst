@@ -1,0 +1,186 @@
+Tile runs
+=========
+
+The tile ``sic_tile`` is hardened once with OpenROAD-flow-scripts on ASAP7
+and placed 16 times in the top. ``make tile-place`` takes it through
+synthesis, floorplan, global placement, buffering and legalization, then
+runs the flow checks and the floorplan rules and reports timing at
+placement. Each stage reruns only when the content of its inputs changes
+(``build/flow/sic_tile/*.sha``). Timing at placement uses the functional
+constraints at the slow corner with placement parasitics, ideal clocks, 5%
+OCV and 30 ps of setup uncertainty. Hold is repaired only after clock tree
+synthesis, so the hold column shows the unrepaired figure at the fast corner.
+
+Runs
+----
+
+======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
+run     input               stage        WNS ps    TNS ps       hold ps    overflow     DRC    cell area um2
+======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
+T1      stub                3_3 failed   n/a       n/a          n/a        n/a          n/a    n/a
+T2      stub                3_place      +26.0     0            -10.7      n/a          n/a    1,641 (28%)
+T3      RTL at 20a8bf2      3_place      -141.0    -107,822.8   -10.7      0.099        n/a    5,472 (60.1%)
+T4      RTL being edited    3_place      -108.7    -87,374.4    -10.7      0.099        n/a    7,217 (79.2%)
+======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
+
+The stub is a throwaway module with the tile's ports, a 12-stage rotator and
+eight gated state words, kept under ``build/`` while the RTL was written. Its
+rows are flow development only. Overflow is the global placer's final
+density overflow. DRC needs routing and is not run yet.
+
+T3: trial synthesis and the outline
+-----------------------------------
+
+The first synthesis of the full tile, with the settings of
+``flow/tile/config.mk`` (worst-case Liberty, an empty adder map, ``-noabc``,
+LVT, RVT and SLVT, DFFHQx4 excluded), gave these counts (``tile-synth``,
+``reports/.../synth_cells.txt``):
+
+==================  =========
+cells               39,528
+flip-flops          5,192
+clock gates         120
+LVT                 5,916 (15.0%)
+RVT                 26,682 (67.5%)
+SLVT                6,930 (17.5%)
+cell area           5,106 um2
+scan swap           +378.5 um2
+==================  =========
+
+The plan estimated 23,000 cells and a 63 x 95 um tile. The cell count is 1.7
+times that, so the outline is derived from area as the plan requires: 5,484.5
+um2 at 60% needs a 9,141 um2 core. With a core margin of 0.54 um, a width
+that is a multiple of the site and whose half lies on an M5 track, and a
+height of whole rows, the die is 78.84 x 118.26 um (exactly 2:3) and the core
+77.76 x 117.18 um. The floorplan check then reads 60.7% after the scan swap
+and 60.1% after placement (port buffers added, synthesis buffers removed).
+
+T3: timing at placement
+-----------------------
+
+All internal paths meet timing at placement. Every failing endpoint starts at
+the ``tile_id`` strap, which carries the 570 ps hop budget like every other
+input::
+
+   slow   setup WNS   -141.0 ps  TNS  -107822.8 ps
+   fast   setup WNS    107.2 ps  TNS        0.0 ps
+
+    worst_ps   paths     tns_ps  start -> end
+      -141.0    1024   -96876.1  port tile_id -> u_state.g_slot[*].entry_q[*]
+      -107.1     121    -8505.7  port tile_id -> u_ring.ring_out_data[*]
+       -89.1      32    -2441.0  port tile_id -> u_state.g_slot[*].u_gate.u_cell
+
+The path runs from ``tile_id`` through the swap compare
+(``in_tile_q == tile_id`` in ``sic_ring_stage``) to the select of every
+state slot and ring output bit, 505 ps after the 570 ps input delay. Because
+``tile_id`` is tied in the top and never switches, the cheapest cure is a
+register on ``tile_id`` inside the tile (four flops), which leaves the hop
+budget untouched. Without it, the target of -50 ps at placement is missed by
+the strap alone. This is open with the RTL.
+
+T4: the RTL grows by a third
+----------------------------
+
+T4 read the working tree while the tile's RTL was being changed
+(``MICRO_ROTATIONS`` 10, guard bits inside the sections), before those
+changes were committed. Synthesis gave 55,394 cells, 5,826 flip-flops and
+6,892.5 um2, plus 424.7 um2 for the scan swap. In the T3 outline that is
+80.8%, and the floorplan rules stop the target::
+
+   utilization                  MISS  80.8% after the scan swap, target 60% +- 2
+   FLOORPLAN RULES MISSED: utilization
+
+Placement itself still legalized (``[WARNING GPL-0302] Target density 0.6800
+is too low for the available free area``, final overflow 0.099), and timing
+kept the T3 picture: the ``tile_id`` paths at -108.7 ps, and two internal
+paths at -4.5 ps (``u_vectoring.givens_bits`` to ``u_givens``) and -0.3 ps.
+``cell_count.tcl`` now also prints the outline that the rule of T3 gives for
+the synthesized area (90.936 x 136.35 um, 60.2%, for T4). The outline is
+fixed again from the committed RTL.
+
+The whole target took 13 min 22 s on six threads: synthesis 3.2 min,
+floorplan 1.5 min, placement 7.0 min (global placement 4.3 min) and the
+checks 1.2 min.
+
+T1 and T2: ports that the flow leaves unbuffered
+------------------------------------------------
+
+The flow buffers ports before global placement, but skips ports that drive
+nothing or that sit under case analysis. The scan inputs drive nothing until
+the chains are stitched, the scan outputs are tied low in the RTL, and
+``scan_en_in`` is held at 0 in functional mode::
+
+   [INFO RSZ-0027] Inserted 195 BUFx2_ASAP7_75t_L input buffers.
+   [INFO RSZ-0028] Inserted 191 BUFx2_ASAP7_75t_L output buffers.
+   [ERROR FLW-9010] scan_out[0] has no port buffer
+
+The stitching hook now gives each of these ports its own buffer at the core
+edge beside the pin, so sign-off finds a buffer at every port that switches.
+
+T2: supply pins of added buffers
+--------------------------------
+
+The flow check of supplies failed on the first placed stub::
+
+   FAIL supplies: 1056 supply pins not on a supply net
+
+The power grid stage connects the supplies of the cells that exist then.
+Port buffers, placement buffers and repair buffers come later and stayed
+unconnected, while ``check_power_grid`` passed because it only traces the
+grid. ``flow/tile/detail_place.tcl`` now runs ``global_connect`` after
+legalization, and the check passes.
+
+T2: scan enable slew
+--------------------
+
+After buffering, the stub's metrics showed 1,987 slew violations, all on the
+scan enable net (``[WARNING GRT-0281] Net scan_en_in has a large fanout of
+1986 terminals``). Under the functional case analysis the net is a constant,
+and ``repair_design`` leaves it alone. ``flow/tile/resize.tcl`` removes the
+case analysis for the buffering step only. In T3 the placed tile has no slew,
+capacitance or fanout violation. Because the same step then reports the scan
+enable's paths at 1 GHz, the resizer's own setup figure for that step (about
+-1.1 ns) is not a timing result. Use ``place_timing.txt``.
+
+Checks seen failing
+-------------------
+
+Each check was run once on a broken copy of the T3 tile under
+``build/flow/bad/`` (copies of the constraints, the database and the
+settings) and failed as intended:
+
+===============================  ==============================================================
+broken input                     result
+===============================  ==============================================================
+SDC with ``ring_in_tag*``        ``FAIL constraints: 2 warnings or errors while reading``
+                                 (``[WARNING STA-0366] port 'ring_in_tag*' not found.``)
+SDC without ``ring_out_*`` in    ``FAIL check_setup`` and ``FAIL unconstrained``
+the output delays                (``Warning: There are 136 unconstrained endpoints.``)
+two cells on one site, a macro   ``FAIL placement`` (``[ERROR DPL-0033] detailed placement
+half outside the core            checks failed.``) and ``FAIL macros: illegal macros:
+                                 u_stray_macro``
+one cell off VDD, VDD's M5       ``FAIL supplies: 1 supply pins not on a supply net`` and
+straps removed                   ``FAIL grid_VDD`` (``[WARNING PSM-0039] Unconnected
+                                 instance ...``)
+settings with                    ``routing_layers MISS MAX_ROUTING_LAYER is M7, not M6``
+``MAX_ROUTING_LAYER`` M7
+``chain_out_data[0]`` one track  ``mirrored_heights MISS`` and ``scan_chains MISS chain 3
+up, one SI pin cut               splits or stops after 502 flops``
+===============================  ==============================================================
+
+The stub also failed ``utilization`` (28.8% against 60%) because its outline
+was the plan's estimate for a much larger design.
+
+Known weaknesses
+----------------
+
+- The kit's RVT fast Liberty has timing groups on XOR, XNOR and half-adder
+  cells that its slow Liberty lacks (``[WARNING STA-1111]`` in every session
+  that loads both corners). How OpenSTA times those cells at the fast corner
+  has not been checked.
+- Placement timing uses ideal clocks. The SDC sources again after the tree
+  with ``::clock_tree_built`` set, which was tried on the T3 database three
+  times in one session (reference pin found, no error), but no clock tree
+  has been built yet.
+- Chains are stitched in the order of the global placement. Their length is
+  balanced (649 flops each in T3), not their wire length.
