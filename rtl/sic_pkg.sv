@@ -63,7 +63,7 @@ package sic_pkg;
 
   // Snapshot framing
   localparam int SNAPSHOT_BEATS = 32;
-  localparam int SEQUENCE_BITS = 3;
+  localparam int SEQUENCE_BITS = 8;
   localparam int TUSER_BITS = SEQUENCE_BITS + 1 + 4;
 
 endpackage
