@@ -32,13 +32,14 @@ module sic_snapshot_pairing
   logic                     pair_ready;
 
   // Compare the heads
-  // A distance of 1 to 4 frames ahead on the receive side makes the
-  // reference head the older one; 5 to 7 makes the receive head older.
+  // The receive number minus the reference number, modulo 2^SEQUENCE_BITS,
+  // makes the reference head the older one below half the range (1 to 127
+  // for 8 bits) and the receive head the older one from half the range up.
   assign both_valid = reference_valid && receive_valid && !head_valid;
-  assign same_frame = reference_user[7:5] == receive_user[7:5];
+  assign same_frame = reference_user[TUSER_BITS-1:5] == receive_user[TUSER_BITS-1:5];
   assign halves_agree = reference_user[4:0] == receive_user[4:0];
-  assign distance = receive_user[7:5] - reference_user[7:5];
-  assign reference_older = distance != 3'd0 && distance <= 3'd4;
+  assign distance = receive_user[TUSER_BITS-1:5] - reference_user[TUSER_BITS-1:5];
+  assign reference_older = distance != '0 && !distance[SEQUENCE_BITS-1];
   assign pair_ready = both_valid && same_frame && halves_agree;
 
   assign reference_drop = both_valid && (same_frame ? !halves_agree : reference_older);

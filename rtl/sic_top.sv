@@ -269,7 +269,7 @@ module sic_top
     .reset      (main_reset),
     .scan_en    (scan_en),
     .push       (admit),
-    .push_frame (reference_head_user[7:5]),
+    .push_frame (reference_head_user[TUSER_BITS-1:5]),
     .push_shift (head_shift),
     .full       (queue_full),
     .pop        (queue_pop),

@@ -12,7 +12,7 @@ if [ "$TILE" = real ]; then
   PLUSARGS="+structure_only"
 fi
 SEQUENCER=${SEQUENCER:-tests/top/stub_swap_sequencer.sv}
-RTL="rtl/sic_pkg.sv rtl/sic_clock_gate.sv rtl/sic_reset_sync.sv rtl/sic_sram.sv
+RTL="${PKG:-rtl/sic_pkg.sv} rtl/sic_clock_gate.sv rtl/sic_reset_sync.sv rtl/sic_sram.sv
      rtl/sic_stream_collector.sv rtl/sic_snapshot_pairing.sv rtl/sic_chain_feeder.sv
      rtl/sic_snapshot_queue.sv rtl/sic_residual_unit.sv rtl/sic_residual_buffer.sv
      rtl/sic_registers.sv rtl/sic_event_counter.sv rtl/sic_array_reset.sv rtl/sic_top.sv"

@@ -11,17 +11,17 @@ module sic_top_smoke_tb;
   logic        axil_rst_n = 1'b0;
 
   logic [31:0] s_ref_tdata = '0;
-  logic [7:0]  s_ref_tuser = '0;
+  logic [TUSER_BITS-1:0] s_ref_tuser = '0;
   logic        s_ref_tlast = 1'b0;
   logic        s_ref_tvalid = 1'b0;
   logic        s_ref_tready;
   logic [31:0] s_rx_tdata = '0;
-  logic [7:0]  s_rx_tuser = '0;
+  logic [TUSER_BITS-1:0] s_rx_tuser = '0;
   logic        s_rx_tlast = 1'b0;
   logic        s_rx_tvalid = 1'b0;
   logic        s_rx_tready;
   logic [31:0] m_res_tdata;
-  logic [7:0]  m_res_tuser;
+  logic [TUSER_BITS-1:0] m_res_tuser;
   logic        m_res_tlast;
   logic        m_res_tvalid;
   logic        m_res_tready = 1'b1;
@@ -63,7 +63,7 @@ module sic_top_smoke_tb;
   // Beat queues of the two sources
   typedef struct packed {
     logic [31:0] data;
-    logic [7:0]  user;
+    logic [TUSER_BITS-1:0] user;
     logic        last;
   } beat_t;
 
@@ -197,6 +197,30 @@ module sic_top_smoke_tb;
     end
   end
 
+  // Clear requests to the sequencer
+  int          clear_pulses = 0;
+  logic [15:0] clear_marks = '0;
+
+  always @(posedge clk) begin
+    if (dut.clear_request) begin
+      clear_pulses++;
+      clear_marks = clear_marks | dut.clear_mask;
+    end
+  end
+
+  task automatic expect_clear(input string name, input int pulses, input logic [15:0] marks);
+    repeat (4) @(posedge clk);
+    if (clear_pulses != pulses || clear_marks !== marks) begin
+      $display("ERROR %s: %0d clear requests marking %h, expected %0d marking %h",
+               name, clear_pulses, clear_marks, pulses, marks);
+      errors++;
+    end else begin
+      $display("  %s: %0d clear requests marking %h", name, clear_pulses, clear_marks);
+    end
+    clear_pulses = 0;
+    clear_marks = '0;
+  endtask
+
   // Model of the stand-in array: tile 15 returns the converted d and g = x_0 (I)
   function automatic longint round_in(input logic [15:0] sample);
     return (longint'($signed(sample)) + (sample[15] ? 0 : 1)) >>> 1;
@@ -226,9 +250,9 @@ module sic_top_smoke_tb;
   task automatic queue_snapshot(input int frame, input int subband, input bit update,
                                 input bit expect_out, input logic [15:0] fixed = 16'h0000,
                                 input bit use_fixed = 1'b0);
-    logic [7:0]  user;
+    logic [TUSER_BITS-1:0] user;
     logic [15:0] diagonal;
-    user = {3'(frame), update, 4'(subband)};
+    user = {SEQUENCE_BITS'(frame), update, 4'(subband)};
     for (int b = 0; b < 16; b++) begin
       beat_t r;
       beat_t x;
@@ -259,8 +283,8 @@ module sic_top_smoke_tb;
   // Queue one snapshot with a chosen x_0 and chosen receive samples (I = Q)
   task automatic queue_rounding(input int frame, input int subband, input logic [15:0] diagonal,
                                 input logic [15:0] samples[16]);
-    logic [7:0] user;
-    user = {3'(frame), 1'b1, 4'(subband)};
+    logic [TUSER_BITS-1:0] user;
+    user = {SEQUENCE_BITS'(frame), 1'b1, 4'(subband)};
     for (int b = 0; b < 16; b++) begin
       beat_t r;
       beat_t x;
@@ -286,7 +310,7 @@ module sic_top_smoke_tb;
     for (int b = 0; b < length; b++) begin
       beat_t r;
       r.data = $urandom;
-      r.user = {3'(frame), 1'b1, 4'(subband)};
+      r.user = {SEQUENCE_BITS'(frame), 1'b1, 4'(subband)};
       r.last = (b == length - 1);
       if (on_receive) rx_queue.push_back(r);
       else ref_queue.push_back(r);
@@ -413,13 +437,23 @@ module sic_top_smoke_tb;
     expect_read("EXPONENT_LO", 8'h20, 32'h4848_5847);
     expect_write("EXPONENT_HI", 8'h24, 32'h4444_5555, 4'b0010, 2'b00);
     expect_read("EXPONENT_HI", 8'h24, 32'h6666_5566);
+    clear_pulses = 0;
+    clear_marks = '0;
     expect_write("RX_SHIFT_LO", 8'h28, 32'h0000_0720, 4'hf, 2'b00);
     expect_read("RX_SHIFT_LO", 8'h28, 32'h0000_0520);
+    expect_clear("G change", 1, 16'h0006);
+    expect_write("RX_SHIFT_LO", 8'h28, 32'h0000_0520, 4'hf, 2'b00);
+    expect_clear("G unchanged", 0, 16'h0000);
+    expect_write("RX_SHIFT_LO", 8'h28, 32'h0000_0503, 4'he, 2'b00);
+    expect_clear("G strobed off", 0, 16'h0000);
     gain_of[1] = 2;
     gain_of[2] = 5;
     expect_write("ID", 8'h00, 32'h1234, 4'hf, 2'b00);
     expect_read("ID", 8'h00, 32'h5349_4301);
     expect_write("CLEAR", 8'h08, 32'h0000_ffff, 4'hf, 2'b00);
+    expect_clear("CLEAR", 1, 16'hffff);
+    expect_write("CLEAR", 8'h08, 32'h0000_8421, 4'h1, 2'b00);
+    expect_clear("CLEAR byte 0", 1, 16'h0021);
     expect_write("CONTROL", 8'h04, 32'h1, 4'h1, 2'b00);
     expect_read("CONTROL", 8'h04, 32'h1);
 
@@ -483,10 +517,10 @@ module sic_top_smoke_tb;
     for (int b = 0; b < 16; b++) begin
       beat_t r;
       r.data = $urandom;
-      r.user = {3'd4, 1'b1, 4'd0};
+      r.user = {SEQUENCE_BITS'(4), 1'b1, 4'd0};
       r.last = (b == 15);
       ref_queue.push_back(r);
-      r.user = (b == 9) ? {3'd4, 1'b1, 4'd1} : {3'd4, 1'b1, 4'd0};
+      r.user = (b == 9) ? {SEQUENCE_BITS'(4), 1'b1, 4'd1} : {SEQUENCE_BITS'(4), 1'b1, 4'd0};
       rx_queue.push_back(r);
     end
     queue_snapshot(5, 0, 1'b1, 1'b1);
