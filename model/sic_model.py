@@ -24,9 +24,11 @@ SAMPLE_MAX = (1 << 15) - 1
 
 DIAGONAL_FLOOR = 16
 UNIT_GAIN = 1 << 14
-DROPPED_SHIFT = 19
+GUARD_BITS = 4
+DROPPED_SHIFT = 19 + GUARD_BITS
+LEADING_STEPS = 3
 
-MICRO_ROTATIONS_DEFAULT = 12
+MICRO_ROTATIONS_DEFAULT = 10
 MICRO_ROTATIONS_RANGE = range(10, 15)
 EXPONENT_RANGE = range(4, 9)
 SHIFT_RANGE = range(0, 6)
@@ -48,18 +50,40 @@ def sat16(v):
     return min(max(v, ENTRY_MIN), ENTRY_MAX)
 
 
-def rnd16(v):
-    return sat16((v + (8 if v >= 0 else 7)) >> 4)
+def sh(v, s):
+    """Shifted term: right shift rounded by the bit below the cut, left shift for s < 0."""
+    if s <= 0:
+        return v << -s
+    return (v + (1 << (s - 1))) >> s
 
 
-def _rnd16_flag(v):
-    value = (v + (8 if v >= 0 else 7)) >> 4
-    clamped = sat16(value)
-    return clamped, clamped != value
+def enter(v):
+    """Q6.14 section input to the section's inner format."""
+    return v << GUARD_BITS
+
+
+def enter_entry(e):
+    """Stored Q6.10 entry to the section's inner format."""
+    return e << (4 + GUARD_BITS)
+
+
+def round_off(w, fraction):
+    """Drop `fraction` low bits, rounding half away from zero."""
+    return (w + (1 << (fraction - 1)) - (w < 0)) >> fraction
+
+
+def leave(w):
+    """Inner value to Q6.14 at a section boundary, before saturation."""
+    return round_off(w, GUARD_BITS)
+
+
+def leave_entry(w):
+    """Inner value to Q6.10 for the state, before saturation."""
+    return round_off(w, GUARD_BITS + 4)
 
 
 def C(v):
-    return (v >> 1) + (v >> 3) - (v >> 6) - (v >> 9) - (v >> 13) - (v >> 14)
+    return sh(v, 1) + sh(v, 3) - sh(v, 6) - sh(v, 9) - sh(v, 13) - sh(v, 14)
 
 
 def scale_shifts(k):
@@ -70,12 +94,8 @@ def scale_shifts(k):
 def S_k(v, k):
     out = v
     for shift in scale_shifts(k):
-        out = out - (v >> shift)
+        out = out - sh(v, shift)
     return out
-
-
-def widen(e):
-    return e << 4
 
 
 def receive_input(s, shift):
@@ -96,45 +116,49 @@ def residual_output(g, a, shift):
 
 # Array helpers
 
-def _sat20_array(v):
-    clamped = np.minimum(np.maximum(v, WORD_MIN), WORD_MAX)
+def _sat_array(v, low, high):
+    clamped = np.minimum(np.maximum(v, low), high)
     return clamped, clamped != v
 
 
-def _rnd16_array(v):
-    value = (v + 7 + (v >= 0)) >> 4
-    clamped = np.minimum(np.maximum(value, ENTRY_MIN), ENTRY_MAX)
-    return clamped, clamped != value
+def _boundary(w):
+    """Section boundary: inner value to Q6.14, rounded and saturated, with the saturation flags."""
+    return _sat_array(leave(w), WORD_MIN, WORD_MAX)
+
+
+def _entry_boundary(w):
+    """Inner value to a stored Q6.10 entry, rounded and saturated, with the saturation flags."""
+    return _sat_array(leave_entry(w), ENTRY_MIN, ENTRY_MAX)
 
 
 def _vector_circular(x, y, n):
     bits = []
     for m in range(n):
         if y < 0:
-            x, y = x - (y >> m), y + (x >> m)
+            x, y = x - sh(y, m), y + sh(x, m)
             bits.append(1)
         else:
-            x, y = x + (y >> m), y - (x >> m)
+            x, y = x + sh(y, m), y - sh(x, m)
             bits.append(0)
     return x, y, bits
 
 
 def _vector_linear(x, y, n):
     bits = []
-    for m in range(n):
+    for m in range(-LEADING_STEPS, n):
         if y < 0:
-            y = y + (x >> m)
+            y = y + sh(x, m)
             bits.append(1)
         else:
-            y = y - (x >> m)
+            y = y - sh(x, m)
             bits.append(0)
     return y, bits
 
 
 def _rotate_circular(x, y, bits):
     for m, b in enumerate(bits):
-        dx = y >> m
-        dy = x >> m
+        dx = sh(y, m)
+        dy = sh(x, m)
         if b:
             x = x - dx
             y = y + dy
@@ -145,11 +169,11 @@ def _rotate_circular(x, y, bits):
 
 
 def _rotate_linear(x, y, bits):
-    for m, b in enumerate(bits):
+    for m, b in zip(range(-LEADING_STEPS, len(bits) - LEADING_STEPS), bits):
         if b:
-            y = y + (x >> m)
+            y = y + sh(x, m)
         else:
-            y = y - (x >> m)
+            y = y - sh(x, m)
     return y
 
 
@@ -173,7 +197,8 @@ class TileResult:
     saturated_beats: the flag sent with each output beat.
     state: the 32 slots after the snapshot, each (I, Q) Q6.10 (unchanged in freeze).
     saturated: any saturation in this tile for this snapshot.
-    quadrant, sigma, tau: recorded direction information of the vectoring rotator.
+    quadrant, sigma, tau: recorded direction information of the vectoring rotator (tau has
+    MICRO_ROTATIONS bits for an update and LEADING_STEPS more for a freeze, from m = -3).
     """
     beats: list
     saturated_beats: list
@@ -195,8 +220,8 @@ def _tile_core(tile_id, update, k, n, row, diagonal, beat_i, beat_q, g):
     tile_flag = False
 
     # Phase section, diagonal
-    real = C(diagonal[0])
-    imag = C(diagonal[1])
+    real = C(enter(diagonal[0]))
+    imag = C(enter(diagonal[1]))
     if real >= 0:
         q = 0
     elif imag >= 0:
@@ -205,54 +230,56 @@ def _tile_core(tile_id, update, k, n, row, diagonal, beat_i, beat_q, g):
         q = 2
     real, imag = _quadrant_move((real, imag), q)
     real, imag, sigma = _vector_circular(real, imag, n)
-    mag = sat20(real)
-    tile_flag |= mag != real
+    rounded = leave(real)
+    mag = sat20(rounded)
+    tile_flag |= mag != rounded
 
     # Magnitude section
     diagonal_entry = int(row[tile_id, 0])
     if update:
-        a = C(S_k(widen(diagonal_entry), k))
-        b = C(mag)
+        a = C(S_k(enter_entry(diagonal_entry), k))
+        b = C(enter(mag))
         a, b, tau = _vector_circular(a, b, n)
-        new_diagonal, flag = _rnd16_flag(a)
-        tile_flag |= flag
+        rounded = leave_entry(a)
+        new_diagonal = sat16(rounded)
+        tile_flag |= new_diagonal != rounded
         new_diagonal = max(new_diagonal, DIAGONAL_FLOOR)
     else:
-        a = widen(diagonal_entry)
-        b, tau = _vector_linear(a, mag, n)
-        tile_flag |= b > (a >> (n - 2))
+        a = enter_entry(diagonal_entry)
+        b, tau = _vector_linear(a, enter(mag), n)
+        tile_flag |= not any(tau) and b >= 0
 
     # Phase section, rotation unit
-    real, imag = C(np.stack((beat_i, beat_q)))
+    real, imag = C(enter(np.stack((beat_i, beat_q))))
     real, imag = _quadrant_move((real, imag), q)
     real, imag = _rotate_circular(real, imag, sigma)
-    u_i, flag_i = _sat20_array(real)
-    u_q, flag_q = _sat20_array(imag)
+    u_i, flag_i = _boundary(real)
+    u_q, flag_q = _boundary(imag)
     beat_flags = flag_i | flag_q
 
     # Givens section, real and imaginary pairs and the g beat in one array
     slots = row[tile_id + 1:, :]
     if update:
-        first = np.append(C(S_k(widen(slots.T.ravel()), k)), 0)
-        second = np.append(C(np.concatenate((u_i, u_q))), C(g))
+        first = np.append(C(S_k(enter_entry(slots.T.ravel()), k)), 0)
+        second = C(enter(np.concatenate((u_i, u_q, [g]))))
         first, second = _rotate_circular(first, second, tau)
-        entries, entry_flags = _rnd16_array(first[:-1])
+        entries, entry_flags = _entry_boundary(first[:-1])
         beat_flags = beat_flags | entry_flags[:count] | entry_flags[count:]
     else:
-        first = np.append(widen(slots.T.ravel()), 0)
-        second = np.concatenate((u_i, u_q, [g]))
+        first = np.append(enter_entry(slots.T.ravel()), 0)
+        second = enter(np.concatenate((u_i, u_q, [g])))
         second = _rotate_linear(first, second, tau)
-    second, second_flags = _sat20_array(second)
+    second, second_flags = _boundary(second)
     beat_flags = beat_flags | second_flags[:count] | second_flags[count:2 * count]
     g_out = int(second[-1])
     tile_flag |= bool(second_flags[-1])
 
     # Back-rotation
-    real, imag = C(second[:2 * count].reshape(2, count))
+    real, imag = C(enter(second[:2 * count].reshape(2, count)))
     real, imag = _quadrant_move((real, imag), q, inverse=True)
     real, imag = _rotate_circular(real, imag, [1 - b for b in sigma])
-    out_i, flag_i = _sat20_array(real)
-    out_q, flag_q = _sat20_array(imag)
+    out_i, flag_i = _boundary(real)
+    out_q, flag_q = _boundary(imag)
     beat_flags = beat_flags | flag_i | flag_q
     tile_flag |= bool(beat_flags.any())
 

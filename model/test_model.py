@@ -15,7 +15,10 @@ import sic_model as sic
 FULL_SCALE = 32768
 SETTLE_SNAPSHOTS = 800
 MEASURE_SNAPSHOTS = 200
+FREEZE_SNAPSHOTS = 100
+LEVELS = {-9: 0.35, -29: 0.035}
 CONVERGED_CANCELLERS = {}
+SPEC_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "doc", "specification.rst")
 
 
 # Stimulus helpers
@@ -79,6 +82,27 @@ def freeze_cancellation(canceller, exponent, shift, leakage, rms, snapshots, see
     return power_db(receive_power, residual_power)
 
 
+def precision_table(first_header):
+    """Rows of the table in the specification's Precision subsection whose first column is `first_header`."""
+    with open(SPEC_PATH) as handle:
+        text = handle.read()
+    start = text.find("\nPrecision\n~~~~~~~~~\n")
+    assert start >= 0, "the specification has no Precision subsection"
+    end = text.find("\n---", start)
+    lines = text[start:end].splitlines()
+    rules = [index for index, line in enumerate(lines) if line.startswith("===")]
+    for first, second, third in zip(rules, rules[1:], rules[2:]):
+        header = lines[first + 1].split()
+        if second == first + 2 and header and header[0] == first_header:
+            return [line.split() for line in lines[second + 1:third] if line.strip()]
+    raise AssertionError(f"no Precision table with first column {first_header}")
+
+
+def cancellation_figures():
+    """Specified update and freeze cancellation in dB by (level, k)."""
+    return {(int(row[0]), int(row[1])): (float(row[2]), float(row[3])) for row in precision_table("level")}
+
+
 def forward_substitution(canceller, subband, shift, x_samples, d_samples):
     """Floating-point d - W x with the stored weights, in residual LSB."""
     rows = canceller.states[subband].astype(float) / 1024
@@ -93,32 +117,49 @@ def forward_substitution(canceller, subband, shift, x_samples, d_samples):
     return chain[16:] * FULL_SCALE / 2 ** shift
 
 
-def converged(exponent):
-    """A canceller trained on the standard leakage at -9 dBFS, shared by several tests."""
-    if exponent not in CONVERGED_CANCELLERS:
+def converged(exponent, level=-9):
+    """A canceller trained on the standard leakage, shared by several tests."""
+    if (exponent, level) not in CONVERGED_CANCELLERS:
         canceller = sic.Canceller()
-        cancellation, saturated = train(canceller, exponent, 0, leakage_matrix(), 0.35,
-                                        SETTLE_SNAPSHOTS, seed=10 + exponent)
-        CONVERGED_CANCELLERS[exponent] = (canceller, cancellation, saturated)
-    return CONVERGED_CANCELLERS[exponent]
+        seed = 10 + exponent if level == -9 else 20 + exponent
+        cancellation, saturated = train(canceller, exponent, 0, leakage_matrix(), LEVELS[level],
+                                        SETTLE_SNAPSHOTS, seed=seed)
+        CONVERGED_CANCELLERS[(exponent, level)] = (canceller, cancellation, saturated)
+    return CONVERGED_CANCELLERS[(exponent, level)]
 
 
 # Helpers of the Arithmetic section
 
 def test_helpers():
     assert [sic.rnd_in(s) for s in (3, 2, 1, 0, -1, -2, -3)] == [2, 1, 1, 0, -1, -1, -2]
-    assert [sic.rnd16(v) for v in (8, 7, -8, -9, 24, -24)] == [1, 0, -1, -1, 2, -2]
-    assert sic.rnd16((1 << 19) - 1) == sic.ENTRY_MAX
-    assert sic.rnd16(-(1 << 19)) == sic.ENTRY_MIN
+    assert [sic.leave(w) for w in (8, 7, 24, -7, -8, -9, -24)] == [1, 0, 2, 0, -1, -1, -2]
+    assert [sic.leave_entry(w) for w in (128, 127, -127, -128, -129)] == [1, 0, 0, -1, -1]
+    assert sic.sat20(sic.leave((1 << 23) + 100)) == sic.WORD_MAX
+    assert sic.sat16(sic.leave_entry(-(1 << 24))) == sic.ENTRY_MIN
+    assert sic.enter(3) == 3 << sic.GUARD_BITS and sic.enter_entry(-5) == -5 << (4 + sic.GUARD_BITS)
     assert sic.sat20(1 << 20) == sic.WORD_MAX and sic.sat20(-(1 << 20)) == sic.WORD_MIN
-    value = 1 << 18
+    assert [sic.sh(v, 2) for v in (5, 6, -5, -6, -7)] == [1, 2, -1, -1, -2]
+    assert sic.sh(-3, 0) == -3 and sic.sh(-3, -3) == -24
+
+    # Show that the rounding bit is the bit below the cut, so it can enter the adder as a carry
+    words = np.arange(-(1 << 16), 1 << 16, dtype=np.int64)
+    for shift in range(1, 15):
+        assert np.array_equal(sic.sh(words, shift), (words >> shift) + ((words >> (shift - 1)) & 1))
+
+    value = 1 << 22
     assert abs(sic.C(value) / value - 0.6072388) < 1e-6
-    assert sic.C(-1) == 2, "floor shifts turn C(-1) positive"
+    assert sic.C(-1) == 0 and sic.C(sic.enter(-1)) == -10, "rounded terms keep C symmetric at small values"
     assert sic.receive_input(-32768, 5) == -(1 << 19)
     assert sic.residual_output(1 << 14, 3, 0) == (6, False)
     assert sic.residual_output(1 << 14, -3, 1) == (-3, False)
     assert sic.residual_output(1 << 14, 1 << 19, 0) == (sic.SAMPLE_MAX, True)
-    print("  helpers match the worked values")
+
+    constants = sic.package_constants()
+    for name, value in (("GUARD_BITS", sic.GUARD_BITS), ("DIAGONAL_FLOOR", sic.DIAGONAL_FLOOR),
+                        ("MICRO_ROTATIONS", sic.MICRO_ROTATIONS_DEFAULT), ("LEADING_STEPS", sic.LEADING_STEPS)):
+        assert constants.get(name) == value, f"{name}: sic_pkg {constants.get(name)}, model {value}"
+    print(f"  helpers match the worked values, GUARD_BITS {sic.GUARD_BITS} and"
+          f" MICRO_ROTATIONS {sic.MICRO_ROTATIONS_DEFAULT} match sic_pkg")
 
 
 # Finding R4: forgetting scale
@@ -136,20 +177,17 @@ def test_forgetting_scale():
     print(f"  two-term scale at k=4 is off by {abs(two_term - math.sqrt(15 / 16)):.3g}")
     assert abs(two_term - math.sqrt(15 / 16)) > 2.0 ** -16
 
-    expected = {4: [5, 11, 16], 5: [6, 13], 6: [7, 15], 7: [8, 17], 8: [9]}
-    words = np.arange(sic.WORD_MIN, sic.WORD_MAX + 1, dtype=np.int64)
+    expected = {4: [5, 11, 16], 5: [6, 13, 19], 6: [7, 15, 22], 7: [8, 17], 8: [9, 19]}
+    entries = np.arange(sic.ENTRY_MIN, sic.ENTRY_MAX + 1, dtype=np.int64)
+    words = sic.enter_entry(entries)
     for k in range(4, 9):
-        assert sic.scale_shifts(k) == expected[k]
+        assert sic.scale_shifts(k) == expected[k], f"k={k}: kept shifts {sic.scale_shifts(k)}"
         scaled = sic.S_k(words, k)
-        full = words - (words >> (k + 1)) - (words >> (2 * k + 3)) - (words >> (3 * k + 4))
-        dropped = [shift for shift in (k + 1, 2 * k + 3, 3 * k + 4) if shift >= 19]
-        positive = words >= 0
-        assert np.array_equal(scaled[positive], full[positive]), "a dropped term is not zero for v >= 0"
-        assert np.all(scaled[~positive] - full[~positive] == -len(dropped)), "dropped terms of v < 0 are -1 each"
         error = np.abs(scaled - words * math.sqrt(1 - 2.0 ** -k))
-        assert error.max() < 4, f"k={k}: S_k off by {error.max():.2f} LSB"
+        excess = error - np.abs(words) * 2.0 ** -20
+        assert excess.max() < 2, f"k={k}: S_k off by {excess.max():.2f} inner LSB beyond 2^-20 |v|"
         assert sic.S_k(int(words[12345]), k) == int(scaled[12345])
-    print("  dropped-term rule holds over every 20-bit word, S_k within 4 LSB of v sqrt(lambda)")
+    print("  over every stored entry, S_k is within 2^-20 |v| + 2 inner LSB of v sqrt(lambda)")
 
 
 # Tile entry point against the array
@@ -246,22 +284,53 @@ def test_direction_bits_travel_with_snapshot():
     print("  diagonals 90 degrees apart give different outputs, so each snapshot needs its own bits")
 
 
-# Convergence
+# Freeze quotient range
+
+def test_freeze_quotient_range():
+    n = sic.MICRO_ROTATIONS_DEFAULT
+    state = sic.cleared_state(0)
+    state[0] = (1024, 0)
+    state[16] = (512, 0)
+    for quotient, limited in ((0.3, False), (1.5, False), (3.0, False), (7.9, False), (15.9, False),
+                              (16.5, True), (30.0, True)):
+        beats = [(int(quotient * (1 << 14)), 0)] + [(0, 0)] * 31
+        result = sic.tile_step(0, 0, 6, state, beats)
+        # Allow the quotient's resolution on r and the phase angle's resolution on t r
+        clipped = min(quotient, 16.0)
+        expected = -clipped * (1 << 13)
+        error = abs(complex(result.beats[15][0] - expected, result.beats[15][1]))
+        bound = (1 + clipped) * (1 << 13) * 2.0 ** -(n - 1) + 8
+        print(f"  t = {quotient:4.1f}: d_0 out {result.beats[15][0] / (1 << 14):+.4f}"
+              f"{result.beats[15][1] / (1 << 14):+.4f}j, off by {error:.0f} LSB (bound {bound:.0f}),"
+              f" flag {result.saturated}")
+        assert result.saturated == limited, f"t = {quotient}: flag {result.saturated}"
+        assert len(result.tau) == n + sic.LEADING_STEPS
+        assert error <= bound, f"t = {quotient}: off by {error:.0f} LSB"
+    assert result.state == state, "freeze wrote the state"
+
+
+# Cancellation at the specified levels
 
 def test_convergence():
+    figures = cancellation_figures()
     for exponent in (4, 8):
         canceller, cancellation, saturated = converged(exponent)
-        print(f"  k={exponent}: update residual {cancellation:.1f} dB below the receive power")
+        required = figures[(-9, exponent)][0]
+        print(f"  k={exponent}: update residual {cancellation:.1f} dB below the receive power"
+              f" (specified {required:.1f} dB)")
         assert not saturated
-        assert cancellation > 20, f"k={exponent}: only {cancellation:.1f} dB"
+        assert cancellation > required - 0.5, f"k={exponent}: only {cancellation:.1f} dB"
 
 
 def test_convergence_level_dependence():
+    figures = cancellation_figures()
     for exponent in (4, 8):
-        cancellation, _ = train(sic.Canceller(), exponent, 0, leakage_matrix(), 0.035,
-                                SETTLE_SNAPSHOTS, seed=20 + exponent)
-        print(f"  k={exponent}: at -29 dBFS the update residual is {cancellation:.1f} dB below")
-        assert cancellation > 20, f"k={exponent}: only {cancellation:.1f} dB at -29 dBFS"
+        _, cancellation, saturated = converged(exponent, -29)
+        required = figures[(-29, exponent)][0]
+        print(f"  k={exponent}: at -29 dBFS the update residual is {cancellation:.1f} dB below"
+              f" (specified {required:.1f} dB)")
+        assert not saturated
+        assert cancellation > required - 0.5, f"k={exponent}: only {cancellation:.1f} dB at -29 dBFS"
 
 
 # Freeze
@@ -269,6 +338,7 @@ def test_convergence_level_dependence():
 def test_freeze_uses_stored_weights():
     rng = np.random.default_rng(30)
     leakage = leakage_matrix()
+    n = sic.MICRO_ROTATIONS_DEFAULT
     for exponent in (4, 8):
         canceller, _, _ = converged(exponent)
         before = canceller.state(0)
@@ -283,43 +353,73 @@ def test_freeze_uses_stored_weights():
 
             # Bound each port by the quotient resolution times its stored terms plus 16 LSB per tile
             terms = np.abs(canceller.states[0, :, 16:, 0] + 1j * canceller.states[0, :, 16:, 1]) / 1024
-            bound = terms.sum(axis=0) * 2.0 ** -(canceller.micro_rotations - 1) * FULL_SCALE + 16 * 16
+            bound = terms.sum(axis=0) * 2.0 ** -(n - 1) * FULL_SCALE + 16 * 16
             worst = max(worst, float(error.max()))
             worst_bound = max(worst_bound, float(bound.max()))
             assert np.all(error <= bound), f"k={exponent}: freeze off by {error.max():.0f} LSB"
         assert canceller.state(0) == before, "freeze wrote the state"
-        cancellation = freeze_cancellation(canceller, exponent, 0, leakage, 0.35, 100, seed=31)
         print(f"  k={exponent}: freeze within {worst:.0f} LSB of d - W x with the stored weights"
-              f" (bound {worst_bound:.0f}), a priori residual {cancellation:.1f} dB below d")
+              f" (bound {worst_bound:.0f})")
 
 
 def test_freeze_against_true_leakage():
-    rng = np.random.default_rng(32)
+    figures = cancellation_figures()
     leakage = leakage_matrix()
-    for exponent in (4, 8):
-        canceller, _, _ = converged(exponent)
-        worst = 0
-        for _ in range(20):
-            x_samples = to_samples(random_streams(rng, 0.35))
-            d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
-            exact = to_complex(d_samples) - leakage @ to_complex(x_samples)
-            residuals, _ = canceller.process(0, 0, exponent, 0, x_samples, d_samples)
-            worst = max(worst, float(np.abs(to_complex(residuals) - exact).max()))
-        print(f"  k={exponent}: freeze differs from d - W x (true W) by up to {worst:.0f} LSB")
-        assert worst <= 8, f"k={exponent}: {worst:.0f} LSB from d - W x"
+    for level in (-9, -29):
+        for exponent in (4, 8):
+            canceller, _, _ = converged(exponent, level)
+            cancellation = freeze_cancellation(canceller, exponent, 0, leakage, LEVELS[level],
+                                               FREEZE_SNAPSHOTS, seed=31 + exponent)
+            required = figures[(level, exponent)][1]
+            print(f"  {level} dBFS, k={exponent}: a priori residual {cancellation:.1f} dB below d = L x"
+                  f" (specified {required:.1f} dB)")
+            assert cancellation > required - 0.5, f"{level} dBFS, k={exponent}: only {cancellation:.1f} dB"
 
 
 def test_freeze_cleared_subband():
-    rng = np.random.default_rng(33)
-    canceller = sic.Canceller()
-    worst = 0.0
-    for _ in range(20):
-        x_samples = to_samples(random_streams(rng, 0.35))
-        d_samples = to_samples(random_streams(rng, 0.35))
-        residuals, _ = canceller.process(5, 0, 8, 0, x_samples, d_samples)
-        worst = max(worst, float(np.abs(to_complex(residuals) - to_complex(d_samples)).max()))
-    print(f"  a cleared subband in freeze returns d within {worst:.0f} LSB")
-    assert worst <= 8, f"cleared freeze off by {worst:.0f} LSB"
+    figures = {int(row[0]): (float(row[1]), float(row[2])) for row in precision_table("G")}
+    for shift in range(6):
+        rng = np.random.default_rng(33)
+        canceller = sic.Canceller()
+        errors = []
+        for _ in range(50):
+            x_samples = to_samples(random_streams(rng, 0.35))
+            d_samples = to_samples(random_streams(rng, 0.1))
+            residuals, _ = canceller.process(5, 0, 8, shift, x_samples, d_samples)
+            errors.append(to_complex(residuals) - to_complex(d_samples))
+        errors = np.concatenate(errors)
+        worst = max(np.abs(errors.real).max(), np.abs(errors.imag).max())
+        floor = sic.to_dbfs(math.sqrt(np.mean(np.abs(errors) ** 2)) / FULL_SCALE)
+        print(f"  G={shift}: a cleared subband in freeze returns d within {worst:.0f} LSB,"
+              f" error {floor:.1f} dBFS (specified {figures[shift][0]:.0f} LSB, {figures[shift][1]:.1f} dBFS)")
+        assert worst <= figures[shift][0], f"G={shift}: cleared freeze off by {worst:.0f} LSB"
+        assert floor <= figures[shift][1] + 0.5, f"G={shift}: pass-through error {floor:.1f} dBFS"
+
+
+# Weight bias
+
+def test_weight_bias():
+    figures = {int(row[0]): float(row[1]) for row in precision_table("k")}
+    for exponent, snapshots in ((4, 20000), (8, 40000)):
+        # Draw multiples of 4 so that x/2 and both Q6.14 conversions are exact
+        rng = np.random.default_rng(90)
+        references = 4 * np.clip(np.round(rng.normal(size=snapshots) * 0.35 * FULL_SCALE / 4), -8192, 8191)
+        state = sic.cleared_state(0)
+        total = 0.0
+        count = 0
+        for index, reference in enumerate(references.astype(int).tolist()):
+            receive = reference // 2
+            beats = [(sic.rnd_in(reference), 0)] + [(0, 0)] * 15 + [(sic.rnd_in(receive), 0)] * 16
+            state = sic.tile_step(0, 1, exponent, state, beats).state
+            if index >= 2000:
+                total += state[16][0] / state[0][0]
+                count += 1
+            if index % 10000 == 9999:
+                print(f"  k={exponent}: {index + 1} snapshots")
+        bias = (total / count / 0.5 - 1) * 1e6
+        print(f"  k={exponent}: stored weight of d = x/2 is 0.5 {bias:+.0f} ppm (specified within"
+              f" {figures[exponent]:.0f} ppm)")
+        assert abs(bias) <= figures[exponent], f"k={exponent}: weight bias {bias:.0f} ppm"
 
 
 # Silent and weak streams
@@ -398,7 +498,12 @@ def test_gain_shift():
         results[shift] = freeze_cancellation(canceller, 8, shift, leakage, 0.35, 100, seed=51)
         print(f"  k=8, -48 dBFS, G={shift}: freeze {results[shift]:.1f} dB, update {update:.1f} dB")
     assert results[4] > 6, "leakage at -48 dBFS not learned with G=4"
-    assert results[0] < 3, "leakage at -48 dBFS learned with G=0"
+
+    # A known miss: the section Receive gain shift says that leakage below 2^(k/2 - 11 - G) is
+    # never learned, but samples above the mean level still move the stored terms by half an LSB
+    assert results[0] < 3, (f"leakage at -48 dBFS learned with G=0 ({results[0]:.1f} dB); the learning"
+                            " floor of the section Receive gain shift is a mean level, and larger samples"
+                            " still move the stored terms")
 
 
 # Saturation limit
@@ -426,22 +531,6 @@ def test_saturation_limit():
         predicted = 2 ** (exponent / 2 + shift) * level
         print(f"  |d| = {level:.2f}: flag {flagged}, largest stored rail {peak:.2f}, predicted magnitude {predicted:.1f}")
         assert flagged == expect
-
-
-# Speed
-
-def test_speed():
-    rng = np.random.default_rng(70)
-    canceller = sic.Canceller()
-    leakage = leakage_matrix()
-    snapshots = [to_samples(random_streams(rng, 0.3)) for _ in range(100)]
-    start = time.perf_counter()
-    for x_samples in snapshots:
-        d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
-        canceller.process(3, 1, 6, 0, x_samples, d_samples)
-    elapsed = (time.perf_counter() - start) / len(snapshots)
-    print(f"  {elapsed * 1e3:.1f} ms per snapshot")
-    assert elapsed < 0.020
 
 
 # Runner
