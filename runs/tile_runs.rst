@@ -102,6 +102,25 @@ The whole target took 13 min 22 s on six threads: synthesis 3.2 min,
 floorplan 1.5 min, placement 7.0 min (global placement 4.3 min) and the
 checks 1.2 min.
 
+T4: early sign-off of the constraints
+-------------------------------------
+
+``signoff run signoff/sic_tile.toml --early`` on the T4 placement (both
+modes, both corners, ideal clocks) passed lock, the tap rule, constrained
+(19 of 19 items) and exceptions (3 of 3), with 29,889 timed endpoints. The
+sdc check failed only because the tile's configuration has no
+``[[timing.port]]`` entry yet::
+
+   fail input_delay/func: chain_in_data[0], ... and 200 more: no [[timing.port]]
+        gives input_ns (the SDC has [-0.01, 0.57] ns as written at SS)
+   fail driver/func: ... driven by BUFx2_ASAP7_75t_L, and no [[timing.port]]
+        gives its driver
+   fail load/func: ... no [[timing.port]] gives load_ff (the SDC has 4)
+
+The entry that matches the hop budget is ``name = "*"``, ``input_ns =
+[-0.01, 0.57]``, ``output_ns = [-0.04, 0.57]``, ``driver =
+"BUFx2_ASAP7_75t_L"``, ``load_ff = 4`` and ``against = "mean"``.
+
 T1 and T2: ports that the flow leaves unbuffered
 ------------------------------------------------
 

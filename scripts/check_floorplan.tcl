@@ -1,11 +1,10 @@
 # Tile floorplan and scan rules
 
 # Holds the placed tile and the flow's settings to the floorplan and scan
-# targets. Each rule prints one line; a miss, or a rule that cannot run,
-# makes the script exit non-zero.
-#   TILE_VARS          the flow's settings (ORFS vars.tcl)
-#   TILE_DB            placed database
-#   TILE_FLOORPLAN_DB  floorplan database (cells after the scan swap)
+# targets. It reads the settings as the flow resolved them (TILE_VARS), the
+# floorplan database after the scan swap (TILE_FLOORPLAN_DB) and the placed
+# database (TILE_DB). Each rule prints one line, and a miss or a rule that
+# cannot run makes the script exit non-zero.
 set target_utilization 60.0
 set utilization_tolerance 2.0
 set target_aspect [expr {2.0 / 3.0}]

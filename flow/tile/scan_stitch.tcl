@@ -4,8 +4,8 @@
 # edge. The flops are split by height into eight bands of equal count, one per
 # chain, and each band is walked in an odd number of strips, west to east,
 # back, and east again. SDFH has only QN, so every flop inverts the shifted
-# data; the chain order is what the placement gives, and the scan flush reads
-# it from the netlist.
+# data. The chain order follows the placement, and the scan flush reads it
+# from the netlist.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
