@@ -14,8 +14,8 @@ module sic_back_rotation
   input  logic                        beat_update,
   input  logic                        beat_saturated,
   input  logic                        beat_local,
-  input  logic signed [WORD_BITS+1:0] beat_real,
-  input  logic signed [WORD_BITS+1:0] beat_imag,
+  input  logic signed [WORD_BITS-1:0] beat_real,
+  input  logic signed [WORD_BITS-1:0] beat_imag,
 
   // Snapshot context and the diagonal's saturations
   input  logic                        diagonal_saturated,
@@ -41,10 +41,7 @@ module sic_back_rotation
 );
 
   localparam int N = MICRO_ROTATIONS;
-  localparam int WIDE_BITS = WORD_BITS + 2;
   localparam int LAST = BACK_DEPTH;
-  localparam logic signed [WIDE_BITS-1:0] WORD_HIGH = (1 <<< (WORD_BITS - 1)) - 1;
-  localparam logic signed [WIDE_BITS-1:0] WORD_LOW = -(1 <<< (WORD_BITS - 1));
 
   logic [LAST:0]               valid;
   logic [LAST:0]               first;
@@ -54,13 +51,13 @@ module sic_back_rotation
   logic [LAST:0]               local_flag;
   logic [LAST:0]               diagonal_flag;
   logic [1:0]                  kind [LAST+1];
-  logic [LAST:0]               stage_clk;
-  logic signed [WIDE_BITS-1:0] x [N+1];
-  logic signed [WIDE_BITS-1:0] y [N+1];
-  logic signed [WIDE_BITS-1:0] corrected_real;
-  logic signed [WIDE_BITS-1:0] corrected_imag;
-  logic signed [WIDE_BITS-1:0] turned_x_q;
-  logic signed [WIDE_BITS-1:0] turned_y_q;
+  logic [LAST:0]                  stage_clk;
+  logic signed [ROTATOR_BITS-1:0] x [N+1];
+  logic signed [ROTATOR_BITS-1:0] y [N+1];
+  logic signed [INNER_BITS-1:0]   corrected_real;
+  logic signed [INNER_BITS-1:0]   corrected_imag;
+  logic signed [ROTATOR_BITS-1:0] turned_x_q;
+  logic signed [ROTATOR_BITS-1:0] turned_y_q;
   logic [1:0]                  quadrant_q;
   logic [3:0]                  subband_q;
   logic [3:0]                  exponent_q;
@@ -136,14 +133,14 @@ module sic_back_rotation
     end
   end
 
-  // Correct the gain
+  // Widen the beat and correct the gain
   // The g beat passes the whole section unchanged.
   sic_gain_correction u_gain (
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),
     .bypass     (gain[0]),
-    .real_in    (beat_real),
-    .imag_in    (beat_imag),
+    .real_in    ({beat_real, GUARD_BITS'(0)}),
+    .imag_in    ({beat_imag, GUARD_BITS'(0)}),
     .real_out   (corrected_real),
     .imag_out   (corrected_imag)
   );
@@ -151,14 +148,14 @@ module sic_back_rotation
   // Undo the quadrant move
   always_ff @(posedge stage_clk[3]) begin
     if (gain[2] || quadrant_q == 2'd0) begin
-      turned_x_q <= corrected_real;
-      turned_y_q <= corrected_imag;
+      turned_x_q <= ROTATOR_BITS'(corrected_real);
+      turned_y_q <= ROTATOR_BITS'(corrected_imag);
     end else if (quadrant_q == 2'd1) begin
-      turned_x_q <= -corrected_imag;
-      turned_y_q <= corrected_real;
+      turned_x_q <= -ROTATOR_BITS'(corrected_imag);
+      turned_y_q <= ROTATOR_BITS'(corrected_real);
     end else begin
-      turned_x_q <= corrected_imag;
-      turned_y_q <= -corrected_real;
+      turned_x_q <= ROTATOR_BITS'(corrected_imag);
+      turned_y_q <= -ROTATOR_BITS'(corrected_real);
     end
   end
 
@@ -167,11 +164,11 @@ module sic_back_rotation
 
   // Rotate back by the recorded phase
   for (genvar m = 0; m < N; m++) begin : g_rotate
-    logic signed [WIDE_BITS-1:0] x_next;
-    logic signed [WIDE_BITS-1:0] y_next;
-    logic signed [WIDE_BITS-1:0] x_q;
-    logic signed [WIDE_BITS-1:0] y_q;
-    logic                        bit_q;
+    logic signed [LINEAR_BITS-1:0]  x_next;
+    logic signed [LINEAR_BITS-1:0]  y_next;
+    logic signed [ROTATOR_BITS-1:0] x_q;
+    logic signed [ROTATOR_BITS-1:0] y_q;
+    logic                           bit_q;
 
     always_ff @(posedge clk) begin
       if (valid[2+m] && first[2+m]) begin
@@ -180,52 +177,68 @@ module sic_back_rotation
     end
 
     sic_micro_rotation u_step (
-      .shift     (5'(m)),
+      .step      (5'(m + LEADING_STEPS)),
       .direction (!bit_q),
       .linear    (1'b0),
       .hold      (gain[3+m]),
-      .x_in      (x[m]),
-      .y_in      (y[m]),
+      .x_in      (LINEAR_BITS'(x[m])),
+      .y_in      (LINEAR_BITS'(y[m])),
       .x_out     (x_next),
       .y_out     (y_next)
     );
 
     always_ff @(posedge stage_clk[4+m]) begin
-      x_q <= x_next;
-      y_q <= y_next;
+      x_q <= x_next[ROTATOR_BITS-1:0];
+      y_q <= y_next[ROTATOR_BITS-1:0];
     end
 
     assign x[m+1] = x_q;
     assign y[m+1] = y_q;
   end
 
-  // Saturate the outgoing beat
-  logic real_saturated;
-  logic imag_saturated;
+  // Round the outgoing beat half away from zero and saturate it
+  localparam int ROUNDED_BITS = ROTATOR_BITS - GUARD_BITS;
+  localparam logic signed [ROUNDED_BITS-1:0] WORD_HIGH = (1 <<< (WORD_BITS - 1)) - 1;
+  localparam logic signed [ROUNDED_BITS-1:0] WORD_LOW = -(1 <<< (WORD_BITS - 1));
 
-  always_comb begin
-    real_saturated = 1'b1;
-    if (x[N] > WORD_HIGH) begin
-      out_real = WORD_BITS'(WORD_HIGH);
-    end else if (x[N] < WORD_LOW) begin
-      out_real = WORD_BITS'(WORD_LOW);
-    end else begin
-      out_real = x[N][WORD_BITS-1:0];
-      real_saturated = 1'b0;
+  logic signed [ROTATOR_BITS-1:0] final_value [2];
+  logic signed [WORD_BITS-1:0]    word [2];
+  logic [1:0]                     word_saturated;
+
+  assign final_value[0] = x[N];
+  assign final_value[1] = y[N];
+
+  for (genvar p = 0; p < 2; p++) begin : g_round
+    logic                           negative;
+    logic signed [ROUNDED_BITS-1:0] half;
+    logic signed [ROUNDED_BITS-1:0] rounded;
+    logic signed [WORD_BITS-1:0]    word_q;
+    logic                           saturated_q;
+
+    assign negative = final_value[p][ROTATOR_BITS-1];
+    assign half = {(ROUNDED_BITS-1)'(0),
+                   final_value[p][GUARD_BITS-1] && (!negative || (|final_value[p][GUARD_BITS-2:0]))};
+    assign rounded = ROUNDED_BITS'(final_value[p] >>> GUARD_BITS) + half;
+
+    always_ff @(posedge stage_clk[LAST]) begin
+      if (rounded > WORD_HIGH) begin
+        word_q <= WORD_HIGH[WORD_BITS-1:0];
+        saturated_q <= 1'b1;
+      end else if (rounded < WORD_LOW) begin
+        word_q <= WORD_LOW[WORD_BITS-1:0];
+        saturated_q <= 1'b1;
+      end else begin
+        word_q <= rounded[WORD_BITS-1:0];
+        saturated_q <= 1'b0;
+      end
     end
+
+    assign word[p] = word_q;
+    assign word_saturated[p] = saturated_q;
   end
 
-  always_comb begin
-    imag_saturated = 1'b1;
-    if (y[N] > WORD_HIGH) begin
-      out_imag = WORD_BITS'(WORD_HIGH);
-    end else if (y[N] < WORD_LOW) begin
-      out_imag = WORD_BITS'(WORD_LOW);
-    end else begin
-      out_imag = y[N][WORD_BITS-1:0];
-      imag_saturated = 1'b0;
-    end
-  end
+  assign out_real = word[0];
+  assign out_imag = word[1];
 
   assign subband = subband_q;
   assign exponent = exponent_q;
@@ -234,7 +247,7 @@ module sic_back_rotation
   assign out_kind = kind[LAST];
   assign out_update = update[LAST];
   assign out_saturated = saturated[LAST];
-  assign out_local = local_flag[LAST] | real_saturated | imag_saturated;
+  assign out_local = local_flag[LAST] | (|word_saturated);
   assign out_diagonal_saturated = diagonal_flag[LAST];
 
 endmodule

@@ -20,8 +20,8 @@ module sic_entry_scaling
   output logic [3:0]                  exponent,
 
   // First members of the Givens pairs, SCALING_DEPTH cycles after the read
-  output logic signed [WORD_BITS+1:0] scaled_real,
-  output logic signed [WORD_BITS+1:0] scaled_imag
+  output logic signed [INNER_BITS-1:0] scaled_real,
+  output logic signed [INNER_BITS-1:0] scaled_imag
 );
 
   logic [SCALING_DEPTH:0]        valid;
@@ -29,8 +29,8 @@ module sic_entry_scaling
   logic [SCALING_DEPTH:0]        stage_clk;
   logic signed [ENTRY_BITS-1:0]  entry_real_q;
   logic signed [ENTRY_BITS-1:0]  entry_imag_q;
-  logic signed [WORD_BITS-1:0]   scaled_real_word;
-  logic signed [WORD_BITS-1:0]   scaled_imag_word;
+  logic signed [INNER_BITS-1:0]  forgotten_real;
+  logic signed [INNER_BITS-1:0]  forgotten_imag;
   logic [3:0]                    subband_q;
   logic [3:0]                    exponent_q;
 
@@ -88,16 +88,16 @@ module sic_entry_scaling
     .exponent   (exponent_q),
     .real_in    (entry_real_q),
     .imag_in    (entry_imag_q),
-    .real_out   (scaled_real_word),
-    .imag_out   (scaled_imag_word)
+    .real_out   (forgotten_real),
+    .imag_out   (forgotten_imag)
   );
 
   sic_gain_correction u_gain (
     .clk_first  (stage_clk[4]),
     .clk_second (stage_clk[5]),
     .bypass     (!update[3]),
-    .real_in    ((WORD_BITS+2)'(scaled_real_word)),
-    .imag_in    ((WORD_BITS+2)'(scaled_imag_word)),
+    .real_in    (forgotten_real),
+    .imag_in    (forgotten_imag),
     .real_out   (scaled_real),
     .imag_out   (scaled_imag)
   );

@@ -22,22 +22,19 @@ module sic_phase_section
   // Stage valids of beats that read the state, indexed by cycles after the chain input register
   output logic [PHASE_DEPTH:0]        stage_reads,
 
-  // Beat leaving the section, u before its saturation to Q6.14
+  // Beat leaving the section, u rounded and saturated to Q6.14
   output logic                        out_valid,
   output logic                        out_first,
   output logic [1:0]                  out_kind,
   output logic                        out_update,
   output logic                        out_saturated,
   output logic                        out_local,
-  output logic signed [WORD_BITS+1:0] out_real,
-  output logic signed [WORD_BITS+1:0] out_imag
+  output logic signed [WORD_BITS-1:0] out_real,
+  output logic signed [WORD_BITS-1:0] out_imag
 );
 
   localparam int N = MICRO_ROTATIONS;
-  localparam int WIDE_BITS = WORD_BITS + 2;
   localparam int LAST = PHASE_DEPTH;
-  localparam logic signed [WIDE_BITS-1:0] WORD_HIGH = (1 <<< (WORD_BITS - 1)) - 1;
-  localparam logic signed [WIDE_BITS-1:0] WORD_LOW = -(1 <<< (WORD_BITS - 1));
 
   logic [LAST:0]               valid;
   logic [LAST:0]               first;
@@ -45,13 +42,13 @@ module sic_phase_section
   logic [LAST:0]               update;
   logic [LAST:0]               saturated;
   logic [1:0]                  kind [LAST+1];
-  logic [LAST:0]               stage_clk;
-  logic signed [WIDE_BITS-1:0] x [N+1];
-  logic signed [WIDE_BITS-1:0] y [N+1];
-  logic signed [WIDE_BITS-1:0] corrected_real;
-  logic signed [WIDE_BITS-1:0] corrected_imag;
-  logic signed [WIDE_BITS-1:0] turned_x_q;
-  logic signed [WIDE_BITS-1:0] turned_y_q;
+  logic [LAST:0]                  stage_clk;
+  logic signed [ROTATOR_BITS-1:0] x [N+1];
+  logic signed [ROTATOR_BITS-1:0] y [N+1];
+  logic signed [INNER_BITS-1:0]   corrected_real;
+  logic signed [INNER_BITS-1:0]   corrected_imag;
+  logic signed [ROTATOR_BITS-1:0] turned_x_q;
+  logic signed [ROTATOR_BITS-1:0] turned_y_q;
 
   assign valid[0] = beat_valid;
   assign first[0] = beat_first;
@@ -103,14 +100,14 @@ module sic_phase_section
     assign stage_reads[k] = valid[k] && !gain[k];
   end
 
-  // Correct the gain
+  // Widen the beat and correct the gain
   // The g beat passes the whole section unchanged.
   sic_gain_correction u_gain (
     .clk_first  (stage_clk[1]),
     .clk_second (stage_clk[2]),
     .bypass     (gain[0]),
-    .real_in    (WIDE_BITS'(signed'(beat_data[WORD_BITS-1:0]))),
-    .imag_in    (WIDE_BITS'(signed'(beat_data[2*WORD_BITS-1:WORD_BITS]))),
+    .real_in    ({beat_data[WORD_BITS-1:0], GUARD_BITS'(0)}),
+    .imag_in    ({beat_data[2*WORD_BITS-1:WORD_BITS], GUARD_BITS'(0)}),
     .real_out   (corrected_real),
     .imag_out   (corrected_imag)
   );
@@ -118,14 +115,14 @@ module sic_phase_section
   // Apply the recorded quadrant move
   always_ff @(posedge stage_clk[3]) begin
     if (gain[2] || quadrant == 2'd0) begin
-      turned_x_q <= corrected_real;
-      turned_y_q <= corrected_imag;
+      turned_x_q <= ROTATOR_BITS'(corrected_real);
+      turned_y_q <= ROTATOR_BITS'(corrected_imag);
     end else if (quadrant == 2'd1) begin
-      turned_x_q <= corrected_imag;
-      turned_y_q <= -corrected_real;
+      turned_x_q <= ROTATOR_BITS'(corrected_imag);
+      turned_y_q <= -ROTATOR_BITS'(corrected_real);
     end else begin
-      turned_x_q <= -corrected_imag;
-      turned_y_q <= corrected_real;
+      turned_x_q <= -ROTATOR_BITS'(corrected_imag);
+      turned_y_q <= ROTATOR_BITS'(corrected_real);
     end
   end
 
@@ -134,46 +131,80 @@ module sic_phase_section
 
   // Rotate by the recorded phase
   for (genvar m = 0; m < N; m++) begin : g_rotate
-    logic signed [WIDE_BITS-1:0] x_next;
-    logic signed [WIDE_BITS-1:0] y_next;
-    logic signed [WIDE_BITS-1:0] x_q;
-    logic signed [WIDE_BITS-1:0] y_q;
+    logic signed [LINEAR_BITS-1:0]  x_next;
+    logic signed [LINEAR_BITS-1:0]  y_next;
+    logic signed [ROTATOR_BITS-1:0] x_q;
+    logic signed [ROTATOR_BITS-1:0] y_q;
 
     sic_micro_rotation u_step (
-      .shift     (5'(m)),
+      .step      (5'(m + LEADING_STEPS)),
       .direction (phase_bits[m]),
       .linear    (1'b0),
       .hold      (gain[3+m]),
-      .x_in      (x[m]),
-      .y_in      (y[m]),
+      .x_in      (LINEAR_BITS'(x[m])),
+      .y_in      (LINEAR_BITS'(y[m])),
       .x_out     (x_next),
       .y_out     (y_next)
     );
 
     always_ff @(posedge stage_clk[4+m]) begin
-      x_q <= x_next;
-      y_q <= y_next;
+      x_q <= x_next[ROTATOR_BITS-1:0];
+      y_q <= y_next[ROTATOR_BITS-1:0];
     end
 
     assign x[m+1] = x_q;
     assign y[m+1] = y_q;
   end
 
-  // Flag the saturation of u
-  // The Givens section's gain correction clamps the value itself.
-  logic real_saturated;
-  logic imag_saturated;
+  // Round u half away from zero and saturate it
+  localparam int ROUNDED_BITS = ROTATOR_BITS - GUARD_BITS;
+  localparam logic signed [ROUNDED_BITS-1:0] WORD_HIGH = (1 <<< (WORD_BITS - 1)) - 1;
+  localparam logic signed [ROUNDED_BITS-1:0] WORD_LOW = -(1 <<< (WORD_BITS - 1));
 
-  assign real_saturated = (x[N] > WORD_HIGH) || (x[N] < WORD_LOW);
-  assign imag_saturated = (y[N] > WORD_HIGH) || (y[N] < WORD_LOW);
-  assign out_real = x[N];
-  assign out_imag = y[N];
+  logic signed [ROTATOR_BITS-1:0] final_value [2];
+  logic signed [WORD_BITS-1:0]    word [2];
+  logic [1:0]                     word_saturated;
+
+  assign final_value[0] = x[N];
+  assign final_value[1] = y[N];
+
+  for (genvar p = 0; p < 2; p++) begin : g_round
+    logic                           negative;
+    logic signed [ROUNDED_BITS-1:0] half;
+    logic signed [ROUNDED_BITS-1:0] rounded;
+    logic signed [WORD_BITS-1:0]    word_q;
+    logic                           saturated_q;
+
+    assign negative = final_value[p][ROTATOR_BITS-1];
+    assign half = {(ROUNDED_BITS-1)'(0),
+                   final_value[p][GUARD_BITS-1] && (!negative || (|final_value[p][GUARD_BITS-2:0]))};
+    assign rounded = ROUNDED_BITS'(final_value[p] >>> GUARD_BITS) + half;
+
+    always_ff @(posedge stage_clk[LAST]) begin
+      if (rounded > WORD_HIGH) begin
+        word_q <= WORD_HIGH[WORD_BITS-1:0];
+        saturated_q <= 1'b1;
+      end else if (rounded < WORD_LOW) begin
+        word_q <= WORD_LOW[WORD_BITS-1:0];
+        saturated_q <= 1'b1;
+      end else begin
+        word_q <= rounded[WORD_BITS-1:0];
+        saturated_q <= 1'b0;
+      end
+    end
+
+    assign word[p] = word_q;
+    assign word_saturated[p] = saturated_q;
+  end
+
+  assign out_real = word[0];
+  assign out_imag = word[1];
 
   assign out_valid = valid[LAST];
   assign out_first = first[LAST];
   assign out_kind = kind[LAST];
   assign out_update = update[LAST];
   assign out_saturated = saturated[LAST];
-  assign out_local = real_saturated | imag_saturated;
+  assign out_local = |word_saturated;
 
 endmodule

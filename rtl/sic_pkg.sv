@@ -9,12 +9,23 @@ package sic_pkg;
   localparam int SUBBANDS = 16;
 
   // Rotator sizing
-  localparam int MICRO_ROTATIONS = 12;
+  localparam int MICRO_ROTATIONS = 10;
   localparam int WORD_BITS = 20;
   localparam int FRACTION_BITS = 14;
   localparam int SAMPLE_BITS = 16;
   localparam int ENTRY_BITS = 16;
   localparam int ENTRY_FRACTION_BITS = 10;
+
+  // Section arithmetic
+  // Inside a section a word carries GUARD_BITS more fractional bits. Circular steps stay below
+  // 1.65 times a corrected complex word, within ROTATOR_BITS. The second member of a freeze step
+  // reaches u + 16 r and needs LINEAR_BITS.
+  localparam int GUARD_BITS = 4;
+  localparam int LEADING_STEPS = 3;
+  localparam int INNER_BITS = WORD_BITS + GUARD_BITS;
+  localparam int ROTATOR_BITS = INNER_BITS + 1;
+  localparam int LINEAR_BITS = INNER_BITS + 5;
+  localparam int GIVENS_STEPS = MICRO_ROTATIONS + LEADING_STEPS;
 
   // Diagonal floor, 2^-6 in Q6.10
   localparam int DIAGONAL_FLOOR = 16;
@@ -32,9 +43,11 @@ package sic_pkg;
   localparam int RING_BITS = STATE_WORD_BITS + RING_TAG_BITS;
 
   // Tile section depths in cycles
-  localparam int PHASE_DEPTH = MICRO_ROTATIONS + 3;
-  localparam int GIVENS_DEPTH = MICRO_ROTATIONS + 2;
-  localparam int BACK_DEPTH = MICRO_ROTATIONS + 3;
+  // Phase and back-rotation: gain correction, quadrant move, steps, rounding. Givens: gain
+  // correction, leading steps, steps, rounding.
+  localparam int PHASE_DEPTH = MICRO_ROTATIONS + 4;
+  localparam int GIVENS_DEPTH = GIVENS_STEPS + 3;
+  localparam int BACK_DEPTH = MICRO_ROTATIONS + 4;
   localparam int SCALING_DEPTH = 5;
 
   // Tile latency from the chain input register to the next tile's
@@ -48,7 +61,7 @@ package sic_pkg;
   // Beat j (j = 1 to 31 after the diagonal) reads slot tile_id + j at STATE_READ_OFFSET + j and
   // writes it at STATE_WRITE_OFFSET + j. Freeze snapshots read but never write.
   localparam int STATE_READ_OFFSET = PHASE_DEPTH + 2 - SCALING_DEPTH;
-  localparam int STATE_WRITE_OFFSET = PHASE_DEPTH + GIVENS_DEPTH + 1;
+  localparam int STATE_WRITE_OFFSET = PHASE_DEPTH + GIVENS_DEPTH;
   localparam int DIAGONAL_READ_OFFSET = STATE_READ_OFFSET;
   localparam int DIAGONAL_WRITE_OFFSET = STATE_WRITE_OFFSET;
 

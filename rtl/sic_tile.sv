@@ -95,13 +95,13 @@ module sic_tile
   // Vectoring rotator
   logic [1:0]                     quadrant;
   logic [MICRO_ROTATIONS-1:0]     phase_bits;
-  logic [MICRO_ROTATIONS-1:0]     givens_bits;
+  logic [GIVENS_STEPS-1:0]        givens_bits;
   logic [DIAGONAL_WRITE_OFFSET:0] diagonal_stage_valid;
   logic [DIAGONAL_WRITE_OFFSET:0] diagonal_stage_update;
   logic [ENTRY_BITS-1:0]          diagonal_value;
   logic                           diagonal_saturated;
-  logic signed [WORD_BITS+1:0]    scaled_real;
-  logic signed [WORD_BITS+1:0]    scaled_imag;
+  logic signed [INNER_BITS-1:0]   scaled_real;
+  logic signed [INNER_BITS-1:0]   scaled_imag;
 
   sic_vectoring_rotator u_vectoring (
     .clk             (clk),
@@ -128,8 +128,8 @@ module sic_tile
   logic                           phase_update;
   logic                           phase_saturated;
   logic                           phase_local;
-  logic signed [WORD_BITS+1:0]    phase_real;
-  logic signed [WORD_BITS+1:0]    phase_imag;
+  logic signed [WORD_BITS-1:0]    phase_real;
+  logic signed [WORD_BITS-1:0]    phase_imag;
 
   sic_phase_section u_phase (
     .clk            (clk),
@@ -178,7 +178,8 @@ module sic_tile
   // Givens section
   logic [1:0]                     quadrant_copy;
   logic [MICRO_ROTATIONS-1:0]     phase_bits_copy;
-  logic [GIVENS_DEPTH:0]          givens_stage_writes;
+  logic                           entry_step;
+  logic                           entry_write;
   logic [2*ENTRY_BITS-1:0]        entry_value;
   logic                           givens_valid;
   logic                           givens_first;
@@ -186,8 +187,8 @@ module sic_tile
   logic                           givens_update;
   logic                           givens_saturated;
   logic                           givens_local;
-  logic signed [WORD_BITS+1:0]    givens_real;
-  logic signed [WORD_BITS+1:0]    givens_imag;
+  logic signed [WORD_BITS-1:0]    givens_real;
+  logic signed [WORD_BITS-1:0]    givens_imag;
 
   sic_givens_section u_givens (
     .clk             (clk),
@@ -208,7 +209,8 @@ module sic_tile
     .phase_bits      (phase_bits),
     .quadrant_copy   (quadrant_copy),
     .phase_bits_copy (phase_bits_copy),
-    .stage_writes    (givens_stage_writes),
+    .entry_step      (entry_step),
+    .entry_write     (entry_write),
     .entry_value     (entry_value),
     .out_valid       (givens_valid),
     .out_first       (givens_first),
@@ -235,9 +237,8 @@ module sic_tile
     .read_step      (diagonal_stage_valid[READ] || phase_stage_reads[READ]),
     .read_data      (read_data),
     .write_start    (diagonal_stage_valid[WRITE-1]),
-    .write_step     (diagonal_stage_valid[WRITE] || givens_stage_writes[GIVENS_DEPTH]),
-    .write_enable   ((diagonal_stage_valid[WRITE] && diagonal_stage_update[WRITE])
-                     || (givens_stage_writes[GIVENS_DEPTH] && givens_update)),
+    .write_step     (diagonal_stage_valid[WRITE] || entry_step),
+    .write_enable   ((diagonal_stage_valid[WRITE] && diagonal_stage_update[WRITE]) || entry_write),
     .write_diagonal (diagonal_stage_valid[WRITE]),
     .diagonal_value (diagonal_value),
     .entry_value    (entry_value),

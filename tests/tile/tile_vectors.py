@@ -2,6 +2,7 @@
 """Cycle vectors for the tile unit bench, from the reference model's per-tile function."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -33,12 +34,15 @@ def ring_word(state, word):
 
 
 def random_state(rng, tile_id):
+    # A quiet row (small diagonal and entries) lets a freeze quotient reach its limit of 16 while
+    # nothing else saturates, so the limit's own flag is seen
+    quiet = rng.random() < 0.3
     state = []
     for slot in range(SLOTS):
         if slot == tile_id:
-            state.append((rng.randint(16, 1 << 13), 0))
+            state.append((rng.randint(16, 1 << 9 if quiet else 1 << 13), 0))
         elif slot > tile_id:
-            scale = rng.choice([1 << 6, 1 << 10, 1 << 12, 1 << 14])
+            scale = 1 << 6 if quiet else rng.choice([1 << 6, 1 << 10, 1 << 12, 1 << 14])
             state.append((rng.randint(-scale, scale - 1), rng.randint(-scale, scale - 1)))
         else:
             state.append((rng.randint(-(1 << 15), (1 << 15) - 1), rng.randint(-(1 << 15), (1 << 15) - 1)))
@@ -104,6 +108,14 @@ def build(tile_id, seed, snapshots, micro_rotations):
         if tile_id != 0:
             beats.append((rng.randint(1 << 10, 1 << 14), 0))
         flags_in = [rng.random() < 0.03 for _ in beats]
+
+        # Set the diagonal to a chosen multiple of the stored diagonal, up to 24, to cover the
+        # freeze quotient's range and its limit of 16
+        if rng.random() < 0.3:
+            quotient = rng.uniform(0, 24)
+            angle = rng.uniform(-math.pi, math.pi)
+            magnitude = quotient * state[tile_id][0] * 16
+            beats[0] = tuple(max(-(1 << 19), min((1 << 19) - 1, int(magnitude * f(angle)))) for f in (math.cos, math.sin))
 
         # Place the snapshot's beats
         for j, beat in enumerate(beats):
@@ -198,6 +210,12 @@ def build(tile_id, seed, snapshots, micro_rotations):
             schedule.ring[cycle] = (1, other, word, data, None)
             schedule.ring_expected.append((cycle + 1, other, word, 1, data))
     schedule.ring_expected.sort()
+
+    # Refuse a ring word that a reset would drop, since the expectations keep every word
+    # A reset driven in cycles s to e drops the words driven in cycles s to e + 1.
+    for cycle in range(1, end):
+        if schedule.ring[cycle] is not None and (schedule.reset[cycle] or schedule.reset[cycle - 1]):
+            raise ValueError(f"ring word at cycle {cycle} falls inside a reset")
     return schedule, end, counts
 
 
@@ -222,7 +240,7 @@ def main():
     parser.add_argument("--tile", type=int, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--snapshots", type=int, default=40)
-    parser.add_argument("--micro-rotations", type=int, default=sic_model.MICRO_ROTATIONS_DEFAULT)
+    parser.add_argument("--micro-rotations", type=int, default=sic_model.package_constants()["MICRO_ROTATIONS"])
     parser.add_argument("--out", required=True, help="output prefix")
     args = parser.parse_args()
     schedule, end, counts = build(args.tile, args.seed, args.snapshots, args.micro_rotations)
