@@ -6,11 +6,11 @@ set stage $::env(TOP_CHECK_STAGE)
 switch $stage {
   floorplan {
     load_design 2_floorplan.odb 2_floorplan.sdc
-    set logs {2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn}
+    set logs {1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn}
   }
   place {
     load_design 3_3_place_gp.odb 2_floorplan.sdc
-    set logs {2_1_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp}
+    set logs {1_synth 2_1_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp}
   }
   default {
     utl::error FLW 740 "unknown check stage $stage"
@@ -43,7 +43,8 @@ proc microns {value} {
 record "top checks after $stage"
 
 # Constraints that match nothing
-# The first stage that reads the SDC logs each name that matched no object.
+# The first session that reads the SDC (1_synth) logs each name that matched no object; later stages read
+# the SDC as written back, without those names.
 set unmatched 0
 foreach stem $logs {
   set path $::env(LOG_DIR)/$stem.log
