@@ -681,7 +681,7 @@ def build_freeze(micro_rotations, scale):
     for entry in cleared:
         for residual, sample in zip(entry['residuals'], entry['d']):
             error = abs(complex(*residual) - complex(*sample))
-            if error > 400:
+            if error > 64:
                 raise RuntimeError(f'freeze: cleared subband returns {residual} for d {sample}')
     return run
 
