@@ -513,11 +513,12 @@ def test_saturation_limit():
     shift = 1
     limit = sic.saturation_level(exponent, shift)
     print(f"  k={exponent}, G={shift}: receive terms reach 32 at |d| = {limit:.2f}")
+    results = {}
     for level, expect in ((0.7, False), (math.sqrt(2) * 32767 / 32768, True)):
         rng = np.random.default_rng(60)
         canceller = sic.Canceller()
-        flagged = False
-        for _ in range(1500):
+        first_flag = None
+        for index in range(1500):
             phases = rng.integers(0, 4, size=16)
             x = 0.5 * np.exp(1j * (np.pi / 4 + np.pi / 2 * phases))
             x[1:] *= 0.2
@@ -525,12 +526,21 @@ def test_saturation_limit():
             d_value = to_complex(x_samples[:1])[0] / abs(to_complex(x_samples[:1])[0]) * level
             d_samples = to_samples([d_value] * 16)
             _, flag = canceller.process(0, 1, exponent, shift, x_samples, d_samples)
-            flagged |= flag
+            if flag and first_flag is None:
+                first_flag = index + 1
         terms = canceller.states[0, 0, 16:, :]
         peak = np.abs(terms).max() / 1024
         predicted = 2 ** (exponent / 2 + shift) * level
-        print(f"  |d| = {level:.2f}: flag {flagged}, largest stored rail {peak:.2f}, predicted magnitude {predicted:.1f}")
-        assert flagged == expect
+        print(f"  |d| = {level:.2f}: first flag at snapshot {first_flag}, largest stored rail {peak:.2f},"
+              f" predicted magnitude {predicted:.1f}")
+        assert (first_flag is not None) == expect
+        results[expect] = (first_flag, peak)
+
+    # Check the figures that the section Saturation limit quotes from the model
+    # A known miss: they come from the arithmetic before the guard bits and rounded terms.
+    assert results[True][0] == 178 and round(results[False][1], 1) == 22.2, (
+        f"the section Saturation limit quotes the flag at snapshot 178 and a largest term of 22.2; the model"
+        f" now gives {results[True][0]} and {results[False][1]:.1f}")
 
 
 # Runner
