@@ -58,6 +58,7 @@ T2      RTL at 3a5092a            floorplan check n/a     n/a      n/a     n/a  
 T3      RTL, tile 63.288 x 95.04  3_3_place_gp    +3.6    0        n/a     n/a       n/a    3,066
 T4      RTL, tile 78.84 x 118.26  3_3_place_gp    -83.1   -1,183.9 n/a     n/a       n/a    3,160
 T5      RTL at 7b2e915            3_3_place_gp    +75.3   0        n/a     0.0996    n/a    3,083
+T6      RTL at 11ecf71            3_3_place_gp    -102.6  -633.8   n/a     n/a       n/a    3,281
 ======  ========================  ==============  ======  =======  ======  ========  =====  ==============
 
 Hold is not judged before the clock tree. Overflow is the global placer's
@@ -126,7 +127,12 @@ grew from 706.3 x 215.2 to 830.7 x 261.6 um. T4 then missed the placement
 target by 33 ps: the worst path was the residual unit's product,
 ``u_residual.g_value[9]`` to ``u_residual.partial_i[1][21]``, 28 cells and
 1,037 ps. Its owner split the multiply over three stages (4cde6c1), and T5
-met the target with 75.3 ps.
+met the target with 75.3 ps. T6 (24,460 cells) missed it again on the same
+stage, ``u_residual.g_value[11]`` to ``u_residual.partial_q[2][22]``, by
+52.6 ps: each bit of ``g_value`` drives about 30 partial-product gates
+through two placement buffers (110 ps and 147 ps of slew) before any timing
+repair. The stage swings by about 180 ps between runs, so it needs copies of
+the ``g_value`` register or a shorter stage, not luck in placement.
 
 Checks seen failing
 -------------------
@@ -148,6 +154,25 @@ unconnected supply            tiles' M6-M7 connection removed from the grid  ``[
 A ``TOP_REGION_WIDTH`` of 60 um was tried first as an illegal macro and
 passed: the netlist has no SRAMs yet, so nothing overlapped.
 
+Early sign-off
+--------------
+
+``signoff run signoff/sic_top.toml --early`` on T5's placed database passed
+lock, placement (taps), constrained and exceptions, and failed ``sdc``::
+
+  fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns (the SDC has [0, 0] ns as written at SS)
+  fail driver/func: axil_clk, axil_rst_n, clk and 151 more: driven by BUFx4_ASAP7_75t_L, and no [[timing.port]] gives its driver
+  fail load/func: m_res_tdata[0], m_res_tdata[10], m_res_tdata[11] and 88 more: no [[timing.port]] gives load_ff (the SDC has 4)
+  fail input_delay/shift: ... no [[timing.port]] gives input_ns (the SDC has [0, 0.5] ns as written at SS) ...
+
+The limits give port budgets for the four interfaces in functional mode
+only. The sign-off configuration still needs ``[[timing.port]]`` entries for
+the driver (``BUFx4_ASAP7_75t_L``) and load (4 fF) of every port, the scan
+ports in both modes (0 ns in functional mode, 4 ns in shift mode) and the
+interfaces in shift mode; the SDCs hold those values. The tile's Liberty
+named in the configuration did not exist yet, so paths through the tiles
+were not judged there.
+
 Open and unchecked
 ------------------
 
@@ -157,6 +182,8 @@ Open and unchecked
 - Placement found routing congestion in its estimate (GPL-0041, total
   overflow 33.0, 53% of the tiles); global routing will tell whether the
   channels and the far-end turn hold the hops.
+- Every run reads the RTL and the tile database as they stood, while their
+  owners were still changing them; T5 and T6 differ only in RTL commits landed between them.
 - The tile abstract comes from the tile's placed database with ideal
   clocks, so it carries no insertion delay, and its clock pin shows the
   whole unbuffered clock load (456 fF).
