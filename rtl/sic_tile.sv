@@ -63,9 +63,16 @@ module sic_tile
   logic                           beat_saturated;
   logic [2*WORD_BITS-1:0]         beat_data;
 
+  // Register the strap, so that its port carries no path into the state selects
+  logic [3:0]                     strap;
+
+  always_ff @(posedge clk) begin
+    strap <= tile_id;
+  end
+
   sic_chain_input u_chain_input (
     .clk                (clk),
-    .tile_id            (tile_id),
+    .tile_id            (strap),
     .chain_in_reset     (chain_in_reset),
     .chain_in_valid     (chain_in_valid),
     .chain_in_first     (chain_in_first),
@@ -232,7 +239,7 @@ module sic_tile
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en_in),
-    .tile_id        (tile_id),
+    .tile_id        (strap),
     .read_start     (diagonal_stage_valid[READ-1]),
     .read_step      (diagonal_stage_valid[READ] || phase_stage_reads[READ]),
     .read_data      (read_data),
@@ -252,7 +259,7 @@ module sic_tile
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en_in),
-    .tile_id        (tile_id),
+    .tile_id        (strap),
     .ring_in_valid  (ring_in_valid),
     .ring_in_tile   (ring_in_tile),
     .ring_in_word   (ring_in_word),
