@@ -17,6 +17,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	$(if $(TILE_RTL),TILE_RTL='$(TILE_RTL)')
 TILE_OPENROAD = openroad -threads $(TILE_THREADS) -no_splash -no_init -exit
+TILE_OPENROAD_HALF = openroad -threads $(shell echo $$(($(TILE_THREADS) / 2))) -no_splash -no_init -exit
 
 # Stage stamps
 # A stamp holds the hash of a stage's inputs: the stamp of the stage before it,
@@ -89,10 +90,11 @@ tile-place-checks: $(TILE_WORK)/place.done
 	@echo "== tile: flow checks on the placed tile"
 	rm -f $(TILE_VARS:.tcl=).*
 	$(TILE_ORFS) -s vars >/dev/null
+	@# The two modes are checked side by side on half the threads each
 	@cd $(TILE_WORK); status=0; \
 	for mode in func shift; do \
 		TILE_VARS=$(TILE_VARS) TILE_DB=$(TILE_PLACED) TILE_SDC=$(ROOT)/constraints/sic_tile/$$mode.sdc \
-		$(TILE_OPENROAD) -log $(TILE_REPORTS)/flow_checks_$$mode.log $(ROOT)/flow/tile/check_flow.tcl >/dev/null & \
+		$(TILE_OPENROAD_HALF) -log $(TILE_REPORTS)/flow_checks_$$mode.log $(ROOT)/flow/tile/check_flow.tcl >/dev/null & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for mode in func shift; do \

@@ -21,6 +21,8 @@ T1      stub                3_3 failed   n/a       n/a          n/a        n/a  
 T2      stub                3_place      +26.0     0            -10.7      n/a          n/a    1,641 (28%)
 T3      RTL at 20a8bf2      3_place      -141.0    -107,822.8   -10.7      0.099        n/a    5,472 (60.1%)
 T4      RTL being edited    3_place      -108.7    -87,374.4    -10.7      0.099        n/a    7,217 (79.2%)
+T5      RTL at 7b2e915      3_place      -128.7    -110,212.8   -10.8      n/a          n/a    6,923 (57%)
+T6      RTL at 7b2e915      3_place      -137.7    -114,665.6   -10.7      0.099        n/a    6,921 (59.1%)
 ======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
@@ -77,6 +79,57 @@ state slot and ring output bit, 505 ps after the 570 ps input delay. Because
 register on ``tile_id`` inside the tile (four flops), which leaves the hop
 budget untouched. Without it, the target of -50 ps at placement is missed by
 the strap alone. This is open with the RTL.
+
+T6: the tile at 10 micro-rotations
+----------------------------------
+
+T6 is the current state: the committed RTL at 10 micro-rotations with guard
+bits inside the sections, in its own outline. T5 was the same RTL in the
+outline that T4's area gave (90.936 x 136.35 um, 57%), run as a preview in
+the flow variant ``preview``. Synthesis gave:
+
+==================  =========
+cells               52,692
+flip-flops          5,753
+clock gates         120
+LVT                 6,815 (12.9%)
+RVT                 36,796 (69.8%)
+SLVT                9,081 (17.2%)
+cell area           6,593.5 um2
+scan swap           +419.4 um2
+==================  =========
+
+The outline is derived by the rule of T3 (``cell_count.tcl`` prints it):
+89.208 x 133.92 um, core 88.128 x 132.84 um. The floorplan rules all pass,
+with 60.3% after the scan swap, 59.1% placed, 11.0% SLVT of 50,115 cells and
+eight chains of 719 or 720 flops. Both modes pass the flow checks, and the
+shift constraints find no slew, capacitance or fanout violation at
+placement. Global placement ended at a density overflow of 0.099 with an
+estimated routing overflow of 0.0089 (one tile). The chains add 10.9 mm of
+wire (1.9 um a hop) against about 127 mm of placed wire length.
+
+Timing at placement again fails only from ``tile_id``::
+
+   slow   setup WNS   -137.7 ps  TNS  -114665.6 ps
+   fast   setup WNS    101.9 ps  TNS        0.0 ps
+
+    worst_ps   paths     tns_ps  start -> end
+      -137.7    1024  -103637.8  port tile_id -> u_state.g_slot[*].entry_q[*]
+       -99.9      32    -2823.1  port tile_id -> u_state.g_slot[*].u_gate.u_cell
+       -89.3     127    -8204.7  port tile_id -> u_ring.ring_out_data[*]
+
+Every other endpoint meets setup at placement. ``make tile-place`` took
+11 min 39 s from an empty build folder: synthesis 2.7 min, floorplan 1.4
+min, placement 5.6 min (global placement 3.1 min) and the checks and timing
+report 1.9 min.
+
+The placed tile follows the plan's floorplan without placement regions: the
+chain input registers sit at the west pins, the vectoring rotator along the
+west edge, the phase section to the south-west, the Givens section in the
+middle, the back-rotation to the south-east and the chain output registers
+at the east pins. The state slots and the ring registers fill the north part
+next to the Givens section, under the ring pins. The pins alone steer the
+placer there, so no region or guide was added.
 
 T4: the RTL grows by a third
 ----------------------------

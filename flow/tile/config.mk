@@ -23,14 +23,16 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-# Outline from the trial synthesis: 5,115 um2 of cells and 379 um2 more for the
-# scan flops make 5,494 um2, which at 60% needs a 9,156 um2 core. The die is
-# 2:3 with a core margin of 0.54 um. Its width is a multiple of the 0.054 um
-# site whose half lies on an M5 track (0.012 + 0.048 k), so that the clock pin
-# sits on the track grid in both orientations: 78.84 x 118.26 um, 438 rows,
-# a 77.76 x 117.18 um core (9,112 um2, 60.3%).
-export DIE_AREA = 0 0 78.84 118.26
-export CORE_AREA = 0.54 0.54 78.30 117.72
+# Outline from the synthesis of the tile at 10 micro-rotations: 6,593.5 um2 of
+# cells and 419.4 um2 more for the scan flops make 7,012.8 um2, which at 60%
+# needs an 11,688 um2 core. The die is 2:3 with a core margin of 0.54 um. Its
+# width is a multiple of the 0.054 um site whose half lies on an M5 track
+# (0.012 + 0.048 k), so that the clock pin stays on the track grid in both
+# orientations, and its height is whole rows: 89.208 x 133.92 um, 496 rows,
+# an 88.128 x 132.84 um core (11,707 um2, 59.9%). cell_count.tcl prints this
+# outline after each synthesis.
+export DIE_AREA = 0 0 89.208 133.92
+export CORE_AREA = 0.54 0.54 88.668 133.38
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
