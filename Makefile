@@ -7,8 +7,8 @@ ROOT := $(abspath .)
 BUILD := build
 export TMPDIR ?= /tmp
 
--include mk/tile.mk
--include mk/top.mk
+include mk/tile.mk
+include mk/top.mk
 -include mk/model.mk
 include mk/check.mk
 

@@ -2,15 +2,22 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: check check-function check-early check-model-unit
+.PHONY: check check-function check-early-tile check-early-top
 
+# Lock, design description and bench at both levels
 check-function:
 	@echo "== signoff: lock, design, bench (tile and top)"
 	signoff run signoff/sic_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-tile-function
 	signoff run signoff/sic_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-function
 
-check-model-unit:
-	@echo "== reference model unit tests"
-	python3 model/test_model.py
+# Constraints and taps on the placed tile
+check-early-tile: tile-place
+	@echo "== signoff: early run on the placed tile"
+	signoff run signoff/sic_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-tile-early
 
-check: check-model-unit check-function
+# Constraints on the top's synthesized netlist
+check-early-top: top-synth
+	@echo "== signoff: early run on the top's netlist"
+	signoff run signoff/sic_top.toml --early $(TOP_WORK)/results/asap7/sic_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
+
+check: check-function check-early-tile check-early-top

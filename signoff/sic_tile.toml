@@ -19,3 +19,14 @@ hold = { scan_en_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Hop budget, counted from the mean register arrival: 570 ps each way, -10 ps
+# input minimum (neighbour clock mismatch) and -40 ps output minimum (launch
+# delay held at the fast corner)
+[[timing.port]]
+name = "*"
+input_ns = [-0.01, 0.57]
+output_ns = [-0.04, 0.57]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+against = "mean"

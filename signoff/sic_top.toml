@@ -20,12 +20,58 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "sic_tile"
-lef = "build/flow/sic_tile/views/sic_tile.lef"
+lef = "build/flow/sic_top/views/sic_tile.lef"
 gds = "build/flow/sic_tile/results/asap7/sic_tile/base/6_final.gds"
-lib = { slow = "build/flow/sic_tile/views/sic_tile_ss.lib", typical = "build/flow/sic_tile/views/sic_tile_tt.lib", fast = "build/flow/sic_tile/views/sic_tile_ff.lib" }
+lib = { slow = "build/flow/sic_top/views/sic_tile_slow.lib", fast = "build/flow/sic_top/views/sic_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Scan ports: half a period at speed, 4 ns each way in shift mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Interfaces in shift mode keep their functional budgets
+[[timing.port]]
+name = "s_ref_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s_rx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "m_res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -71,13 +71,13 @@ set_output_delay {*}$axil_outside -max 800 $register_outputs
 set_output_delay {*}$axil_outside -min 0 $register_outputs
 
 # Scan ports
-# They carry data only while scan_en is high, and shift mode holds them to its budget. Here they are timed
-# against the main clock with no delay outside, which leaves no endpoint unconstrained.
+# They carry data only while scan_en is high, and shift mode holds them to its budget. Here they get
+# half a period outside, so that no endpoint is left unconstrained.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$clk_outside -max 0 $scan_inputs
+set_input_delay {*}$clk_outside -max 500 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
-set_output_delay {*}$clk_outside -max 0 $scan_outputs
+set_output_delay {*}$clk_outside -max 500 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
 # Resets
