@@ -33,6 +33,7 @@
   "bench": {
     "top": "sic_top_tb",
     "files": [
+      "rtl/sic_swap_pkg.sv",
       "rtl/sic_array_reset.sv",
       "rtl/sic_chain_feeder.sv",
       "rtl/sic_event_counter.sv",

@@ -2,6 +2,7 @@
   "top": "sic_top",
   "files": [
     "rtl/sic_pkg.sv",
+    "rtl/sic_swap_pkg.sv",
     "rtl/sic_array_reset.sv",
     "rtl/sic_back_rotation.sv",
     "rtl/sic_chain_feeder.sv",
