@@ -83,6 +83,7 @@ module sic_swap_sequencer_tb;
   bit change_zero [MAX_CHANGES];
   bit marks [SUBBANDS];
   bit last_valid = 1'b0;
+  logic [3:0] judged_subband = '0;
   int last_subband = 0;
   int last_admit = -1000;
   int waiting = 0;
@@ -169,24 +170,24 @@ module sic_swap_sequencer_tb;
       // Admission: change and clear mark as the interface states them
       if (admit) begin
         bit change;
-        change = !(last_valid && int'(head_subband) == last_subband && !marks[head_subband]);
+        change = !(last_valid && int'(judged_subband) == last_subband && !marks[judged_subband]);
         if (change_event !== change) begin
           fail($sformatf("change_event %0b for subband %0d, expected %0b", change_event,
-                         head_subband, change));
+                         judged_subband, change));
         end
         if (cycle - last_admit < SNAPSHOT_BEATS) begin
           fail($sformatf("admissions %0d cycles apart", cycle - last_admit));
         end
         if (change) begin
           change_count++;
-          change_subband[change_count] = head_subband;
-          change_zero[change_count] = marks[head_subband];
-          marks[head_subband] = 1'b0;
+          change_subband[change_count] = judged_subband;
+          change_zero[change_count] = marks[judged_subband];
+          marks[judged_subband] = 1'b0;
           changes_seen++;
         end
-        snapshots.push_back('{cycle, int'(head_subband), $urandom_range(0, 3) != 0, change_count});
+        snapshots.push_back('{cycle, int'(judged_subband), $urandom_range(0, 3) != 0, change_count});
         last_valid = 1'b1;
-        last_subband = head_subband;
+        last_subband = judged_subband;
         last_admit = cycle;
         admissions++;
       end
@@ -361,6 +362,10 @@ module sic_swap_sequencer_tb;
         end
       end
     end
+
+    // Keep the head that the sequencer judged in this cycle, since the
+    // stimulus may offer the next head as soon as it sees the admission
+    judged_subband = head_subband;
     cycle++;
   end
 
