@@ -353,7 +353,18 @@ of its snapshot. The worst case is a change on every snapshot, which costs
 about 104 cycles each. Snapshots of one subband in a row cost nothing extra.
 Measured at the input ports with both streams offering on every cycle, the
 interval between the last accepted beats of two consecutive snapshots is at
-most 32 cycles without a change and at most 160 cycles with one.
+most 160 cycles, and at most 32 cycles unless one of the two snapshots
+before it, or the snapshot itself, is a change. The stall of a change shows
+in one of those three intervals and not always in its own, because each
+collector keeps filling the room behind a waiting frame.
+
+The cost of changes is therefore measured over groups. A group is a run of
+changes in which each change comes at most two snapshots after the one
+before, and its cost is the excess over 32 cycles of every interval from
+the first change to two snapshots after the last. The cost of a group
+divided by its number of changes is at most 128 cycles, and the worst such
+figure is the throughput figure for subband changes. An isolated change is
+a group of one.
 
 Clear
 ~~~~~
