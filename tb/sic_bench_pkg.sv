@@ -60,6 +60,7 @@ package sic_bench_pkg;
   // Limits from the interface description
   localparam int SNAPSHOT_CYCLES = 32;
   localparam int CHANGE_INTERVAL_LIMIT = 160;
+  localparam int CHANGE_COST_LIMIT = 128;
   localparam int RESET_EFFECT_EDGES = 2;
   localparam int READY_AFTER_RESET_MIN = 18;
   localparam int READY_AFTER_RESET_MAX = 40;

@@ -458,69 +458,92 @@ module sic_top_tb;
   // Throughput at the input ports from the frame completion cycles
   task automatic throughput(input int first, input int last, input int flags);
     longint done [$];
-    int subband [$];
+    bit change [$];
     longint interval;
     longint steady_sum;
     int steady_count;
     int changes;
-    longint worst_change;
-    longint change_sum;
-    bit near_change;
+    int groups;
+    real worst_group;
+    real group_sum;
 
     while (u_ref_source.frames_done <= last || u_rx_source.frames_done <= last) begin
       @(negedge clk);
     end
+
+    // Mark the changes; snapshot 0 is the first after the main reset
     for (int f = 0; f <= last; f++) begin
       done.push_back((u_ref_source.done_cycle[f] > u_rx_source.done_cycle[f]) ? u_ref_source.done_cycle[f]
                                                                               : u_rx_source.done_cycle[f]);
-      subband.push_back(int'(u_ref_source.beats[16 * f][35:32]));
+      change.push_back(f == 0 || u_ref_source.beats[16 * f][35:32] != u_ref_source.beats[16 * (f - 1)][35:32]);
     end
+
+    // Hold every interval to its limit
     steady_sum = 0;
     steady_count = 0;
-    changes = 0;
-    worst_change = 0;
-    change_sum = 0;
     for (int f = first + 1; f <= last; f++) begin
+      bit near_change;
       interval = done[f] - done[f - 1];
-      near_change = 0;
-      for (int back = 0; back <= 2; back++) begin
-        if (f - back > first && subband[f - back] != subband[f - back - 1]) begin
-          near_change = 1;
-        end
-      end
+      near_change = change[f] || change[f - 1] || (f >= 2 && change[f - 2]);
       if (interval > CHANGE_INTERVAL_LIMIT) begin
         bench_fail($sformatf("snapshot %0d completed %0d cycles after the one before (limit %0d)", f, interval,
                              CHANGE_INTERVAL_LIMIT));
       end
       if (!near_change) begin
         if (interval > SNAPSHOT_CYCLES) begin
-          bench_fail($sformatf("snapshot %0d completed %0d cycles after the one before without a subband change",
+          bench_fail($sformatf("snapshot %0d completed %0d cycles after the one before, not within two snapshots of a subband change",
                                f, interval));
         end
         steady_sum += interval;
         steady_count++;
       end
+    end
 
-      // Charge a change with its interval and the next two, up to the next change
-      if (subband[f] != subband[f - 1]) begin
-        longint excess;
-        excess = 0;
-        for (int g = f; g <= last && g <= f + 2; g++) begin
-          if (g > f && subband[g] != subband[g - 1]) begin
-            break;
-          end
-          excess += (done[g] - done[g - 1]) - SNAPSHOT_CYCLES;
-        end
-        changes++;
-        change_sum += excess;
-        if (excess > worst_change) begin
-          worst_change = excess;
+    // Cost each group of changes from its first change to two snapshots after its last. Only changes whose own
+    // interval lies in the window open a group, and an interval shorter than 32 cycles adds nothing.
+    changes = 0;
+    groups = 0;
+    worst_group = 0.0;
+    group_sum = 0.0;
+    for (int f = first + 1; f <= last; f++) begin
+      int group_first;
+      int group_last;
+      int members;
+      longint cost;
+      real per_change;
+
+      if (!change[f]) begin
+        continue;
+      end
+      group_first = f;
+      group_last = f;
+      members = 1;
+      for (int g = f + 1; g <= last && g <= group_last + 2; g++) begin
+        if (change[g]) begin
+          group_last = g;
+          members++;
         end
       end
+      cost = 0;
+      for (int g = group_first; g <= last && g <= group_last + 2; g++) begin
+        if (done[g] - done[g - 1] > SNAPSHOT_CYCLES) begin
+          cost += (done[g] - done[g - 1]) - SNAPSHOT_CYCLES;
+        end
+      end
+      per_change = real'(cost) / members;
+      $display("throughput: changes at snapshots %0d to %0d, %0d in the group, %0d extra cycles, %0.1f per change",
+               group_first, group_last, members, cost, per_change);
+      changes += members;
+      groups++;
+      group_sum += per_change;
+      if (groups == 1 || per_change > worst_group) begin
+        worst_group = per_change;
+      end
+      f = group_last;
     end
-    $display("throughput: snapshots %0d to %0d, %0d steady intervals averaging %0.2f cycles, %0d changes, worst %0d and mean %0.1f extra cycles",
-             first, last, steady_count, steady_count ? real'(steady_sum) / steady_count : 0.0, changes,
-             worst_change, changes ? real'(change_sum) / changes : 0.0);
+    $display("throughput: snapshots %0d to %0d, %0d steady intervals averaging %0.2f cycles, %0d changes in %0d groups, worst %0.1f and mean %0.1f extra cycles per change",
+             first, last, steady_count, steady_count ? real'(steady_sum) / steady_count : 0.0, changes, groups,
+             worst_group, groups ? group_sum / groups : 0.0);
     if ((flags & FIGURE_SNAPSHOT) != 0) begin
       if (steady_count == 0) begin
         bench_fail("no steady interval to measure");
@@ -528,10 +551,14 @@ module sic_top_tb;
       $display("FIGURE snapshot_cycles %0d", (steady_sum + steady_count - 1) / steady_count);
     end
     if ((flags & FIGURE_CHANGE) != 0) begin
-      if (changes == 0) begin
+      if (groups == 0) begin
         bench_fail("no subband change to measure");
       end
-      $display("FIGURE subband_change_cycles %0d", worst_change);
+      $display("FIGURE subband_change_cycles %0d", longint'($ceil(worst_group)));
+    end
+    if (groups != 0 && worst_group > CHANGE_COST_LIMIT) begin
+      bench_fail($sformatf("a group of subband changes cost %0.1f cycles per change (limit %0d)", worst_group,
+                           CHANGE_COST_LIMIT));
     end
   endtask
 
