@@ -223,8 +223,8 @@ CLEAR sets marks, and so does a write that changes a subband's G (below).
 The schedule of the bursts, the spacing rule for changes and the separation
 of reads and writes on the single-port SRAMs are given in the section State
 swap. A change on every snapshot costs 104 cycles beyond the snapshot's 32,
-and an isolated change about 25 cycles plus the wait for its ring phase,
-both within the limit of 128.
+and an isolated change at most 63 cycles, 16 for the gap and up to 47 for
+its phase slot, both within the limit of 128.
 
 The kit's simulation model of the SRAM ORs each write into the old word,
 which would merge two subbands' states after A, B, A. The project's own
@@ -243,6 +243,125 @@ G changes. The main domain sees the new G and that mark from the same
 ``clk`` edge, so no snapshot is admitted with a G other than the one its
 subband's stored receive terms were built with. The register reset is the
 exception (section Resets).
+
+State swap
+----------
+
+A subband change moves the old subband's state from the tiles to the SRAMs
+and the new subband's state into the tiles, one 128-bit word at a time, on
+the state ring. The sequencer issues one burst of eight words per tile.
+Each word leaves the top, is swapped in the tile whose ``tile`` field it
+carries, and comes back on the ring with the old word, which the top writes
+to the SRAM of its word index in the row of the departing subband.
+
+Ring frame and phases
+~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot moves one tile further every ``TILE_LATENCY`` cycles, and a ring
+word two tiles every four cycles (``RING_HOP_CYCLES`` = 2 per tile). Tile i's
+burst is therefore issued ``FRAME`` = ``TILE_LATENCY - 2`` cycles after tile
+i-1's, so that it reaches every tile at the same point of the snapshot that
+it belongs to. With ``TILE_LATENCY`` = 50, the frame is 48 cycles, and it
+holds ``PHASES`` = 6 phases of eight slots. A change owns one phase in 16
+consecutive frames, one burst per frame, which is 768 cycles. Slot w of a
+phase reads SRAM w, so every read of SRAM w falls on a cycle that is w
+modulo 8.
+
+The burst for tile i must reach the tile after the last write of the old
+subband's final snapshot and before the first read of the new subband's
+first snapshot. Counted from the diagonal, tile i reads slot i + j at
+``STATE_READ_OFFSET + j`` (11 + j) and writes it at ``STATE_WRITE_OFFSET + j``
+(30 + j). The sequencer derives two numbers from these offsets in
+``sic_swap_pkg``:
+
+* ``LEAD`` = 6, the largest number of cycles by which the change's admission
+  may precede its first burst so that every swap comes before the new
+  snapshot reads the word,
+* ``GAP`` = 48, the smallest number of cycles between the last admission of
+  the old subband and the change's admission so that every swap comes after
+  the old subband's last write of the word.
+
+A change is admitted ``LEAD`` cycles before a slot 0 of its phase, at least
+``GAP`` cycles after the snapshot before it, and at least ``SPACING`` = 136
+cycles after the change before it. The inputs wait meanwhile.
+
+Phase rotation and spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Changes take the phases in strict rotation. 136 cycles are 17 phases, which
+is 5 phases on modulo 6, and 5 has no common divisor with 6, so consecutive
+changes step through all six phases before one returns. A phase returns
+6 x 136 = 816 cycles after it was taken, later than the 15 x 48 + 8 = 728
+cycles that its 16 bursts occupy, so the phase of a change is always free.
+``sic_swap_pkg`` finds the spacing as the smallest multiple of eight with
+these properties that also exceeds the write-back time below. Taking any
+free phase instead would let quick changes bunch up, and the seventh change
+of a run would wait for the first phase to free, over 400 cycles.
+
+The cost of a change beyond its snapshot's 32 cycles is:
+
+* 136 - 32 = 104 cycles when every snapshot is a change, set by the spacing,
+* up to ``GAP`` - 32 + ``FRAME`` - 1 = 63 cycles for an isolated change, the
+  gap and the wait for its phase slot.
+
+Both stay within the specification's limit of 128 cycles.
+
+SRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer addresses SRAM w in slot w of a burst, row {subband, tile}.
+The read word passes the macro output, a load register and the ring output
+register into tile 0, travels the 16 tiles and reaches the sequencer's
+return register, and the write to SRAM w is issued one cycle later, in the
+row of the subband that departed from that tile. A write therefore follows
+its read by 37 cycles, which is 5 modulo 8, so it never falls on a read
+slot of the same macro, and the single port of each macro never sees a read
+and a write in one cycle. If a change of latency made the distance a
+multiple of eight, ``sic_swap_pkg`` adds one register stage before the write.
+
+The departing subband is recorded per tile when that tile's burst is
+issued, so a write-back is always addressed to the subband that the tile
+held, even while a later change already loads other tiles. A tile that held
+no subband since the main reset returns words that are discarded.
+
+A, B, A
+~~~~~~~
+
+When a subband leaves and comes back (A, B, A), its reload of tile i's word
+w is issued at least 136 cycles after the write-back of that word was read
+out of the tile, and the write lands 37 cycles after its read. The reload
+therefore always reads the word written back, never the older one. A clear
+of the loaded subband is a change from A to A. Its load reads no SRAM and
+carries zeros with the diagonal floor, and the old state is still written
+back to A's rows. The next change away from A overwrites those rows at
+least 136 cycles later, so a later reload sees the cleared state as updated
+since.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models check the swap before and alongside the RTL
+(``make model``, outside CI). The protocol model covers two tiles, two words
+and two subbands, with clear requests and one main reset, at the message
+level. A word or request that a state does not expect is an error, and the
+model checks that every word lands in the tile and SRAM row of its owner,
+that no state is lost or merged and that nothing deadlocks. With three
+subbands the check did not end in ten minutes. The pipeline model runs cycle
+by cycle with the full-size word count, slots, tile access offsets, ring hop
+and sequencer pipeline, but with eight tiles and three phases of a 24-cycle
+frame, so the spacing rule is checked at that size (64 cycles, step 2). It
+checks the read and write of every slot against the bursts, the SRAM port
+and the A, B, A order.
+
+Each model has its design rules as constants, and setting one to the
+rejected choice makes the check fail: marks taken at the load instead of at
+admission, one departing subband for all tiles instead of one per tile, a
+load issued before the write-back of the same tile, phases taken in any
+free order, and a write delay that lands a write on a read slot. The
+sequencer's unit bench drives the same cases on the RTL: back-to-back
+changes, A, B, A, clears during a load, during a write-back and in the
+admission cycle, and a main reset during a change, and it checks every
+slot access and SRAM write against a model of the tiles.
 
 Receive gain shift
 ------------------
@@ -927,10 +1046,10 @@ magnitude and d_p in phase with x_0, so that the terms lie on the I rail:
 receive level                          abs(d)       term tends to     flag
 =====================================  ===========  ================  ==================
 0.7 of full scale                      0.70         22.4              never
-full-scale complex (I, Q = +-32767)    1.414        45.3              from snapshot 178
+full-scale complex (I, Q = +-32767)    1.414        45.3              from snapshot 179
 =====================================  ===========  ================  ==================
 
-The model gives a largest stored term of 22.2 after 1,500 snapshots at 0.7
-and raises the flag at snapshot 178 at full scale. A bench that cannot run
+At 10 micro-rotations the model gives a largest stored term of 22.1 after
+1,500 snapshots at 0.7 and raises the flag at snapshot 179 at full scale. A bench that cannot run
 several hundred snapshots uses k = 4 and G = 4 (limit 0.5) with the same
 ratios, 0.35 and 0.7, where the flag rises at snapshot 12.

@@ -2,13 +2,19 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: check check-function check-early-tile check-early-top
+.PHONY: check check-function check-units check-early-tile check-early-top
 
 # Lock, design description and bench at both levels
 check-function:
 	@echo "== signoff: lock, design, bench (tile and top)"
 	signoff run signoff/sic_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-tile-function
 	signoff run signoff/sic_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-function
+
+# Unit benches of the tile and the swap sequencer
+check-units:
+	@echo "== unit benches: tile and swap sequencer"
+	BUILD=$(abspath $(BUILD))/tile/unit bash tests/tile/run_tile_unit.sh
+	BUILD=$(abspath $(BUILD))/swap/bench bash tests/swap/run.sh
 
 # Constraints and taps on the placed tile
 check-early-tile: tile-place
@@ -20,4 +26,4 @@ check-early-top: top-synth
 	@echo "== signoff: early run on the top's netlist"
 	signoff run signoff/sic_top.toml --early $(TOP_WORK)/results/asap7/sic_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
 
-check: check-function check-early-tile check-early-top
+check: check-function check-units check-early-tile check-early-top

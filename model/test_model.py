@@ -2,6 +2,7 @@
 
 import math
 import os
+import re
 import sys
 import time
 import traceback
@@ -537,10 +538,17 @@ def test_saturation_limit():
         results[expect] = (first_flag, peak)
 
     # Check the figures that the section Saturation limit quotes from the model
-    # A known miss: they come from the arithmetic before the guard bits and rounded terms.
-    assert results[True][0] == 178 and round(results[False][1], 1) == 22.2, (
-        f"the section Saturation limit quotes the flag at snapshot 178 and a largest term of 22.2; the model"
-        f" now gives {results[True][0]} and {results[False][1]:.1f}")
+    with open(SPEC_PATH) as handle:
+        text = " ".join(handle.read().split())
+    quoted = re.search(r"largest stored term of ([0-9.]+) after 1,500 snapshots at 0.7 and raises the flag at"
+                       r" snapshot ([0-9]+) at full scale", text)
+    assert quoted, "the section Saturation limit quotes no model figures"
+    quoted_peak = float(quoted.group(1))
+    quoted_flag = int(quoted.group(2))
+    print(f"  the specification quotes {quoted_peak} and snapshot {quoted_flag}")
+    assert results[True][0] == quoted_flag and round(results[False][1], 1) == quoted_peak, (
+        f"the section Saturation limit quotes the flag at snapshot {quoted_flag} and a largest term of"
+        f" {quoted_peak}; the model gives {results[True][0]} and {results[False][1]:.1f}")
 
 
 # Runner

@@ -25,6 +25,6 @@ You need the installed `signoff` command (the project's sign-off), OpenROAD-flow
 | `make test` | the landing checks: sign-off lock, design and bench at both levels, the tile flow through global placement with its checks, and the early sign-off runs (CI runs this) |
 | `make tile-place`, `make top-place` | each level through global placement |
 | `make model` | the Murphi models of the state swap (needs the Debian package rumur; outside CI) |
-| `python3 model/test_model.py` | the reference model's own tests (outside CI; two are listed misses) |
+| `python3 model/test_model.py` | the reference model's own tests (`make model-test`, outside CI; one is a listed miss in `signoff/pending`) |
 
 Open items stand in `signoff/pending`. The documents are in `doc/` and the run records in `runs/`.
