@@ -18,6 +18,5 @@ help:
 	@echo "make model       Murphi models of the state swap (outside CI)"
 	@echo "make tile-place  tile flow through global placement"
 	@echo "make top-place   top flow through global placement"
-	@echo "make signoff     every level to GDS and the sign-off command"
 
 test: check
