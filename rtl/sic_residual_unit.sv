@@ -60,7 +60,9 @@ module sic_residual_unit
   // Snapshot held from its g beat
   logic                         run;
   logic [3:0]                   port;
-  logic signed [WORD_BITS-1:0]  g_value;
+  logic signed [WORD_BITS-1:0]  g_for_i;
+  logic signed [WORD_BITS-1:0]  g_for_q;
+  logic                         g_nonzero;
   logic                         g_saturated;
   logic [2:0]                   shift;
   logic [TUSER_BITS-1:0]        user;
@@ -177,11 +179,28 @@ module sic_residual_unit
 
   always_ff @(posedge clk) begin
     if (take_g) begin
-      g_value <= in_data[WORD_BITS-1:0];
+      g_nonzero <= in_data[WORD_BITS-1:0] != '0;
       g_saturated <= in_saturated;
       shift <= queue_shift;
       half <= PRODUCT_BITS'(1) << (12 + queue_shift);
       user <= {queue_frame, in_update, in_subband};
+    end
+  end
+
+  // Hold one copy of g for each multiplier
+  // Each bit of g feeds a row of partial products in both multipliers. Two copies, loaded in the same
+  // cycle, halve that fanout, and keep stops synthesis from merging the equal registers.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (take_g) begin
+      g_for_i <= in_data[WORD_BITS-1:0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (take_g) begin
+      g_for_q <= in_data[WORD_BITS-1:0];
     end
   end
 
@@ -218,13 +237,13 @@ module sic_residual_unit
       partial_first <= select_first;
       partial_last <= select_last;
       for (int k = 0; k < SLICES - 1; k++) begin
-        partial_i[k] <= select_i * $signed({1'b0, g_value[SLICE_BITS*k+:SLICE_BITS]});
-        partial_q[k] <= select_q * $signed({1'b0, g_value[SLICE_BITS*k+:SLICE_BITS]});
+        partial_i[k] <= select_i * $signed({1'b0, g_for_i[SLICE_BITS*k+:SLICE_BITS]});
+        partial_q[k] <= select_q * $signed({1'b0, g_for_q[SLICE_BITS*k+:SLICE_BITS]});
       end
-      partial_i[SLICES-1] <= select_i * $signed(g_value[WORD_BITS-1-:SLICE_BITS]);
-      partial_q[SLICES-1] <= select_q * $signed(g_value[WORD_BITS-1-:SLICE_BITS]);
-      partial_negative_i <= select_i != '0 && g_value != '0 && (select_i[WORD_BITS-1] != g_value[WORD_BITS-1]);
-      partial_negative_q <= select_q != '0 && g_value != '0 && (select_q[WORD_BITS-1] != g_value[WORD_BITS-1]);
+      partial_i[SLICES-1] <= select_i * $signed(g_for_i[WORD_BITS-1-:SLICE_BITS]);
+      partial_q[SLICES-1] <= select_q * $signed(g_for_q[WORD_BITS-1-:SLICE_BITS]);
+      partial_negative_i <= select_i != '0 && g_nonzero && (select_i[WORD_BITS-1] != g_for_i[WORD_BITS-1]);
+      partial_negative_q <= select_q != '0 && g_nonzero && (select_q[WORD_BITS-1] != g_for_q[WORD_BITS-1]);
     end
   end
 
