@@ -69,7 +69,7 @@ $(TOP_WORK)/views.done: $(TOP_WORK)/views.sha
 ifneq ($(TOP_TILE_DB),)
 	@echo "from the tile's database $(TOP_TILE_DB)"
 	cp $(TOP_TILE_DB) $(TOP_VIEWS)/sic_tile.odb
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		TILE_DB=$(TOP_VIEWS)/sic_tile.odb TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc TILE_VIEWS=$(TOP_VIEWS) \
 		TILE_VIEW_CORNER=$$corner $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TOP_WORK)/tile_abstract NUM_CORES=$(TOP_THREADS) \

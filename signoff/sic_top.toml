@@ -22,7 +22,7 @@ model = ["tb/fakeram_256x128.sv"]
 name = "sic_tile"
 lef = "build/flow/sic_top/views/sic_tile.lef"
 gds = "build/flow/sic_tile/results/asap7/sic_tile/base/6_final.gds"
-lib = { slow = "build/flow/sic_top/views/sic_tile_slow.lib", fast = "build/flow/sic_top/views/sic_tile_fast.lib" }
+lib = { slow = "build/flow/sic_top/views/sic_tile_slow.lib", fast = "build/flow/sic_top/views/sic_tile_fast.lib", typical = "build/flow/sic_top/views/sic_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,7 +5,8 @@ set views $::env(TILE_VIEWS)
 
 # Load one corner only
 # With several corners in one session every view gets the slow clock-to-output, which hides hold at the top.
-set libraries [expr {$corner eq "slow" ? $::env(WC_NLDM_LIB_FILES) : $::env(BC_NLDM_LIB_FILES)}]
+set libraries [dict get [dict create slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES) \
+  typical $::env(TC_NLDM_LIB_FILES)] $corner]
 foreach library $libraries {
   read_liberty $library
 }
