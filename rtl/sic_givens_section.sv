@@ -23,6 +23,7 @@ module sic_givens_section
 
   // Direction bits
   input  logic [GIVENS_STEPS-1:0]     givens_bits,
+  input  logic [GIVENS_STEPS-1:0]     givens_bits_copy,
   input  logic [1:0]                  quadrant,
   input  logic [MICRO_ROTATIONS-1:0]  phase_bits,
   output logic [1:0]                  quadrant_copy,
@@ -174,7 +175,7 @@ module sic_givens_section
 
     sic_micro_rotation u_imag (
       .step      (5'(j)),
-      .direction (givens_bits[j]),
+      .direction (givens_bits_copy[j]),
       .linear    (!update[2+j]),
       .hold      (hold),
       .x_in      (imag_x[j]),

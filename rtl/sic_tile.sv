@@ -103,6 +103,7 @@ module sic_tile
   logic [1:0]                     quadrant;
   logic [MICRO_ROTATIONS-1:0]     phase_bits;
   logic [GIVENS_STEPS-1:0]        givens_bits;
+  logic [GIVENS_STEPS-1:0]        givens_bits_copy;
   logic [DIAGONAL_WRITE_OFFSET:0] diagonal_stage_valid;
   logic [DIAGONAL_WRITE_OFFSET:0] diagonal_stage_update;
   logic [ENTRY_BITS-1:0]          diagonal_value;
@@ -121,6 +122,7 @@ module sic_tile
     .quadrant        (quadrant),
     .phase_bits      (phase_bits),
     .givens_bits     (givens_bits),
+    .givens_bits_copy (givens_bits_copy),
     .stage_valid     (diagonal_stage_valid),
     .stage_update    (diagonal_stage_update),
     .write_value     (diagonal_value),
@@ -212,6 +214,7 @@ module sic_tile
     .stored_real     (scaled_real),
     .stored_imag     (scaled_imag),
     .givens_bits     (givens_bits),
+    .givens_bits_copy (givens_bits_copy),
     .quadrant        (quadrant),
     .phase_bits      (phase_bits),
     .quadrant_copy   (quadrant_copy),

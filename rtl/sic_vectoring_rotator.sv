@@ -19,6 +19,7 @@ module sic_vectoring_rotator
   output logic [1:0]                     quadrant,
   output logic [MICRO_ROTATIONS-1:0]     phase_bits,
   output logic [GIVENS_STEPS-1:0]        givens_bits,
+  output logic [GIVENS_STEPS-1:0]        givens_bits_copy,
 
   // Stage valids and modes, indexed by cycles after the chain input register
   output logic [DIAGONAL_WRITE_OFFSET:0] stage_valid,
@@ -235,6 +236,7 @@ module sic_vectoring_rotator
   logic                             magnitude_direction;
   logic                             magnitude_hold;
   logic [GIVENS_STEPS-1:0]          givens_bits_q;
+  logic [GIVENS_STEPS-1:0]          givens_bits_copy_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -291,10 +293,19 @@ module sic_vectoring_rotator
   end
 
   // Record each Givens direction bit at its step
+  // Each bit steers both pairs of the rotation unit's Givens section, about 200 loads, so a copy
+  // drives the imaginary pair. The keep attribute stops synthesis from merging the two registers.
   for (genvar j = 0; j < GIVENS_STEPS; j++) begin : g_givens_bit
     always_ff @(posedge clk) begin
       if (valid[MAGNITUDE_START+j]) begin
         givens_bits_q[j] <= (j == 0) ? first_direction : magnitude_direction;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (valid[MAGNITUDE_START+j]) begin
+        givens_bits_copy_q[j] <= (j == 0) ? first_direction : magnitude_direction;
       end
     end
   end
@@ -343,6 +354,7 @@ module sic_vectoring_rotator
   assign quadrant = quadrant_q;
   assign phase_bits = phase_bits_q;
   assign givens_bits = givens_bits_q;
+  assign givens_bits_copy = givens_bits_copy_q;
   assign stage_valid = valid;
   assign stage_update = update;
   assign saturated = saturated_q;
