@@ -294,8 +294,9 @@ module sic_vectoring_rotator
 
   // Record each Givens direction bit at its step
   // Each bit steers both pairs of the rotation unit's Givens section, about 200 loads, so a copy
-  // drives the imaginary pair. The keep attribute stops synthesis from merging the two registers.
+  // drives the imaginary pair. The keep attributes stop synthesis from merging the two registers.
   for (genvar j = 0; j < GIVENS_STEPS; j++) begin : g_givens_bit
+    (* keep *)
     always_ff @(posedge clk) begin
       if (valid[MAGNITUDE_START+j]) begin
         givens_bits_q[j] <= (j == 0) ? first_direction : magnitude_direction;
