@@ -23,12 +23,60 @@ T3      RTL at 20a8bf2      3_place      -141.0    -107,822.8   -10.7      0.099
 T4      RTL being edited    3_place      -108.7    -87,374.4    -10.7      0.099        n/a    7,217 (79.2%)
 T5      RTL at 7b2e915      3_place      -128.7    -110,212.8   -10.8      n/a          n/a    6,923 (57%)
 T6      RTL at 7b2e915      3_place      -137.7    -114,665.6   -10.7      0.099        n/a    6,921 (59.1%)
+T7      RTL at 3ddee48      3_place      -23.4     -300.4       -10.6      0.099        n/a    6,878 (58.8%)
+T8      RTL at a56dd87      3_place      +34.4     0            -10.7      0.099        n/a    7,068 (60%)
+T9      RTL at 22d7444      3_place      +30.5     0            -10.8      0.099        n/a    7,039 (60.1%)
 ======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
 eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
+
+T9: a second register for the Givens direction bits
+----------------------------------------------------
+
+T9 is the current state. With ``tile_id`` registered inside the tile (T7),
+the only failing paths left the vectoring rotator's Givens direction
+registers, each of which steers both pairs of the rotation unit's Givens
+section. T7's worst path::
+
+   u_vectoring.givens_bits[5]  SDFHx1     80.6 ps   fanout 6
+   place6150 .. place6143      6 buffers  464.5 ps  fanouts 3, 3, 12, 34, 27, 65, 69
+   adder of u_givens.g_rotate[5].imag_y_q[25]        419.8 ps
+   slack  -23.4 ps
+
+    worst_ps   paths     tns_ps  start -> end
+      -23.4      12     -146.3  u_vectoring.givens_bits[*] -> u_givens.g_rotate[*].imag_y_q[*]
+      -20.6       4      -37.9  u_vectoring.givens_bits[*] -> u_givens.g_rotate[*].imag_x_q[*]
+      -18.4       4      -66.3  u_vectoring.givens_bits[*] -> u_givens.g_rotate[*].real_y_q[*]
+
+A second register now drives the imaginary pair. T8 had the keep attribute
+on the copy alone, and synthesis merged the two registers into one under the
+copy's name (13 direction flops in the netlist, not 26). Its +34.4 ps came
+from a different synthesis of the same logic, and its build folder was
+shared with another checkout's run, so only the netlist finding is used. T9
+keeps both registers:
+
+==================  ===========  ===========
+figure              T7           T9
+==================  ===========  ===========
+cells               51,860       54,008
+flip-flops          5,757        5,770
+setup WNS, slow     -23.4 ps     +30.5 ps
+setup TNS, slow     -300.4 ps    0
+setup WNS, fast     +281.0 ps    +270.7 ps
+placed utilization  58.8%        60.1%
+SLVT share          7.8%         9.8%
+==================  ===========  ===========
+
+T9's worst path runs from the forgetting exponent register to the scale's
+first term (``u_scaling.exponent[3]`` to
+``u_scaling.u_scale.g_terms[0].removed_q[12]``), and no endpoint fails. The
+placer's routing estimate is 0.0032 overflow in one tile. T9 was run by the
+landing check (``make test``) in a clean checkout, and T7 the same way at
+3ddee48. Hold is unrepaired (-10.8 ps at FF with ideal clocks) and is
+judged only after the clock tree.
 
 T3: trial synthesis and the outline
 -----------------------------------
