@@ -22,7 +22,10 @@ check-early-tile: tile-place
 	signoff run signoff/sic_tile.toml --early $(TILE_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-tile-early
 
 # Constraints on the top's synthesized netlist
-check-early-top: top-synth
+# The top is synthesized in a make of its own, which reads the tile's placed database that tile-place
+# has just written; a make started before that point would take the stand-in abstract.
+check-early-top: tile-place
+	$(MAKE) --no-print-directory top-synth
 	@echo "== signoff: early run on the top's netlist"
 	signoff run signoff/sic_top.toml --early $(TOP_WORK)/results/asap7/sic_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
 

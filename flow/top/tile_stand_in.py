@@ -21,6 +21,8 @@ CORNERS = {
              "clock_to_output": 430, "feedthrough": 60, "transition": 25},
     "fast": {"voltage": 0.77, "temperature": 25, "setup": 200, "hold": 10,
              "clock_to_output": 40, "feedthrough": 25, "transition": 12},
+    "typical": {"voltage": 0.70, "temperature": 0, "setup": 300, "hold": 5,
+                "clock_to_output": 200, "feedthrough": 40, "transition": 18},
 }
 
 
