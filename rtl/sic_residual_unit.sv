@@ -36,9 +36,14 @@ module sic_residual_unit
 );
 
   localparam int PRODUCT_BITS = 2 * WORD_BITS;
+  localparam int HALF_BITS = WORD_BITS / 2;
   localparam int SLICE_BITS = WORD_BITS / 4;
   localparam int SLICES = 4;
+  localparam int SLICE_PRODUCT_BITS = WORD_BITS + SLICE_BITS + 1;
   localparam int PAIR_BITS = WORD_BITS + 2 * SLICE_BITS + 1;
+
+  // The rounding offset 2^(12+G) for G up to 7
+  localparam int OFFSET_BITS = 20;
 
   // Chain input register
   logic                         in_valid;
@@ -78,10 +83,20 @@ module sic_residual_unit
   logic                         partial_valid;
   logic                         partial_first;
   logic                         partial_last;
-  logic signed [WORD_BITS+SLICE_BITS:0] partial_i [SLICES];
-  logic signed [WORD_BITS+SLICE_BITS:0] partial_q [SLICES];
+  logic signed [HALF_BITS+SLICE_BITS+1:0] low_product_i [SLICES];
+  logic signed [HALF_BITS+SLICE_BITS+1:0] low_product_q [SLICES];
+  logic signed [HALF_BITS+SLICE_BITS:0] high_product_i [SLICES];
+  logic signed [HALF_BITS+SLICE_BITS:0] high_product_q [SLICES];
   logic                         partial_negative_i;
   logic                         partial_negative_q;
+
+  logic                         slice_valid;
+  logic                         slice_first;
+  logic                         slice_last;
+  logic signed [SLICE_PRODUCT_BITS-1:0] slice_i [SLICES];
+  logic signed [SLICE_PRODUCT_BITS-1:0] slice_q [SLICES];
+  logic [OFFSET_BITS-1:0]       offset_i;
+  logic [OFFSET_BITS-1:0]       offset_q;
 
   logic                         pair_valid;
   logic                         pair_first;
@@ -90,15 +105,14 @@ module sic_residual_unit
   logic signed [PAIR_BITS-1:0] low_q;
   logic signed [PAIR_BITS-1:0] high_i;
   logic signed [PAIR_BITS-1:0] high_q;
-  logic                         pair_negative_i;
-  logic                         pair_negative_q;
 
   logic                         sum_valid;
   logic                         sum_first;
   logic                         sum_last;
   logic signed [PRODUCT_BITS-1:0] sum_i;
   logic signed [PRODUCT_BITS-1:0] sum_q;
-  logic [PRODUCT_BITS-1:0]      half;
+  logic [OFFSET_BITS-1:0]       half;
+  logic [OFFSET_BITS-1:0]       half_less;
 
   // Rounding stage
   logic [SAMPLE_BITS-1:0]       rounded_i;
@@ -182,7 +196,8 @@ module sic_residual_unit
       g_nonzero <= in_data[WORD_BITS-1:0] != '0;
       g_saturated <= in_saturated;
       shift <= queue_shift;
-      half <= PRODUCT_BITS'(1) << (12 + queue_shift);
+      half <= OFFSET_BITS'(1) << (12 + queue_shift);
+      half_less <= (OFFSET_BITS'(1) << (12 + queue_shift)) - OFFSET_BITS'(1);
       user <= {queue_frame, in_update, in_subband};
     end
   end
@@ -222,8 +237,20 @@ module sic_residual_unit
     end
   end
 
-  // Multiply by four 5-bit slices of g
-  // g is unsigned in its lower slices and signed in the top one.
+  // Multiply each half of a_p by four 5-bit slices of g
+  // g is unsigned in its lower slices and signed in the top one, and so is a_p in its halves. Splitting
+  // a_p keeps each product to 10 x 6 bits, which a cycle holds at SS with the fanout of g.
+  function automatic logic signed [SLICE_BITS:0] g_slice(
+    input logic signed [WORD_BITS-1:0] g,
+    input int                          k
+  );
+    if (k == SLICES - 1) begin
+      return {g[WORD_BITS-1], g[WORD_BITS-1-:SLICE_BITS]};
+    end else begin
+      return {1'b0, g[SLICE_BITS*k+:SLICE_BITS]};
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       partial_valid <= 1'b0;
@@ -236,42 +263,62 @@ module sic_residual_unit
     if (select_valid) begin
       partial_first <= select_first;
       partial_last <= select_last;
-      for (int k = 0; k < SLICES - 1; k++) begin
-        partial_i[k] <= select_i * $signed({1'b0, g_for_i[SLICE_BITS*k+:SLICE_BITS]});
-        partial_q[k] <= select_q * $signed({1'b0, g_for_q[SLICE_BITS*k+:SLICE_BITS]});
+      for (int k = 0; k < SLICES; k++) begin
+        low_product_i[k] <= $signed({1'b0, select_i[HALF_BITS-1:0]}) * g_slice(g_for_i, k);
+        low_product_q[k] <= $signed({1'b0, select_q[HALF_BITS-1:0]}) * g_slice(g_for_q, k);
+        high_product_i[k] <= $signed(select_i[WORD_BITS-1:HALF_BITS]) * g_slice(g_for_i, k);
+        high_product_q[k] <= $signed(select_q[WORD_BITS-1:HALF_BITS]) * g_slice(g_for_q, k);
       end
-      partial_i[SLICES-1] <= select_i * $signed(g_for_i[WORD_BITS-1-:SLICE_BITS]);
-      partial_q[SLICES-1] <= select_q * $signed(g_for_q[WORD_BITS-1-:SLICE_BITS]);
       partial_negative_i <= select_i != '0 && g_nonzero && (select_i[WORD_BITS-1] != g_for_i[WORD_BITS-1]);
       partial_negative_q <= select_q != '0 && g_nonzero && (select_q[WORD_BITS-1] != g_for_q[WORD_BITS-1]);
     end
   end
 
-  // Add the slices in pairs
+  // Join the halves of each slice product and choose the rounding offset
+  // The offset is 2^(12+G) for a non-negative product and one less for a
+  // negative one, which rounds half away from zero after the shift.
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_valid <= 1'b0;
+      slice_valid <= 1'b0;
     end else begin
-      pair_valid <= partial_valid;
+      slice_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
-      pair_first <= partial_first;
-      pair_last <= partial_last;
-      low_i <= PAIR_BITS'(partial_i[0]) + (PAIR_BITS'(partial_i[1]) <<< SLICE_BITS);
-      low_q <= PAIR_BITS'(partial_q[0]) + (PAIR_BITS'(partial_q[1]) <<< SLICE_BITS);
-      high_i <= PAIR_BITS'(partial_i[2]) + (PAIR_BITS'(partial_i[3]) <<< SLICE_BITS);
-      high_q <= PAIR_BITS'(partial_q[2]) + (PAIR_BITS'(partial_q[3]) <<< SLICE_BITS);
-      pair_negative_i <= partial_negative_i;
-      pair_negative_q <= partial_negative_q;
+      slice_first <= partial_first;
+      slice_last <= partial_last;
+      for (int k = 0; k < SLICES; k++) begin
+        slice_i[k] <= (SLICE_PRODUCT_BITS'(high_product_i[k]) <<< HALF_BITS) + SLICE_PRODUCT_BITS'(low_product_i[k]);
+        slice_q[k] <= (SLICE_PRODUCT_BITS'(high_product_q[k]) <<< HALF_BITS) + SLICE_PRODUCT_BITS'(low_product_q[k]);
+      end
+      offset_i <= partial_negative_i ? half_less : half;
+      offset_q <= partial_negative_q ? half_less : half;
     end
   end
 
-  // Add the halves and the rounding offset
-  // The offset is 2^(12+G) for a non-negative product and one less for a
-  // negative one, which rounds half away from zero after the shift.
+  // Add the slices in pairs, the offset with the low pair
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= slice_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_valid) begin
+      pair_first <= slice_first;
+      pair_last <= slice_last;
+      low_i <= PAIR_BITS'(slice_i[0]) + (PAIR_BITS'(slice_i[1]) <<< SLICE_BITS) + PAIR_BITS'(offset_i);
+      low_q <= PAIR_BITS'(slice_q[0]) + (PAIR_BITS'(slice_q[1]) <<< SLICE_BITS) + PAIR_BITS'(offset_q);
+      high_i <= PAIR_BITS'(slice_i[2]) + (PAIR_BITS'(slice_i[3]) <<< SLICE_BITS);
+      high_q <= PAIR_BITS'(slice_q[2]) + (PAIR_BITS'(slice_q[3]) <<< SLICE_BITS);
+    end
+  end
+
+  // Add the halves
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
@@ -284,10 +331,8 @@ module sic_residual_unit
     if (pair_valid) begin
       sum_first <= pair_first;
       sum_last <= pair_last;
-      sum_i <= (PRODUCT_BITS'(high_i) <<< (2 * SLICE_BITS)) + PRODUCT_BITS'(low_i) + half
-             - PRODUCT_BITS'(pair_negative_i);
-      sum_q <= (PRODUCT_BITS'(high_q) <<< (2 * SLICE_BITS)) + PRODUCT_BITS'(low_q) + half
-             - PRODUCT_BITS'(pair_negative_q);
+      sum_i <= (PRODUCT_BITS'(high_i) <<< (2 * SLICE_BITS)) + PRODUCT_BITS'(low_i);
+      sum_q <= (PRODUCT_BITS'(high_q) <<< (2 * SLICE_BITS)) + PRODUCT_BITS'(low_q);
     end
   end
 
