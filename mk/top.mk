@@ -55,11 +55,11 @@ $(TOP_WORK)/synth.sha: $(TOP_WORK)/views.sha FORCE
 		$(TOP_CONFIG) $(TOP_FLOW)/top_files.py $(ROOT)/constraints/sic_top/func.sdc,$(TOP_TOOLS) $(TOP_SETTINGS))
 
 $(TOP_WORK)/floorplan.sha: $(TOP_WORK)/synth.sha FORCE
-	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,outline.py macros.tcl tapcell.tcl pdn.tcl pins.tcl \
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,scan_swap.tcl outline.py macros.tcl tapcell.tcl pdn.tcl pins.tcl \
 		supply_check.tcl layer_rc.tcl checks.tcl))
 
 $(TOP_WORK)/place.sha: $(TOP_WORK)/floorplan.sha FORCE
-	$(call top_stamp,$@,$< $(TOP_FLOW)/post_global_place.tcl)
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,post_global_place.tcl scan_stitch.tcl resize.tcl))
 
 # Tile views
 $(TOP_WORK)/views.done: $(TOP_WORK)/views.sha
@@ -98,11 +98,11 @@ $(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.sha | $(TOP_WORK)/synth.done
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/checks.tcl RUN_LOG_NAME_STEM=top_checks_floorplan TOP_CHECK_STAGE=floorplan
 	@cp $< $@
 
-# Global placement, pin placement and port buffers
+# Global placement, pin placement, port buffers, scan stitching, electrical repair and legalization
 $(TOP_WORK)/place.done: $(TOP_WORK)/place.sha | $(TOP_WORK)/floorplan.done
-	@echo "== top: global placement"
+	@echo "== top: placement"
 	@rm -f $@
-	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/checks.tcl RUN_LOG_NAME_STEM=top_checks_place TOP_CHECK_STAGE=place
 	@cp $< $@
 

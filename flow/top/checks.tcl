@@ -9,8 +9,8 @@ switch $stage {
     set logs {1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn}
   }
   place {
-    load_design 3_3_place_gp.odb 2_floorplan.sdc
-    set logs {1_synth 2_1_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp}
+    load_design 3_place.odb 3_place.sdc
+    set logs {1_synth 2_1_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp}
   }
   default {
     utl::error FLW 740 "unknown check stage $stage"
@@ -69,8 +69,36 @@ check_setup -verbose -unconstrained_endpoints > $setup_file
 set channel [open $setup_file]
 set setup_text [string trim [read $channel]]
 close $channel
-if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_text -> count]} {
-  fail endpoints "$count unconstrained endpoints, listed in $setup_file"
+
+# Before placement the scan inputs are not stitched yet. An SI pin without a net is set aside there and
+# counted; after placement every one must be on a chain.
+array set open_input {}
+if {$stage eq "floorplan"} {
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      set open_input([string map {\\ {}} [$inst getName]]/SI) 1
+    }
+  }
+}
+set open_inputs 0
+set others {}
+foreach line [lrange [split $setup_text "\n"] 1 end] {
+  set pin_name [string trim $line]
+  if {$pin_name eq ""} continue
+  if {[info exists open_input($pin_name)]} {
+    incr open_inputs
+  } else {
+    lappend others $pin_name
+  }
+}
+if {$open_inputs} {
+  record "   $open_inputs scan inputs left open until the chains are stitched after placement"
+}
+if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_text -> count] && ![llength $others]} {
+  record "pass endpoints: every endpoint is constrained but the open scan inputs"
+} elseif {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_text -> count]} {
+  fail endpoints "[llength $others] of $count unconstrained endpoints are not open scan inputs, listed in $setup_file"
 } elseif {$setup_text ne ""} {
   fail endpoints "check_setup reported: [lindex [split $setup_text "\n"] 0]"
 } else {
@@ -143,6 +171,53 @@ foreach inst $macros {
   }
 }
 if {$off_track} { record "   $off_track tile pins off track in all" }
+
+# SRAMs in two rows of four, each pin edge facing a strip of rows at least 10 um wide
+set sram_rows {}
+set sram_faults 0
+foreach inst $macros {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  dict lappend sram_rows [[$inst getBBox] yMin] [$inst getName]
+  set box [$inst getBBox]
+  set pin_x ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+  set strip [expr {round(10 * $dbu)}]
+  set x0 [expr {$west ? [$box xMin] - $strip : [$box xMax]}]
+  set x1 [expr {$x0 + $strip}]
+  set clear [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax]}]
+  foreach other $macros {
+    set b [$other getBBox]
+    if {$other ne $inst && [$b xMin] < $x1 && $x0 < [$b xMax] && [$b yMin] < [$box yMax] && [$box yMin] < [$b yMax]} {
+      set clear 0
+    }
+  }
+  if {!$clear} {
+    fail srams "[$inst getName] has its pins on the [expr {$west ? "west" : "east"}] edge, which faces no strip of rows"
+    incr sram_faults
+  }
+}
+if {[dict size $sram_rows] != 2 || [lsort -unique [lmap {y names} $sram_rows {llength $names}]] ne "4"} {
+  fail srams "the SRAMs stand in [dict size $sram_rows] rows, not two rows of four"
+  incr sram_faults
+}
+if {!$sram_faults} {
+  record "pass srams: 8 SRAMs in two rows of four, each pin edge facing a strip of rows"
+}
+
+if {$stage eq "place"} {
+  if {[catch {check_placement -verbose} message]} {
+    fail macros "the placement is not legal: $message"
+    incr macro_faults
+  } else {
+    record "pass legality: every cell on a row and site, without overlap"
+  }
+}
 if {!$macro_faults} {
   record "pass macros: [llength $macros] macros fixed inside the core, apart, in R0 or MY, tile pins on track"
 }
@@ -170,6 +245,98 @@ foreach net {VDD VSS} {
   } else {
     record "pass supplies: the $net grid reaches every macro and row"
   }
+}
+
+# Scan flops and chains
+# Every flop of the top is a scan flop with SE on scan_en. After placement each chain runs from scan_in[c]
+# through top flops into a tile's scan_in[c], and together the chains hold every scan flop once.
+proc through_buffers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_faults 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    if {$scan_faults < 5} { fail scan "[$inst getName] is a $master, not a scan flop" }
+    incr scan_faults
+  } elseif {[string match SDF* $master]} {
+    lappend scan_flops [$inst getName]
+    if {[through_buffers [[$inst findITerm SE] getNet]] ne $scan_port_net} {
+      if {$scan_faults < 5} { fail scan "[$inst getName]/SE is not on scan_en" }
+      incr scan_faults
+    }
+  }
+}
+if {$stage eq "place"} {
+  array set on_chain {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set end ""
+    # The next link is a scan input or the tile's pin on the net, or behind buffers on it, as behind the
+    # scan_in port or where repair buffered a long net.
+    while {$end eq ""} {
+      set links {}
+      set nets [list $net]
+      while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master] && $pin eq "SI"} {
+            lappend links $inst
+          } elseif {$master eq "sic_tile" && $pin eq "scan_in\[$chain\]"} {
+            lappend links $inst
+          } elseif {[string match BUF* $master] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      if {[llength $links] > 1} {
+        set end "a fork after $length top flops"
+      } elseif {[llength $links] == 1} {
+        set inst [lindex $links 0]
+        if {[[$inst getMaster] getName] eq "sic_tile"} {
+          set end [$inst getName]
+        } elseif {[info exists on_chain([$inst getName])]} {
+          set end "a loop at [$inst getName]"
+        } else {
+          set on_chain([$inst getName]) $chain
+          incr length
+          set net [[$inst findITerm QN] getNet]
+        }
+      } else {
+        set end "nothing"
+      }
+      if {$end eq "" && $net eq "NULL"} { set end "nothing" }
+    }
+    if {![string match *u_tile $end]} {
+      fail scan "chain $chain ends at $end after $length top flops"
+      incr scan_faults
+    } else {
+      record "   chain $chain: $length top flops, then $end"
+    }
+  }
+  set missing [expr {[llength $scan_flops] - [array size on_chain]}]
+  if {$missing} {
+    fail scan "$missing of [llength $scan_flops] scan flops are on no chain"
+    incr scan_faults
+  }
+}
+if {!$scan_faults} {
+  record "pass scan: [llength $scan_flops] scan flops with SE on scan_en[expr {$stage eq "place" ? ", each on one of the eight chains" : ""}]"
 }
 
 # Cells and utilization of the top region

@@ -1,7 +1,7 @@
 # Clock tree plan
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+load_design 3_place.odb 3_place.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -56,6 +56,7 @@ export TOP_SOUTH_ROW_Y = $(word 7,$(TOP_OUTLINE))
 export TOP_NORTH_ROW_Y = $(word 8,$(TOP_OUTLINE))
 
 # Floorplan
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -70,8 +71,13 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability-driven placement is off. Its estimate of routing overflow (about 160) never reached its
+# target, its inflation made global placement diverge, and a global route of that placement had no
+# overflow on any layer (top runs, T8).
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/supply_check.tcl
 
 # Timing repair
 export CORNERS = slow fast

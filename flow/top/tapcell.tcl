@@ -48,6 +48,71 @@ foreach box $keepouts {
   puts "keep-out ($x0, $y0) ($x1, $y1)"
 }
 
+# Trim the rows under the keep-outs
+# cut_rows cuts rows only at macros. Rows that ran on into the east margin and the north margin kept their
+# end caps and taps inside the keep-outs, and detailed placement's check rejected them (DPL-0004).
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach keepout $keepouts {
+    lassign [lmap value $keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    if {$y0 >= [$box yMax] || $y1 <= [$box yMin]} continue
+    set left {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$x1 <= $a || $x0 >= $b} {
+        lappend left $piece
+        continue
+      }
+      if {$x0 > $a} { lappend left [list $a $x0] }
+      if {$x1 < $b} { lappend left [list $x1 $b] }
+    }
+    set pieces $left
+  }
+  if {[llength $pieces] == 1 && $pieces eq [list [list [$box xMin] [$box xMax]]]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set origin [$box xMin]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  incr trimmed
+  set index 0
+  foreach piece $pieces {
+    lassign $piece a b
+    set a [expr {$origin + int(ceil(($a - $origin) / double($site_width))) * $site_width}]
+    set count [expr {($b - $a) / $site_width}]
+    if {$count * $site_width < 10 * $dbu} continue
+    odb::dbRow_create $block ${name}_$index $site $a [$box yMin] $orientation HORIZONTAL $count $site_width
+    incr index
+  }
+}
+puts "rows trimmed at the keep-outs: $trimmed"
+
+# Keep the top's logic out of the south margin and the centre channel
+# Both are for the clock spines, yet global placement spread the residual unit along the south margin
+# under tiles 15 and 14. The blockages are soft, so that clock buffers and the tile_id ties can still be
+# legalized there.
+set south_bottom 1e9
+set south_top 1e9
+set north_bottom 0
+foreach box $tiles {
+  set south_bottom [expr {min($south_bottom, [$box yMin] / double($dbu))}]
+  set south_top [expr {min($south_top, [$box yMax] / double($dbu))}]
+  set north_bottom [expr {max($north_bottom, [$box yMin] / double($dbu))}]
+}
+set spines [list \
+  [list [expr {$tile_west - $halo_x}] [expr {[$core yMin] / double($dbu)}] $tile_east $south_bottom] \
+  [list [expr {$tile_west - $halo_x}] $south_top $tile_east $north_bottom]]
+foreach box $spines {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts "soft keep-out ($x0, $y0) ($x1, $y1)"
+}
+
 # Cut rows at the macro halos
 # Row pieces left in the channels between tiles are removed rather than left as slivers. The logic strips
 # between SRAM columns keep their rows, and the end caps (tap cells on this platform) tap both ends.
