@@ -81,6 +81,11 @@ LATENCY_BOUND = 1200
 SYNC_TIMEOUT = 20000
 DEFAULT_EXPONENT = 6
 
+# First flagged snapshot from a cleared load in the specification's saturation cases, at 10 micro-rotations:
+# k 4, G 4 at 1.4 of the limit, and k 8, G 1 with full-scale d in phase with x_0
+SATURATION_FLAG_SHORT = 12
+SATURATION_FLAG_LONG = 179
+
 
 # Frame number width of the build
 PACKAGE = sic_model.package_constants()
@@ -232,6 +237,24 @@ class Run:
                         changed |= 1 << subband
                     self.shift[subband] = stored
         self._mark(changed)
+
+    def enable_then_exponent(self, subband, value, gap=12):
+        """Set the enable over two waiting pairs, then write k of one subband before the second is admitted.
+
+        The sources must have stopped at a sync with the enable clear and both collectors full. The first
+        pair is admitted within a few cycles of the CONTROL write and the second 32 cycles later, so the
+        write lands between two back-to-back snapshots and only the second takes the new k.
+        """
+        if self.enable or len(self.paired) < 2:
+            raise RuntimeError(f'{self.name}: two pairs must wait with the enable clear')
+        self.write(CONTROL, 1)
+        self.enable = 1
+        self._process(*self.paired.popleft())
+        self.wait(gap)
+        self.exponent[subband] = min(max(value, 4), 8)
+        half = subband // 8
+        self.write((EXPONENT_LO, EXPONENT_HI)[half], field_register(self.exponent[8 * half:8 * half + 8]))
+        self._admit()
 
     def exponent_words(self):
         return field_register(self.exponent[:8]), field_register(self.exponent[8:])
@@ -496,6 +519,35 @@ def cancellation_db(log, subband, tail):
     return 10 * math.log10(max(e_power, 1e-9) / max(d_power, 1e-9))
 
 
+def flagged_tiles(model, subband, update, exponent, shift, x, d):
+    """Tiles that raise the saturation flag for a snapshot, replayed on a copy of the model's state.
+
+    A residual clamped in the top is listed as tile 16.
+    """
+    rows = np.copy(model.states[subband])
+    if model.clear_mark[subband]:
+        rows[:] = 0
+        for tile in range(BEATS):
+            rows[tile, tile, 0] = sic_model.DIAGONAL_FLOOR
+    beat_i = np.array([sic_model.rnd_in(s[0]) for s in x] + [sic_model.receive_input(s[0], shift) for s in d],
+                      dtype=np.int64)
+    beat_q = np.array([sic_model.rnd_in(s[1]) for s in x] + [sic_model.receive_input(s[1], shift) for s in d],
+                      dtype=np.int64)
+    gain = sic_model.UNIT_GAIN
+    tiles = []
+    for tile in range(BEATS):
+        diagonal = (int(beat_i[0]), int(beat_q[0]))
+        beat_i, beat_q, gain, _, flag, _, _, _ = sic_model._tile_core(
+            tile, update, exponent, model.micro_rotations, rows[tile], diagonal, beat_i[1:], beat_q[1:], gain)
+        if flag:
+            tiles.append(tile)
+    for value in np.concatenate((beat_i, beat_q)).tolist():
+        if sic_model.residual_output(gain, value, shift)[1]:
+            tiles.append(BEATS)
+            break
+    return tiles
+
+
 def random_parameters(rng):
     exponents = [int(v) for v in rng.integers(4, 9, size=16)]
     shifts = [0] * 16
@@ -675,6 +727,40 @@ def build_freeze(micro_rotations, scale):
     send(c, [0, 1, 1])
     send(b, [0, 1])
     send(a, [0, 1])
+
+    run.note('freeze: k of C from 8 to 4 between back-to-back snapshots')
+    send(c, [1, 1])
+    run.sync()
+    run.set_enable(0)
+    accepted = len(run.beats['ref'])
+    run.resume()
+    send(c, [1] * 6)
+    run.wait(100)
+    run.op(OP_CHECK_ACCEPTED, accepted + 2 * BEATS, accepted + 2 * BEATS, 20)
+    exponents[c] = 4
+    run.enable_then_exponent(c, exponents[c])
+
+    # One update per subband at G 5 leaves weights that a wrong clear would lose at the freeze that follows
+    run.note('freeze: G 5 everywhere, then writes of 7 and 6 mark nothing')
+    small = {s: Leakage(run.rng, gain_db=-36.0) for s in range(BEATS)}
+    run.sync()
+    shifts = [5] * BEATS
+    run.set_shifts(shifts)
+    run.resume()
+    for subband in range(BEATS):
+        x, d = small[subband].samples()
+        run.snapshot(subband, 1, x, d)
+    run.sync()
+    run.set_shifts([7] * BEATS)
+    run.set_shifts([6] * BEATS)
+    run.resume()
+    for subband in range(BEATS):
+        x, d = small[subband].samples()
+        run.snapshot(subband, 0, x, d)
+        cleared_residuals, _ = sic_model.Canceller(micro_rotations).process(
+            subband, 0, run.exponent[subband], 5, x, d)
+        if cleared_residuals == run.log[-1]['residuals']:
+            raise RuntimeError(f'freeze: subband {subband} would return the same residuals if it were cleared')
     run.finish()
 
     # Check the scenario: a cleared subband in freeze passes d through
@@ -853,12 +939,25 @@ def build_saturation(micro_rotations, scale):
     exponents[full] = 8
     run.startup(exponents, shifts)
 
+    # Read SATURATION once every residual so far has left; the model's flag must match the stated snapshot
+    def expect_flag(subband, raised):
+        run.sync()
+        run.wait_output()
+        run.wait(16)
+        if bool((run.saturation >> subband) & 1) != raised:
+            state = 'set' if raised else 'clear'
+            raise RuntimeError(f'saturation: the specification has subband {subband} {state} here, the model not')
+        run.read(SATURATION, run.saturation)
+        run.resume()
+
     # Real x_0 and real d, so that tile 0's receive terms lie on the I rail
-    def constant(subband, level, count, until_saturated=False):
+    def constant(subband, level, count, until_saturated=False, flag_at=None):
         limit = sic_model.saturation_level(exponents[subband], shifts[subband])
         sent = 0
         first_flag = None
         while sent < count:
+            if flag_at is not None and sent == flag_at - 1:
+                expect_flag(subband, False)
             x = np.zeros(BEATS, dtype=complex)
             x[0] = 0.5
             x[1:] = (run.rng.normal(size=BEATS - 1) + 1j * run.rng.normal(size=BEATS - 1)) * 0.002
@@ -866,6 +965,8 @@ def build_saturation(micro_rotations, scale):
             d[1:] *= 0.5
             run.snapshot(subband, 1, quantize(x), quantize(d))
             sent += 1
+            if flag_at is not None and sent == flag_at:
+                expect_flag(subband, True)
             if run.log[-1]['saturated'] and first_flag is None:
                 first_flag = sent
                 if until_saturated:
@@ -887,9 +988,7 @@ def build_saturation(micro_rotations, scale):
     if run.saturation:
         raise RuntimeError(f'saturation: model flags {run.saturation:#x} below the limit')
     run.note('saturation: k 4, G 4, receive at 1.4 of the limit')
-    first = constant(above, 1.4, 80, until_saturated=True)
-    if first != 12:
-        print(f'  saturation: note: the specification expects the flag at snapshot 12, the model raises it at {first}')
+    constant(above, 1.4, 80, until_saturated=True, flag_at=SATURATION_FLAG_SHORT)
     run.note('saturation: k 5, G 3, receive at 1.25 of the limit')
     constant(middle_above, 1.25, 120, until_saturated=True)
 
@@ -898,20 +997,66 @@ def build_saturation(micro_rotations, scale):
     sent = 0
     first = None
     while first is None or sent < first + 4:
+        if sent == SATURATION_FLAG_LONG - 1:
+            expect_flag(slow, False)
         x = [(16384, 16384)] + [(int(a), int(b)) for a, b in (run.rng.normal(size=(BEATS - 1, 2)) * 60).astype(int)]
         run.snapshot(slow, 1, x, [(32767, 32767)] * BEATS)
         sent += 1
+        if sent == SATURATION_FLAG_LONG:
+            expect_flag(slow, True)
         if first is None and run.log[-1]['saturated']:
             first = sent
         if sent > 400:
             raise RuntimeError('saturation: no flag at k 8, G 1 with full-scale d')
     print(f'  saturation: subband {slow}, k 8, G 1, full-scale d, first flag at {first}')
-    if first != 178:
-        print(f'  saturation: note: the specification expects the flag at snapshot 178, the model raises it at {first}')
-    run.finish()
     wanted = (1 << above) | (1 << middle_above) | (1 << slow)
     if run.saturation != wanted:
         raise RuntimeError(f'saturation: model flags {run.saturation:#x}, the scenario wants {wanted:#x}')
+
+    # One freeze snapshot per subband, subband t saturating in tile t alone
+    def lone_flags(make_x, d):
+        for tile in range(BEATS):
+            x = make_x(tile)
+            flagged = flagged_tiles(run.model, tile, 0, run.exponent[tile], run.shift[tile], x, d)
+            if flagged != [tile]:
+                raise RuntimeError(f'saturation: subband {tile} flags in tiles {flagged}, the scenario wants {tile}')
+            run.snapshot(tile, 0, x, d)
+            if not run.log[-1]['saturated']:
+                raise RuntimeError(f'saturation: the model does not flag subband {tile}')
+        run.sync()
+        run.wait_output()
+        run.wait(16)
+        run.read(SATURATION, 0xFFFF)
+        run.write(SATURATION, 0xFFFF)
+        run.saturation = 0
+
+    run.note('saturation: a freeze quotient at its limit in one tile alone')
+    run.sync()
+    run.write(SATURATION, 0xFFFF)
+    run.saturation = 0
+    run.clear(0xFFFF)
+    run.resume()
+
+    def lone_reference(tile):
+        x = [(0, 0)] * BEATS
+        x[tile] = (11585, 11585)
+        return x
+
+    lone_flags(lone_reference, [(1000, -2000)] * BEATS)
+
+    # A receive value at 45 degrees leaves the word range only where tile t's phase turns it onto an axis
+    run.note('saturation: u beyond the word range in one phase section alone')
+    run.set_shifts([5] * BEATS)
+    run.resume()
+
+    def turned_reference(tile):
+        x = [(3277, 0)] * BEATS
+        x[tile] = (2317, -2317)
+        return x
+
+    lone_flags(turned_reference, [(25000, 25000)] * BEATS)
+    run.resume()
+    run.finish()
 
     # The bench cannot afford the 256 snapshots that r_ii needs at k 8, so the model covers the steady state
     model = sic_model.Canceller(micro_rotations)
