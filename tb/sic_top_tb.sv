@@ -294,6 +294,8 @@ module sic_top_tb;
     bit error_seen;
     bit busy_seen;
     bit idle_seen;
+    longint last_busy;
+    longint first_idle;
 
     @(negedge clk);
     rst_n = 1'b1;
@@ -373,6 +375,26 @@ module sic_top_tb;
     if (!busy_seen || !idle_seen) begin
       bench_fail("the STATUS reads did not span the end of the main reset");
     end
+
+    // CLEAR: SLVERR exactly while STATUS bit 2 is set, judged by the reads on either side of each write
+    last_busy = -1;
+    first_idle = NEVER;
+    foreach (read_cycle[i]) begin
+      if (read_busy[i] && read_cycle[i] > last_busy) begin
+        last_busy = read_cycle[i];
+      end
+      if (!read_busy[i] && read_cycle[i] < first_idle) begin
+        first_idle = read_cycle[i];
+      end
+    end
+    foreach (write_cycle[i]) begin
+      if ((write_cycle[i] <= last_busy && write_response[i] != RESP_SLVERR)
+          || (write_cycle[i] >= first_idle && write_response[i] != RESP_OKAY)) begin
+        bench_fail($sformatf("CLEAR at cycle %0d returned %0d, STATUS bit 2 read 1 up to cycle %0d and 0 from cycle %0d",
+                             write_cycle[i], write_response[i], last_busy, first_idle));
+      end
+    end
+    $display("main reset: STATUS bit 2 read 1 up to cycle %0d and 0 from cycle %0d", last_busy, first_idle);
     monitor_hold = 1'b0;
   endtask
 
