@@ -335,9 +335,10 @@ module sic_swap_sequencer
   // Put the diagonal floor into a cleared tile's diagonal entry
   always_comb begin
     load_floor = '0;
-    if (load_zero && 32'(load_word) == 32'(load_tile) / ENTRIES_PER_WORD) begin
-      load_floor[(32'(load_tile) % ENTRIES_PER_WORD) * 2 * ENTRY_BITS +: ENTRY_BITS] =
-        ENTRY_BITS'(DIAGONAL_FLOOR);
+    for (int e = 0; e < ENTRIES_PER_WORD; e++) begin
+      if (load_zero && 32'(load_word) * ENTRIES_PER_WORD + e == 32'(load_tile)) begin
+        load_floor[e*2*ENTRY_BITS +: ENTRY_BITS] = ENTRY_BITS'(DIAGONAL_FLOOR);
+      end
     end
   end
 

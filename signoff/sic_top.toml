@@ -24,14 +24,6 @@ lef = "build/flow/sic_top/views/sic_tile.lef"
 gds = "build/flow/sic_tile/results/asap7/sic_tile/base/6_final.gds"
 lib = { slow = "build/flow/sic_top/views/sic_tile_slow.lib", fast = "build/flow/sic_top/views/sic_tile_fast.lib", typical = "build/flow/sic_top/views/sic_tile_typical.lib" }
 
-# Yosys writes the diagonal floor's indexed part-select in the sequencer as a
-# select that starts below bit 0, and Verilator reads every bit of such a
-# select as zero instead of the in-range bits (IEEE 1800, 11.5.1). With no
-# mutant on, every run then loads a zero diagonal into tiles 1 to 15 and fails.
-[[mutants.keep]]
-module = "sic_swap_sequencer"
-reason = "Verilator reads the select that Yosys writes for the diagonal floor's part-select as all zeros, so the sequencer is simulated from its source"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
