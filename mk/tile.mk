@@ -1,6 +1,6 @@
 # Tile flow
 
-TILE_WORK := $(ROOT)/build/flow/sic_tile
+TILE_WORK ?= $(ROOT)/build/flow/sic_tile
 TILE_CONFIG := $(ROOT)/flow/tile/config.mk
 TILE_RESULTS := $(TILE_WORK)/results/asap7/sic_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/sic_tile/base
@@ -51,6 +51,16 @@ $(TILE_WORK)/floorplan.sha: $(TILE_WORK)/synth.sha FORCE
 $(TILE_WORK)/place.sha: $(TILE_WORK)/floorplan.sha FORCE
 	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_stitch.tcl resize.tcl detail_place.tcl),Placement)
 
+$(TILE_WORK)/cts.sha: $(TILE_WORK)/place.sha FORCE
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,clock_tree.tcl cts.tcl stage_report.tcl) \
+		$(ROOT)/constraints/sic_tile/shift.sdc,Repair Clocks)
+
+$(TILE_WORK)/grt.sha: $(TILE_WORK)/cts.sha FORCE
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,global_route.tcl global_route_report.tcl),Routing)
+
+$(TILE_WORK)/route.sha: $(TILE_WORK)/grt.sha FORCE
+	$(call tile_stamp,$@,$<,Routing)
+
 # Synthesis
 $(TILE_WORK)/synth.done: $(TILE_WORK)/synth.sha
 	@echo "== tile: synthesis"
@@ -76,7 +86,31 @@ $(TILE_WORK)/place.done: $(TILE_WORK)/place.sha $(TILE_WORK)/floorplan.done
 	$(TILE_ORFS) do-place
 	@cp $< $@
 
+# Clock tree, then timing repair in both modes
+$(TILE_WORK)/cts.done: $(TILE_WORK)/cts.sha $(TILE_WORK)/place.done
+	@echo "== tile: clock tree"
+	@rm -f $@
+	$(TILE_ORFS) clean_cts
+	$(TILE_ORFS) do-cts
+	@cp $< $@
+
+# Global route with repair at its parasitics
+$(TILE_WORK)/grt.done: $(TILE_WORK)/grt.sha $(TILE_WORK)/cts.done
+	@echo "== tile: global route"
+	@rm -f $@
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) do-grt
+	@cp $< $@
+
+# Detailed route and fill cells
+$(TILE_WORK)/route.done: $(TILE_WORK)/route.sha $(TILE_WORK)/grt.done
+	@echo "== tile: detailed route"
+	@rm -f $@
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@cp $< $@
+
 .PHONY: tile-synth tile-floorplan tile-place tile-place-checks tile-place-timing tile-clean
+.PHONY: tile-cts tile-grt tile-route
 tile-synth: $(TILE_WORK)/synth.done
 tile-floorplan: $(TILE_WORK)/floorplan.done
 tile-place: tile-place-checks tile-place-timing
@@ -115,6 +149,23 @@ tile-place-timing: $(TILE_WORK)/place.done | tile-place-checks
 		TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc \
 		$(TILE_OPENROAD) -log $(TILE_REPORTS)/place_timing.log $(ROOT)/flow/tile/timing_report.tcl >/dev/null
 	@sed -n '/^== summary/,/^== worst/p' $(TILE_REPORTS)/place_timing.log | grep -v '^\[' | tee $(TILE_REPORTS)/place_timing.txt
+
+# Stage summaries
+# Each summary is printed by the stage's own session, with the parasitics of
+# that stage: placement estimates after the tree, global routes after global
+# route. The router's violation count closes detailed route.
+tile-cts: $(TILE_WORK)/cts.done
+	@sed -n '/^== cts summary/,/^== cts end/p' $(TILE_LOGS)/4_1_cts.log | tee $(TILE_REPORTS)/cts_summary.txt
+	@grep -q '^insertion' $(TILE_REPORTS)/cts_summary.txt
+
+tile-grt: $(TILE_WORK)/grt.done
+	@grep -E 'GRT-0096|overflow' $(TILE_LOGS)/5_1_grt.log | tail -4 | tee $(TILE_REPORTS)/grt_summary.txt
+	@sed -n '/^== grt summary/,/^== grt end/p' $(TILE_LOGS)/5_1_grt.log | tee -a $(TILE_REPORTS)/grt_summary.txt
+	@grep -q '^insertion' $(TILE_REPORTS)/grt_summary.txt
+
+tile-route: $(TILE_WORK)/route.done
+	@grep -E 'DRT-0199|Number of violations' $(TILE_LOGS)/5_2_route.log | tail -2 | tee $(TILE_REPORTS)/route_summary.txt
+	@grep -q 'violations' $(TILE_REPORTS)/route_summary.txt
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -55,11 +55,21 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Clock tree
-# Not run yet. Timing repair moves from the tree step into the hook, which
-# reads the constraints again once the tree exists.
-export TILE_SDC_FILE = $(PROJECT_ROOT)/constraints/sic_tile/func.sdc
+# Clocks
+# clock_tree.tcl builds the tree before the tree builder runs. The builder is
+# then given the pin's net, which by then drives only the root buffer, so it
+# skips it and adds nothing. Timing repair moves from the tree step into
+# cts.tcl, which reads the constraints again once the tree exists.
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
+export CTS_ARGS = -clk_nets clk
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
+export TILE_FLOW_DIR = $(TILE_FLOW)
+export TILE_SDC_FILE = $(PROJECT_ROOT)/constraints/sic_tile/func.sdc
+export TILE_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/sic_tile/shift.sdc
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_report.tcl
 
 # Reports
 # Skip the flow's metrics at each stage. Timing comes from tile-place-timing.

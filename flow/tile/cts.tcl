@@ -10,7 +10,25 @@ estimate_parasitics -placement
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
+
+# Repair hold in shift mode
+# The functional constraints hold scan_en_in at 0, which leaves the chains'
+# flop-to-flop paths untimed, so their hold is repaired under the shift
+# constraints with the case analysis removed.
+unset_case_analysis [get_ports scan_en_in]
+read_sdc $::env(TILE_SHIFT_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
 check_placement -verbose
+
+# Return to the functional constraints
+read_sdc $::env(TILE_SDC_FILE)
+estimate_parasitics -placement
 
 # Connect the supply pins of the tree and repair buffers
 global_connect
+
+# Report the stage
+source $::env(TILE_FLOW_DIR)/stage_report.tcl
+tile_stage_summary cts

@@ -1,0 +1,135 @@
+# Tile clock tree
+
+# The tree is built here rather than by the tree builder, whose trees put up
+# to eight cells between the clock pin and a flop, about 280 ps at SS. Every
+# flop sits behind the same four levels: a root buffer at the centre, branch
+# buffers, the clock gates and leaf buffers. The flops that no gate serves
+# get a buffer in the place of a gate. Leaves that arrive early are then
+# delayed to the latest.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_pin [$block findBTerm clk]
+set clock_net [$clock_pin getNet]
+
+# Estimate clock wires on M4 and M5, where the router puts them, instead of
+# the platform's 51 ohm/um
+set_wire_rc -clock -layers {M4 M5}
+
+# Cells and group sizes
+set gate_cell ICGx4_ASAP7_75t_SL
+set leaf_cell BUFx8_ASAP7_75t_SL
+set stand_in_cell BUFx8_ASAP7_75t_SL
+set branch_cell BUFx12_ASAP7_75t_SL
+set root_cell BUFx24_ASAP7_75t_SL
+set leaf_size 34
+set gate_load 4
+set branch_size 10
+set delay_cell BUFx2_ASAP7_75t_SL
+set delay_step 20.0
+
+# Return {pin x y} for each sink on a net, in microns
+proc net_sinks {net} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [$iterm getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  return $sinks
+}
+
+# Halve a sink list along its longer side until no group exceeds the limit
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Drive each group of sinks from a new buffer at the group's centre
+proc buffer_groups {net sinks limit cell prefix} {
+  set buffers {}
+  foreach group [split_sinks $sinks $limit] {
+    set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / [llength $group]}]
+    set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]] / [llength $group]}]
+    set pins [lmap sink $group { sta::find_pin [lindex $sink 0] }]
+    set net_option [expr {[llength $pins] > 1 ? [list -net [sta::find_net [$net getName]]] : {}}]
+    set buffer [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $pins \
+      -location [list $x $y] -buffer_name $prefix -net_name $prefix]
+    lappend buffers [[ord::get_db_block] findInst [get_full_name $buffer]]
+  }
+  return $buffers
+}
+
+# Size the clock gates
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+    lappend gates $inst
+  }
+}
+puts "clock tree: [llength $gates] clock gates as $gate_cell"
+
+# Buffer the flops behind each gate
+set leaves {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  lappend leaves {*}[buffer_groups $net [net_sinks $net] $leaf_size $leaf_cell clk_leaf]
+}
+
+# Buffer the ungated flops, with stand-ins for gates above their leaves
+set ungated {}
+foreach sink [net_sinks $clock_net] {
+  set inst [[$block findITerm [lindex $sink 0]] getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} { lappend ungated $sink }
+}
+set ungated_leaves [buffer_groups $clock_net $ungated $leaf_size $leaf_cell clk_leaf]
+lappend leaves {*}$ungated_leaves
+set leaf_inputs {}
+foreach leaf $ungated_leaves {
+  lassign [[$leaf findITerm A] getAvgXY] found x y
+  lappend leaf_inputs [list [[$leaf findITerm A] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set stand_ins [buffer_groups $clock_net $leaf_inputs $gate_load $stand_in_cell clk_stand_in]
+puts "clock tree: [llength $leaves] leaf buffers, [llength $stand_ins] stand-ins for gates above the leaves of [llength $ungated] ungated flops"
+
+# Group gates and stand-ins under branch buffers
+set branches [buffer_groups $clock_net [net_sinks $clock_net] $branch_size $branch_cell clk_branch]
+puts "clock tree: [llength $branches] branch buffers"
+
+# Drive the branches from a root buffer at their centre
+set root [buffer_groups $clock_net [net_sinks $clock_net] [llength $branches] $root_cell clk_root]
+lassign [[$root findITerm A] getAvgXY] found x y
+puts [format "clock tree: root buffer at (%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+# Delay the early leaves
+# Leaves on light branches, such as a gate with one flop, arrive up to 100 ps
+# before the rest. Each gets a chain of small buffers worth its lead over the
+# latest leaf at the slow corner, rounded down to whole buffers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach leaf $leaves {
+  dict set arrivals $leaf [get_property [sta::find_pin [[$leaf findITerm Y] getName]] arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set delays 0
+dict for {leaf arrival} $arrivals {
+  set count [expr {int(($latest - $arrival) / $delay_step)}]
+  lassign [[$leaf findITerm A] getAvgXY] found x y
+  set input [$leaf findITerm A]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [$input getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay -net_name clk_delay]
+    set input [[$block findInst [get_full_name $buffer]] findITerm A]
+    incr delays
+  }
+}
+puts [format "clock tree: latest leaf at %.1f ps, %d delay buffers" $latest $delays]
