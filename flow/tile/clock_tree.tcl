@@ -2,10 +2,11 @@
 
 # The tree is built here rather than by the tree builder, whose trees put up
 # to eight cells between the clock pin and a flop, about 280 ps at SS. Every
-# flop sits behind the same four levels: a root buffer at the centre, branch
-# buffers, the clock gates and leaf buffers. The flops that no gate serves
-# get a buffer in the place of a gate. Leaves that arrive early are then
-# delayed to the latest.
+# flop sits behind the same four levels: a root buffer at the centre, a
+# buffer for each quarter, branch buffers and a clock gate that drives the
+# flop directly. Gates are copied until each drives a small group, and the
+# flops that no gate serves get a buffer in the place of a gate. Gates that
+# arrive early are then delayed to the latest.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set clock_pin [$block findBTerm clk]
@@ -17,14 +18,12 @@ set_wire_rc -clock -layers {M4 M5}
 
 # Cells and group sizes
 set gate_cell ICGx4_ASAP7_75t_SL
-set leaf_cell BUFx8_ASAP7_75t_SL
 set stand_in_cell BUFx8_ASAP7_75t_SL
 set branch_cell BUFx12_ASAP7_75t_SL
 set root_cell BUFx24_ASAP7_75t_SL
-set leaf_size 34
-set gate_load 4
-set branch_size 10
 set delay_cell BUFx2_ASAP7_75t_SL
+set flop_group 24
+set branch_size 12
 set delay_step 20.0
 
 # Return {pin x y} for each sink on a net, in microns
@@ -77,54 +76,80 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $gates] clock gates as $gate_cell"
 
-# Buffer the flops behind each gate
-set leaves {}
+# Clone each gate so that it drives one group of flops
+# A copy of a gate shares its clock, enable and test enable, so each flop
+# keeps its gating. The group's gate sits at the group's centre.
+set clones 0
 foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  lappend leaves {*}[buffer_groups $net [net_sinks $net] $leaf_size $leaf_cell clk_leaf]
+  set output [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach group [split_sinks [net_sinks $output] $flop_group] {
+    if {[incr index] == 1} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach term {CLK ENA SE} {
+        [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [$block findITerm [lindex $sink 0]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend gates $copy
+      incr clones
+    }
+    set x [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+  }
 }
+puts "clock tree: [llength $gates] clock gates after $clones copies, at most $flop_group flops each"
 
-# Buffer the ungated flops, with stand-ins for gates above their leaves
+# Drive the ungated flops from stand-ins for gates
 set ungated {}
 foreach sink [net_sinks $clock_net] {
   set inst [[$block findITerm [lindex $sink 0]] getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} { lappend ungated $sink }
 }
-set ungated_leaves [buffer_groups $clock_net $ungated $leaf_size $leaf_cell clk_leaf]
-lappend leaves {*}$ungated_leaves
-set leaf_inputs {}
-foreach leaf $ungated_leaves {
-  lassign [[$leaf findITerm A] getAvgXY] found x y
-  lappend leaf_inputs [list [[$leaf findITerm A] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-set stand_ins [buffer_groups $clock_net $leaf_inputs $gate_load $stand_in_cell clk_stand_in]
-puts "clock tree: [llength $leaves] leaf buffers, [llength $stand_ins] stand-ins for gates above the leaves of [llength $ungated] ungated flops"
+set stand_ins [buffer_groups $clock_net $ungated $flop_group $stand_in_cell clk_stand_in]
+puts "clock tree: [llength $stand_ins] stand-ins for gates over [llength $ungated] ungated flops"
 
 # Group gates and stand-ins under branch buffers
 set branches [buffer_groups $clock_net [net_sinks $clock_net] $branch_size $branch_cell clk_branch]
 puts "clock tree: [llength $branches] branch buffers"
 
-# Drive the branches from a root buffer at their centre
-set root [buffer_groups $clock_net [net_sinks $clock_net] [llength $branches] $root_cell clk_root]
+# Group the branches by quarter of the tile
+set quarters [buffer_groups $clock_net [net_sinks $clock_net] [expr {([llength $branches] + 3) / 4}] $root_cell clk_quarter]
+puts "clock tree: [llength $quarters] quarter buffers"
+
+# Drive the quarters from a root buffer at their centre
+set root [buffer_groups $clock_net [net_sinks $clock_net] [llength $quarters] $root_cell clk_root]
 lassign [[$root findITerm A] getAvgXY] found x y
 puts [format "clock tree: root buffer at (%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
-# Delay the early leaves
-# Leaves on light branches, such as a gate with one flop, arrive up to 100 ps
-# before the rest. Each gets a chain of small buffers worth its lead over the
-# latest leaf at the slow corner, rounded down to whole buffers.
+# Delay the early gates
+# Gates with few flops, and those near their branch buffer, arrive up to
+# 100 ps before the rest. Each gets a chain of small buffers at its clock
+# input worth its lead over the latest gate at the slow corner, rounded down
+# to whole buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
-foreach leaf $leaves {
-  dict set arrivals $leaf [get_property [sta::find_pin [[$leaf findITerm Y] getName]] arrival_max_rise]
+foreach gate $gates {
+  dict set arrivals [$gate findITerm CLK] [get_property [sta::find_pin [[$gate findITerm GCLK] getName]] arrival_max_rise]
+}
+foreach stand_in $stand_ins {
+  dict set arrivals [$stand_in findITerm A] [get_property [sta::find_pin [[$stand_in findITerm Y] getName]] arrival_max_rise]
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set delays 0
-dict for {leaf arrival} $arrivals {
+dict for {input arrival} $arrivals {
   set count [expr {int(($latest - $arrival) / $delay_step)}]
-  lassign [[$leaf findITerm A] getAvgXY] found x y
-  set input [$leaf findITerm A]
+  lassign [$input getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [$input getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay -net_name clk_delay]
@@ -132,4 +157,4 @@ dict for {leaf arrival} $arrivals {
     incr delays
   }
 }
-puts [format "clock tree: latest leaf at %.1f ps, %d delay buffers" $latest $delays]
+puts [format "clock tree: latest gate output at %.1f ps, %d delay buffers" $latest $delays]
