@@ -120,3 +120,22 @@ top-place: $(TOP_WORK)/place.done
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# Layout pictures
+# Each picture is drawn from a placed database: the top from 3_place.odb of this flow, the tile from
+# the tile flow's 3_place.odb. The shapes go through a text file in the build folder.
+PICTURES := $(ROOT)/doc/images
+PICTURE_SHAPES := $(TOP_WORK)/pictures
+
+.PHONY: pictures
+pictures: $(TOP_WORK)/place.done $(TILE_WORK)/place.done
+	@echo "== pictures of the placed top and tile"
+	@mkdir -p $(PICTURES) $(PICTURE_SHAPES)
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_SHAPES=$(PICTURE_SHAPES)/sic_top.txt \
+		$(TOP_OPENROAD) $(TOP_FLOW)/layout_shapes.tcl
+	$(PYTHON_EXE) $(TOP_FLOW)/layout_picture.py $(PICTURE_SHAPES)/sic_top.txt $(PICTURES)/sic_top_placed.png \
+		--width 1400 --source build/flow/sic_top/results/asap7/sic_top/base/3_place.odb
+	PICTURE_DB=$(TILE_RESULTS)/3_place.odb PICTURE_SHAPES=$(PICTURE_SHAPES)/sic_tile.txt \
+		$(TOP_OPENROAD) $(TOP_FLOW)/layout_shapes.tcl
+	$(PYTHON_EXE) $(TOP_FLOW)/layout_picture.py $(PICTURE_SHAPES)/sic_tile.txt $(PICTURES)/sic_tile_placed.png \
+		--width 500 --source build/flow/sic_tile/results/asap7/sic_tile/base/3_place.odb
