@@ -4,8 +4,11 @@ Top runs
 The top ``sic_top`` is built with OpenROAD-flow-scripts on ASAP7, with the 16
 tiles as hardened macros and the eight ``fakeram_256x128`` SRAMs from the
 platform. ``make top-place`` takes it through the tile abstract, synthesis,
-floorplan (macros, rows and taps, power grid, pin regions) and global
-placement, and runs the flow checks after the floorplan and after placement.
+floorplan (scan swap, macros, rows and taps, power grid, pin regions) and
+placement (global placement, scan stitching, electrical repair and detailed
+placement), and runs the flow checks after the floorplan and after placement.
+Up to T7 the runs stopped after global placement (``3_3_place_gp``); from T8
+they end with the legalized ``3_place.odb``.
 Outputs go to ``build/flow/sic_top/``, four threads per run. Each stage
 reruns only when the content of its inputs changes
 (``build/flow/sic_top/*.sha``). Timing at placement uses the functional
@@ -19,16 +22,16 @@ Floorplan as run
 
 The outline is derived from the tile's LEF by ``flow/top/outline.py``:
 
-==========================  =================  ==================
-quantity                    planned tile       tile of T3
-==========================  =================  ==================
-tile outline                63.288 x 95.04     78.84 x 118.26
-tile pitch (10 um channel)  73.248             88.800
-first tile column           120.0              120.0
-south and north row (y)     10.032, 115.056    10.032, 138.288
-die                         706.320 x 215.190  830.736 x 261.630
-core (0.54 um inset)        705.780 x 214.650  830.196 x 261.090
-==========================  =================  ==================
+==========================  =================  ==================  ==================
+quantity                    planned tile       tile of T3          tile of T7 to T10
+==========================  =================  ==================  ==================
+tile outline                63.288 x 95.04     78.84 x 118.26      89.208 x 133.92
+tile pitch (10 um channel)  73.248             88.800              99.168
+first tile column           120.0              120.0               120.0
+south and north row (y)     10.032, 115.056    10.032, 138.288     10.032, 153.936
+die                         706.320 x 215.190  830.736 x 261.630   913.680 x 292.950
+core (0.54 um inset)        705.780 x 214.650  830.196 x 261.090   912.600 x 291.870
+==========================  =================  ==================  ==================
 
 The width is the 110 um top region, eight tiles each behind a 10 um channel
 and a 10 um east margin; the height is a 10 um south margin, two tile rows
@@ -39,7 +42,18 @@ columns stand in back-to-back pairs (R0, MY) with three logic strips of
 tiles, the east margin and the north margin over the tiles are placement
 blockages without rows. West-edge pin regions, north to south (T3): reference
 217.1-258.6 um, receive 173.6-215.1, registers with ``axil_clk`` 75.9-171.6,
-residual 32.4-73.9, scan and resets 12.0-30.4, ``clk`` at 5.0 um.
+residual 32.4-73.9, scan and resets 12.0-30.4, ``clk`` at 5.0 um; from T7:
+reference 240.5-289.9, receive 189.0-238.5, registers 85.1-187.0, residual
+33.6-83.1, scan and resets 12.0-31.6, ``clk`` at 5.0 um.
+
+From T7 the netlist holds the eight SRAMs (16.72 x 84 um). Their rows are
+centred on the tile rows, at y = 34.992 and 178.896 um, and the columns stand
+at x = 16.688 (R0), 33.408 (MY), 68.276 (R0) and 84.996 um (MY), words 0 to 3
+in the north row and 4 to 7 in the south row. The R0 macros face the west and
+middle strips with their pin edge, the MY macros the middle and east strips.
+Rows under the north margin and the east margin are trimmed at the
+keep-outs, and the south margin and the centre channel east of the region
+carry soft keep-outs (T8).
 
 The grid has M1/M2 rails, M5 straps (0.12 um, 5.4 um pitch) and M6 straps
 (0.288 um, 5.4 um) in the region, M7 straps (0.544 um, 10.8 um) over the
@@ -50,19 +64,28 @@ cut pitch of 0.34 x 0.08 um and M8-M9 vias 0.114 um.
 Runs
 ----
 
-======  ========================  ==============  ======  =======  ======  ========  =====  ==============
-run     input                     stage           WNS ps  TNS ps   hold    overflow  DRC    cell area um2
-======  ========================  ==============  ======  =======  ======  ========  =====  ==============
-T1      RTL at 3a5092a            synthesis       n/a     n/a      n/a     n/a       n/a    n/a
-T2      RTL at 3a5092a            floorplan check n/a     n/a      n/a     n/a       n/a    n/a
-T3      RTL, tile 63.288 x 95.04  3_3_place_gp    +3.6    0        n/a     n/a       n/a    3,066
-T4      RTL, tile 78.84 x 118.26  3_3_place_gp    -83.1   -1,183.9 n/a     n/a       n/a    3,160
-T5      RTL at 7b2e915            3_3_place_gp    +75.3   0        n/a     0.0996    n/a    3,083
-T6      RTL at 11ecf71            3_3_place_gp    -102.6  -633.8   n/a     n/a       n/a    3,281
-======  ========================  ==============  ======  =======  ======  ========  =====  ==============
+======  ========================  ================  ======  =========  ======  ========  =====  ==============
+run     input                     stage             WNS ps  TNS ps     hold    overflow  DRC    cell area um2
+======  ========================  ================  ======  =========  ======  ========  =====  ==============
+T1      RTL at 3a5092a            synthesis         n/a     n/a        n/a     n/a       n/a    n/a
+T2      RTL at 3a5092a            floorplan check   n/a     n/a        n/a     n/a       n/a    n/a
+T3      RTL, tile 63.288 x 95.04  3_3_place_gp      +3.6    0          n/a     n/a       n/a    3,066
+T4      RTL, tile 78.84 x 118.26  3_3_place_gp      -83.1   -1,183.9   n/a     n/a       n/a    3,160
+T5      RTL at 7b2e915            3_3_place_gp      +75.3   0          n/a     0.0996    n/a    3,083
+T6      RTL at 11ecf71            3_3_place_gp      -102.6  -633.8     n/a     n/a       n/a    3,281
+T7      RTL at 1d50ba0            3_3_place_gp      -55.7   -100.1     n/a     0.0994    n/a    4,659
+T8      RTL at 1d50ba0            3_5_place_dp      -106.3  -1,215.6   n/a     0.181 r   n/a    4,732
+T9      RTL at 027d305            3_5_place_dp      +23.6   0          n/a     0.186 r   n/a    4,845
+T10     T9, no kept GPL buffers   3_5_place_dp      -699.8  -46,824    n/a     0.210 r   n/a    5,124
+T11     T9, fence, no keep-outs   3_5_place_dp      -526.1  -5,474.9   n/a     0.0989    n/a    4,894
+T12     T9 flow as committed      3_5_place_dp      +55.5   0          n/a     0.194 r   n/a    4,825
+======  ========================  ================  ======  =========  ======  ========  =====  ==============
 
 Hold is not judged before the clock tree. Overflow is the global placer's
-final density overflow. DRC needs routing and is not run. The RTL of T1 to
+final density overflow; r marks a placement that diverged and was reverted
+to its best snapshot (GPL-0998). DRC needs routing and is not run. From T7
+the cell area includes the scan flops and, from T8, the buffers of
+electrical repair. The RTL of T1 to
 T4 was being filled in by its owners between runs, so their cell counts
 differ (17,260 cells in T2, 22,383 in T3).
 
@@ -134,6 +157,169 @@ through two placement buffers (110 ps and 147 ps of slew) before any timing
 repair. The stage swings by about 180 ps between runs, so it needs copies of
 the ``g_value`` register or a shorter stage, not luck in placement.
 
+SRAMs, scan flops and the residual products (T7)
+------------------------------------------------
+
+T7 is the first run with the eight SRAMs in the netlist, the top's flops
+swapped to scan flops in the floorplan (``flow/top/scan_swap.tcl``, 6,403
+flops) and stitched after global placement (``flow/top/scan_stitch.tcl``,
+eight chains of about 800 flops in front of tile 0), and the two copies of
+g_16 in the residual unit (1d50ba0). The tile abstract came from the tile
+flow's placed database after a56dd87. Its first attempt stopped at the
+floorplan check::
+
+  FAIL endpoints: 6403 unconstrained endpoints, listed in .../top_check_setup_floorplan.txt
+
+Those are the SI pins of the new scan flops, which stay open until the
+chains are stitched. The floorplan check now sets open SI pins aside and
+counts them, and after placement it traces every chain from ``scan_in[c]``
+to tile 0 and requires each scan flop on one chain. T7 then placed::
+
+  cells: 30627 of the top's own (4659.1 um2, 5.2% SLVT), 6660 taps and end caps, 1146 east of the region
+  timing: setup WNS -55.7 ps, TNS -100.1 ps at placement (target WNS above -50 ps: missed)
+
+The residual unit no longer held the worst path. That ran from
+``u_reference.newest_slot`` to ``u_reference.slot_full[1]`` through 15 cells,
+one of them an AOI21x1 driving 18.5 fF at 293 ps of slew, because the flow
+stopped after global placement and no electrical repair had run. The
+placer's routability estimate never reached its target (``GPL-0041 Total
+routing overflow: 307.8``, ``GPL-0089 ... could not reach target``), so a
+global route was run on a copy of the placement::
+
+  M6  ... Total Overflow 850
+  M7  ... Total Overflow 16673
+  Total ... 10 / 16 / 18803
+
+Every reported gcell lay over tile 15 with no capacity. About 1,030 cells
+(the residual unit's among them) had been spread along the south margin
+under tiles 15 and 14, and their nets crossed the tile, where only M7 is
+free. The scan check also failed in T7, on its own fault: its trace followed
+a functional buffer on a flop's output. It was corrected.
+
+Detailed placement and the clock margins (T8)
+---------------------------------------------
+
+For T8 the flow runs on through ``repair_design`` and detailed placement,
+and the south margin and the centre channel east of the region carry soft
+keep-outs, which the plan reserves for the clock spines. The ``tile_id``
+ties are put back below their tile pins after global placement. The first
+attempts stopped in detailed placement::
+
+  [WARNING DPL-0004] Placed in rows check failed (233).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The 233 cells were taps and end caps in rows under the hard keep-outs of the
+north and east margins: ``cut_rows`` cuts rows at macros only.
+``flow/top/tapcell.tcl`` now trims every row at the keep-outs before the
+taps go in. T8 then ran to the end and missed::
+
+  FAIL supplies: 4 supply pins are not on a supply net, first wire12449/VDD wire12449/VSS wire12448/VDD wire12448/VSS
+  timing: setup WNS -106.3 ps, TNS -1215.6 ps at placement (target WNS above -50 ps: missed)
+
+The two cells were buffers of ``repair_design``; the supply check now runs
+again after detailed placement. Only 65 cells were east of the region,
+nearly all of them ties. The failing endpoints were in the residual unit:
+the sum stage (``u_residual.high_i[14]`` to ``u_residual.sum_i[36]``, 22
+cells, 1,040 ps, a 40-bit add of four operands) and the multiply stage
+(``u_residual.g_for_q[9]`` to ``u_residual.partial_q[1][23]``, two BUFx2 and
+100 ps for the fanout of g, then 20 cells of a 20 x 6 product). The
+enable ``scan_en`` reached 6,553 pins without a buffer (GRT-0281), because
+``repair_design`` saw it as a constant under the functional case analysis;
+``flow/top/resize.tcl`` frees it before repair, as the tile flow does.
+
+The routability estimate again missed its target (about 160) and global
+placement diverged and went back to its best snapshot::
+
+  [WARNING GPL-0323] Divergence detected between consecutive iterations
+  [WARNING GPL-0999] Revert to iter: 1047 overflow: 0.181 HPWL: 372909694
+
+A global route of T8 on a copy had no overflow on any layer, and with its
+parasitics the setup WNS was -118.3 ps, so routability-driven placement was turned off
+for T9: its estimate is not what the router sees.
+
+Residual stages (T9)
+--------------------
+
+The residual unit now multiplies each half of a_p (10 bits) by each 6-bit
+slice of g, joins the halves in a stage of their own, adds the rounding
+offset with the low pair and leaves the sum stage a 40-bit add of two
+operands (027d305). That is one more cycle from tile 15 to the residual
+port. The top bench passed its eleven runs, and a copy with the offset of
+negative products left at 2^(12+G) failed two of them (freeze, weak), so
+the bench sees the rounding. T9::
+
+  cells: 31242 of the top's own (4845.3 um2, 4.8% SLVT), 6482 taps and end caps, 64 east of the region
+  region: 4842.5 um2 of cells on 21071.2 um2 of rows, utilization 23.0%
+  timing: setup WNS 23.6 ps, TNS 0.0 ps at placement (target WNS above -50 ps: met)
+
+Worst path per group at the slow corner: ``clk`` 23.6 ps
+(``u_buffer.m_res_tdata[5]``), ``axil_clk`` 156.8 ps (a register counter),
+reset bound 947.8 ps. A global route on a copy had no overflow, and with
+its parasitics the setup WNS was -5.2 ps and the TNS -22.5 ps. The run
+ended on a fault of the scan check: ``repair_design`` had buffered the net
+from the last top flop into tile 0, and the trace stopped there (``FAIL
+scan: chain 0 ends at nothing after 835 top flops``). The trace now follows
+buffer trees, and the checks, run again on the same database, passed.
+
+Global placement divergence (T8 to T12)
+---------------------------------------
+
+T9 diverged like T8, right after the last timing-driven step at an overflow
+of 0.19, and went back to a snapshot at 0.186; detailed placement then moved
+cells by 0.4 um on average and 20.2 um at most. Two changes were tried:
+
+- T10 kept none of the timing-driven buffering of global placement
+  (``-keep_resize_below_overflow 0``), since each divergence had followed a
+  kept repair that changed the cell area by 7 to 8%. Placement still
+  diverged (0.210), and ``repair_design`` then buffered the loads of
+  ``u_feeder.beat[1]`` as a chain of 35 buffers, so the setup WNS fell to
+  -699.8 ps. The change was taken back.
+- Global placement alone was run on T10's ``3_2_place_iop.odb`` four ways.
+  With the soft keep-outs (and the ties fixed in place) it diverged at
+  0.194. With the margin rows trimmed instead of kept out it diverged
+  exactly as T9. Without either it converged (0.0985) but spread 1,573 cells
+  into the margins. With a fence over the region for the top's cells and no
+  keep-outs it converged (0.0999) with 67 cells east, the ties among them.
+- T11 used that fence, removed after global placement. Placement converged
+  (0.0989) and missed by 526.1 ps. The placer counted only 8,172 um2 free in
+  the fence (33,407 um2, 25,235 of them fixed), which is 60.5% full at a
+  target density of 0.6, so cells were spread over the SRAM columns and
+  detailed placement moved them by 4.8 um on average. The worst path runs
+  from ``u_reference.newest_slot`` to ``u_sequencer.admit_subband[3]`` back
+  and forth between x = 13 and 52 um, across an SRAM pair. The buffers that
+  timing-driven placement adds join no group, and about 160 of them landed
+  east of the fence. The fence was taken back out.
+
+T12 is the flow of T9 as committed, run again from the floorplan:
+
+::
+
+  cells: 31021 of the top's own (4825.3 um2, 7.2% SLVT), 6482 taps and end caps, 66 east of the region
+  region: 4822.4 um2 of cells on 21071.2 um2 of rows, utilization 22.9%
+  timing: setup WNS 55.5 ps, TNS 0.0 ps at placement (target WNS above -50 ps: met)
+
+Every check passed. Worst path per group: ``clk`` 55.5 ps
+(``u_buffer.read_pointer[5]``), ``axil_clk`` 118.1 ps, reset bound 949.7 ps.
+Global placement diverged again and went back to 0.194; detailed placement
+moved cells by 0.4 um on average and 19.6 um at most. A global route on a
+copy had no overflow on any layer, and with its parasitics the setup WNS was
+25.8 ps (``u_receive.slot_full[1]``) and the TNS 0. The same flow and inputs
+gave 23.6 ps in T9 and 55.5 ps in T12: global placement does not repeat
+itself exactly across runs on four threads. The run took 8 min 43 s from the
+floorplan.
+
+.. figure:: ../doc/images/sic_top_placed.png
+   :width: 100%
+
+   The top after T12 (``make pictures``, from
+   ``build/flow/sic_top/results/asap7/sic_top/base/3_place.odb``): tiles
+   blue, SRAMs orange, flops purple, other cells green, clock gates ochre,
+   keep-outs and margins grey, pins red.
+
+The divergence is open. The soft keep-outs trigger it, and both ways of
+keeping the top's logic in the region without them cost timing or spread
+cells into the margins.
+
 Checks seen failing
 -------------------
 
@@ -153,6 +339,19 @@ unconnected supply            tiles' M6-M7 connection removed from the grid  ``[
 
 A ``TOP_REGION_WIDTH`` of 60 um was tried first as an illegal macro and
 passed: the netlist has no SRAMs yet, so nothing overlapped.
+
+The checks added with T7 to T9 (scan, SRAMs, legality) were run together on
+one bad copy of T9's placed database, read by ``flow/top/checks.tcl`` from a
+scratch folder; the run exited 2:
+
+============================  =============================================  =================================================================
+bad input                     how                                            result
+============================  =============================================  =================================================================
+scan flop off its enable      SE of ``u_residual.sum_i[13]`` disconnected    ``FAIL scan: u_residual.sum_i\[13\]$_DFFE_PP_/SE is not on scan_en``
+broken chain                  SI of ``u_residual.sum_i[14]`` disconnected    ``FAIL scan: chain 1 ends at nothing after 610 top flops`` and ``225 of 6680 scan flops are on no chain``, with 2 unconstrained endpoints
+SRAM pin edge                 word 1 turned from MY to R0                    ``FAIL srams: u_sequencer.g_memory\[2\].u_sram.u_macro has its pins on the west edge, which faces no strip of rows``
+illegal placement             one register moved 7 nm off its site           ``FAIL macros: the placement is not legal: DPL-0033``
+============================  =============================================  =================================================================
 
 Early sign-off
 --------------
@@ -176,18 +375,22 @@ were not judged there.
 Open and unchecked
 ------------------
 
-- The top RTL instantiates none of the eight SRAMs yet; the floorplan warns
-  (FLW-0705) and leaves their places free, so the strips' row area and the
-  SRAM grid connections (M4-M5) are untested with SRAMs in place.
-- Placement found routing congestion in its estimate (GPL-0041, total
-  overflow 33.0, 53% of the tiles); global routing will tell whether the
-  channels and the far-end turn hold the hops.
+- Global placement diverges and returns to a snapshot at an overflow of
+  about 0.19 (T8 to T10, T12); see Global placement divergence.
+- The routability estimate of global placement is off (T9 on); global
+  route was run only on copies of T7, T8 and T9, not in the flow.
 - Every run reads the RTL and the tile database as they stood, while their
   owners were still changing them; T5 and T6 differ only in RTL commits landed between them.
+  T7 and T8 to T12 rest on two different tile databases, both from the tile
+  flow after a56dd87.
 - The tile abstract comes from the tile's placed database with ideal
   clocks, so it carries no insertion delay, and its clock pin shows the
   whole unbuffered clock load (456 fF).
-- The top's flops are not yet swapped to scan flops or stitched.
+- The top's flops are scan flops on eight chains in front of tile 0, but no
+  flush through the top's part of the chains has been simulated, and the
+  shift-mode constraints were not timed on the placed top.
+- Placement timing has no ``repair_timing``; setup is judged after
+  ``repair_design`` only.
 - Hold, clock tree, routing, DRC and IR drop are not run. The designed clock
   tree exists as a plan only (``make top-clock-plan``).
 - The via cut pitches follow the platform notes and have not been checked

@@ -72,8 +72,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 # Routability-driven placement is off. Its estimate of routing overflow (about 160) never reached its
-# target, its inflation made global placement diverge, and a global route of that placement had no
-# overflow on any layer (top runs, T8).
+# target, and a global route of that placement had no overflow on any layer (top runs, T8).
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize.tcl
