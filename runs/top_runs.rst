@@ -23,7 +23,7 @@ Floorplan as run
 The outline is derived from the tile's LEF by ``flow/top/outline.py``:
 
 ==========================  =================  ==================  ==================
-quantity                    planned tile       tile of T3          tile of T7 to T10
+quantity                    planned tile       tile of T3          tile of T7 to T12
 ==========================  =================  ==================  ==================
 tile outline                63.288 x 95.04     78.84 x 118.26      89.208 x 133.92
 tile pitch (10 um channel)  73.248             88.800              99.168
