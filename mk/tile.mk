@@ -159,7 +159,8 @@ tile-cts: $(TILE_WORK)/cts.done
 	@grep -q '^insertion' $(TILE_REPORTS)/cts_summary.txt
 
 tile-grt: $(TILE_WORK)/grt.done
-	@grep -E 'GRT-0096|overflow' $(TILE_LOGS)/5_1_grt.log | tail -4 | tee $(TILE_REPORTS)/grt_summary.txt
+	@awk '/GRT-0096/ { table = ""; open = 1 } open { table = table $$0 "\n" } open && /^Total/ { open = 0; last = table } \
+		END { printf "%s", last }' $(TILE_LOGS)/5_1_grt.log | tee $(TILE_REPORTS)/grt_summary.txt
 	@sed -n '/^== grt summary/,/^== grt end/p' $(TILE_LOGS)/5_1_grt.log | tee -a $(TILE_REPORTS)/grt_summary.txt
 	@grep -q '^insertion' $(TILE_REPORTS)/grt_summary.txt
 

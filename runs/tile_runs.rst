@@ -9,7 +9,15 @@ placement. Each stage reruns only when the content of its inputs changes
 (``build/flow/sic_tile/*.sha``). Timing at placement uses the functional
 constraints at the slow corner with placement parasitics, ideal clocks, 5%
 OCV and 30 ps of setup uncertainty. Hold is repaired only after clock tree
-synthesis, so the hold column shows the unrepaired figure at the fast corner.
+synthesis, so the hold column shows the unrepaired figure at the fast corner
+up to T9.
+
+``make tile-cts``, ``tile-grt`` and ``tile-route`` continue from the placed
+tile. Their runs are made in a build folder of their own (``TILE_WORK``),
+because the top flow reads the tile's placed database from the default one.
+From T10 on, the figures are taken with propagated clocks at the end of the
+stage named in the table: WNS and TNS at SS, hold at FF, both with the
+functional constraints, and the overflow is that of the global router.
 
 Runs
 ----
@@ -26,6 +34,8 @@ T6      RTL at 7b2e915      3_place      -137.7    -114,665.6   -10.7      0.099
 T7      RTL at 3ddee48      3_place      -23.4     -300.4       -10.6      0.099        n/a    6,878 (58.8%)
 T8      RTL at a56dd87      3_place      +34.4     0            -10.7      0.099        n/a    7,068 (60%)
 T9      RTL at 22d7444      3_place      +30.5     0            -10.8      0.099        n/a    7,039 (60.1%)
+T10     RTL at 22d7444      4_cts        +24.2     0            +15.0      n/a          n/a    7,367 (63%)
+T11     RTL at 22d7444      5_1_grt      +5.6      0            +15.0      0            n/a    7,337 (63%)
 ======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
@@ -33,10 +43,100 @@ eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
 
+T10 and T11: a scripted clock tree
+----------------------------------
+
+T11 is the current state. The tree is built by ``flow/tile/clock_tree.tcl``
+before the tree builder runs, and the builder then finds only the root
+buffer on the pin's net and adds nothing::
+
+   [WARNING CTS-0105] Net "clk" already has clock buffer clk_root4463. Skipping...
+   [WARNING CTS-0083] No clock nets have been found.
+
+The tree builder's own trees were tried first on the T9 placement, in a
+scratch session, with placement parasitics. With the flow's defaults every
+buffer was a BUFx24 (912 of them) and the latest arrival at SS was 400.8 ps
+with 133.6 ps of spread. The clock path to the latest flop showed the cause:
+the pin's net crossed half the tile to the root (56.3 ps on ``clk (in)``),
+three buffer levels led to each of the 120 clock gates (ICGx1), and two more
+levels followed each gate. Five delay buffers then held the ungated flops
+back to match. SLVT buffers, larger gates and clock wires estimated on M4
+and M5 (19 to 20 ohm/um, against the platform's 51) gave 284.4 ps and 67.9
+ps, and larger clusters made it worse (303.6 ps). Eight cells between the
+pin and a flop cannot meet 190 ps at SS, so the tree is now built by script
+with the depth fixed.
+
+T10 put every flop behind root, branch, gate and leaf buffer, with the
+ungated flops behind a buffer that stands in for a gate. Gates on light
+loads arrived up to 100 ps early, and a chain of BUFx2 in front of each
+early leaf brought it within 20 ps of the latest. T11 removed the leaf level:
+each gate is copied until it drives at most 24 flops, so the flop hangs on
+the gate, and a quarter level was added because the root drove 38 branches
+(133.7 fF, 94 ps of slew). T11's path to a typical flop at SS, early derate::
+
+   clk (in)                                     44.2 ps
+   clk_root4263/Y        BUFx24  fanout 4       37.1 ps
+   clk_quarter4261/Y     BUFx24  fanout 9       41.8 ps
+   clk_branch4242/Y      BUFx12  fanout 12      35.9 ps
+   u_givens.g_stage[5].u_gate.u_cell_copy6/GCLK ICGx4 fanout 14   26.6 ps
+
+==================================  ============  ============  ============
+figure                              T10 (cts)     T11 (cts)     T11 (grt)
+==================================  ============  ============  ============
+clock gates                         120           374           374
+clock buffers (tree, delay)         259, 260      59, 88        59, 88
+insertion, SS, late derate          265.1 ps      245.4 ps      254.6 ps
+arrival spread, SS, no derate       41.0 ps       38.3 ps       41.0 ps
+arrival spread, FF, no derate       33.3 ps       25.2 ps       28.7 ps
+hold buffers                        3,536         2,627         2,673
+setup WNS, SS                       +24.2 ps      +22.6 ps      +5.6 ps
+hold WNS, FF                        +15.0 ps      +15.0 ps      +15.0 ps
+hold WNS, SS                        +31.0 ps      +34.6 ps      +35.4 ps
+cell area                           7,367 um2     7,334 um2     7,337 um2
+==================================  ============  ============  ============
+
+Skew meets the 50 ps budget at both corners. Insertion misses the 190 ps
+budget by 55.4 ps at the tree and 64.6 ps with global-route parasitics. The
+pin's own stage takes 44 ps, since the constraints drive ``clk`` from a
+BUFx2 and the root sits about 71 um from the pin, and each further level
+takes 27 to 42 ps at SS. Copying the gates and the quarter level took 19.7
+ps off together, and a further split of the
+gate groups by a span of 20 um (492 gates) took only 2 ps more in a scratch
+session, so it was not kept. Meeting 190 ps needs one level fewer than T11
+has, or a faster first stage than the BUFx2 that the constraints assume at
+the pin. The budget stays open, and the top's clock plan has to allow for
+T11's figures until it is met.
+
+Timing repair after the tree runs twice: in functional mode (setup and
+hold), and in shift mode for hold alone, because the functional constraints
+hold ``scan_en_in`` at 0 and leave the chains' flop-to-flop paths untimed.
+Functional repair found 1,977 hold endpoints in T11 (2,429 in T10), against
+the 15 ps hold margin, and shift repair 47 more (8 buffers). The scan chains'
+hold at SS and FF is repaired but not reported, since the summary reads the
+functional constraints only.
+
+Global route ended without overflow on any layer::
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              289309        114959           39.74%             0 /  0 /  0
+   M3              411518        171488           41.67%             0 /  0 /  0
+   M4              314705         31523           10.02%             0 /  0 /  0
+   M5              303868         12348            4.06%             0 /  0 /  0
+   M6              192200          2530            1.32%             0 /  0 /  0
+   Total          1511600        332848           22.02%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 280752 um
+
+Repair at global-route parasitics found three setup endpoints (five
+buffers) and 46 hold endpoints (46 buffers). The stage took 6 min 15 s, of
+which pin access took 3 min 54 s. The ring band's M6 tracks are barely used
+(1.3%), and M2 and M3 carry most of the wire. Flat timing across the hops
+and the shift-mode summary have not been run.
+
 T9: a second register for the Givens direction bits
 ----------------------------------------------------
 
-T9 is the current state. With ``tile_id`` registered inside the tile (T7),
+T9 was the last placement-only run. With ``tile_id`` registered inside the tile (T7),
 the only failing paths left the vectoring rotator's Givens direction
 registers, each of which steers both pairs of the rotation unit's Givens
 section. T7's worst path::
