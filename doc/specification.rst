@@ -583,6 +583,67 @@ the macro's timing model carries the insertion delay to the chip. The port
 registers must therefore sit within 30 ps of their mean, not early on the
 tree.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's tree is built by a script of the tile flow, not by the tree
+builder, so that every flip-flop is the same four cells from the ``clk``
+pin. A root buffer at the centre of the tile drives one buffer for each
+quarter, each quarter buffer drives about ten branch buffers, and each branch
+buffer drives about ten clock gates. A gate drives its flip-flops directly.
+Gates that serve more than 24 flip-flops are copied, each copy sharing the
+clock, enable and test enable of the original, until no copy drives more than
+24. The flip-flops that no gate serves hang in groups from buffers that take
+a gate's place. Gates with light loads arrive early, so each gets a chain of
+small buffers at its clock input that brings it within one buffer delay of
+the latest gate.
+
+The clock gates are ICGx4 and the tree's buffers BUFx24, BUFx12 and BUFx8,
+all SLVT. Clock wires are estimated on M4 and M5, where the router puts
+them. Run T11 of the tile records gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - after the tree
+     - global route
+     - budget
+   * - insertion, SS, late derate
+     - 245.4 ps
+     - 254.6 ps
+     - 190 ps
+   * - skew, SS, no derate
+     - 38.3 ps
+     - 41.0 ps
+     - 50 ps
+   * - skew, FF, no derate
+     - 25.2 ps
+     - 28.7 ps
+     - 50 ps
+   * - clock gates, tree buffers, delay buffers
+     - 374, 59, 88
+     - 374, 59, 88
+     -
+
+The skew budget is met. The insertion budget is not: the first stage, from
+the pin through the BUFx2 that the constraints put in front of it to the
+root, takes about 44 ps, and each of the four levels after it 27 to 42 ps
+at SS. Without derate the latest arrival is 242.4 ps, so the array's latest
+arrival stays within the 595 ps limit only if the top's share falls from
+360 ps to about 324 ps (595 / 1.05 - 242.4). Until the tile meets its
+budget, the top's clock plan must be held to that figure.
+
+Tile routing
+~~~~~~~~~~~~
+
+Signals route on M2 to M6, with clock nets on M4 to M6, and the M6 straps
+of the power grid run across the full width. The 136-bit ring band takes
+its M6 pins at the north edge. After global route in run T11, the router
+reports no overflow on any layer, with 40% of M2, 42% of M3, 10% of M4, 4%
+of M5 and 1% of M6 in use.
+
 Timing budgets
 --------------
 
