@@ -4,11 +4,11 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: check check-function check-units check-early-tile check-early-top
 
-# Lock, design description and bench at both levels
+# Lock, design description, bench and mutants at both levels
 check-function:
-	@echo "== signoff: lock, design, bench (tile and top)"
-	signoff run signoff/sic_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-tile-function
-	signoff run signoff/sic_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-function
+	@echo "== signoff: lock, design, bench and mutants (tile and top)"
+	signoff run signoff/sic_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-tile-function
+	signoff run signoff/sic_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-function
 
 # Unit benches of the tile and the swap sequencer
 check-units:
