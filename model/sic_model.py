@@ -386,7 +386,7 @@ class Canceller:
                 self.clear_mark[subband] = True
 
     def _load(self, subband):
-        if subband == self.loaded:
+        if subband == self.loaded and not self.clear_mark[subband]:
             return
         if self.clear_mark[subband]:
             self.states[subband] = 0

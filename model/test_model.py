@@ -241,10 +241,17 @@ def test_clear_rules():
 
     canceller.clear(1)
     canceller.process(0, 0, 6, 0, x, d)
-    assert canceller.state(0) == trained, "clear took effect without a load"
-    canceller.process(1, 1, 6, 0, x, d)
+    assert is_cleared(0), "a clear of the loaded subband did not act at its next snapshot"
+    canceller.process(0, 1, 6, 0, x, d)
+    trained = canceller.state(0)
     canceller.process(0, 0, 6, 0, x, d)
-    assert is_cleared(0), "clear did not take effect at the next load"
+    assert canceller.state(0) == trained, "a clear mark acted twice"
+
+    canceller.process(1, 1, 6, 0, x, d)
+    canceller.clear(1)
+    canceller.process(1, 0, 6, 0, x, d)
+    canceller.process(0, 0, 6, 0, x, d)
+    assert is_cleared(0), "a clear of a subband that is not loaded did not act at its next load"
 
     canceller.process(0, 1, 6, 0, x, d)
     trained = canceller.state(0)
@@ -255,7 +262,7 @@ def test_clear_rules():
     canceller.main_reset()
     canceller.process(0, 0, 6, 0, x, d)
     assert is_cleared(0), "main reset did not mark the loaded subband"
-    print("  clear waits for a load, A, B, A keeps A, main reset clears every subband")
+    print("  clear acts at the next snapshot of its subband, A, B, A keeps A, main reset clears every subband")
 
 
 # Finding R1: direction bits

@@ -353,10 +353,6 @@ class Run:
         fresh = None
         if subband in self.marks:
             fresh, _ = sic_model.Canceller(self.micro_rotations).process(subband, update, exponent, shift, x, d)
-
-            # The model applies a mark only when it loads another subband, so let it load the marked one again
-            if self.model.loaded == subband:
-                self.model.loaded = None
         residuals, saturated = self.model.process(subband, update, exponent, shift, x, d)
         if fresh is not None and fresh != residuals:
             raise RuntimeError(f'{self.name}: the model does not start marked subband {subband} from zero weights')
