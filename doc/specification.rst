@@ -776,7 +776,30 @@ planned 12 micro-rotations gave:
 ``MICRO_ROTATIONS`` is therefore 10, the count nearest the plan within the
 accepted range of 10 to 14. The synthesis at 10 micro-rotations fixes the
 cell counts and areas of both levels, and the tile outline follows from it
-(section Tile outline).
+(section Tile outline). The flow's synthesis, with timing-driven mapping,
+the guard bits and the scan flip-flops, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - cells at 10 micro-rotations
+     - run
+   * - tile
+     - 54,008 (5,770 flip-flops, 7,152 um2 with scan)
+     - tile run T9
+   * - top
+     - 31,021 (6,680 scan flip-flops)
+     - top run T12
+   * - macro (16 tiles and the top)
+     - 895,149
+     -
+
+The macro is therefore more than twice the planned size at the smallest
+accepted micro-rotation count. About 8% of each tile's cells are
+buffers that the timing-driven mapping adds (4,336 in T9), and the guard
+bits widen the words inside the rotator sections by four bits.
 
 Estimates
 ~~~~~~~~~
