@@ -62,24 +62,30 @@ $(TOP_WORK)/place.sha: $(TOP_WORK)/floorplan.sha FORCE
 	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,post_global_place.tcl scan_stitch.tcl resize.tcl))
 
 # Tile views
+# Views from the tile's database, or a stand-in
+# The choice is made when the recipe runs, so a make that places the tile first still takes its database.
+define top_views_from_database
+@echo "from the tile's database $(TOP_TILE_DB)"
+cp $(TOP_TILE_DB) $(TOP_VIEWS)/sic_tile.odb
+for corner in slow fast typical; do \
+	TILE_DB=$(TOP_VIEWS)/sic_tile.odb TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc TILE_VIEWS=$(TOP_VIEWS) \
+	TILE_VIEW_CORNER=$$corner $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TOP_WORK)/tile_abstract NUM_CORES=$(TOP_THREADS) \
+	run RUN_SCRIPT=$(TOP_FLOW)/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner || exit 1; \
+done
+endef
+
+define top_views_stand_in
+@echo "stand-in: the tile flow has no floorplan yet"
+python3 $(TOP_FLOW)/tile_stand_in.py --package $(ROOT)/rtl/sic_pkg.sv --module $(ROOT)/rtl/sic_tile.sv \
+	--width $(word 1,$(TOP_TILE_OUTLINE)) --height $(word 2,$(TOP_TILE_OUTLINE)) --out $(TOP_VIEWS)
+endef
+
 $(TOP_WORK)/views.done: $(TOP_WORK)/views.sha
 	@echo "== top: tile abstract"
 	@rm -f $@
 	@mkdir -p $(TOP_VIEWS)
-ifneq ($(TOP_TILE_DB),)
-	@echo "from the tile's database $(TOP_TILE_DB)"
-	cp $(TOP_TILE_DB) $(TOP_VIEWS)/sic_tile.odb
-	for corner in slow fast typical; do \
-		TILE_DB=$(TOP_VIEWS)/sic_tile.odb TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc TILE_VIEWS=$(TOP_VIEWS) \
-		TILE_VIEW_CORNER=$$corner $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-		DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TOP_WORK)/tile_abstract NUM_CORES=$(TOP_THREADS) \
-		run RUN_SCRIPT=$(TOP_FLOW)/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner || exit 1; \
-	done
-else
-	@echo "stand-in: the tile flow has no floorplan yet"
-	python3 $(TOP_FLOW)/tile_stand_in.py --package $(ROOT)/rtl/sic_pkg.sv --module $(ROOT)/rtl/sic_tile.sv \
-		--width $(word 1,$(TOP_TILE_OUTLINE)) --height $(word 2,$(TOP_TILE_OUTLINE)) --out $(TOP_VIEWS)
-endif
+	$(if $(TOP_TILE_DB),$(top_views_from_database),$(top_views_stand_in))
 	@cp $< $@
 
 # Synthesis with the tiles and SRAMs as black boxes
