@@ -55,9 +55,11 @@ Review of the plan
      - Phases are taken in strict rotation and a change starts at least 136
        cycles after the one before, so a phase is reused only after 816
        cycles and is always free. The worst change costs 104 cycles.
-     - Murphi model of the sequencer pipeline with the spacing rule. Bench
-       run ``changes``, which prints the worst single change as
-       ``FIGURE subband_change_cycles``.
+     - Murphi model of the sequencer pipeline with the spacing rule. The
+       swap sequencer's unit bench (back-to-back changes cost exactly the
+       spacing). Bench runs ``changes`` (104 cycles) and ``workload``, which
+       prints the worst cost per change of a group of close changes as
+       ``FIGURE subband_change_cycles`` (99 cycles).
    * - R4
      - At k = 4 the scale 1 - 2^-5 - 2^-11 differed from sqrt(15/16) by
        1.59e-5, above its stated bound of 2^-16.
