@@ -600,40 +600,45 @@ the latest gate.
 
 The clock gates are ICGx4 and the tree's buffers BUFx24, BUFx12 and BUFx8,
 all SLVT. Clock wires are estimated on M4 and M5, where the router puts
-them. Run T11 of the tile records gave these figures:
+them. The balancing buffers are chosen on those estimates, which read about
+60 ps slower than the routed tree. Run T11 of the tile records gave these
+figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - figure
-     - after the tree
-     - global route
+     - after the tree (estimate)
+     - global route (estimate)
+     - routed, extracted
      - budget
    * - insertion, SS, late derate
      - 245.4 ps
      - 254.6 ps
+     - 195.6 ps
      - 190 ps
+   * - latest arrival, SS, no derate
+     - 233.7 ps
+     - 242.4 ps
+     - 186.3 ps
+     -
    * - skew, SS, no derate
      - 38.3 ps
      - 41.0 ps
+     - 42.7 ps
      - 50 ps
    * - skew, FF, no derate
      - 25.2 ps
      - 28.7 ps
+     - 27.6 ps
      - 50 ps
-   * - clock gates, tree buffers, delay buffers
-     - 374, 59, 88
-     - 374, 59, 88
-     -
 
-The skew budget is met. The insertion budget is not: the first stage, from
-the pin through the BUFx2 that the constraints put in front of it to the
-root, takes about 44 ps, and each of the four levels after it 27 to 42 ps
-at SS. Without derate the latest arrival is 242.4 ps, so the array's latest
-arrival stays within the 595 ps limit only if the top's share falls from
-360 ps to about 324 ps (595 / 1.05 - 242.4). Until the tile meets its
-budget, the top's clock plan must be held to that figure.
+The clock gates number 374, with 59 tree buffers and 88 delay buffers. The
+skew budget is met. Insertion with the late derate misses 190 ps by 5.6 ps,
+and the latest flop sits behind a balancing buffer that the extracted wires
+do not need. Without derate the latest arrival, 186.3 ps, is within the
+190 ps that the sum of 550 ps above assumes.
 
 Tile routing
 ~~~~~~~~~~~~
@@ -642,7 +647,7 @@ Signals route on M2 to M6, with clock nets on M4 to M6, and the M6 straps
 of the power grid run across the full width. The 136-bit ring band takes
 its M6 pins at the north edge. After global route in run T11, the router
 reports no overflow on any layer, with 40% of M2, 42% of M3, 10% of M4, 4%
-of M5 and 1% of M6 in use.
+of M5 and 1% of M6 in use, and the detailed router ends with no violation.
 
 Timing budgets
 --------------

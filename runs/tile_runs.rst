@@ -17,7 +17,9 @@ tile. Their runs are made in a build folder of their own (``TILE_WORK``),
 because the top flow reads the tile's placed database from the default one.
 From T10 on, the figures are taken with propagated clocks at the end of the
 stage named in the table: WNS and TNS at SS, hold at FF, both with the
-functional constraints, and the overflow is that of the global router.
+functional constraints, and the overflow is that of the global router. For
+a routed tile they are sign-off's, from its own extraction, and DRC is the
+detailed router's violation count.
 
 Runs
 ----
@@ -35,7 +37,7 @@ T7      RTL at 3ddee48      3_place      -23.4     -300.4       -10.6      0.099
 T8      RTL at a56dd87      3_place      +34.4     0            -10.7      0.099        n/a    7,068 (60%)
 T9      RTL at 22d7444      3_place      +30.5     0            -10.8      0.099        n/a    7,039 (60.1%)
 T10     RTL at 22d7444      4_cts        +24.2     0            +15.0      n/a          n/a    7,367 (63%)
-T11     RTL at 22d7444      5_1_grt      +5.6      0            +15.0      0            n/a    7,337 (63%)
+T11     RTL at 22d7444      5_route      +11.9     0            +1.2       0            0      7,337 (63%)
 ======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
@@ -95,17 +97,15 @@ hold WNS, SS                        +31.0 ps      +34.6 ps      +35.4 ps
 cell area                           7,367 um2     7,334 um2     7,337 um2
 ==================================  ============  ============  ============
 
-Skew meets the 50 ps budget at both corners. Insertion misses the 190 ps
-budget by 55.4 ps at the tree and 64.6 ps with global-route parasitics. The
-pin's own stage takes 44 ps, since the constraints drive ``clk`` from a
-BUFx2 and the root sits about 71 um from the pin, and each further level
-takes 27 to 42 ps at SS. Copying the gates and the quarter level took 19.7
-ps off together, and a further split of the
-gate groups by a span of 20 um (492 gates) took only 2 ps more in a scratch
-session, so it was not kept. Meeting 190 ps needs one level fewer than T11
-has, or a faster first stage than the BUFx2 that the constraints assume at
-the pin. The budget stays open, and the top's clock plan has to allow for
-T11's figures until it is met.
+Skew meets the 50 ps budget at both corners. On these estimates insertion
+misses the 190 ps budget by 55.4 ps at the tree and 64.6 ps with
+global-route parasitics, with 44 ps in the pin's own stage (the constraints
+drive ``clk`` from a BUFx2, and the root sits about 71 um from the pin) and
+27 to 42 ps in each further level. Copying the gates and the quarter level
+took 19.7 ps off together, and a further split of the gate groups by a span
+of 20 um (492 gates) took only 2 ps more in a scratch session, so it was
+not kept. Both estimates turned out about 60 ps pessimistic: the extracted
+figure of the routed tile, below, is 195.6 ps.
 
 Timing repair after the tree runs twice: in functional mode (setup and
 hold), and in shift mode for hold alone, because the functional constraints
@@ -130,8 +130,55 @@ Global route ended without overflow on any layer::
 Repair at global-route parasitics found three setup endpoints (five
 buffers) and 46 hold endpoints (46 buffers). The stage took 6 min 15 s, of
 which pin access took 3 min 54 s. The ring band's M6 tracks are barely used
-(1.3%), and M2 and M3 carry most of the wire. Flat timing across the hops
-and the shift-mode summary have not been run.
+(1.3%), and M2 and M3 carry most of the wire.
+
+Detailed route took 16 min on six threads and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 196718 um.
+   Total number of vias = 522357.
+
+Sign-off's timing group then ran on the routed database (``5_route.odb``,
+through a copy of ``signoff/sic_tile.toml`` under the run's build folder
+whose files point there, since the configuration names the default folder)::
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 22 pins over; worst _87611_/A2 0.3603 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 173 of 54440 loaded nets have no or partial parasitics (unrouted or open?)
+   figures: setup_slack_ns=0.011873 hold_slack_ns=0.001171
+   SIGNOFF FAIL sic_tile (not signed off): 6 passed; failed: parasitics, electrical
+
+Setup is +11.9 ps at SS and hold +1.2 ps at FF in both modes, and
+``clocks`` passes with 32.3 ps of skew and the port registers within 17.4
+ps of their mean. With sign-off's SPEF read back into a session of the flow,
+the latest arrival at SS with the late derate is 195.6 ps, not the 254.6 ps
+of the global-route estimate, and the spread without derate is 42.7 ps at
+SS and 27.6 ps at FF. The latest flop sits behind one of the balancing
+buffers (``clk_delay4270``, 23.3 ps), which the placement estimate added
+and the extracted wires did not need. The insertion budget is therefore
+missed by 5.6 ps, not by 65.
+
+The 173 partly annotated nets have a name in common, not a routing fault:
+86 are delay, 37 branch, 15 stand-in and 3 quarter nets of the tree, each
+named like another buffer of the tree (insert_buffer numbers nets and
+buffers from one counter), and the remaining 29 touch the 16 scan port
+buffers, whose names (``scan_in[0]_buffer``) carry brackets that the SPEF
+writes unescaped. The SPEF itself holds these nets whole: net
+``clk_branch4221`` has all 13 of its pins in one connected resistor
+network. The root's net and the first quarter's, whose names match no
+buffer, are annotated. T12 gives the tree's nets a suffix and renames the
+scan port buffers after placement.
+
+The slew misses are the 61 loads of ``place3174`` (BUFx10), a placement
+buffer on the net ``_41401_``, at 0.360 ns against 0.32 ns after the flow's
+repair at global route had passed it. T12 gives that repair a 20% slew
+margin. Flat timing across the hops has not been run.
 
 T9: a second register for the Givens direction bits
 ----------------------------------------------------
