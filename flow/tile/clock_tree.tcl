@@ -52,6 +52,9 @@ proc split_sinks {sinks limit} {
 }
 
 # Drive each group of sinks from a new buffer at the group's centre
+# Nets take a suffix, because insert_buffer numbers nets and buffers from one
+# counter, and a net that shares a buffer's name reads no parasitics from the
+# sign-off SPEF.
 proc buffer_groups {net sinks limit cell prefix} {
   set buffers {}
   foreach group [split_sinks $sinks $limit] {
@@ -60,7 +63,7 @@ proc buffer_groups {net sinks limit cell prefix} {
     set pins [lmap sink $group { sta::find_pin [lindex $sink 0] }]
     set net_option [expr {[llength $pins] > 1 ? [list -net [sta::find_net [$net getName]]] : {}}]
     set buffer [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $pins \
-      -location [list $x $y] -buffer_name $prefix -net_name $prefix]
+      -location [list $x $y] -buffer_name $prefix -net_name ${prefix}_net]
     lappend buffers [[ord::get_db_block] findInst [get_full_name $buffer]]
   }
   return $buffers
@@ -152,7 +155,7 @@ dict for {input arrival} $arrivals {
   lassign [$input getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [$input getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay -net_name clk_delay]
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clk_delay -net_name clk_delay_net]
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
     incr delays
   }

@@ -1,5 +1,21 @@
 # Timing repair after the clock tree
 
+# Rename the scan port buffers and their nets
+# Their names hold bus brackets mid-name (scan_in[0]_buffer). Sign-off timing
+# of run T11 found every net on these buffers partly unannotated from its own
+# SPEF, where the brackets are written unescaped.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(in|out)\[\d+\]_buffer$} [$inst getName]]} {
+    $inst rename [regsub {\[(\d+)\]} [$inst getName] {_\1}]
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^scan_(in|out)\[\d+\]_buffered$} [$net getName]]} {
+    $net rename [regsub {\[(\d+)\]} [$net getName] {_\1}]
+  }
+}
+
 # Read the constraints again now that the tree exists, so that the port
 # delays count from the mean register arrival. SDC_FILE is unset in this
 # stage, so the flow passes the path as TILE_SDC_FILE.
