@@ -10,6 +10,7 @@ export TMPDIR ?= /tmp
 include mk/tile.mk
 include mk/top.mk
 -include mk/model.mk
+include mk/reset.mk
 include mk/check.mk
 
 .PHONY: help test

@@ -29,4 +29,4 @@ check-early-top: tile-place
 	@echo "== signoff: early run on the top's netlist"
 	signoff run signoff/sic_top.toml --early $(TOP_WORK)/results/asap7/sic_top/base/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-top-early
 
-check: check-function check-units check-early-tile check-early-top
+check: check-function check-units check-early-tile check-early-top check-reset
