@@ -149,6 +149,24 @@ any subband, so write CLEAR for the subbands whose shift was not 0 before
 you set the enable again. The interface description gives the full
 behaviour of each.
 
+If your chip simulation starts with unknown values, the macro's control
+outputs are known from the third edge of each clock after its reset is
+asserted. ``make reset-sim`` checks this on the RTL in Icarus Verilog 13
+(about 16 s). Every flip-flop and SRAM word starts unknown, as do the data
+inputs and the ready inputs, while the valid inputs and ``scan_en`` are
+held at 0. It runs twice, once with both resets held for 4 cycles of their
+clocks and the main reset released first, and once with the main reset held
+for 100 clk cycles so that the register reset ends first. In each run the
+stream TREADYs, the ``m_res_tvalid``, ``m_res_tlast`` and ``m_res_tuser``
+outputs, the AXI4-Lite readies, valids and responses, and ``scan_out`` must
+be 0 or 1 in every clk cycle through 600 idle cycles and one read of ID,
+which must return 0x53494301 with OKAY. ``m_res_tdata`` and ``s_axil_rdata``
+are data, qualified by their valid, and are not judged. The stream TREADYs
+rose 22 clk cycles after ``rst_n`` in both runs. The check reads the RTL
+only, where ``scan_out`` is a constant 0 because the chains are inserted in
+synthesis, and Icarus takes an unknown ``if`` or ``case`` condition as false,
+so an unknown that steers only such a branch is not seen.
+
 Residual output
 ---------------
 

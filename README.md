@@ -38,6 +38,7 @@ You need the installed `signoff` command (the project's sign-off; only SIGNOFF P
 | `make tile-cts`, `make tile-grt`, `make tile-route` | the tile's clock tree, global route and detailed route after placement |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the state swap (needs the Debian package rumur; outside CI) |
+| `make reset-sim` | the four-state reset simulation of the top in Icarus, which checks that every control output is 0 or 1 after reset (also in `make test`) |
 | `make model-test` | the reference model's own tests (outside CI; one is a listed miss in `signoff/pending`) |
 
 Open items stand in `signoff/pending`. The documents are in `doc/` (specification, interface, integration notes and design review) and the run records in `runs/`.
