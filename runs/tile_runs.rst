@@ -38,6 +38,7 @@ T8      RTL at a56dd87      3_place      +34.4     0            -10.7      0.099
 T9      RTL at 22d7444      3_place      +30.5     0            -10.8      0.099        n/a    7,039 (60.1%)
 T10     RTL at 22d7444      4_cts        +24.2     0            +15.0      n/a          n/a    7,367 (63%)
 T11     RTL at 22d7444      5_route      +11.9     0            +1.2       0            0      7,337 (63%)
+T12     RTL at 22d7444      5_route      +20.3     0            +10.6      0            0      7,337 (63%)
 ======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
@@ -45,10 +46,45 @@ eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
 
+T12: names that the extraction reads, and one slow net
+------------------------------------------------------
+
+T12 is T11 with the two faults that sign-off's timing found in T11 mended
+(see below): the tree's nets take a ``_net`` suffix, the scan port buffers
+lose their brackets after placement (``scan_in_0_buffer``), and the flow's
+repair at global route keeps a 20% slew margin. The tree, the repair after
+it and the global route gave the same figures as T11 to the tenth of a ps.
+Detailed route took 22 min and ended with no violation (194,920 um of wire,
+521,718 vias). Sign-off's timing group, on the same copy of the
+configuration::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 55 pins over; worst _87700_/A2 0.3674 ns (at most 0.32)
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 60.165 ps (at most 60), u_state.g_slot[16].entry_q[18]$_DFF_P_/CLK; 1 of 5770 pins over
+   figures: setup_slack_ns=0.020347 hold_slack_ns=0.010646
+
+The renames cured ``parasitics``. The slew margin did not cure the slow
+net: repair at global route found three slew misses and added four buffers
+on two other nets, while the same net, ``net3173`` from ``place3174``
+(BUFx10, 60 loads, 43 to 54 fF of pins and 17 fF of wire), read 0.367 ns
+at its far loads once extracted against 0.087 ns at its near ones. Its
+extracted tree holds 6.7 kohm of wire in 205 segments, which the
+global-route estimate does not show. A new clock pin also missed the 60 ps
+clock slew limit at TT by 0.165 ps, on a state word whose gate drives 16
+flops spread over the word.
+
+With T12's SPEF, the latest arrival at SS with the late derate is 209.4 ps,
+and the spread without derate is 43.6 ps at SS and 27.3 ps at FF. The same
+tree and the same global route gave 195.6 ps in T11, so the detailed route
+alone moves insertion by about 14 ps.
+
 T10 and T11: a scripted clock tree
 ----------------------------------
 
-T11 is the current state. The tree is built by ``flow/tile/clock_tree.tcl``
+The tree is built by ``flow/tile/clock_tree.tcl``
 before the tree builder runs, and the builder then finds only the root
 buffer on the pin's net and adds nothing::
 
