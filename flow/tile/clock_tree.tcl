@@ -23,8 +23,9 @@ set branch_cell BUFx12_ASAP7_75t_SL
 set root_cell BUFx24_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_SL
 set flop_group 24
-set branch_size 12
-set delay_step 20.0
+set flop_span 25.0
+set branch_size 8
+set delay_step 30.0
 
 # Return {pin x y} for each sink on a net, in microns
 proc net_sinks {net} {
@@ -39,16 +40,19 @@ proc net_sinks {net} {
 }
 
 # Halve a sink list along its longer side until no group exceeds the limit
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
+# in count or in span (microns)
+proc split_sinks {sinks limit {span 1e9}} {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 # Drive each group of sinks from a new buffer at the group's centre
@@ -81,12 +85,14 @@ puts "clock tree: [llength $gates] clock gates as $gate_cell"
 
 # Clone each gate so that it drives one group of flops
 # A copy of a gate shares its clock, enable and test enable, so each flop
-# keeps its gating. The group's gate sits at the group's centre.
+# keeps its gating. The group's gate sits at the group's centre. The span
+# limit splits the state words, whose 16 flops spread far enough to take the
+# clock slew at TT to 60.2 ps (limit 60) in run T12.
 set clones 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set index 0
-  foreach group [split_sinks [net_sinks $output] $flop_group] {
+  foreach group [split_sinks [net_sinks $output] $flop_group $flop_span] {
     if {[incr index] == 1} {
       set copy $gate
     } else {
@@ -110,7 +116,7 @@ foreach gate $gates {
     $copy setPlacementStatus PLACED
   }
 }
-puts "clock tree: [llength $gates] clock gates after $clones copies, at most $flop_group flops each"
+puts "clock tree: [llength $gates] clock gates after $clones copies, at most $flop_group flops each within $flop_span um"
 
 # Drive the ungated flops from stand-ins for gates
 set ungated {}
@@ -135,10 +141,12 @@ lassign [[$root findITerm A] getAvgXY] found x y
 puts [format "clock tree: root buffer at (%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 
 # Delay the early gates
-# Gates with few flops, and those near their branch buffer, arrive up to
-# 100 ps before the rest. Each gets a chain of small buffers at its clock
-# input worth its lead over the latest gate at the slow corner, rounded down
-# to whole buffers.
+# Gates with few flops, and those near their branch buffer, arrive early.
+# Each gets a chain of small buffers at its clock input worth its lead over
+# the latest gate at the slow corner, rounded down to whole buffers. The
+# placement estimate reads the tree about 1.3 times slower than extraction
+# after routing (run T11), so one BUFx2, 23 ps extracted, is worth 30 ps of
+# estimated lead.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals {}
