@@ -589,56 +589,49 @@ Tile clock tree
 The tile's tree is built by a script of the tile flow, not by the tree
 builder, so that every flip-flop is the same four cells from the ``clk``
 pin. A root buffer at the centre of the tile drives one buffer for each
-quarter, each quarter buffer drives about ten branch buffers, and each branch
-buffer drives about ten clock gates. A gate drives its flip-flops directly.
-Gates that serve more than 24 flip-flops are copied, each copy sharing the
-clock, enable and test enable of the original, until no copy drives more than
-24. The flip-flops that no gate serves hang in groups from buffers that take
-a gate's place. Gates with light loads arrive early, so each gets a chain of
-small buffers at its clock input that brings it within one buffer delay of
-the latest gate.
+quarter, each quarter buffer drives about 16 branch buffers, and each branch
+buffer drives up to eight clock gates. A gate drives its flip-flops
+directly. Gates whose flip-flops are more than 24 or spread over more than
+25 um are copied, each copy sharing the clock, enable and test enable of the
+original, until every copy drives one such group. The flip-flops that no
+gate serves hang in groups from buffers that take a gate's place. A gate
+that arrives early gets small buffers at its clock input, one for each 30
+ps of lead on the placement estimate, which reads the tree about 1.3 times
+slower than extraction after routing.
 
 The clock gates are ICGx4 and the tree's buffers BUFx24, BUFx12 and BUFx8,
-all SLVT. Clock wires are estimated on M4 and M5, where the router puts
-them. The balancing buffers are chosen on those estimates, which read about
-60 ps slower than the routed tree. Run T11 of the tile records gave these
-figures:
+all SLVT. Run T13 of the tile records, the current flow, gave these figures
+after routing, with sign-off's extraction:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 55 20 25
 
    * - figure
-     - after the tree (estimate)
-     - global route (estimate)
-     - routed, extracted
+     - T13
      - budget
    * - insertion, SS, late derate
-     - 245.4 ps
-     - 254.6 ps
-     - 195.6 ps
+     - 212.4 ps
      - 190 ps
    * - latest arrival, SS, no derate
-     - 233.7 ps
-     - 242.4 ps
-     - 186.3 ps
+     - 202.3 ps
      -
    * - skew, SS, no derate
-     - 38.3 ps
-     - 41.0 ps
-     - 42.7 ps
+     - 49.6 ps
      - 50 ps
    * - skew, FF, no derate
-     - 25.2 ps
-     - 28.7 ps
-     - 27.6 ps
+     - 32.0 ps
      - 50 ps
+   * - clock slew at the flip-flops, TT
+     - 54.9 ps
+     - 60 ps
 
-The clock gates number 374, with 59 tree buffers and 88 delay buffers. The
-skew budget is met. Insertion with the late derate misses 190 ps by 5.6 ps,
-and the latest flop sits behind a balancing buffer that the extracted wires
-do not need. Without derate the latest arrival, 186.3 ps, is within the
-190 ps that the sum of 550 ps above assumes.
+The tree has 427 clock gates, 85 tree buffers and 3 delay buffers. Skew
+and clock slew meet their budgets. Insertion does not: runs T11 to T13
+gave 195.6 to 212.4 ps with the late derate, and T13's latest flip-flop is
+in a state word. With the top's 360 ps, T13's tile gives the array a
+latest arrival of (360 + 202.3) x 1.05 = 590.4 ps, within the 595 ps limit
+but with 4.6 ps to spare instead of 17.
 
 Tile routing
 ~~~~~~~~~~~~
@@ -647,7 +640,8 @@ Signals route on M2 to M6, with clock nets on M4 to M6, and the M6 straps
 of the power grid run across the full width. The 136-bit ring band takes
 its M6 pins at the north edge. After global route in run T11, the router
 reports no overflow on any layer, with 40% of M2, 42% of M3, 10% of M4, 4%
-of M5 and 1% of M6 in use, and the detailed router ends with no violation.
+of M5 and 1% of M6 in use, and the detailed router ends with no
+violation in runs T11 to T13.
 
 Timing budgets
 --------------

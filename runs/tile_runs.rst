@@ -39,6 +39,7 @@ T9      RTL at 22d7444      3_place      +30.5     0            -10.8      0.099
 T10     RTL at 22d7444      4_cts        +24.2     0            +15.0      n/a          n/a    7,367 (63%)
 T11     RTL at 22d7444      5_route      +11.9     0            +1.2       0            0      7,337 (63%)
 T12     RTL at 22d7444      5_route      +20.3     0            +10.6      0            0      7,337 (63%)
+T13     RTL at 22d7444      5_route      +14.0     0            +9.5       0            0      7,389 (63%)
 ======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
@@ -46,10 +47,67 @@ eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
 
+T13: smaller gate and branch groups, fewer balancing buffers, a fanout cap
+-------------------------------------------------------------------------
+
+T13 is the current state. It aimed at the insertion and at T12's two
+remaining misses, each with its own change:
+
+- Gate groups are split further until none spans more than 25 um, for the
+  state words behind T12's clock slew miss (427 gates, 307 copies).
+- Branch buffers serve at most 8 gates, not 12, because in T11 the latest
+  undelayed gate (188.2 ps) sat on the heaviest branch (32.4 fF, 39.8 ps of
+  slew at the gates).
+- A balancing buffer is added per 30 ps of estimated lead, not 20, because
+  the placement estimate read the tree 1.3 times slower than extraction
+  (242.4 against 186.3 ps in T11), and the latest flop of T11 sat behind an
+  unneeded 23.3 ps buffer. T13 has 3 balancing buffers (T11: 88).
+- The repair at global route splits every net above 32 loads. It buffered
+  222 nets (349 buffers), which cost 291 setup endpoints that repair then
+  mended to 0.0 ps.
+
+Global route ended without overflow (282,427 um), detailed route in 22 min
+with no violation (199,769 um, 528,460 vias). Sign-off's timing group::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 12 pins over; worst _87011_/A2 0.3221 ns (at most 0.32)
+   figures: setup_slack_ns=0.014035 hold_slack_ns=0.009546
+   SIGNOFF FAIL sic_tile (not signed off): 7 passed; failed: electrical
+
+==================================  ============  ============  ============
+figure (sign-off extraction)        T11           T12           T13
+==================================  ============  ============  ============
+setup WNS, all modes and corners    +11.9 ps      +20.3 ps      +14.0 ps
+hold WNS, all modes and corners     +1.2 ps       +10.6 ps      +9.5 ps
+insertion, SS, late derate          195.6 ps      209.4 ps      212.4 ps
+latest arrival, SS, no derate       186.3 ps      199.4 ps      202.3 ps
+skew, SS, no derate                 42.7 ps       43.6 ps       49.6 ps
+skew, FF, no derate                 27.6 ps       27.3 ps       32.0 ps
+clock slew, TT (limit 60 ps)        n/a           60.2 ps       54.9 ps
+pins over the slew limit, SS        22            55            12
+==================================  ============  ============  ============
+
+The clock slew and the parasitics now pass, and the slow net of T12 is
+gone. Twelve pins on another net still exceed 0.32 ns by 2.1 ps. Insertion
+did not improve: T11 and T12 had the same tree and the same global route
+and still differed by 14 ps after detailed route, and T13's latest flop is
+in a state word (``u_state.g_slot[23].entry_q[16]``), at 212.4 ps.
+Skew at SS, 49.6 ps, is now within 0.4 ps of its budget. The insertion
+figures come from reading sign-off's SPEF back into a flow session with the
+functional constraints, not from a check of sign-off. Three runs gave
+195.6 to 212.4 ps, so the 190 ps budget is open. The state words' gates are
+where the next change belongs: they end T13's tree, and state-word gates
+were among the latest undelayed gates of T11. Flat timing across the hops,
+the shift-mode summary of the flow and the rest of sign-off have not been
+run.
+
 T12: names that the extraction reads, and one slow net
 ------------------------------------------------------
 
-T12 is T11 with the two faults that sign-off's timing found in T11 mended
+T12 was T11 with the two faults that sign-off's timing found in T11 mended
 (see below): the tree's nets take a ``_net`` suffix, the scan port buffers
 lose their brackets after placement (``scan_in_0_buffer``), and the flow's
 repair at global route keeps a 20% slew margin. The tree, the repair after
