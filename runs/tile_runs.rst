@@ -24,23 +24,8 @@ detailed router's violation count.
 Runs
 ----
 
-======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
-run     input               stage        WNS ps    TNS ps       hold ps    overflow     DRC    cell area um2
-======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
-T1      stub                3_3 failed   n/a       n/a          n/a        n/a          n/a    n/a
-T2      stub                3_place      +26.0     0            -10.7      n/a          n/a    1,641 (28%)
-T3      RTL at 20a8bf2      3_place      -141.0    -107,822.8   -10.7      0.099        n/a    5,472 (60.1%)
-T4      RTL being edited    3_place      -108.7    -87,374.4    -10.7      0.099        n/a    7,217 (79.2%)
-T5      RTL at 7b2e915      3_place      -128.7    -110,212.8   -10.8      n/a          n/a    6,923 (57%)
-T6      RTL at 7b2e915      3_place      -137.7    -114,665.6   -10.7      0.099        n/a    6,921 (59.1%)
-T7      RTL at 3ddee48      3_place      -23.4     -300.4       -10.6      0.099        n/a    6,878 (58.8%)
-T8      RTL at a56dd87      3_place      +34.4     0            -10.7      0.099        n/a    7,068 (60%)
-T9      RTL at 22d7444      3_place      +30.5     0            -10.8      0.099        n/a    7,039 (60.1%)
-T10     RTL at 22d7444      4_cts        +24.2     0            +15.0      n/a          n/a    7,367 (63%)
-T11     RTL at 22d7444      5_route      +11.9     0            +1.2       0            0      7,337 (63%)
-T12     RTL at 22d7444      5_route      +20.3     0            +10.6      0            0      7,337 (63%)
-T13     RTL at 22d7444      5_route      +14.0     0            +9.5       0            0      7,389 (63%)
-======  ==================  ===========  ========  ===========  =========  ===========  =====  ===============
+The figures of every run are in the run table of the document Runs, and the
+sections below record the runs that decided something.
 
 The stub is a throwaway module with the tile's ports, a 12-stage rotator and
 eight gated state words, kept under ``build/`` while the RTL was written. Its

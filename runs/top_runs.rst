@@ -64,22 +64,8 @@ cut pitch of 0.34 x 0.08 um and M8-M9 vias 0.114 um.
 Runs
 ----
 
-======  ========================  ================  ======  =========  ======  ========  =====  ==============
-run     input                     stage             WNS ps  TNS ps     hold    overflow  DRC    cell area um2
-======  ========================  ================  ======  =========  ======  ========  =====  ==============
-T1      RTL at 3a5092a            synthesis         n/a     n/a        n/a     n/a       n/a    n/a
-T2      RTL at 3a5092a            floorplan check   n/a     n/a        n/a     n/a       n/a    n/a
-T3      RTL, tile 63.288 x 95.04  3_3_place_gp      +3.6    0          n/a     n/a       n/a    3,066
-T4      RTL, tile 78.84 x 118.26  3_3_place_gp      -83.1   -1,183.9   n/a     n/a       n/a    3,160
-T5      RTL at 7b2e915            3_3_place_gp      +75.3   0          n/a     0.0996    n/a    3,083
-T6      RTL at 11ecf71            3_3_place_gp      -102.6  -633.8     n/a     n/a       n/a    3,281
-T7      RTL at 1d50ba0            3_3_place_gp      -55.7   -100.1     n/a     0.0994    n/a    4,659
-T8      RTL at 1d50ba0            3_5_place_dp      -106.3  -1,215.6   n/a     0.181 r   n/a    4,732
-T9      RTL at 027d305            3_5_place_dp      +23.6   0          n/a     0.186 r   n/a    4,845
-T10     T9, no kept GPL buffers   3_5_place_dp      -699.8  -46,824    n/a     0.210 r   n/a    5,124
-T11     T9, fence, no keep-outs   3_5_place_dp      -526.1  -5,474.9   n/a     0.0989    n/a    4,894
-T12     T9 flow as committed      3_5_place_dp      +55.5   0          n/a     0.194 r   n/a    4,825
-======  ========================  ================  ======  =========  ======  ========  =====  ==============
+The figures of every run are in the run table of the document Runs, and the
+sections below record the runs that decided something.
 
 Hold is not judged before the clock tree. Overflow is the global placer's
 final density overflow; r marks a placement that diverged and was reverted

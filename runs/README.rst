@@ -1,0 +1,51 @@
+Runs
+====
+
+The tile and the top are built with OpenROAD-flow-scripts on ASAP7, each
+level by its own make targets (``make tile-place``, ``make tile-cts``,
+``make tile-grt``, ``make tile-route`` and ``make top-place``). This table
+holds every run of both levels. The records of the runs that decided
+something, with the tool's lines, the diagnosis and the figures before and
+after, are in the documents Tile runs and Top runs.
+
+=====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
+level  run  input                     stage            WNS ps  TNS ps      hold ps  overflow  DRC  cell area um2
+=====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
+tile   T1   stub                      3_3 failed       n/a     n/a         n/a      n/a       n/a  n/a
+tile   T2   stub                      3_place          +26.0   0           -10.7    n/a       n/a  1,641 (28%)
+tile   T3   RTL at 20a8bf2            3_place          -141.0  -107,822.8  -10.7    0.099     n/a  5,472 (60.1%)
+tile   T4   RTL being edited          3_place          -108.7  -87,374.4   -10.7    0.099     n/a  7,217 (79.2%)
+tile   T5   RTL at 7b2e915            3_place          -128.7  -110,212.8  -10.8    n/a       n/a  6,923 (57%)
+tile   T6   RTL at 7b2e915            3_place          -137.7  -114,665.6  -10.7    0.099     n/a  6,921 (59.1%)
+tile   T7   RTL at 3ddee48            3_place          -23.4   -300.4      -10.6    0.099     n/a  6,878 (58.8%)
+tile   T8   RTL at a56dd87            3_place          +34.4   0           -10.7    0.099     n/a  7,068 (60%)
+tile   T9   RTL at 22d7444            3_place          +30.5   0           -10.8    0.099     n/a  7,039 (60.1%)
+tile   T10  RTL at 22d7444            4_cts            +24.2   0           +15.0    n/a       n/a  7,367 (63%)
+tile   T11  RTL at 22d7444            5_route          +11.9   0           +1.2     0         0    7,337 (63%)
+tile   T12  RTL at 22d7444            5_route          +20.3   0           +10.6    0         0    7,337 (63%)
+tile   T13  RTL at 22d7444            5_route          +14.0   0           +9.5     0         0    7,389 (63%)
+top    T1   RTL at 3a5092a            synthesis        n/a     n/a         n/a      n/a       n/a  n/a
+top    T2   RTL at 3a5092a            floorplan check  n/a     n/a         n/a      n/a       n/a  n/a
+top    T3   RTL, tile 63.288 x 95.04  3_3_place_gp     +3.6    0           n/a      n/a       n/a  3,066
+top    T4   RTL, tile 78.84 x 118.26  3_3_place_gp     -83.1   -1,183.9    n/a      n/a       n/a  3,160
+top    T5   RTL at 7b2e915            3_3_place_gp     +75.3   0           n/a      0.0996    n/a  3,083
+top    T6   RTL at 11ecf71            3_3_place_gp     -102.6  -633.8      n/a      n/a       n/a  3,281
+top    T7   RTL at 1d50ba0            3_3_place_gp     -55.7   -100.1      n/a      0.0994    n/a  4,659
+top    T8   RTL at 1d50ba0            3_5_place_dp     -106.3  -1,215.6    n/a      0.181 r   n/a  4,732
+top    T9   RTL at 027d305            3_5_place_dp     +23.6   0           n/a      0.186 r   n/a  4,845
+top    T10  T9, no kept GPL buffers   3_5_place_dp     -699.8  -46,824     n/a      0.210 r   n/a  5,124
+top    T11  T9, fence, no keep-outs   3_5_place_dp     -526.1  -5,474.9    n/a      0.0989    n/a  4,894
+top    T12  T9 flow as committed      3_5_place_dp     +55.5   0           n/a      0.194 r   n/a  4,825
+=====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
+
+Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode
+with 5% OCV and 30 ps of setup uncertainty. Before the clock tree they use
+ideal clocks and placement parasitics. Routed tile figures come from the
+sign-off command's own extraction. Hold is at the fast corner, unrepaired
+before the clock tree. Overflow is the global placer's density overflow
+before the clock tree and the global router's overflow after it, and an r
+marks a placement that diverged and went back to an earlier iteration. DRC
+is the detailed router's violation count. The area is the cell area, with
+the utilization where the level's record gives it. Every top figure rests on
+tile abstracts written before the tile's clock tree and on the SRAM's
+typical-only model, so all of them are estimates.
