@@ -22,3 +22,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at 60% utilization, 2:3 (89.208 x 133.92 um in tile run T9)
+[[goal]]
+figure = "die_area_um2"
+max = 12000

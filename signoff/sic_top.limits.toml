@@ -63,3 +63,9 @@ max = 32
 [[goal]]
 figure = "bench_subband_change_cycles"
 max = 128
+
+# Outline from the tile at 60% utilization, 10 um channels and the 110 um top region
+# (913.68 x 292.95 um in top run T12)
+[[goal]]
+figure = "die_area_um2"
+max = 269000
