@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases/vectors"
     ],
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",

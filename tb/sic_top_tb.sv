@@ -635,19 +635,19 @@ module sic_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       bench_fail("no +test=NAME given");
     end
-    u_ref_source.load({"tb/vectors/", test_name, "_ref.hex"});
-    u_rx_source.load({"tb/vectors/", test_name, "_rx.hex"});
-    u_monitor.load({"tb/vectors/", test_name, "_expected.hex"});
+    u_ref_source.load({"tests/cases/vectors/", test_name, "_ref.hex"});
+    u_rx_source.load({"tests/cases/vectors/", test_name, "_rx.hex"});
+    u_monitor.load({"tests/cases/vectors/", test_name, "_expected.hex"});
     for (int i = 0; i < MAX_STEPS; i++) begin
       steps[i] = '0;
     end
     for (int i = 0; i < MAX_NOTES; i++) begin
       notes[i] = '0;
     end
-    $readmemh({"tb/vectors/", test_name, "_script.hex"}, steps);
-    $readmemh({"tb/vectors/", test_name, "_notes.hex"}, notes);
+    $readmemh({"tests/cases/vectors/", test_name, "_script.hex"}, steps);
+    $readmemh({"tests/cases/vectors/", test_name, "_notes.hex"}, notes);
     if (steps[0][191:160] != OP_HEADER || u_monitor.total == 0) begin
-      bench_fail($sformatf("no vectors for run %s in tb/vectors", test_name));
+      bench_fail($sformatf("no vectors for run %s in tests/cases/vectors", test_name));
     end
 
     // Both resets from the start; sources and checks begin once the resets have taken effect
