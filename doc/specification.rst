@@ -366,25 +366,91 @@ slot access and SRAM write against a model of the tiles.
 Receive gain shift
 ------------------
 
-A stored receive term learns from zero at the rate of the Givens sine. In
-steady state the diagonal tends to ``r = 2^(k/2) * abs(x)``, because the sum
-of lambda^n is 1 / (1 - lambda) = 2^k. The sine is ``abs(x) / r = 2^(-k/2)``,
-so from a stored value of zero one update moves a receive term by about
-``2^(-k/2) * 2^G * abs(d)`` for a receive level ``abs(d)`` with nothing else at
-the port. The move is lost in the Q6.10 rounding when it is below half an
-LSB, 2^-11. Leakage is therefore learned only above::
+Receive samples enter the chain multiplied by 2^G (section Top conversions),
+so the gain shift G sets how far the projected receive terms sit above the
+LSB of the stored Q6.10 entries. In steady state the diagonal tends to
+``r = 2^(k/2) * abs(x)``, because the sum of lambda^n is 1 / (1 - lambda) =
+2^k. An update moves a receive term p by about::
 
-    abs(d) = 2^(k/2 - 11 - G)
+    p' - p = s * 2^G * u - (2^-(k+1) + s^2 / 2) * p
+
+Here ``s = abs(x) / r`` is the Givens sine, whose rms value is 2^(-k/2), and
+u is the receive beat that reaches the tile. In tile 0 u is the receive
+sample itself, and further along it is what the earlier tiles leave of it.
+The second part is the forgetting scale S_k and the cosine. The new term is
+rounded to the Q6.10 LSB, so a move below half an LSB (2^-11) is lost. The
+second part averages 2^-k * abs(p), which is below half an LSB for
+abs(p) < 2^(k-11), so a small term does not decay on its own and keeps its
+value between moves. The rms value of the first part reaches half an LSB at
+the mean learning level::
+
+    F = 2^(k/2 - 11 - G)
 
 which is 2^-7 (-42 dBFS) at k = 8 and G = 0, and 2^-9 (-54 dBFS) at k = 4.
-Each step of G lowers the level by 6 dB, down to -72 dBFS at k = 8 and
-G = 5. The receive terms tend to ``2^(k/2) * 2^G * abs(d)`` and saturate at 32
+Each step of G lowers F by 6 dB, down to -72 dBFS at k = 8 and G = 5.
+
+The receive terms tend to ``2^(k/2) * 2^G * abs(d)`` and saturate at 32
 (section Saturation limit), so the receive level must stay below
-``2^(5 - k/2 - G)``. The usable window is 16 - k bits wide, 48 dB at k = 8,
-and G moves it. You choose for each subband the largest G whose upper limit
-stays above the receive peak. The model gives both levels for every k and G.
-A write that changes G marks the subband for clear (section Top), so the
-subband learns again from zero at the new scale.
+``2^(5 - k/2 - G)``. The usable window between F and this limit is 16 - k
+bits wide, 48 dB at k = 8, and G moves it. You choose for each subband the
+largest G whose upper limit stays above the receive peak, which puts the
+leakage as far above F as the limit allows. The model gives both levels for
+every k and G. A write that changes G marks the subband for clear (section
+Top), so the subband learns again from zero at the new scale.
+
+F is a mean level and not a sharp floor. For Gaussian signals abs(x)^2 is
+exponentially distributed, so on one rail the first part is a Gaussian
+variable whose variance is exponentially distributed. That is a Laplace
+variable with the scale ``2^(G - k/2) * abs(u) / 2``. A rail therefore moves
+by one LSB or more in a fraction::
+
+    P = exp(-2F / abs(u))
+
+of the updates, and the rounding passes a small systematic move, which is
+what learns the leakage, at ``(2F / abs(u)) / sinh(2F / abs(u))`` of its
+unrounded size. The learning rate halves at 0.7 dB below F and fades out
+over about 18 dB:
+
+===========  ========  =============
+abs(u) / F   moves P   learning rate
+===========  ========  =============
++6 dB        0.37      0.85
+0 dB         0.14      0.55
+-6 dB        0.018     0.15
+-12 dB       0.00035   0.0055
+-18 dB       1.3e-7    4e-6
+===========  ========  =============
+
+The rounding of the receive input (``rnd_in`` at G = 0, a step of 2^-14) and
+of the section boundaries lies far below every F and is too small to act as
+dither, so the signal itself is the only dither. Rounding half away from
+zero differs from rounding to nearest only at exact ties of the eight inner
+bits below the entry's LSB, which changes neither figure.
+
+Leakage below F is therefore learned in part. After a clear, r grows as
+sqrt(1 - lambda^n), so during the first 2^k or so snapshots the sine is
+larger, F is lower and the terms pick up leakage below F. After that they
+follow at the reduced rate, and the whole-LSB moves, which follow the
+receive sample more than the term's own error, leave a random error on the
+stored terms. The cancellation of leakage below F is partial and falls
+slowly over long runs. At small k it can be negative, so that the residual
+is larger than the receive signal (run record Learning floor of the receive
+gain shift). Later tiles see a smaller u than tile 0 and learn more slowly.
+
+The model test ``test_gain_shift`` runs 1,200 update snapshots at k = 8 with
+references at -9 dBFS and leakage at -48 dBFS, then 100 freeze snapshots. It
+requires the freeze cancellation to within 0.5 dB of the table below. It
+also requires the fraction of moved rails among tile 0's receive terms over
+the last 600 update snapshots to lie within a factor of 1.25 of P, with F
+scaled by sqrt(1 - lambda^n) and abs(u) the rms level of each port, which
+places F within about 0.5 dB.
+
+===  ========  ==========  ===============  =========
+G    F (dBFS)  abs(d) / F  moves (P)        freeze dB
+===  ========  ==========  ===============  =========
+0    -42.1     -5.9 dB     0.0164 (0.0167)  8.3
+4    -66.2     +18.2 dB    0.760 (0.758)    26.6
+===  ========  ==========  ===============  =========
 
 Resets
 ------

@@ -50,8 +50,11 @@ def power_db(signal_power, residual_power):
     return 10 * math.log10(signal_power / max(residual_power, 1e-30))
 
 
-def train(canceller, exponent, shift, leakage, rms, snapshots, seed, stream_hook=None, subband=0):
-    """Run update snapshots; return the cancellation over the last MEASURE_SNAPSHOTS and the flag."""
+def train(canceller, exponent, shift, leakage, rms, snapshots, seed, stream_hook=None, subband=0, watch=None):
+    """Run update snapshots; return the cancellation over the last MEASURE_SNAPSHOTS and the flag.
+
+    watch(index, before, after), if given, sees the subband's state around every snapshot.
+    """
     rng = np.random.default_rng(seed)
     receive_power = 0.0
     residual_power = 0.0
@@ -62,7 +65,10 @@ def train(canceller, exponent, shift, leakage, rms, snapshots, seed, stream_hook
             x = stream_hook(rng, x)
         x_samples = to_samples(x)
         d_samples = to_samples(leakage @ (to_complex(x_samples) / FULL_SCALE))
+        before = canceller.states[subband].copy() if watch else None
         residuals, flag = canceller.process(subband, 1, exponent, shift, x_samples, d_samples)
+        if watch:
+            watch(index, before, canceller.states[subband])
         saturated |= flag
         if index >= snapshots - MEASURE_SNAPSHOTS:
             receive_power += np.sum(np.abs(to_complex(d_samples)) ** 2)
@@ -83,25 +89,25 @@ def freeze_cancellation(canceller, exponent, shift, leakage, rms, snapshots, see
     return power_db(receive_power, residual_power)
 
 
-def precision_table(first_header):
-    """Rows of the table in the specification's Precision subsection whose first column is `first_header`."""
+def section_table(heading, first_header):
+    """Rows of the table in the specification's section `heading` whose first column is `first_header`."""
     with open(SPEC_PATH) as handle:
         text = handle.read()
-    start = text.find("\nPrecision\n~~~~~~~~~\n")
-    assert start >= 0, "the specification has no Precision subsection"
-    end = text.find("\n---", start)
-    lines = text[start:end].splitlines()
+    match = re.search(r"\n" + re.escape(heading) + r"\n([~-])\1+\n", text)
+    assert match, f"the specification has no section {heading}"
+    end = text.find("\n---", match.end())
+    lines = text[match.end():end].splitlines()
     rules = [index for index, line in enumerate(lines) if line.startswith("===")]
     for first, second, third in zip(rules, rules[1:], rules[2:]):
         header = lines[first + 1].split()
         if second == first + 2 and header and header[0] == first_header:
             return [line.split() for line in lines[second + 1:third] if line.strip()]
-    raise AssertionError(f"no Precision table with first column {first_header}")
+    raise AssertionError(f"no table in the section {heading} with first column {first_header}")
 
 
 def cancellation_figures():
     """Specified update and freeze cancellation in dB by (level, k)."""
-    return {(int(row[0]), int(row[1])): (float(row[2]), float(row[3])) for row in precision_table("level")}
+    return {(int(row[0]), int(row[1])): (float(row[2]), float(row[3])) for row in section_table("Precision", "level")}
 
 
 def forward_substitution(canceller, subband, shift, x_samples, d_samples):
@@ -385,7 +391,7 @@ def test_freeze_against_true_leakage():
 
 
 def test_freeze_cleared_subband():
-    figures = {int(row[0]): (float(row[1]), float(row[2])) for row in precision_table("G")}
+    figures = {int(row[0]): (float(row[1]), float(row[2])) for row in section_table("Precision", "G")}
     for shift in range(6):
         rng = np.random.default_rng(33)
         canceller = sic.Canceller()
@@ -407,7 +413,7 @@ def test_freeze_cleared_subband():
 # Weight bias
 
 def test_weight_bias():
-    figures = {int(row[0]): float(row[1]) for row in precision_table("k")}
+    figures = {int(row[0]): float(row[1]) for row in section_table("Precision", "k")}
     for exponent, snapshots in ((4, 20000), (8, 40000)):
         # Draw multiples of 4 so that x/2 and both Q6.14 conversions are exact
         rng = np.random.default_rng(90)
@@ -491,27 +497,47 @@ def test_silent_and_weak_streams():
 # Receive gain shift
 
 def test_gain_shift():
-    print("  smallest learned leakage 2^(k/2 - 11 - G) in dBFS")
+    print("  mean learning level F = 2^(k/2 - 11 - G) in dBFS")
     print("  k   " + "".join(f"  G={shift:<4d}" for shift in range(6)))
     for exponent in range(4, 9):
         levels = [sic.to_dbfs(sic.smallest_learned_leakage(exponent, shift)) for shift in range(6)]
         print(f"  {exponent}   " + "".join(f"{level:8.1f}" for level in levels))
-    assert sic.to_dbfs(sic.smallest_learned_leakage(8, 0)) > -48 > sic.to_dbfs(sic.smallest_learned_leakage(8, 4))
+    assert sic.to_dbfs(sic.smallest_learned_leakage(8, 0)) > -48 > sic.to_dbfs(sic.smallest_learned_leakage(8, 4)), (
+        "-48 dBFS does not lie between F at G=0 and at G=4 for k=8")
 
+    figures = {int(row[0]): float(row[-1]) for row in section_table("Receive gain shift", "G")}
+    exponent = 8
+    snapshots = 1200
+    forgetting = 1 - 2.0 ** -exponent
     leakage = leakage_matrix() * (10 ** (-48 / 20) / 0.35)
+    port_levels = 0.35 * np.sqrt(np.sum(np.abs(leakage) ** 2, axis=1))
     results = {}
     for shift in (0, 4):
-        canceller = sic.Canceller()
-        update, _ = train(canceller, 8, shift, leakage, 0.35, 1200, seed=50)
-        results[shift] = freeze_cancellation(canceller, 8, shift, leakage, 0.35, 100, seed=51)
-        print(f"  k=8, -48 dBFS, G={shift}: freeze {results[shift]:.1f} dB, update {update:.1f} dB")
-    assert results[4] > 6, "leakage at -48 dBFS not learned with G=4"
+        floor = sic.smallest_learned_leakage(exponent, shift)
+        moved = []
+        predicted = []
 
-    # A known miss: the section Receive gain shift says that leakage below 2^(k/2 - 11 - G) is
-    # never learned, but samples above the mean level still move the stored terms by half an LSB
-    assert results[0] < 3, (f"leakage at -48 dBFS learned with G=0 ({results[0]:.1f} dB); the learning"
-                            " floor of the section Receive gain shift is a mean level, and larger samples"
-                            " still move the stored terms")
+        # Count the moved rails of tile 0's receive terms over the second half of the run
+        def count_moves(index, before, after):
+            if index >= snapshots // 2:
+                moved.append(np.mean(before[0, 16:] != after[0, 16:]))
+                growth = math.sqrt(1 - forgetting ** (index + 1))
+                predicted.append(np.mean(np.exp(-2 * floor * growth / port_levels)))
+
+        canceller = sic.Canceller()
+        update, _ = train(canceller, exponent, shift, leakage, 0.35, snapshots, seed=50, watch=count_moves)
+        results[shift] = freeze_cancellation(canceller, exponent, shift, leakage, 0.35, 100, seed=51)
+        ratio = np.mean(moved) / np.mean(predicted)
+        print(f"  k={exponent}, -48 dBFS, G={shift}: freeze {results[shift]:.1f} dB (specified {figures[shift]:.1f} dB),"
+              f" update {update:.1f} dB, tile 0 moves {np.mean(moved):.4f} against exp(-2F/|d|) {np.mean(predicted):.4f}")
+        assert 0.8 <= ratio <= 1.25, (f"G={shift}: tile 0 moves {ratio:.2f} times exp(-2F/|d|), so the mean level F"
+                                      f" of {sic.to_dbfs(floor):.1f} dBFS does not hold")
+        assert abs(results[shift] - figures[shift]) <= 0.5, (
+            f"G={shift}: freeze {results[shift]:.1f} dB, the section Receive gain shift gives {figures[shift]:.1f} dB")
+
+    # Check both sides of F
+    assert results[4] > 6, "leakage at -48 dBFS not learned with G=4"
+    assert 3 < results[0] < results[4], f"leakage 6 dB below F cancelled by {results[0]:.1f} dB with G=0"
 
 
 # Saturation limit
