@@ -82,7 +82,8 @@
       "+test=registers",
       "+test=main_reset",
       "+test=axil_reset",
-      "+test=weak"
+      "+test=weak",
+      "+test=reset_edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -396,14 +396,28 @@ snapshot's residuals reach the buffer and it has fewer than 16 free entries,
 the whole snapshot is discarded. No beat of it leaves, DISCARDS counts it and
 STATUS bit 1 is set. A snapshot never leaves in part.
 
+The free entries are counted in the cycle in which the snapshot's first
+residual reaches the buffer, before the beat that leaves the port in that
+cycle, if any, is taken out.
+
 You must keep ``m_res_tready`` high apart from gaps that the buffer covers.
-At the full input rate a snapshot's residuals arrive every 32 cycles. The
-buffer then holds two snapshots, so it covers one low period of up to 40
-cycles that starts with the buffer empty (two arrivals, less the port's own
-pipeline), and it empties again after about 64 cycles with ``m_res_tready``
-high, since it drains 16 entries net per 32 cycles. At a lower snapshot rate
-it covers longer gaps. A longer gap at the full rate discards snapshots,
-which is reported but never stalls the inputs.
+At the full input rate a snapshot's residuals arrive every 32 cycles, and
+with ``m_res_tready`` high before the gap the buffer covers it as follows
+(testbench run backpressure):
+
+=================  ==========================================  ==========
+low period         phase against the snapshots                 discarded
+=================  ==========================================  ==========
+up to 47 cycles    any                                         none
+48 cycles          low from the first cycle in which
+                   ``m_res_tvalid`` is high for a snapshot      1
+200 cycles         any                                         exactly 5
+=================  ==========================================  ==========
+
+Once ``m_res_tready`` is high again the buffer drains 16 entries net per
+32 cycles. At a lower snapshot rate it covers longer gaps. A gap that the
+buffer does not cover discards snapshots, which is reported but never
+stalls the inputs.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -481,10 +495,11 @@ the counters) is ignored and returns OKAY. In STATUS and SATURATION, writing
 1 to a sticky bit clears it, and writing 1 to STATUS bit 2 has no effect.
 The counters are 32 bits, count every event and wrap at 2^32.
 
-STATUS bit 2 reads 1 from the clk edge at which the main reset takes effect
-until the stream ports are ready again (see Main reset). CLEAR returns SLVERR
-while that bit is set and marks nothing, because the reset marks every
-subband anyway.
+STATUS bit 2 is set while the main domain is in reset, from an edge shortly
+after the reset takes effect to the edge at which the stream ports are ready
+again or one clk cycle later (section Main reset gives both edges). CLEAR
+returns SLVERR while that bit is set and marks nothing, because the reset
+marks every subband anyway.
 
 Counters and sticky bits belong to the register domain. A reset of the main
 domain alone keeps them, and ``axil_rst_n`` clears them. An event reaches
@@ -553,6 +568,13 @@ subband's state as follows.
    * - a write that changes G during a main reset
      - the write returns OKAY and stores G, and the subband starts from zero
        weights because the reset has marked it
+   * - a write of EXPONENT during a main reset
+     - the write returns OKAY and stores k, and the first snapshots after
+       the reset use the new k
+   * - a read of STATUS or a write of CLEAR at the edge at which STATUS
+       bit 2 rises or falls
+     - the access sees the bit as it was before that edge (section Main
+       reset)
 
 Enable
 ~~~~~~
@@ -588,23 +610,47 @@ A main reset alone, at any point in the traffic, does the following:
   so each subband starts from zero weights at its next snapshot. The first
   snapshot after the reset is a subband change.
 * ``s_ref_tready`` and ``s_rx_tready`` go low when the reset takes effect.
-  The reset then travels down the tile chain, and both stay low until it has
-  reached tile 15, plus one cycle. This is at most 40 clk cycles after
-  ``rst_n`` rises.
+  The end of the reset then travels down the tile chain, and both rise again
+  once it has come back from tile 15, at the edge given below.
 * ``m_res_tvalid`` goes low when the reset takes effect and stays low until
   the first residual of a snapshot admitted after the reset.
 * The registers, counters and sticky bits keep their values, and the enable
   stays as it was. STATUS bit 2 is set for the duration and CLEAR returns
-  SLVERR.
+  SLVERR. Every other register access proceeds as usual.
 
-A beat offered in the first cycle after ``rst_n`` rises waits for TREADY,
-and a write to CLEAR in that cycle returns SLVERR. A beat offered in the
-first cycle in which TREADY is high again is accepted and starts a frame,
-and a write to CLEAR in the first cycle after STATUS bit 2 has fallen
-returns OKAY and marks its subbands. If your source was in the middle of a
-frame, the rest of that frame is dropped as a framing error and the pairing
-rule drops its partner, so traffic resumes with the next snapshot of each
-stream. A main reset is also the only point at which your source may restart
+The edges below are exact for every reset length from the 4-cycle minimum
+(testbench runs reset_edges and main_reset). Count the rising edges of
+``clk`` from the first one after ``rst_n`` changes, which is edge 1.
+``axil_clk`` rises with every other one of them, and a register access
+completes at an ``axil_clk`` edge.
+
+=====================================  =====================================
+event                                  ``clk`` edge
+=====================================  =====================================
+``rst_n`` falls: the reset takes       2, both TREADYs and ``m_res_tvalid``
+effect                                 are low after it
+``rst_n`` falls: STATUS bit 2 rises    3 or 4, whichever is an ``axil_clk``
+                                       edge
+``rst_n`` rises: both TREADYs rise     22, and a waiting beat is accepted at
+                                       edge 23
+``rst_n`` rises: STATUS bit 2 falls    22 or 23, whichever is an
+                                       ``axil_clk`` edge
+=====================================  =====================================
+
+A read of STATUS or a write to CLEAR whose handshake completes at the edge
+at which bit 2 changes still sees the bit as it was before that edge. So
+after ``rst_n`` falls, an access completed at edge 4 or earlier sees bit 2
+clear (CLEAR returns OKAY) and one completed at edge 5 or later sees it set
+(CLEAR returns SLVERR). After ``rst_n`` rises, an access completed at edge
+23 or earlier sees bit 2 set, and one completed at edge 24 or later sees it
+clear, so that CLEAR returns OKAY and marks its subbands. Bit 2 falls at the
+edge at which the TREADYs rise or one cycle later, never before.
+
+A beat offered from the first cycle after ``rst_n`` rises waits for TREADY
+and is accepted at edge 23, where it starts a frame. If your source was in
+the middle of a frame, the rest of that frame is dropped as a framing error
+and the pairing rule drops its partner, so traffic resumes with the next
+snapshot of each stream. A main reset is also the only point at which your source may restart
 its frame numbering (section Beat format).
 
 Register reset
@@ -614,10 +660,10 @@ A register reset alone returns every register to its reset value, which
 clears the enable, the counters and the sticky bits and sets k to 6 and G to
 0. The AXI4-Lite ready and valid outputs are low while the register domain
 is in reset, and a transaction in progress when the reset takes effect is
-lost without a response, so reset your bus master with it. The ready outputs
-rise again no later than the fourth ``axil_clk`` edge after ``axil_rst_n``
-rises. A request offered in the first cycle after ``axil_rst_n`` rises waits
-for them, is accepted and sees the reset values.
+lost without a response, so reset your bus master with it. A request that
+is waiting when ``axil_rst_n`` rises, or that is offered in the first cycle
+after it, is accepted at the fourth ``axil_clk`` edge after the rise and
+sees the reset values.
 
 The main domain keeps running. The snapshot in progress completes, the
 snapshots in flight leave as residuals with the k and G they were admitted

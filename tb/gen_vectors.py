@@ -55,6 +55,22 @@ OP_SAME_EDGE = 0x10
 OP_THROUGHPUT = 0x11
 OP_CHECK_DISCARDS = 0x12
 OP_HEADER = 0x13
+OP_RESIDUAL_READY = 0x14
+
+# Main reset probes, release phases and flags
+PROBE_LOOP = 0
+PROBE_READ_FIRST = 1
+PROBE_WRITE_FIRST = 2
+PHASE_ANY = 0
+PHASE_FIRST = 1
+PHASE_SECOND = 2
+RESET_RESIDUAL_READY = 1
+RESET_STREAMS_OFFER = 2
+
+# Residual gap starts
+GAP_NOW = 0
+GAP_AFTER_FALL = 1
+GAP_AFTER_RISE = 2
 
 FIGURE_SNAPSHOT = 1
 FIGURE_CHANGE = 2
@@ -887,29 +903,38 @@ def build_backpressure(micro_rotations, scale):
     run = Run('backpressure', 606, micro_rotations)
     run.startup([6] * 16, [0] * 16)
     leakage = Leakage(run.rng, gain_db=-6.0)
-    count = int(64 * scale)
+    count = max(int(96 * scale), 96)
     for _ in range(count):
         x, d = leakage.samples()
         run.snapshot(11, 1, x, d)
+
+    def gap(first, cycles, start, discarded, window=16):
+        run.wait_output(first)
+        run.op(OP_READY_GAP, cycles, start)
+        for index in range(first, first + window):
+            run.expected[index]['optional'] = True
+        run.wait_output(first + window + 4)
+        run.op(OP_CHECK_DISCARDS, 0, discarded, discarded)
+
+    # At the full rate a gap of 47 cycles discards nothing in any phase, one of 48 discards one when it starts
+    # in the cycle after m_res_tvalid rises, and one of 200 discards exactly five in any phase
     run.note('backpressure: m_res_tready low for 20 cycles')
-    run.wait_output(6)
-    run.op(OP_READY_GAP, 20, 1)
+    gap(6, 20, GAP_AFTER_FALL, 0, window=0)
     run.note('backpressure: m_res_tready low for 40 cycles')
-    run.wait_output(12)
-    run.op(OP_READY_GAP, 40, 1)
-    run.op(OP_CHECK_DISCARDS, 0, 0, 0)
+    gap(12, 40, GAP_AFTER_FALL, 0, window=0)
     run.note('backpressure: m_res_tready low for 200 cycles')
-    run.wait_output(20)
-    run.op(OP_READY_GAP, 200, 1)
-    for index in range(20, 34):
-        run.expected[index]['optional'] = True
-    run.wait_output(40)
-    run.op(OP_CHECK_DISCARDS, 0, 4, 5)
+    gap(20, 200, GAP_AFTER_FALL, 5)
+    run.note('backpressure: 47 cycles from the rise of m_res_tvalid')
+    gap(44, 47, GAP_AFTER_RISE, 5, window=0)
+    run.note('backpressure: 48 cycles from the rise of m_res_tvalid')
+    gap(52, 48, GAP_AFTER_RISE, 6, window=6)
+    run.note('backpressure: 200 cycles from the rise of m_res_tvalid')
+    gap(64, 200, GAP_AFTER_RISE, 11)
     run.op(OP_THROUGHPUT, 4, count - 1, 0)
     run.note('backpressure: final checks')
     run.wait_output()
     run.op(OP_QUIET, 200)
-    run.op(OP_CHECK_DISCARDS, 0, 4, 5)
+    run.op(OP_CHECK_DISCARDS, 0, 11, 11)
     run.read(SNAPSHOTS, run.snapshots)
     run.read(CHANGES, run.changes)
     run.read(FRAMING_ERRORS, 0)
@@ -1203,7 +1228,7 @@ def build_registers(micro_rotations, scale):
         run.expected[index]['optional'] = True
     run.wait_output()
     run.op(OP_QUIET, 200)
-    run.op(OP_CHECK_DISCARDS, 0, 4, 5)
+    run.op(OP_CHECK_DISCARDS, 0, 5, 5)
     run.write(STATUS, 0x2)
     run.read(STATUS, 0x0)
     run.read(SNAPSHOTS, run.snapshots)
@@ -1346,6 +1371,60 @@ def build_axil_reset(micro_rotations, scale):
     return run
 
 
+def build_reset_edges(micro_rotations, scale):
+    run = Run('reset_edges', 1212, micro_rotations)
+    exponents = [6] * 16
+    exponents[4], exponents[9] = 5, 7
+    run.startup(exponents, [0] * 16)
+    leakage = {s: Leakage(run.rng, gain_db=-6.0) for s in (4, 9)}
+
+    def send(subband, count):
+        for _ in range(count):
+            x, d = leakage[subband].samples()
+            run.snapshot(subband, 1, x, d)
+
+    def main_reset(assert_probe, assert_phase, release_probe, release_phase, mask, hold=0, flags=0, during=None):
+        """A main reset alone, with the sources stopped at a frame boundary and released while it lasts."""
+        barrier = run.sync()
+        for snapshot in run.expected[-32:]:
+            if snapshot['section'] == run.section:
+                snapshot['optional'] = True
+        run.op(OP_MAIN_RESET_ASSERT, assert_probe, mask, flags & RESET_RESIDUAL_READY, assert_phase)
+        run.main_reset()
+        if during is not None:
+            during()
+        run.op(OP_RELEASE, barrier)
+        run.halted = False
+        run.op(OP_MAIN_RESET_RELEASE, release_probe, mask, hold, release_phase, flags)
+
+    def traffic(first, second):
+        send(first, 6)
+        send(second, 4)
+        run.wait_output()
+        send(first, 6)
+
+    # STATUS bit 2 and CLEAR at the edges where bit 2 rises and falls, read first and write first, with the
+    # change at the first candidate edge and one clk cycle later
+    run.note('reset_edges: main resets with STATUS and CLEAR probed')
+    send(4, 10)
+    main_reset(PROBE_READ_FIRST, PHASE_SECOND, PROBE_READ_FIRST, PHASE_FIRST, 0x0010, flags=RESET_STREAMS_OFFER)
+    traffic(9, 4)
+    run.note('reset_edges: the shortest main reset, 4 cycles')
+    main_reset(PROBE_LOOP, PHASE_ANY, PROBE_WRITE_FIRST, PHASE_ANY, 0x0200, hold=4, flags=RESET_STREAMS_OFFER)
+    traffic(4, 9)
+    exponents[9] = 4
+    main_reset(PROBE_WRITE_FIRST, PHASE_FIRST, PROBE_READ_FIRST, PHASE_SECOND, 0x0010, flags=RESET_STREAMS_OFFER,
+               during=lambda: run.set_exponents(exponents))
+    traffic(9, 4)
+    main_reset(PROBE_READ_FIRST, PHASE_FIRST, PROBE_WRITE_FIRST, PHASE_FIRST, 0x0200, flags=RESET_STREAMS_OFFER)
+    traffic(4, 9)
+    main_reset(PROBE_WRITE_FIRST, PHASE_SECOND, PROBE_WRITE_FIRST, PHASE_SECOND, 0x0010, flags=RESET_STREAMS_OFFER)
+    send(9, 6)
+    send(4, 4)
+    run.finish()
+    return run
+
+
 def build_weak(micro_rotations, scale):
     run = Run('weak', 1111, micro_rotations)
     exponents = [6] * 16
@@ -1405,6 +1484,7 @@ BUILDERS = {
     'main_reset': build_main_reset,
     'axil_reset': build_axil_reset,
     'weak': build_weak,
+    'reset_edges': build_reset_edges,
 }
 
 

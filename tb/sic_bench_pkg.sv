@@ -35,6 +35,7 @@ package sic_bench_pkg;
   localparam int OP_THROUGHPUT = 'h11;
   localparam int OP_CHECK_DISCARDS = 'h12;
   localparam int OP_HEADER = 'h13;
+  localparam int OP_RESIDUAL_READY = 'h14;
 
   localparam int FIGURE_SNAPSHOT = 1;
   localparam int FIGURE_CHANGE = 2;
@@ -62,11 +63,28 @@ package sic_bench_pkg;
   localparam int CHANGE_INTERVAL_LIMIT = 160;
   localparam int CHANGE_COST_LIMIT = 128;
   localparam int RESET_EFFECT_EDGES = 2;
-  localparam int READY_AFTER_RESET_MIN = 18;
-  localparam int READY_AFTER_RESET_MAX = 40;
   localparam int RESPONSE_EDGES = 2;
-  localparam int AXIL_READY_EDGES = 4;
-  localparam int EVENT_CYCLES = 4;
+
+  // Reset edges, counting the first edge of the domain's clock after the reset input changes as edge 1
+  localparam int READY_EDGE = 22;
+  localparam int BUSY_RISE_EDGE = 3;
+  localparam int BUSY_FALL_EDGE = 22;
+  localparam int AXIL_ACCEPT_EDGE = 4;
+
+  // Main reset probes and flags
+  localparam int PROBE_LOOP = 0;
+  localparam int PROBE_READ_FIRST = 1;
+  localparam int PROBE_WRITE_FIRST = 2;
+  localparam int PHASE_ANY = 0;
+  localparam int PHASE_FIRST = 1;
+  localparam int PHASE_SECOND = 2;
+  localparam int RESET_RESIDUAL_READY = 1;
+  localparam int RESET_STREAMS_OFFER = 2;
+
+  // Residual gap starts
+  localparam int GAP_NOW = 0;
+  localparam int GAP_AFTER_FALL = 1;
+  localparam int GAP_AFTER_RISE = 2;
 
   bit failed = 1'b0;
 

@@ -196,16 +196,27 @@ module sic_top_tb;
     end
   end
 
+  // Count axil_clk edges; each one is an even-numbered clk edge
   always @(posedge axil_clk) begin
     axil_cycle <= axil_cycle + 1;
+    if (cycle % 2 != 0) begin
+      bench_fail($sformatf("axil_clk rose with clk edge %0d, expected an even edge", cycle));
+    end
   end
 
+  function automatic longint axil_edge_from(input longint clk_edge);
+    return clk_edge + (clk_edge % 2);
+  endfunction
+
   // Main reset: stream TREADY and m_res_tvalid low from the edge after the reset takes effect
+  longint assert_cycle = 0;
   longint main_low_from = NEVER;
   longint main_low_to = NEVER;
   longint ready_watch_from = NEVER;
   longint ref_ready_cycle = -1;
   longint rx_ready_cycle = -1;
+  longint ref_accept_cycle = -1;
+  longint rx_accept_cycle = -1;
 
   always @(posedge clk) begin
     if (cycle >= main_low_from && cycle <= main_low_to) begin
@@ -223,8 +234,27 @@ module sic_top_tb;
       if (s_rx_tready && rx_ready_cycle <= ready_watch_from) begin
         rx_ready_cycle <= cycle;
       end
+      if (s_ref_tvalid && s_ref_tready && ref_accept_cycle <= ready_watch_from) begin
+        ref_accept_cycle <= cycle;
+      end
+      if (s_rx_tvalid && s_rx_tready && rx_accept_cycle <= ready_watch_from) begin
+        rx_accept_cycle <= cycle;
+      end
     end
   end
+
+  // Stream TREADY rises after edge READY_EDGE of the release, so the first handshake can come at the next edge
+  task automatic check_ready_edge(input longint release_cycle, input string what);
+    longint expected;
+    expected = release_cycle + READY_EDGE;
+    while (cycle <= expected + 1) begin
+      @(negedge clk);
+    end
+    if (ref_ready_cycle != expected || rx_ready_cycle != expected) begin
+      bench_fail($sformatf("%s: stream TREADY first high at edges %0d and %0d, expected %0d (edge %0d after rst_n rose before edge %0d)",
+                           what, ref_ready_cycle, rx_ready_cycle, expected, READY_EDGE + 1, release_cycle));
+    end
+  endtask
 
   // Register reset: no ready or valid on the bus while the register domain is in reset
   longint axil_low_from = NEVER;
@@ -282,119 +312,197 @@ module sic_top_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Main reset release: readiness window, CLEAR and STATUS around the end of the reset
-  task automatic main_reset_release(input logic [31:0] clear_mask);
+  // Read STATUS or write CLEAR with the handshake at a chosen axil_clk edge
+  // The master raises its valid at the first axil_clk edge after it starts and completes at the second after
+  // that, so starting in the low phase after edge target - 6 lands on the target.
+  task automatic access_at(input longint target, input bit is_read, input logic [15:0] mask,
+                           output logic [31:0] data, output logic [1:0] response);
+    longint handshake;
+    if (target % 2 != 0 || cycle > target - 5) begin
+      bench_fail($sformatf("access planned for edge %0d cannot be made from cycle %0d", target, cycle));
+    end
+    while (cycle < target - 5) begin
+      @(negedge clk);
+    end
+    data = '0;
+    if (is_read) begin
+      u_axil.read(REG_STATUS, 0, data, response, handshake);
+    end else begin
+      u_axil.write(REG_CLEAR, {16'd0, mask}, 4'hF, 0, 0, response, handshake);
+    end
+    if (handshake != target) begin
+      bench_fail($sformatf("access planned for edge %0d completed at edge %0d", target, handshake));
+    end
+  endtask
+
+  // Probe STATUS bit 2 and CLEAR at the edge where bit 2 changes and at the next axil_clk edge
+  task automatic busy_probe(input longint change_edge, input int order, input logic [15:0] mask, input bit rising);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit read_first;
+    read_first = order == PROBE_READ_FIRST;
+    fork
+      begin
+        longint at;
+        at = read_first ? change_edge : change_edge + 2;
+        access_at(at, 1'b1, mask, data, response);
+        if (response != RESP_OKAY || data[2] != (rising ? at != change_edge : at == change_edge)) begin
+          bench_fail($sformatf("STATUS read at edge %0d: bit 2 is %0d response %0d, bit 2 %s at edge %0d",
+                               at, data[2], response, rising ? "rises" : "falls", change_edge));
+        end
+        $display("main reset: STATUS read at edge %0d, bit 2 is %0d", at, data[2]);
+      end
+      begin
+        longint at;
+        logic [1:0] wanted;
+        logic [31:0] unused;
+        logic [1:0] written;
+        at = read_first ? change_edge + 2 : change_edge;
+        wanted = (rising ? at != change_edge : at == change_edge) ? RESP_SLVERR : RESP_OKAY;
+        access_at(at, 1'b0, mask, unused, written);
+        if (written != wanted) begin
+          bench_fail($sformatf("CLEAR at edge %0d returned %0d, expected %0d, STATUS bit 2 %s at edge %0d",
+                               at, written, wanted, rising ? "rises" : "falls", change_edge));
+        end
+        $display("main reset: CLEAR at edge %0d returned %0d", at, written);
+      end
+    join
+  endtask
+
+  // Main reset assertion, optionally with STATUS and CLEAR probed around the rise of bit 2
+  task automatic main_reset_assert(input int probe, input logic [15:0] mask, input int flags, input int phase);
+    longint fall_edge;
+    longint busy_edge;
+    fall_edge = (probe != PROBE_LOOP) ? cycle + 8 : cycle + 1;
+    if ((phase == PHASE_FIRST && (fall_edge + BUSY_RISE_EDGE - 1) % 2 != 0)
+        || (phase == PHASE_SECOND && (fall_edge + BUSY_RISE_EDGE - 1) % 2 == 0)) begin
+      fall_edge++;
+    end
+    busy_edge = axil_edge_from(fall_edge + BUSY_RISE_EDGE - 1);
+    fork
+      begin
+        if (probe != PROBE_LOOP) begin
+          busy_probe(busy_edge, probe, mask, 1'b1);
+        end
+      end
+      begin
+        while (cycle < fall_edge) begin
+          @(negedge clk);
+        end
+        rst_n = 1'b0;
+        if ((flags & RESET_RESIDUAL_READY) != 0) begin
+          m_res_tready = 1'b0;
+        end
+        assert_cycle = cycle;
+        monitor_hold = 1'b1;
+        main_low_from = assert_cycle + RESET_EFFECT_EDGES;
+        main_low_to = NEVER;
+        while (cycle < assert_cycle + RESET_EFFECT_EDGES) begin
+          @(negedge clk);
+        end
+        section_request++;
+        $display("main reset: rst_n fell before edge %0d, STATUS bit 2 rises at edge %0d", assert_cycle, busy_edge);
+      end
+    join
+  endtask
+
+  // Main reset release: TREADY, STATUS bit 2 and CLEAR at their exact edges
+  task automatic main_reset_release(input int probe, input logic [15:0] clear_mask, input int hold, input int phase,
+                                    input int flags);
     longint release_cycle;
-    longint ready_again;
+    longint busy_edge;
     longint write_cycle [$];
     logic [1:0] write_response [$];
     longint read_cycle [$];
     logic read_busy [$];
-    bit okay_seen;
-    bit error_seen;
-    bit busy_seen;
-    bit idle_seen;
-    longint last_busy;
-    longint first_idle;
 
-    @(negedge clk);
+    // Choose the first edge after the release
+    if (hold != 0) begin
+      if (cycle > assert_cycle + hold) begin
+        bench_fail($sformatf("rst_n cannot be held for %0d cycles from edge %0d, already at %0d", hold, assert_cycle,
+                             cycle));
+      end
+      while (cycle < assert_cycle + hold) begin
+        @(negedge clk);
+      end
+    end else begin
+      @(negedge clk);
+    end
+    if (hold != 0 && phase != PHASE_ANY) begin
+      bench_fail("a main reset release takes a hold or a phase, not both");
+    end
+    while ((phase == PHASE_FIRST && (cycle + BUSY_FALL_EDGE - 1) % 2 != 0)
+           || (phase == PHASE_SECOND && (cycle + BUSY_FALL_EDGE - 1) % 2 == 0)) begin
+      @(negedge clk);
+    end
     rst_n = 1'b1;
     release_cycle = cycle;
-    main_low_to = release_cycle + READY_AFTER_RESET_MIN - 1;
+    if ((flags & RESET_RESIDUAL_READY) != 0) begin
+      m_res_tready = 1'b1;
+    end
+    if ((flags & RESET_STREAMS_OFFER) != 0 && !(s_ref_tvalid && s_rx_tvalid)) begin
+      bench_fail($sformatf("both sources must offer a beat in the first cycle after rst_n rises (cycle %0d)", cycle));
+    end
+    busy_edge = axil_edge_from(release_cycle + BUSY_FALL_EDGE - 1);
+    main_low_to = release_cycle + READY_EDGE - 1;
     ready_watch_from = release_cycle;
-    fork
-      begin
-        while (cycle < release_cycle + ACCESS_LOOP_CYCLES) begin
-          logic [1:0] response;
-          longint effect;
-          u_axil.write(REG_CLEAR, clear_mask, 4'hF, 0, 0, response, effect);
-          write_cycle.push_back(effect);
-          write_response.push_back(response);
+    $display("main reset: rst_n rose before edge %0d after %0d cycles low, STATUS bit 2 falls at edge %0d",
+             release_cycle, release_cycle - assert_cycle, busy_edge);
+
+    // CLEAR and STATUS, probed or in a loop across the end of the reset
+    if (probe != PROBE_LOOP) begin
+      busy_probe(busy_edge, probe, clear_mask, 1'b0);
+    end else begin
+      fork
+        begin
+          while (cycle < release_cycle + ACCESS_LOOP_CYCLES) begin
+            logic [1:0] response;
+            longint effect;
+            u_axil.write(REG_CLEAR, clear_mask, 4'hF, 0, 0, response, effect);
+            write_cycle.push_back(effect);
+            write_response.push_back(response);
+          end
+        end
+        begin
+          while (cycle < release_cycle + ACCESS_LOOP_CYCLES) begin
+            logic [31:0] data;
+            logic [1:0] response;
+            longint sample;
+            u_axil.read(REG_STATUS, 0, data, response, sample);
+            read_cycle.push_back(sample);
+            read_busy.push_back(data[2]);
+          end
+        end
+      join
+      foreach (write_cycle[i]) begin
+        if (write_response[i] != ((write_cycle[i] <= busy_edge) ? RESP_SLVERR : RESP_OKAY)) begin
+          bench_fail($sformatf("CLEAR at edge %0d returned %0d, STATUS bit 2 falls at edge %0d", write_cycle[i],
+                               write_response[i], busy_edge));
         end
       end
-      begin
-        while (cycle < release_cycle + ACCESS_LOOP_CYCLES) begin
-          logic [31:0] data;
-          logic [1:0] response;
-          longint sample;
-          u_axil.read(REG_STATUS, 0, data, response, sample);
-          read_cycle.push_back(sample);
-          read_busy.push_back(data[2]);
+      foreach (read_cycle[i]) begin
+        if (read_busy[i] != (read_cycle[i] <= busy_edge)) begin
+          bench_fail($sformatf("STATUS read at edge %0d: bit 2 is %0d, it falls at edge %0d", read_cycle[i],
+                               read_busy[i], busy_edge));
         end
       end
-    join
-    if (ref_ready_cycle <= release_cycle || rx_ready_cycle <= release_cycle
-        || ref_ready_cycle > release_cycle + READY_AFTER_RESET_MAX
-        || rx_ready_cycle > release_cycle + READY_AFTER_RESET_MAX) begin
-      bench_fail($sformatf("stream TREADY not back within %0d cycles of rst_n rising at cycle %0d (reference %0d, receive %0d)",
-                           READY_AFTER_RESET_MAX, release_cycle, ref_ready_cycle, rx_ready_cycle));
-    end
-    ready_again = (ref_ready_cycle > rx_ready_cycle) ? ref_ready_cycle : rx_ready_cycle;
-    $display("main reset: rst_n rose at cycle %0d, stream TREADY high again at cycles %0d and %0d", release_cycle,
-             ref_ready_cycle, rx_ready_cycle);
-
-    // CLEAR: SLVERR until the ports are ready again, OKAY after
-    okay_seen = 0;
-    error_seen = 0;
-    foreach (write_cycle[i]) begin
-      if (write_cycle[i] < release_cycle + READY_AFTER_RESET_MIN && write_response[i] != RESP_SLVERR) begin
-        bench_fail($sformatf("CLEAR at cycle %0d during the main reset returned %0d, not SLVERR", write_cycle[i],
-                             write_response[i]));
+      if (write_cycle.size() == 0 || write_cycle[0] > busy_edge || write_cycle[$] <= busy_edge
+          || read_cycle[0] > busy_edge || read_cycle[$] <= busy_edge) begin
+        bench_fail("the CLEAR writes and STATUS reads did not span the fall of STATUS bit 2");
       end
-      if (write_cycle[i] >= ready_again + EVENT_CYCLES && write_response[i] != RESP_OKAY) begin
-        bench_fail($sformatf("CLEAR at cycle %0d after the main reset returned %0d, not OKAY", write_cycle[i],
-                             write_response[i]));
-      end
-      if (okay_seen && write_response[i] != RESP_OKAY) begin
-        bench_fail($sformatf("CLEAR at cycle %0d returned SLVERR after an OKAY", write_cycle[i]));
-      end
-      okay_seen |= write_response[i] == RESP_OKAY;
-      error_seen |= write_response[i] == RESP_SLVERR;
-    end
-    if (!okay_seen || !error_seen) begin
-      bench_fail("the CLEAR writes did not span the end of the main reset");
+      $display("main reset: %0d CLEAR writes and %0d STATUS reads from edge %0d to %0d agree with the fall at edge %0d",
+               write_cycle.size(), read_cycle.size(), read_cycle[0], read_cycle[$], busy_edge);
     end
 
-    // STATUS bit 2: set until the ports are ready again
-    busy_seen = 0;
-    idle_seen = 0;
-    foreach (read_cycle[i]) begin
-      if (read_cycle[i] < release_cycle + READY_AFTER_RESET_MIN && !read_busy[i]) begin
-        bench_fail($sformatf("STATUS bit 2 clear at cycle %0d during the main reset", read_cycle[i]));
-      end
-      if (read_cycle[i] >= ready_again + EVENT_CYCLES && read_busy[i]) begin
-        bench_fail($sformatf("STATUS bit 2 still set at cycle %0d, ports ready since cycle %0d", read_cycle[i],
-                             ready_again));
-      end
-      if (idle_seen && read_busy[i]) begin
-        bench_fail($sformatf("STATUS bit 2 set again at cycle %0d", read_cycle[i]));
-      end
-      busy_seen |= read_busy[i];
-      idle_seen |= !read_busy[i];
+    // Stream TREADY, and the first beats when the sources offered from the first cycle
+    check_ready_edge(release_cycle, "main reset");
+    if ((flags & RESET_STREAMS_OFFER) != 0
+        && (ref_accept_cycle != release_cycle + READY_EDGE || rx_accept_cycle != release_cycle + READY_EDGE)) begin
+      bench_fail($sformatf("beats offered from the first cycle after rst_n rose were accepted at edges %0d and %0d, expected %0d",
+                           ref_accept_cycle, rx_accept_cycle, release_cycle + READY_EDGE));
     end
-    if (!busy_seen || !idle_seen) begin
-      bench_fail("the STATUS reads did not span the end of the main reset");
-    end
-
-    // CLEAR: SLVERR exactly while STATUS bit 2 is set, judged by the reads on either side of each write
-    last_busy = -1;
-    first_idle = NEVER;
-    foreach (read_cycle[i]) begin
-      if (read_busy[i] && read_cycle[i] > last_busy) begin
-        last_busy = read_cycle[i];
-      end
-      if (!read_busy[i] && read_cycle[i] < first_idle) begin
-        first_idle = read_cycle[i];
-      end
-    end
-    foreach (write_cycle[i]) begin
-      if ((write_cycle[i] <= last_busy && write_response[i] != RESP_SLVERR)
-          || (write_cycle[i] >= first_idle && write_response[i] != RESP_OKAY)) begin
-        bench_fail($sformatf("CLEAR at cycle %0d returned %0d, STATUS bit 2 read 1 up to cycle %0d and 0 from cycle %0d",
-                             write_cycle[i], write_response[i], last_busy, first_idle));
-      end
-    end
-    $display("main reset: STATUS bit 2 read 1 up to cycle %0d and 0 from cycle %0d", last_busy, first_idle);
+    $display("main reset: stream TREADY high at edge %0d, %0d edges after rst_n rose", ref_ready_cycle,
+             ref_ready_cycle - release_cycle + 1);
     monitor_hold = 1'b0;
   endtask
 
@@ -430,9 +538,9 @@ module sic_top_tb;
     $display("register reset: axil_rst_n rose at cycle %0d, first read accepted at cycle %0d, first write at %0d",
              release_cycle, sample, effect);
     // The release falls between clk edges release_cycle - 1 and release_cycle; axil_clk edge n after it is clk edge release_cycle + 2n - 1
-    if (sample > release_cycle + 2 * AXIL_READY_EDGES + 1 || effect > release_cycle + 2 * AXIL_READY_EDGES + 1) begin
-      bench_fail($sformatf("requests offered during the register reset were accepted at cycles %0d and %0d, after the fourth axil_clk edge",
-                           sample, effect));
+    if (sample != release_cycle + 2 * AXIL_ACCEPT_EDGE - 1 || effect != release_cycle + 2 * AXIL_ACCEPT_EDGE - 1) begin
+      bench_fail($sformatf("requests offered during the register reset were accepted at edges %0d and %0d, expected axil_clk edge %0d after the release (%0d)",
+                           sample, effect, AXIL_ACCEPT_EDGE, release_cycle + 2 * AXIL_ACCEPT_EDGE - 1));
     end
   endtask
 
@@ -626,7 +734,6 @@ module sic_top_tb;
   // Run the script
   initial begin
     bit finished;
-    longint assert_cycle;
     longint axil_assert;
     longint release_cycle;
     longint deadline;
@@ -665,18 +772,12 @@ module sic_top_tb;
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
     release_cycle = cycle;
-    main_low_to = release_cycle + READY_AFTER_RESET_MIN - 1;
+    main_low_to = release_cycle + READY_EDGE - 1;
     axil_low_to = axil_cycle + 1;
     ready_watch_from = release_cycle;
-    deadline = release_cycle + READY_AFTER_RESET_MAX + 1;
-    while (cycle <= deadline && (ref_ready_cycle <= release_cycle || rx_ready_cycle <= release_cycle)) begin
-      @(negedge clk);
-    end
-    if (ref_ready_cycle <= release_cycle || rx_ready_cycle <= release_cycle) begin
-      bench_fail($sformatf("stream TREADY not high within %0d cycles of the resets ending", READY_AFTER_RESET_MAX));
-    end
-    $display("%s: resets released at cycle %0d, stream TREADY high at cycles %0d and %0d", test_name, release_cycle,
-             ref_ready_cycle, rx_ready_cycle);
+    check_ready_edge(release_cycle, test_name);
+    $display("%s: resets released before edge %0d, stream TREADY high at edge %0d", test_name, release_cycle,
+             ref_ready_cycle);
 
     for (int index = 0; index < MAX_STEPS && !finished; index++) begin
       int op;
@@ -748,29 +849,30 @@ module sic_top_tb;
         end
         OP_READY_GAP: begin
           @(negedge clk);
-          while (b != 0 && m_res_tvalid) begin
-            @(negedge clk);
+          if (b == GAP_AFTER_FALL || b == GAP_AFTER_RISE) begin
+            while (m_res_tvalid) begin
+              @(negedge clk);
+            end
           end
-          $display("backpressure: m_res_tready low for %0d cycles from cycle %0d", a, cycle);
+          if (b == GAP_AFTER_RISE) begin
+            while (!m_res_tvalid) begin
+              @(negedge clk);
+            end
+          end
+          $display("backpressure: m_res_tready low for %0d cycles from edge %0d", a, cycle);
           m_res_tready = 1'b0;
           wait_cycles(a);
           m_res_tready = 1'b1;
         end
-        OP_MAIN_RESET_ASSERT: begin
+        OP_RESIDUAL_READY: begin
           @(negedge clk);
-          rst_n = 1'b0;
-          assert_cycle = cycle;
-          monitor_hold = 1'b1;
-          main_low_from = assert_cycle + RESET_EFFECT_EDGES;
-          main_low_to = NEVER;
-          while (cycle < assert_cycle + RESET_EFFECT_EDGES) begin
-            @(negedge clk);
-          end
-          section_request++;
-          $display("main reset: rst_n fell at cycle %0d", assert_cycle);
+          m_res_tready = a[0];
+        end
+        OP_MAIN_RESET_ASSERT: begin
+          main_reset_assert(a, b[15:0], c, d);
         end
         OP_MAIN_RESET_RELEASE: begin
-          main_reset_release(b);
+          main_reset_release(a, b[15:0], c, d, e);
         end
         OP_AXIL_RESET_ASSERT: begin
           u_axil.step();
