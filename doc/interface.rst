@@ -575,6 +575,10 @@ subband's state as follows.
        bit 2 rises or falls
      - the access sees the bit as it was before that edge (section Main
        reset)
+   * - a write whose handshake completes at the edge at which a register
+       reset takes effect
+     - no response, and the main domain uses the written value until the
+       registers reset one ``axil_clk`` edge later (section Register reset)
 
 Enable
 ~~~~~~
@@ -658,23 +662,68 @@ Register reset
 
 A register reset alone returns every register to its reset value, which
 clears the enable, the counters and the sticky bits and sets k to 6 and G to
-0. The AXI4-Lite ready and valid outputs are low while the register domain
-is in reset, and a transaction in progress when the reset takes effect is
-lost without a response, so reset your bus master with it. A request that
-is waiting when ``axil_rst_n`` rises, or that is offered in the first cycle
-after it, is accepted at the fourth ``axil_clk`` edge after the rise and
-sees the reset values.
+0. The AXI4-Lite ready and valid outputs drop when the reset takes effect,
+at the second ``axil_clk`` edge after ``axil_rst_n`` falls, and the
+registers take their reset values at the third. A transaction in progress
+when the reset takes effect is lost without a response, so reset your bus
+master with it. Note that a write whose handshake completes at that second
+edge still holds its value until the third, and the main domain uses it for
+those two ``clk`` cycles. A write that sets the enable there lets one
+waiting pair be offered, and that pair is admitted with k = 6 and G = 0.
+
+A request that is waiting when ``axil_rst_n`` rises, or that is offered in
+the first cycle after it, is accepted at the fourth ``axil_clk`` edge after
+the rise and sees the reset values.
 
 The main domain keeps running. The snapshot in progress completes, the
 snapshots in flight leave as residuals with the k and G they were admitted
 with, and admission stops after any pair already offered, until you set
-the enable again. A pair admitted after the reset has taken effect uses
-k = 6 and G = 0. Events during the register reset are not counted.
+the enable again. A pair admitted after the third edge uses k = 6 and
+G = 0. Events during the register reset are not counted. The stream ports
+are not affected, so a beat offered in the first cycle after ``axil_rst_n``
+rises is accepted at once if its collector has room, and the residual port
+goes on sending.
 
 The reset returns G to 0 without a write, so it marks no subband for clear,
 and a subband whose G was not 0 keeps stored terms at the old scale. Before
 you set the enable again, write CLEAR for those subbands, or write their G
 again, which marks them.
+
+Reset cases in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is tested alone, in traffic, and with an access on every port in
+the first cycle after it ends. The testbench runs are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - case
+     - run
+   * - both resets together at power-up, TREADY at edge 22
+     - every run
+   * - ``rst_n`` alone in traffic, the reference stream in the middle of a
+       frame, CLEAR and STATUS across the release
+     - main_reset
+   * - ``rst_n`` alone, five times, one of them 4 cycles long, with STATUS
+       and CLEAR at the edges of bit 2 and a write of EXPONENT during the
+       reset
+     - reset_edges
+   * - first cycle after ``rst_n`` rises: a beat on the reference and the
+       receive port, ``m_res_tready`` rising after a stall across the reset,
+       and a STATUS read and CLEAR write
+     - reset_edges
+   * - ``axil_rst_n`` alone with the streams running, requests waiting
+       across the release
+     - axil_reset
+   * - ``axil_rst_n`` alone with a CONTROL write completing where it takes
+       effect
+     - reset_edges
+   * - first cycle after ``axil_rst_n`` rises: a beat on the reference and
+       the receive port, ``m_res_tready`` rising after a stall, and a read
+       and a write
+     - reset_edges
 
 Timing at the ports
 -------------------

@@ -66,6 +66,7 @@ PHASE_FIRST = 1
 PHASE_SECOND = 2
 RESET_RESIDUAL_READY = 1
 RESET_STREAMS_OFFER = 2
+RESET_BUS_FIRST = 4
 
 # Residual gap starts
 GAP_NOW = 0
@@ -1406,11 +1407,15 @@ def build_reset_edges(micro_rotations, scale):
     # STATUS bit 2 and CLEAR at the edges where bit 2 rises and falls, read first and write first, with the
     # change at the first candidate edge and one clk cycle later
     run.note('reset_edges: main resets with STATUS and CLEAR probed')
+    # The first main reset also stalls the residual port across it and offers a register access in the first
+    # cycle after it
     send(4, 10)
-    main_reset(PROBE_READ_FIRST, PHASE_SECOND, PROBE_READ_FIRST, PHASE_FIRST, 0x0010, flags=RESET_STREAMS_OFFER)
+    main_reset(PROBE_READ_FIRST, PHASE_SECOND, PROBE_READ_FIRST, PHASE_FIRST, 0x0010,
+               flags=RESET_STREAMS_OFFER | RESET_RESIDUAL_READY | RESET_BUS_FIRST)
     traffic(9, 4)
     run.note('reset_edges: the shortest main reset, 4 cycles')
-    main_reset(PROBE_LOOP, PHASE_ANY, PROBE_WRITE_FIRST, PHASE_ANY, 0x0200, hold=4, flags=RESET_STREAMS_OFFER)
+    main_reset(PROBE_LOOP, PHASE_ANY, PROBE_WRITE_FIRST, PHASE_ANY, 0x0200, hold=4,
+               flags=RESET_STREAMS_OFFER | RESET_BUS_FIRST)
     traffic(4, 9)
     exponents[9] = 4
     main_reset(PROBE_WRITE_FIRST, PHASE_FIRST, PROBE_READ_FIRST, PHASE_SECOND, 0x0010, flags=RESET_STREAMS_OFFER,
@@ -1421,6 +1426,38 @@ def build_reset_edges(micro_rotations, scale):
     main_reset(PROBE_WRITE_FIRST, PHASE_SECOND, PROBE_WRITE_FIRST, PHASE_SECOND, 0x0010, flags=RESET_STREAMS_OFFER)
     send(9, 6)
     send(4, 4)
+
+    # A register reset alone while two pairs wait with the enable clear. A write of CONTROL that completes at
+    # the edge where the reset takes effect lasts until the registers reset one axil_clk edge later, so one
+    # pair is offered and then admitted with the reset values of k and G.
+    run.note('reset_edges: register reset with a CONTROL write cut off')
+    run.sync()
+    run.set_enable(0)
+    run.resume()
+    send(4, 2)
+    barrier = run.halt()
+    run.op(OP_AXIL_RESET_ASSERT, 1, 0, CONTROL, 1)
+    run.exponent = [DEFAULT_EXPONENT] * 16
+    run.shift = [0] * 16
+    run.framing_errors = run.framing_sticky = run.saturation = 0
+    run._process(*run.paired.popleft())
+    run.snapshots = run.changes = 0
+    run.wait(60)
+
+    # Stall the residual port for the last cycles of the reset, and offer beats and register requests in the
+    # first cycle after it
+    run.op(OP_RESIDUAL_READY, 0)
+    exponents = [DEFAULT_EXPONENT] * 16
+    exponents[4] = 8
+    run.op(OP_AXIL_RESET_RELEASE, CONTROL, 0, EXPONENT_LO, field_register(exponents[:8]),
+           RESET_RESIDUAL_READY | RESET_STREAMS_OFFER | RESET_BUS_FIRST | (barrier << 8))
+    run.exponent = list(exponents)
+    run.halted = False
+    send(4, 1)
+    run.wait(100)
+    run.op(OP_CHECK_ACCEPTED, len(run.beats['ref']), len(run.beats['rx']), 20)
+    run.set_enable(1)
+    send(4, 3)
     run.finish()
     return run
 

@@ -85,6 +85,14 @@ module sic_axil_master
   task automatic write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                        input int w_delay, input int b_delay,
                        output logic [1:0] response, output longint effect_cycle);
+    step();
+    write_now(address, data, strobe, w_delay, b_delay, response, effect_cycle);
+  endtask
+
+  // A write whose valids rise at once, in any phase of axil_clk
+  task automatic write_now(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int w_delay, input int b_delay,
+                           output logic [1:0] response, output longint effect_cycle);
     bit aw_done;
     bit w_done;
     longint aw_cycle;
@@ -97,7 +105,6 @@ module sic_axil_master
     w_done = 0;
     aw_cycle = 0;
     w_cycle = 0;
-    step();
     awaddr = address;
     awvalid = 1'b1;
     if (w_delay == 0) begin
@@ -171,11 +178,17 @@ module sic_axil_master
   // One read; sample_cycle is the clk cycle of the AR handshake edge
   task automatic read(input logic [7:0] address, input int r_delay,
                       output logic [31:0] data, output logic [1:0] response, output longint sample_cycle);
+    step();
+    read_now(address, r_delay, data, response, sample_cycle);
+  endtask
+
+  // A read whose valid rises at once, in any phase of axil_clk
+  task automatic read_now(input logic [7:0] address, input int r_delay,
+                          output logic [31:0] data, output logic [1:0] response, output longint sample_cycle);
     int waited;
     bit held;
     logic [33:0] held_value;
 
-    step();
     araddr = address;
     arvalid = 1'b1;
     waited = 0;
@@ -226,6 +239,40 @@ module sic_axil_master
     if (r_delay == 0 && edge_cycle > sample_cycle + 2 * RESPONSE_EDGES) begin
       bench_fail($sformatf("read data of 0x%02h came %0d clk cycles after the AR edge", address,
                            edge_cycle - sample_cycle));
+    end
+  endtask
+
+  // Address and data of a write that a register reset will cut off; its response is never awaited
+  task automatic write_lost(input logic [7:0] address, input logic [31:0] data, output longint effect_cycle);
+    bit aw_done;
+    bit w_done;
+    int waited;
+
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    bready = 1'b0;
+    aw_done = 0;
+    w_done = 0;
+    effect_cycle = -1;
+    waited = 0;
+    while (!(aw_done && w_done)) begin
+      step();
+      waited++;
+      if (awvalid && aw_fire) begin
+        aw_done = 1;
+        awvalid = 1'b0;
+        effect_cycle = edge_cycle;
+      end
+      if (wvalid && w_fire) begin
+        w_done = 1;
+        wvalid = 1'b0;
+      end
+      if (waited > TIMEOUT_EDGES) begin
+        bench_fail($sformatf("write to 0x%02h not accepted within %0d axil_clk cycles", address, TIMEOUT_EDGES));
+      end
     end
   endtask
 

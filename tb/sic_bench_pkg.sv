@@ -80,6 +80,7 @@ package sic_bench_pkg;
   localparam int PHASE_SECOND = 2;
   localparam int RESET_RESIDUAL_READY = 1;
   localparam int RESET_STREAMS_OFFER = 2;
+  localparam int RESET_BUS_FIRST = 4;
 
   // Residual gap starts
   localparam int GAP_NOW = 0;

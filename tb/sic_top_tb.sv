@@ -449,6 +449,25 @@ module sic_top_tb;
     $display("main reset: rst_n rose before edge %0d after %0d cycles low, STATUS bit 2 falls at edge %0d",
              release_cycle, release_cycle - assert_cycle, busy_edge);
 
+    // A STATUS read and a CLEAR write offered in the first cycle
+    if ((flags & RESET_BUS_FIRST) != 0) begin
+      logic [31:0] data;
+      logic [1:0] read_response;
+      logic [1:0] write_response;
+      longint sample;
+      longint effect;
+      fork
+        u_axil.read_now(REG_STATUS, 0, data, read_response, sample);
+        u_axil.write_now(REG_CLEAR, {16'd0, clear_mask}, 4'hF, 0, 0, write_response, effect);
+      join
+      if (read_response != RESP_OKAY || !data[2] || write_response != RESP_SLVERR) begin
+        bench_fail($sformatf("STATUS and CLEAR offered in the first cycle after rst_n rose: bit 2 %0d response %0d, CLEAR response %0d",
+                             data[2], read_response, write_response));
+      end
+      $display("main reset: STATUS and CLEAR offered in the first cycle, completed at edges %0d and %0d, bit 2 set and SLVERR",
+               sample, effect);
+    end
+
     // CLEAR and STATUS, probed or in a loop across the end of the reset
     if (probe != PROBE_LOOP) begin
       busy_probe(busy_edge, probe, clear_mask, 1'b0);
@@ -508,7 +527,7 @@ module sic_top_tb;
 
   // Register reset release with a read and a write offered before the reset ends
   task automatic axil_reset_release(input logic [7:0] read_address, input logic [31:0] read_expected,
-                                    input logic [7:0] write_address, input logic [31:0] write_data);
+                                    input logic [7:0] write_address, input logic [31:0] write_data, input int flags);
     logic [31:0] data;
     logic [1:0] read_response;
     logic [1:0] write_response;
@@ -516,18 +535,28 @@ module sic_top_tb;
     longint effect;
     longint release_cycle;
 
+    // Offer a read and a write before the release, or in the first cycle after it
     release_cycle = NEVER;
-    fork
-      u_axil.read(read_address, 0, data, read_response, sample);
-      u_axil.write(write_address, write_data, 4'hF, 0, 0, write_response, effect);
-      begin
-        u_axil.step();
-        u_axil.step();
-        axil_rst_n = 1'b1;
-        release_cycle = cycle;
-        axil_low_to = axil_cycle + 1;
-      end
-    join
+    if ((flags & RESET_BUS_FIRST) == 0) begin
+      fork
+        u_axil.read(read_address, 0, data, read_response, sample);
+        u_axil.write(write_address, write_data, 4'hF, 0, 0, write_response, effect);
+        begin
+          u_axil.step();
+          u_axil.step();
+          axil_reset_end(flags, release_cycle);
+        end
+      join
+    end else begin
+      u_axil.step();
+      u_axil.step();
+      axil_reset_end(flags, release_cycle);
+      fork
+        u_axil.read_now(read_address, 0, data, read_response, sample);
+        u_axil.write_now(write_address, write_data, 4'hF, 0, 0, write_response, effect);
+      join
+    end
+
     if (read_response != RESP_OKAY || data != read_expected) begin
       bench_fail($sformatf("first read after the register reset: 0x%08h response %0d, expected 0x%08h",
                            data, read_response, read_expected));
@@ -535,12 +564,32 @@ module sic_top_tb;
     if (write_response != RESP_OKAY) begin
       bench_fail($sformatf("first write after the register reset returned %0d", write_response));
     end
-    $display("register reset: axil_rst_n rose at cycle %0d, first read accepted at cycle %0d, first write at %0d",
-             release_cycle, sample, effect);
+    $display("register reset: axil_rst_n rose before edge %0d, read accepted at edge %0d, write at %0d%s",
+             release_cycle, sample, effect, (flags & RESET_BUS_FIRST) != 0 ? ", both offered in the first cycle" : "");
     // The release falls between clk edges release_cycle - 1 and release_cycle; axil_clk edge n after it is clk edge release_cycle + 2n - 1
     if (sample != release_cycle + 2 * AXIL_ACCEPT_EDGE - 1 || effect != release_cycle + 2 * AXIL_ACCEPT_EDGE - 1) begin
-      bench_fail($sformatf("requests offered during the register reset were accepted at edges %0d and %0d, expected axil_clk edge %0d after the release (%0d)",
+      bench_fail($sformatf("requests offered around the register reset release were accepted at edges %0d and %0d, expected axil_clk edge %0d after the release (%0d)",
                            sample, effect, AXIL_ACCEPT_EDGE, release_cycle + 2 * AXIL_ACCEPT_EDGE - 1));
+    end
+  endtask
+
+  // Release axil_rst_n, and with it the residual port and the sources when asked
+  task automatic axil_reset_end(input int flags, output longint release_cycle);
+    axil_rst_n = 1'b1;
+    release_cycle = cycle;
+    axil_low_to = axil_cycle + 1;
+    if ((flags & RESET_RESIDUAL_READY) != 0) begin
+      m_res_tready = 1'b1;
+    end
+    if ((flags & RESET_STREAMS_OFFER) != 0) begin
+      release_level = flags >> 8;
+      #(period_ns / 8.0);
+      if (!(s_ref_tvalid && s_ref_tready && s_rx_tvalid && s_rx_tready)) begin
+        bench_fail($sformatf("beats offered in the first cycle after axil_rst_n rose are not accepted at edge %0d (TVALID %b %b, TREADY %b %b)",
+                             release_cycle, s_ref_tvalid, s_rx_tvalid, s_ref_tready, s_rx_tready));
+      end
+      $display("register reset: beats offered in the first cycle after axil_rst_n rose, both accepted at edge %0d",
+               release_cycle);
     end
   endtask
 
@@ -877,15 +926,31 @@ module sic_top_tb;
         OP_AXIL_RESET_ASSERT: begin
           u_axil.step();
           axil_rst_n = 1'b0;
-          u_axil.abort();
+          if ((b & RESET_RESIDUAL_READY) != 0) begin
+            m_res_tready = 1'b0;
+          end
           axil_assert = axil_cycle;
           axil_low_from = axil_assert + RESET_EFFECT_EDGES;
           axil_low_to = NEVER;
-          $display("register reset: axil_rst_n fell at cycle %0d", cycle);
+          $display("register reset: axil_rst_n fell before edge %0d", cycle);
+          if (a != 0) begin
+            longint effect;
+            longint effect_edge;
+            // The write completes at the second axil_clk edge, where the reset takes effect
+            effect_edge = cycle + 2 * RESET_EFFECT_EDGES - 1;
+            u_axil.write_lost(c[7:0], d, effect);
+            if (effect != effect_edge) begin
+              bench_fail($sformatf("write cut off by the register reset completed at edge %0d, expected %0d", effect,
+                                   effect_edge));
+            end
+            $display("register reset: write of 0x%08h to 0x%02h completed at edge %0d, where the reset takes effect", d,
+                     c[7:0], effect);
+          end
+          u_axil.abort();
           repeat (RESET_EFFECT_EDGES + 1) u_axil.step();
         end
         OP_AXIL_RESET_RELEASE: begin
-          axil_reset_release(a[7:0], b, c[7:0], d);
+          axil_reset_release(a[7:0], b, c[7:0], d, e);
         end
         OP_CHECK_ACCEPTED: begin
           if (u_ref_source.accepted != a || u_rx_source.accepted != b) begin
