@@ -61,6 +61,12 @@ $(TILE_WORK)/grt.sha: $(TILE_WORK)/cts.sha FORCE
 $(TILE_WORK)/route.sha: $(TILE_WORK)/grt.sha FORCE
 	$(call tile_stamp,$@,$<,Routing)
 
+$(TILE_WORK)/eco.sha: $(TILE_WORK)/route.sha FORCE
+	$(call tile_stamp,$@,$< $(ROOT)/flow/tile/eco.tcl $(ROOT)/constraints/sic_tile/func.sdc)
+
+$(TILE_WORK)/final.sha: $(TILE_WORK)/eco.sha FORCE
+	$(call tile_stamp,$@,$<,Reports)
+
 # Synthesis
 $(TILE_WORK)/synth.done: $(TILE_WORK)/synth.sha
 	@echo "== tile: synthesis"
@@ -109,8 +115,22 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/route.sha $(TILE_WORK)/grt.done
 	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 
+# ECO on the routed database
+$(TILE_WORK)/eco.done: $(TILE_WORK)/eco.sha $(TILE_WORK)/route.done
+	@echo "== tile: ECO on the routed database"
+	@rm -f $@
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@cp $< $@
+
+# Final database, extraction, netlist and GDS
+$(TILE_WORK)/final.done: $(TILE_WORK)/final.sha $(TILE_WORK)/eco.done
+	@echo "== tile: final database, extraction and GDS"
+	@rm -f $@
+	$(TILE_ORFS) do-finish do-gds
+	@cp $< $@
+
 .PHONY: tile-synth tile-floorplan tile-place tile-place-checks tile-place-timing tile-clean
-.PHONY: tile-cts tile-grt tile-route
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final
 tile-synth: $(TILE_WORK)/synth.done
 tile-floorplan: $(TILE_WORK)/floorplan.done
 tile-place: tile-place-checks tile-place-timing
@@ -167,6 +187,14 @@ tile-grt: $(TILE_WORK)/grt.done
 tile-route: $(TILE_WORK)/route.done
 	@grep -E 'DRT-0199|Number of violations' $(TILE_LOGS)/5_2_route.log | tail -2 | tee $(TILE_REPORTS)/route_summary.txt
 	@grep -q 'violations' $(TILE_REPORTS)/route_summary.txt
+
+tile-eco: $(TILE_WORK)/eco.done
+	@grep -E '^eco:' $(TILE_LOGS)/5_4_eco.log | tee $(TILE_REPORTS)/eco_summary.txt
+	@grep -q 'drivers swapped' $(TILE_REPORTS)/eco_summary.txt
+
+tile-final: $(TILE_WORK)/final.done
+	@grep -E 'IR drop|Worstcase voltage' $(TILE_LOGS)/6_report.log | tee $(TILE_REPORTS)/final_summary.txt
+	@test -s $(TILE_RESULTS)/6_final.gds && test -s $(TILE_RESULTS)/6_final.spef
 
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -13,6 +13,11 @@ foreach library $libraries {
 read_db $::env(TILE_DB)
 puts "tile views: $::env(TILE_DB), $corner corner"
 
+# Propagate the routed tile's clock tree into the arcs
+# The top balances each tile's clock pin by the insertion that these arcs carry.
+set routed [expr {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""}]
+set ::clock_tree_built $routed
+
 # Read the tile's constraints without its driving cells
 # write_timing_model counts a driving cell on the clock port into every arc (about 25 ps), so the
 # set_driving_cell lines are dropped from a copy of the SDC.
@@ -28,7 +33,7 @@ close $channel
 read_sdc $stripped
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Estimate wires once the tile is placed
+# Read the extracted parasitics of the routed tile, or estimate wires once it is placed
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
@@ -36,7 +41,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {$routed} {
+  read_spef $::env(TILE_SPEF)
+  report_parasitic_annotation
+  puts "tile views: parasitics from $::env(TILE_SPEF)"
+} elseif {$placed} {
   estimate_parasitics -placement
 }
 
