@@ -4,9 +4,8 @@
 source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # Put each tile_id tie below the tile pin that it drives
-# Global placement keeps the ties out of the soft keep-outs in the south margin and the centre channel, so
-# they come back here, 3 um below their pins, clear of the tile's halo, and detailed placement legalizes
-# them on the rows there.
+# Each tie goes 3 um below its pin, clear of the tile's halo, and detailed placement legalizes it on the
+# rows of the south margin or the centre channel there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ties 0

@@ -90,28 +90,13 @@ foreach row [$block getRows] {
 }
 puts "rows trimmed at the keep-outs: $trimmed"
 
-# Keep the top's logic out of the south margin and the centre channel
-# Both are for the clock spines, yet global placement spread the residual unit along the south margin
-# under tiles 15 and 14. The blockages are soft, so that clock buffers and the tile_id ties can still be
-# legalized there.
-set south_bottom 1e9
-set south_top 1e9
-set north_bottom 0
-foreach box $tiles {
-  set south_bottom [expr {min($south_bottom, [$box yMin] / double($dbu))}]
-  set south_top [expr {min($south_top, [$box yMax] / double($dbu))}]
-  set north_bottom [expr {max($north_bottom, [$box yMin] / double($dbu))}]
-}
-set spines [list \
-  [list [expr {$tile_west - $halo_x}] [expr {[$core yMin] / double($dbu)}] $tile_east $south_bottom] \
-  [list [expr {$tile_west - $halo_x}] $south_top $tile_east $north_bottom]]
-foreach box $spines {
-  lassign $box x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setSoft
-  puts "soft keep-out ($x0, $y0) ($x1, $y1)"
-}
+# Leave the south margin and the centre channel open
+# They hold the clock spines, yet they carry no keep-out. With soft keep-outs
+# over them, global placement diverged in every run near an overflow of 0.1
+# and fell back to an earlier iteration (0.15 to 0.22), also with the
+# keep-outs starting one tile east of the region, where no cell went, and
+# also without timing-driven placement. Without them it converged (0.099)
+# and the top's logic reached at most 61 um east of the region.
 
 # Cut rows at the macro halos
 # Row pieces left in the channels between tiles are removed rather than left as slivers. The logic strips
