@@ -103,9 +103,19 @@ module sic_chain_feeder
   assign head_shift = shifts[head_subband];
 
   // The sequencer spaces admissions by 32 cycles or more, so an admission
-  // never meets a snapshot still being read
+  // never meets a snapshot still being read. The check waits for the first
+  // reset, because from power-up the state is arbitrary until the reset has
+  // passed its synchronizer. The flag serves the check alone and has no cell.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_applied) begin
       assert (!(admit && active));
     end
   end
