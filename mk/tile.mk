@@ -62,7 +62,7 @@ $(TILE_WORK)/route.sha: $(TILE_WORK)/grt.sha FORCE
 	$(call tile_stamp,$@,$<,Routing)
 
 $(TILE_WORK)/eco.sha: $(TILE_WORK)/route.sha FORCE
-	$(call tile_stamp,$@,$< $(ROOT)/flow/tile/eco.tcl $(ROOT)/constraints/sic_tile/func.sdc)
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,eco_extract.tcl eco.tcl) $(ROOT)/constraints/sic_tile/func.sdc)
 
 $(TILE_WORK)/final.sha: $(TILE_WORK)/eco.sha FORCE
 	$(call tile_stamp,$@,$<,Reports)
@@ -119,6 +119,7 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/route.sha $(TILE_WORK)/grt.done
 $(TILE_WORK)/eco.done: $(TILE_WORK)/eco.sha $(TILE_WORK)/route.done
 	@echo "== tile: ECO on the routed database"
 	@rm -f $@
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@cp $< $@
 

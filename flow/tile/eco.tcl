@@ -1,10 +1,10 @@
 # Tile ECO on the routed database
 
-# The routed and filled database is read with the parasitics extracted from
-# its wires. Every net whose loads see a slew within the margin of the limit
-# gets its driver swapped for the same cell in SLVT. The swap keeps the cell's
-# footprint and pins, so no cell moves and no wire changes; the GDS is
-# written again by the final stage.
+# The routed and filled database is read with the parasitics that
+# eco_extract.tcl extracted from its wires. Every net whose loads see a slew
+# within the margin of the limit gets its driver swapped for the same cell in
+# SLVT. The swap keeps the cell's footprint and pins, so no cell moves and no
+# wire changes; the final stage writes the GDS again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -13,19 +13,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
 
-# Extract the routed wires and read them into each corner
-# Extracted parasitics left in the session reach only part of a two-corner
-# timer: the slow corner then saw 169 ps of slew where sign-off, one corner
-# at a time, saw 322 ps.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-  }
+# Read the extracted wires into each corner
+# Parasitics extracted in the session reach only part of a two-corner timer:
+# the slow corner then saw 169 ps of slew where sign-off, one corner at a
+# time, saw 322 ps. eco_extract.tcl writes them in a session of its own.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-extract_corners
 
 # Find the loads within the margin of the slew limit
 # The limit is the Liberty's default (320 ps at SS). A tighter limit on the
@@ -69,7 +63,6 @@ dict for {name slew} $drivers {
 # Check the result with the same extraction
 set_max_transition $slew_limit [current_design]
 read_sdc $::env(TILE_SDC_FILE)
-extract_corners
 puts "eco: $swapped drivers swapped"
 report_check_types -max_slew -violators
 report_worst_slack -max
