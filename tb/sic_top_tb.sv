@@ -525,7 +525,7 @@ module sic_top_tb;
     monitor_hold = 1'b0;
   endtask
 
-  // Register reset release with a read and a write offered before the reset ends
+  // Register reset release with a read and a write offered across it
   task automatic axil_reset_release(input logic [7:0] read_address, input logic [31:0] read_expected,
                                     input logic [7:0] write_address, input logic [31:0] write_data, input int flags);
     logic [31:0] data;
