@@ -917,8 +917,9 @@ def build_backpressure(micro_rotations, scale):
         run.wait_output(first + window + 4)
         run.op(OP_CHECK_DISCARDS, 0, discarded, discarded)
 
-    # At the full rate a gap of 47 cycles discards nothing in any phase, one of 48 discards one when it starts
-    # in the cycle after m_res_tvalid rises, and one of 200 discards exactly five in any phase
+    # At the full rate a gap of 47 cycles discards nothing in any phase, one of 48 discards one when
+    # m_res_tready falls with the first m_res_tvalid of a snapshot, and one of 200 discards exactly five in any
+    # phase
     run.note('backpressure: m_res_tready low for 20 cycles')
     gap(6, 20, GAP_AFTER_FALL, 0, window=0)
     run.note('backpressure: m_res_tready low for 40 cycles')
