@@ -12,6 +12,9 @@ include mk/top.mk
 -include mk/model.mk
 include mk/reset.mk
 include mk/check.mk
+include mk/signoff.mk
+-include mk/flat.mk
+-include mk/scan.mk
 
 .PHONY: help test
 help:
@@ -19,5 +22,6 @@ help:
 	@echo "make model       Murphi models of the state swap (outside CI)"
 	@echo "make tile-place  tile flow through global placement"
 	@echo "make top-place   top flow through global placement"
+	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"
 
 test: check

@@ -1,7 +1,7 @@
 # Top flow
 
 ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_WORK := $(ROOT)/build/flow/sic_top
+TOP_WORK ?= $(ROOT)/build/flow/sic_top
 TOP_CONFIG := $(ROOT)/flow/top/config.mk
 TOP_FLOW := $(ROOT)/flow/top
 TOP_VIEWS := $(TOP_WORK)/views
@@ -21,10 +21,13 @@ TOP_ORFS = OMP_NUM_THREADS=$(TOP_THREADS) $(MAKE) --no-print-directory -C $(FLOW
 TOP_OPENROAD = OMP_NUM_THREADS=$(TOP_THREADS) openroad -threads $(TOP_THREADS) -no_splash -no_init -exit
 
 # Tile abstract
-# From the tile's floorplan or placed database once the tile flow has one; until then a stand-in at the
-# tile's planned outline, with its planned pin edges and its port budgets as arcs.
+# From the tile's routed database with its extracted parasitics once the tile flow has one, else from its
+# placed or floorplan database; until then a stand-in at the tile's planned outline, with its planned pin
+# edges and its port budgets as arcs.
 TOP_TILE_RESULTS ?= $(ROOT)/build/flow/sic_tile/results/asap7/sic_tile/base
-TOP_TILE_DB ?= $(firstword $(wildcard $(TOP_TILE_RESULTS)/3_place.odb $(TOP_TILE_RESULTS)/2_floorplan.odb))
+TOP_TILE_DB ?= $(firstword $(wildcard $(TOP_TILE_RESULTS)/6_final.odb $(TOP_TILE_RESULTS)/3_place.odb \
+	$(TOP_TILE_RESULTS)/2_floorplan.odb))
+TOP_TILE_SPEF ?= $(if $(filter %/6_final.odb,$(TOP_TILE_DB)),$(TOP_TILE_RESULTS)/6_final.spef)
 TOP_TILE_OUTLINE ?= $(wordlist 5,6,$(shell grep '^export DIE_AREA' $(ROOT)/flow/tile/config.mk 2>/dev/null | tr -d '='))
 
 # Stage stamps
@@ -46,12 +49,14 @@ TOP_SETTINGS = $(TOP_DONT_USE) $(TOP_THREADS) $(TOP_RTL)
 FORCE:
 
 $(TOP_WORK)/views.sha: FORCE
-	$(call top_stamp,$@,$(if $(TOP_TILE_DB),$(TOP_TILE_DB) $(ROOT)/constraints/sic_tile/func.sdc \
+	$(call top_stamp,$@,$(if $(TOP_TILE_DB),$(TOP_TILE_DB) $(TOP_TILE_SPEF) $(ROOT)/constraints/sic_tile/func.sdc \
 		$(TOP_FLOW)/tile_views.tcl,$(ROOT)/rtl/sic_pkg.sv $(ROOT)/rtl/sic_tile.sv $(TOP_FLOW)/tile_stand_in.py), \
 		$(TOP_TILE_DB) $(TOP_TILE_OUTLINE) $(TOP_TOOLS))
 
-$(TOP_WORK)/synth.sha: $(TOP_WORK)/views.sha FORCE
-	$(call top_stamp,$@,$< $$($(TOP_ORFS) -s print-VERILOG_FILES | cut -d: -f2) \
+# The top's own stages follow the tile views' content, not the tile database, so a change inside the tile
+# that leaves its abstract and timing views as they were does not rerun the top.
+$(TOP_WORK)/synth.sha: $(TOP_WORK)/views.done FORCE
+	$(call top_stamp,$@,$(TOP_VIEWS)/sic_tile.lef $(TOP_VIEWS)/sic_tile_*.lib $$($(TOP_ORFS) -s print-VERILOG_FILES | cut -d: -f2) \
 		$(TOP_CONFIG) $(TOP_FLOW)/top_files.py $(ROOT)/constraints/sic_top/func.sdc,$(TOP_TOOLS) $(TOP_SETTINGS))
 
 $(TOP_WORK)/floorplan.sha: $(TOP_WORK)/synth.sha FORCE
@@ -61,14 +66,29 @@ $(TOP_WORK)/floorplan.sha: $(TOP_WORK)/synth.sha FORCE
 $(TOP_WORK)/place.sha: $(TOP_WORK)/floorplan.sha FORCE
 	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,post_global_place.tcl scan_stitch.tcl resize.tcl))
 
+$(TOP_WORK)/cts.sha: $(TOP_WORK)/place.sha FORCE
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,clock_tree.tcl cts.tcl stage_report.tcl) \
+		$(ROOT)/constraints/sic_top/shift.sdc $(TOP_VIEWS)/sic_tile_slow.lib)
+
+$(TOP_WORK)/grt.sha: $(TOP_WORK)/cts.sha FORCE
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,global_route.tcl global_route_report.tcl))
+
+$(TOP_WORK)/route.sha: $(TOP_WORK)/grt.sha FORCE
+	$(call top_stamp,$@,$<)
+
+$(TOP_WORK)/final.sha: $(TOP_WORK)/route.sha FORCE
+	$(call top_stamp,$@,$< $(TOP_VIEWS)/sic_tile.gds)
+
 # Tile views
 # Views from the tile's database, or a stand-in
 # The choice is made when the recipe runs, so a make that places the tile first still takes its database.
 define top_views_from_database
 @echo "from the tile's database $(TOP_TILE_DB)"
 cp $(TOP_TILE_DB) $(TOP_VIEWS)/sic_tile.odb
+$(if $(filter %/6_final.odb,$(TOP_TILE_DB)),cp $(TOP_TILE_RESULTS)/6_final.gds $(TOP_VIEWS)/sic_tile.gds)
 for corner in slow fast typical; do \
-	TILE_DB=$(TOP_VIEWS)/sic_tile.odb TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc TILE_VIEWS=$(TOP_VIEWS) \
+	TILE_DB=$(TOP_VIEWS)/sic_tile.odb TILE_SPEF=$(TOP_TILE_SPEF) \
+	TILE_SDC=$(ROOT)/constraints/sic_tile/func.sdc TILE_VIEWS=$(TOP_VIEWS) \
 	TILE_VIEW_CORNER=$$corner $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TOP_WORK)/tile_abstract NUM_CORES=$(TOP_THREADS) \
 	run RUN_SCRIPT=$(TOP_FLOW)/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner || exit 1; \
@@ -89,7 +109,7 @@ $(TOP_WORK)/views.done: $(TOP_WORK)/views.sha
 	@cp $< $@
 
 # Synthesis with the tiles and SRAMs as black boxes
-$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sha | $(TOP_WORK)/views.done
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.sha
 	@echo "== top: synthesis"
 	@rm -f $@
 	$(TOP_ORFS) clean_synth
@@ -117,6 +137,55 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/place.sha | $(TOP_WORK)/floorplan.done
 top-clock-plan: $(TOP_WORK)/place.done
 	@echo "== top: clock tree plan"
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/clock_plan.tcl RUN_LOG_NAME_STEM=top_clock_plan
+
+# Designed clock tree, then timing repair in both modes
+$(TOP_WORK)/cts.done: $(TOP_WORK)/cts.sha | $(TOP_WORK)/place.done
+	@echo "== top: clock tree"
+	@rm -f $@
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	@cp $< $@
+
+# Global route with repair at its parasitics
+$(TOP_WORK)/grt.done: $(TOP_WORK)/grt.sha | $(TOP_WORK)/cts.done
+	@echo "== top: global route"
+	@rm -f $@
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-grt
+	@cp $< $@
+
+# Detailed route and fill cells
+$(TOP_WORK)/route.done: $(TOP_WORK)/route.sha | $(TOP_WORK)/grt.done
+	@echo "== top: detailed route"
+	@rm -f $@
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@cp $< $@
+
+# Final database, extraction, netlist and GDS with the tiles merged
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.sha | $(TOP_WORK)/route.done
+	@echo "== top: final database, extraction and GDS"
+	@rm -f $@
+	$(TOP_ORFS) do-finish do-gds
+	@cp $< $@
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_WORK)/cts.done
+	@sed -n '/^== cts summary/,/^== cts end/p' $(TOP_LOGS)/4_1_cts.log | tee $(TOP_REPORTS)/cts_summary.txt
+	@grep -q 'tile clock pins' $(TOP_REPORTS)/cts_summary.txt
+
+top-grt: $(TOP_WORK)/grt.done
+	@awk '/GRT-0096/ { table = ""; open = 1 } open { table = table $$0 "\n" } open && /^Total/ { open = 0; last = table } \
+		END { printf "%s", last }' $(TOP_LOGS)/5_1_grt.log | tee $(TOP_REPORTS)/grt_summary.txt
+	@sed -n '/^== grt summary/,/^== grt end/p' $(TOP_LOGS)/5_1_grt.log | tee -a $(TOP_REPORTS)/grt_summary.txt
+	@grep -q 'tile clock pins' $(TOP_REPORTS)/grt_summary.txt
+
+top-route: $(TOP_WORK)/route.done
+	@grep -E 'DRT-0199|Number of violations' $(TOP_LOGS)/5_2_route.log | tail -2 | tee $(TOP_REPORTS)/route_summary.txt
+	@grep -q 'violations' $(TOP_REPORTS)/route_summary.txt
+
+top-final: $(TOP_WORK)/final.done
+	@grep -E 'Clock clk (period|slack)|tns|wns' $(TOP_LOGS)/6_report.log | tee $(TOP_REPORTS)/final_summary.txt
+	@test -s $(TOP_RESULTS)/6_final.gds && test -s $(TOP_RESULTS)/6_final.spef
 
 .PHONY: top-views top-synth top-floorplan top-place top-clean
 top-views: $(TOP_WORK)/views.done

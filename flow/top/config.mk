@@ -85,3 +85,27 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sic_tile_fast.lib $(S
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Clocks
+# clock_tree.tcl builds both clock trees before the tree builder runs. The
+# builder is then given the two port nets, which by then drive only buffers,
+# so it adds nothing. Timing repair moves from the tree step into cts.tcl,
+# which reads the constraints again once the tree exists.
+export TILE_VIEWS
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export CTS_ARGS = -clk_nets {clk axil_clk}
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export TOP_SDC_FILE = $(PROJECT_ROOT)/constraints/sic_top/func.sdc
+export TOP_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/sic_top/shift.sdc
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_report.tcl
+
+# Final
+# The tiles' GDS is merged into the top's; the SRAM model has no layout.
+export ADDITIONAL_GDS = $(TILE_VIEWS)/sic_tile.gds
+
+# Reports
+# Skip the flow's metrics at each stage; each stage prints its own summary.
+export SKIP_REPORT_METRICS = 1

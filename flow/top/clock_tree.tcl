@@ -1,0 +1,391 @@
+# Top clock tree
+
+# The tree is built here rather than by the tree builder, which puts the
+# tiles and the SRAMs on one macro tree and does not balance a tile's clock
+# pin by the insertion inside it. A trunk runs east from the clk pin along
+# the south margin to the array's middle column. There a south spine taps
+# tiles 8 to 15 and a riser climbs the middle column channel to a north spine
+# in the centre channel, which taps tiles 0 to 7. Each spine is a binary tree
+# with buffers at its branch points. The top's own registers and the SRAMs
+# get a tree of their own behind a delay line, so that they arrive with the
+# tiles' flip-flops.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Estimate clock wires as the trunk and spines are routed
+# Global route puts the clock on M5 to M7, and the trunk, spines and taps get
+# four times the width of M6 and M7 (global_route.tcl). The platform's 12
+# ohm/um on those layers then falls to about 3 ohm/um, at about 0.2 fF/um.
+# A buffered line at SS is then fastest with a repeater every 200 um or so;
+# at the default width it took 59 ps per 102 um, which put the farthest tile
+# pin near 700 ps. Leaf nets of the register trees are short and the lower
+# resistance hardly moves them.
+set_wire_rc -clock -resistance 0.0031 -capacitance 0.20
+
+# Cells and sizes
+# The flow sources this script inside a procedure, so the settings that the
+# procedures below read are global.
+set ::trunk_cell BUFx16f_ASAP7_75t_SL
+set ::tap_cell BUFx12_ASAP7_75t_SL
+set ::gate_cell ICGx4_ASAP7_75t_SL
+set ::stand_in_cell BUFx8_ASAP7_75t_SL
+set ::branch_cell BUFx12_ASAP7_75t_SL
+set ::root_cell BUFx24_ASAP7_75t_SL
+set ::delay_cell BUFx2_ASAP7_75t_SL
+set ::trunk_step 200.0
+set ::tap_drop 3.0
+set ::flop_group 24
+set ::flop_span 25.0
+set ::branch_size 8
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Return {pin x y} for each sink on a net, in microns
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list [$iterm getName] [microns $x] [microns $y]]
+  }
+  return $sinks
+}
+
+# Halve a sink list along its longer side until no group exceeds the limit
+# in count or in span (microns)
+proc split_sinks {sinks limit {span 1e9}} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+# Drive a list of pins from a new buffer at (x, y), and return the buffer
+# Nets take a suffix, because insert_buffer numbers nets and buffers from one
+# counter, and a net that shares a buffer's name reads no parasitics from the
+# sign-off SPEF. The new net is marked as a clock net, without which the
+# wire estimate and global route's clock layers take it for a signal.
+proc drive_pins {net pins cell x y prefix} {
+  set sta_pins [lmap pin $pins { sta::find_pin $pin }]
+  set net_option [expr {[llength $sta_pins] > 1 ? [list -net [sta::find_net [$net getName]]] : {}}]
+  set buffer [insert_buffer -buffer_cell $cell {*}$net_option -load_pins $sta_pins \
+    -location [list $x $y] -buffer_name $prefix -net_name ${prefix}_net]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  return $inst
+}
+
+# Drive each group of sinks from a new buffer at the group's centre
+proc buffer_groups {net sinks limit cell prefix} {
+  set buffers {}
+  foreach group [split_sinks $sinks $limit] {
+    set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+    lappend buffers [drive_pins $net [lmap sink $group { lindex $sink 0 }] $cell $x $y $prefix]
+  }
+  return $buffers
+}
+
+proc input_pin {inst} {
+  return [[$inst findITerm A] getName]
+}
+
+proc output_arrival {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [get_property [sta::find_pin [[$inst findITerm $pin] getName]] arrival_max_rise]
+}
+
+# Put a chain of delay cells at a cell's clock input
+proc add_delay {inst count cell prefix} {
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  lassign [$input getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [drive_pins [$input getNet] [list [$input getName]] $cell [microns $x] [microns $y] $prefix]
+    set input [$buffer findITerm A]
+  }
+}
+
+# Build the register tree of one clock net below a root buffer
+# Clock gates are sized and copied until each drives one group of flops, the
+# ungated flops and the SRAMs get stand-ins for gates, and levels of branch
+# buffers group those by eight until one root at their centre drives them.
+# Returns the gates, the stand-ins and the root.
+proc register_tree {net prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $::gate_cell]
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set index 0
+    foreach group [split_sinks [net_sinks $output] $::flop_group $::flop_span] {
+      if {[incr index] == 1} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+        foreach term {CLK ENA SE} {
+          [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$output getName]_copy$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+          set iterm [$block findITerm [lindex $sink 0]]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        lappend gates $copy
+        incr copies
+      }
+      set x [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  set ungated {}
+  foreach sink [net_sinks $net] {
+    set inst [[$block findITerm [lindex $sink 0]] getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} { lappend ungated $sink }
+  }
+  set stand_ins [buffer_groups $net $ungated $::flop_group $::stand_in_cell ${prefix}_stand_in]
+  set levels {}
+  while {[llength [net_sinks $net]] > $::branch_size} {
+    set branches [buffer_groups $net [net_sinks $net] $::branch_size $::branch_cell ${prefix}_branch]
+    lappend levels [llength $branches]
+  }
+  set root [buffer_groups $net [net_sinks $net] $::branch_size $::root_cell ${prefix}_root]
+  puts "clock tree: [$net getName]: [llength $gates] gates after $copies copies, [llength $stand_ins] stand-ins\
+    over [llength $ungated] ungated sinks, branch levels of [join $levels {, }] buffers"
+  return [list $gates $stand_ins [lindex $root 0]]
+}
+
+# Mean arrival at the flip-flops and SRAMs below gates and stand-ins
+proc mean_sink_arrival {drivers} {
+  set arrivals {}
+  foreach driver $drivers {
+    set pin [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+    foreach iterm [[[$driver findITerm $pin] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend arrivals [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+      }
+    }
+  }
+  return [expr {[::tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Find the clock nets, the tiles and the margins
+set clock_net [[$block findBTerm clk] getNet]
+set register_net [[$block findBTerm axil_clk] getNet]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sic_tile"} { lappend tiles $inst }
+}
+if {[llength $tiles] != 16} {
+  utl::error FLW 761 "expected 16 tiles, found [llength $tiles]"
+}
+set core [$block getCoreArea]
+set south_bottom 1e9
+set south_top 1e9
+set north_bottom 0
+foreach tile $tiles {
+  set box [$tile getBBox]
+  set south_bottom [expr {min($south_bottom, [microns [$box yMin]])}]
+  set south_top [expr {min($south_top, [microns [$box yMax]])}]
+  set north_bottom [expr {max($north_bottom, [microns [$box yMin]])}]
+}
+set trunk_y [expr {([microns [$core yMin]] + $south_bottom) / 2.0}]
+set channel_y [expr {($south_top + $north_bottom) / 2.0}]
+
+# Separate the top's own sinks from the tile clock pins
+# Every sink of clk that is not a tile goes to a net of its own, which the
+# register tree then serves.
+set own_net [odb::dbNet_create $block clk_registers]
+$own_net setSigType CLOCK
+set north {}
+set south {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "sic_tile"} {
+    lassign [$iterm getAvgXY] found x y
+    set tap [list [$iterm getName] [microns $x] [microns $y]]
+    if {[$inst getOrient] eq "R0"} { lappend north $tap } else { lappend south $tap }
+  } else {
+    $iterm disconnect
+    $iterm connect $own_net
+  }
+}
+if {[llength $north] != 8 || [llength $south] != 8} {
+  utl::error FLW 762 "expected eight tile clock pins in each row, found [llength $north] and [llength $south]"
+}
+
+# Tap each tile clock pin from a buffer just below it
+# The north row's pins face the centre channel and the south row's the south
+# margin; both hold rows for the buffers.
+set taps {}
+foreach {row pins} [list north $north south $south] {
+  foreach tap $pins {
+    lassign $tap pin x y
+    set buffer [drive_pins $clock_net [list $pin] $::tap_cell $x [expr {$y - $::tap_drop}] clk_tap]
+    dict lappend taps $row [list [input_pin $buffer] $x [expr {$y - $::tap_drop}]]
+  }
+}
+
+# Repeat a branch toward its driver
+# Buffers go every trunk step from a load back toward x on the load's line;
+# returns the pin and place that the driver then reaches.
+proc repeat_toward {net load x} {
+  lassign $load pin load_x load_y
+  set count [expr {int(abs($load_x - $x) / $::trunk_step)}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set repeater_x [expr {$load_x + ($x - $load_x) * $i / ($count + 1.0)}]
+    set buffer [drive_pins $net [list $pin] $::trunk_cell $repeater_x $load_y clk_repeater]
+    set pin [input_pin $buffer]
+    set load_x $repeater_x
+  }
+  return [list $pin $load_x $load_y]
+}
+
+# Build each spine as a binary tree over its taps
+# Pairs of neighbouring taps, then pairs of pairs, each driven from the
+# middle of its span on the spine's line; the spine's root is its centre.
+proc spine {net taps spine_y cell prefix} {
+  set level [lsort -real -index 1 $taps]
+  while {[llength $level] > 1} {
+    set next {}
+    foreach {left right} $level {
+      set x [expr {([lindex $left 1] + [lindex $right 1]) / 2.0}]
+      set left [repeat_toward $net $left $x]
+      set right [repeat_toward $net $right $x]
+      set buffer [drive_pins $net [list [lindex $left 0] [lindex $right 0]] $cell $x $spine_y $prefix]
+      lappend next [list [input_pin $buffer] $x $spine_y]
+    }
+    set level $next
+  }
+  return [lindex $level 0]
+}
+set south_root [spine $clock_net [dict get $taps south] $trunk_y $::trunk_cell clk_south]
+set north_root [spine $clock_net [dict get $taps north] $channel_y $::trunk_cell clk_north]
+lassign $south_root south_pin centre_x
+
+# Climb the middle column channel to the north spine
+# The riser is one wire, driven from the south margin, since the channel
+# between tiles holds no rows.
+set riser [drive_pins $clock_net [list [lindex $north_root 0]] $::trunk_cell $centre_x $trunk_y clk_riser]
+
+# Run the trunk from the middle column back to the pin
+# The trunk's last buffer drives the south spine's root and the riser side by
+# side at the middle column.
+set root_x [expr {[microns [[[$block findBTerm clk] getBBox] xMin]] + 2.0}]
+set segments [expr {max(1, int(ceil(($centre_x - $root_x) / $::trunk_step)))}]
+set loads [list $south_pin [input_pin $riser]]
+for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
+  set x [expr {$root_x + $segment * ($centre_x - $root_x) / $segments}]
+  set buffer [drive_pins $clock_net $loads $::trunk_cell $x $trunk_y clk_trunk]
+  set load [input_pin $buffer]
+  set loads [list $load]
+}
+set trunk_root [[$block findITerm $load] getInst]
+puts [format "clock tree: trunk from (%.1f, %.1f) to (%.1f, %.1f) in %d segments, riser to y = %.1f" \
+  $root_x $trunk_y $centre_x $trunk_y $segments $channel_y]
+
+# Build the top's register trees
+lassign [register_tree $own_net clk_top] clk_gates clk_stand_ins clk_root
+lassign [register_tree $register_net axil_top] axil_gates axil_stand_ins axil_root
+
+# Feed the clk register tree from the trunk's root
+# Its delay line goes between the trunk's first buffer and the tree's root.
+set own_input [$clk_root findITerm A]
+$own_input disconnect
+$own_input connect [[$trunk_root findITerm A] getNet]
+
+# Measure one delay cell at the slow corner
+# Three cells go ahead of the clk register tree's root, which needs the most
+# delay; the middle one's delay, input to output, is the step for the counts
+# below.
+set_propagated_clock [all_clocks]
+add_delay $clk_root 3 $::delay_cell clk_delay
+estimate_parasitics -placement
+set chain {}
+set pin [$clk_root findITerm A]
+for {set i 0} {$i < 3} {incr i} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lappend chain $driver
+  set pin [$driver findITerm A]
+}
+set middle [lindex $chain 1]
+set step [expr {[output_arrival $middle] - [get_property [sta::find_pin [[$middle findITerm A] getName]] arrival_max_rise]}]
+puts [format "clock tree: one %s adds %.1f ps at the slow corner" $::delay_cell $step]
+
+# Balance the tile clock pins
+# Every tap gets delay cells at its input worth its lead over the latest tap,
+# rounded to whole cells.
+set tap_buffers {}
+foreach row {north south} {
+  foreach tap [dict get $taps $row] {
+    lappend tap_buffers [[$block findITerm [lindex $tap 0]] getInst]
+  }
+}
+set latest [tcl::mathfunc::max {*}[lmap buffer $tap_buffers { output_arrival $buffer }]]
+set delays 0
+foreach buffer $tap_buffers {
+  set count [expr {round(($latest - [output_arrival $buffer]) / $step)}]
+  add_delay $buffer $count $::delay_cell clk_tap_delay
+  incr delays $count
+}
+estimate_parasitics -placement
+set tile_pins [lmap buffer $tap_buffers { output_arrival $buffer }]
+set pin_mean [expr {[::tcl::mathop::+ 0.0 {*}$tile_pins] / [llength $tile_pins]}]
+puts [format "clock tree: tile clock pins from %.1f to %.1f ps at the slow corner, mean %.1f, %d delay cells" \
+  [tcl::mathfunc::min {*}$tile_pins] [tcl::mathfunc::max {*}$tile_pins] $pin_mean $delays]
+
+# Delay the top's registers to the tiles' flip-flops
+# The tile's slow timing view gives the earliest and latest arrival at its
+# flip-flops from its clock pin (min_clock_tree_path, max_clock_tree_path).
+# The top's registers of both clocks and the SRAMs are brought to the tile
+# clock pins' mean plus the middle of that range.
+set channel [open $::env(TILE_VIEWS)/sic_tile_slow.lib]
+set text [read $channel]
+close $channel
+if {![regexp {pin\("clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} \
+    $text -> earliest latest]} {
+  utl::error FLW 763 "no clock tree paths on the clk pin of $::env(TILE_VIEWS)/sic_tile_slow.lib"
+}
+set tile_insertion [expr {($earliest + $latest) / 2.0}]
+set target [expr {$pin_mean + $tile_insertion}]
+puts [format "clock tree: tile insertion %.1f to %.1f ps at the slow corner, register target %.1f ps" \
+  $earliest $latest $target]
+# Each register tree takes delay cells in up to three rounds, since the
+# cells ahead of a root's larger input are slower than the step.
+foreach {name root drivers} [list clk $clk_root [concat $clk_gates $clk_stand_ins] \
+                                  axil_clk $axil_root [concat $axil_gates $axil_stand_ins]] {
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set count [expr {max(0, round(($target - [mean_sink_arrival $drivers]) / $step))}]
+    if {$count == 0} break
+    add_delay $root $count $::delay_cell ${name}_delay
+    estimate_parasitics -placement
+    incr total $count
+  }
+  puts [format "clock tree: %s registers at %.1f ps mean against %.1f, %d delay cells" \
+    $name [mean_sink_arrival $drivers] $target $total]
+}

@@ -1,0 +1,34 @@
+# Timing repair after the clock tree
+
+# Read the constraints again now that the tree exists, so that the port
+# delays count from the mean register arrival. SDC_FILE is unset in this
+# stage, so the flow passes the path as TOP_SDC_FILE.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+
+# Repair hold in shift mode
+# The functional constraints hold scan_en at 0, which leaves the chains'
+# flop-to-flop paths untimed, so their hold is repaired under the shift
+# constraints with the case analysis removed.
+unset_case_analysis [get_ports scan_en]
+read_sdc $::env(TOP_SHIFT_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Return to the functional constraints
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# Connect the supply pins of the tree and repair buffers
+global_connect
+
+# Report the stage
+source $::env(TOP_FLOW)/stage_report.tcl
+top_stage_summary cts

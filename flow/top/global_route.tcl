@@ -1,0 +1,27 @@
+# Constraints and clock routing for global route
+
+# Read the functional constraints again with the tree built, so that repair
+# at global route counts the port delays from the tree's mean register
+# arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+
+# Route every clock net on M5 to M7, above the top's logic and at the tile
+# clock pins' layer
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
+
+# Give the trunk, the spines, the riser and the taps four times the width on
+# M6 and M7 and twice the spacing, which the clock tree's estimate assumes
+create_ndr -name clock_trunk -width {M5 *2 M6:M7 *4} -spacing {M5:M7 *2}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_(trunk|riser|north|south|tap|repeater)} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock routing: $trunk_nets trunk and spine nets on the wide rule"
+
+# Repair slew with a margin and a fanout limit, as in the tile
+set ::env(SLEW_MARGIN) 20
+set_max_fanout 32 [current_design]

@@ -1,0 +1,34 @@
+# Sign-off of both levels
+
+# make signoff builds the tile and the top to GDS, ECOs included, runs the
+# sign-off command on each level, the tile first because the top's levels
+# check reads the tile's run, and then the project's own checks. Every step
+# runs even when one before it fails; the summary lists each verdict and the
+# target fails if any step did.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
+
+.PHONY: signoff signoff-build
+signoff-build:
+	$(MAKE) --no-print-directory tile-final
+	$(MAKE) --no-print-directory top-final
+
+signoff: signoff-build
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); status=0; : > $(SIGNOFF_SUMMARY); \
+	step() { \
+		name=$$1; shift; echo "== signoff: $$name"; \
+		if "$$@" 2>&1 | tee $(SIGNOFF_OUT)/$$name.log; then verdict=pass; else verdict=FAIL; status=1; fi; \
+		line=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL)' $(SIGNOFF_OUT)/$$name.log | tail -1); \
+		printf '%-12s %-5s %s\n' "$$name" "$$verdict" "$$line" >> $(SIGNOFF_SUMMARY); \
+	}; \
+	set -o pipefail; \
+	step sic_tile signoff run signoff/sic_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sic_tile; \
+	step sic_top signoff run signoff/sic_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sic_top; \
+	step flat $(MAKE) --no-print-directory flat-timing; \
+	step scan $(MAKE) --no-print-directory scan-sim; \
+	step reset $(MAKE) --no-print-directory check-reset; \
+	step floorplan $(MAKE) --no-print-directory tile-place-checks; \
+	echo "== signoff summary, $$(( ($$(date +%s) - start) / 60 )) min after the builds"; \
+	cat $(SIGNOFF_SUMMARY); \
+	exit $$status
