@@ -85,9 +85,9 @@ proc drive_pins {net pins cell x y prefix} {
 }
 
 # Drive each group of sinks from a new buffer at the group's centre
-proc buffer_groups {net sinks limit cell prefix} {
+proc buffer_groups {net sinks limit cell prefix {span 1e9}} {
   set buffers {}
-  foreach group [split_sinks $sinks $limit] {
+  foreach group [split_sinks $sinks $limit $span] {
     set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
     set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
     lappend buffers [drive_pins $net [lmap sink $group { lindex $sink 0 }] $cell $x $y $prefix]
@@ -115,10 +115,12 @@ proc add_delay {inst count cell prefix} {
 }
 
 # Build the register tree of one clock net below a root buffer
-# Clock gates are sized and copied until each drives one group of flops, the
-# ungated flops and the SRAMs get stand-ins for gates, and levels of branch
-# buffers group those by eight until one root at their centre drives them.
-# Returns the gates, the stand-ins and the root.
+# Clock gates are sized and copied until each drives one group of flops. The
+# ungated flops get stand-ins for gates in groups of the same count and span,
+# and each SRAM a stand-in of its own beside its clock pin, because in the
+# first tree an SRAM on a flop group's stand-in put that group 60 ps late.
+# Levels of branch buffers group gates and stand-ins by eight until one root
+# at their centre drives them. Returns the gates, the stand-ins and the root.
 proc register_tree {net prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -160,11 +162,17 @@ proc register_tree {net prefix} {
     }
   }
   set ungated {}
+  set stand_ins {}
   foreach sink [net_sinks $net] {
     set inst [[$block findITerm [lindex $sink 0]] getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} { lappend ungated $sink }
+    if {[[$inst getMaster] isBlock]} {
+      lappend stand_ins [drive_pins $net [list [lindex $sink 0]] $::stand_in_cell \
+        [lindex $sink 1] [lindex $sink 2] ${prefix}_stand_in]
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend ungated $sink
+    }
   }
-  set stand_ins [buffer_groups $net $ungated $::flop_group $::stand_in_cell ${prefix}_stand_in]
+  lappend stand_ins {*}[buffer_groups $net $ungated $::flop_group $::stand_in_cell ${prefix}_stand_in $::flop_span]
   set levels {}
   while {[llength [net_sinks $net]] > $::branch_size} {
     set branches [buffer_groups $net [net_sinks $net] $::branch_size $::branch_cell ${prefix}_branch]
@@ -374,6 +382,30 @@ set tile_insertion [expr {($earliest + $latest) / 2.0}]
 set target [expr {$pin_mean + $tile_insertion}]
 puts [format "clock tree: tile insertion %.1f to %.1f ps at the slow corner, register target %.1f ps" \
   $earliest $latest $target]
+# Balance the leaves of each register tree
+# Gates and stand-ins whose flops arrive early get delay cells at their clock
+# input worth their lead over the tree's 90th percentile, rounded to whole
+# cells; the few later ones stay as they are.
+proc leaf_mean {driver} {
+  return [mean_sink_arrival [list $driver]]
+}
+foreach {name drivers} [list clk [concat $clk_gates $clk_stand_ins] axil_clk [concat $axil_gates $axil_stand_ins]] {
+  set means [lsort -real [lmap driver $drivers { leaf_mean $driver }]]
+  set level [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
+  set count 0
+  foreach driver $drivers {
+    set cells [expr {round(($level - [leaf_mean $driver]) / $step)}]
+    if {$cells > 0} {
+      add_delay $driver $cells $::delay_cell ${name}_leaf_delay
+      incr count $cells
+    }
+  }
+  estimate_parasitics -placement
+  set means [lmap driver $drivers { leaf_mean $driver }]
+  puts [format "clock tree: %s leaves from %.1f to %.1f ps after %d delay cells" $name \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $count]
+}
+
 # Each register tree takes delay cells in up to three rounds, since the
 # cells ahead of a root's larger input are slower than the step.
 foreach {name root drivers} [list clk $clk_root [concat $clk_gates $clk_stand_ins] \
