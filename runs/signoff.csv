@@ -1,0 +1,15 @@
+name,figure,value
+sic_tile,bench_snapshot_cycles,32
+sic_tile,bench_subband_change_cycles,99
+sic_tile,cell_area_um2,7338.71
+sic_tile,core_area_um2,11706.9
+sic_tile,die_area_um2,11946.7
+sic_tile,excepted_endpoints,0
+sic_tile,exceptions,1
+sic_tile,hold_slack_ns,0.009546
+sic_tile,period_ns,1
+sic_tile,power_mw,20.6093
+sic_tile,setup_slack_ns,0.014037
+sic_tile,synth_cells,54008
+sic_tile,timed_endpoints,30530
+sic_tile,wire_length_um,199770
