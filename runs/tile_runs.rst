@@ -32,6 +32,76 @@ eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
 
+T14: final stage, ECO and the full sign-off run
+-----------------------------------------------
+
+T14 is T13's flow rebuilt from a clean build folder at 6dcf0df, with two
+stages added after detailed route: ``make tile-eco`` and ``make tile-final``
+(database, netlist, SPEF and GDS). It repeated T13 to the picosecond:
+global route at 0 overflow, detailed route with 0 violations in 15.6 min,
+and sign-off's first full run on the routed tile (at e5c785c) found the same
+slew miss and a gate-level miss::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 12 pins over; worst _87011_/A2 0.3221 ns (at most 0.32)
+   FAIL  gatesim      0 of 22 items passed
+         fail synth/test=workload: fails from ones: %Error: sic_chain_feeder.sv:109:
+         Assertion failed in sic_top_tb.dut.u_feeder
+
+The 12 pins are the loads of two nets of 32 loads each, driven by the
+fanout buffers ``fanout7043`` and ``fanout7259`` (``BUFx2_ASAP7_75t_L``),
+which repair at global route had added under the fanout cap. The ECO stage
+(``flow/tile/eco_extract.tcl``, ``flow/tile/eco.tcl``) reads the routed and
+filled database with its extracted parasitics in each corner, lists every
+load within 5% of the 320 ps limit, and swaps its driver for the SLVT cell
+of the same footprint, so no wire changes::
+
+   eco: 2 drivers of loads above 304.0 ps
+   eco: fanout7043 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, load slew 307.1 ps
+   eco: fanout7259 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, load slew 306.6 ps
+
+Two traps were met on the way. With the parasitics extracted inside a
+two-corner session, the slow corner saw 169 ps of slew on those loads where
+sign-off, one corner at a time, saw 322 ps; the ECO now writes the SPEF and
+reads it back with ``read_spef -corner`` for each corner (307 ps). The first
+ECO also wrote its database after ``extract_parasitics``, which dropped the
+router's patches (final DEF 29 MB against 56 MB); extraction now runs in a
+session of its own.
+
+The gate-level miss is the feeder's admission-spacing assertion, which
+judged the state from an all-ones start before the reset had passed its
+two-flop synchronizer. It now waits for the first reset (2e474ef).
+
+The second full run (``signoff run signoff/sic_tile.toml --record``, at
+0d733d6, 23 min on six jobs) ended::
+
+   SIGNOFF PASS sic_tile: 26 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+with lock not applicable only because that run was made from a clone
+outside the project's folder; ``signoff lock`` passes in the project.
+
+=================================  ==========================  ==========================
+figure                             first run (e5c785c)         second run (0d733d6)
+=================================  ==========================  ==========================
+setup, hold (func, SS / FF)        +14.0 ps, +9.5 ps           +14.0 ps, +9.5 ps
+slew at SS                         12 pins at 322.1 ps         none over 320 ps
+gate-level runs                    0 of 22                     24 of 24
+clock arrival at SS, skew          (not read)                  174.5 ps mean, 39.5 ps
+clock slew at the flip-flops       (not read)                  54.9 ps (limit 60 ps at TT)
+power on the workload, IR drop     20.7 mW                     20.6 mW, 0.38% (2.69 mV)
+coverage, mutants                  pass                        93.3% lines, 93.3% branches;
+                                                               28 of 30, 18 of 20
+DRC, LVS, routing                  pass                        pass, 0 router violations
+=================================  ==========================  ==========================
+
+The mutant draw left three survivors, each listed by the check: bit 0 of
+the constant in ``diagonal_rounded < ENTRY_LOW`` (sic_vectoring_rotator.sv),
+``write_slot_q[0]`` stuck at 1 in ``write_slot_q == 5`` (sic_row_state.sv),
+and the inverted condition ``beat_valid && beat_first`` of the back
+rotation's subband copy (sic_back_rotation.sv). They are open for better
+tests.
+
 T13: smaller gate and branch groups, fewer balancing buffers, a fanout cap
 -------------------------------------------------------------------------
 
