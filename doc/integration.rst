@@ -1,68 +1,123 @@
 Shinyanga-SIC integration notes
 ===============================
 
-Shinyanga-SIC is delivered as one hard macro, ``sic_top``, of about 705 x
-215 um in ASAP7. It contains 16 hardened ``sic_tile`` instances, eight SRAMs
-and the top's logic, and it runs at 1.0 GHz on ``clk`` with its registers on
-a 500 MHz ``axil_clk``. This page tells you how to place it, clock it, reset
-it and time it in your chip. The ports, registers and their behaviour are
-given in the interface description, and the design in the specification.
+Shinyanga-SIC is delivered as one hard macro, ``sic_top``, of 913.68 x
+292.95 um in ASAP7 (top run T12). It contains 16 instances of the hardened
+tile ``sic_tile`` in two rows of eight, eight SRAMs in the top region at its
+west end, and the top's logic. It runs at 1.0 GHz on ``clk`` with its
+registers on a 500 MHz ``axil_clk``. This page tells you how to place the
+macro in your chip, connect its pins, supply, clock and reset it, and time
+it. What you see at the ports and registers is given in the interface
+description, and the design in the specification.
 
-Views
------
+Placement and pins
+------------------
 
-The Makefile builds the hand-off views from the final routed database of
-each level (``make views``). The README states whether that database has
-passed sign-off.
+Every signal pin is on the macro's west edge, on M4 at the die boundary, and
+``clk`` enters at the southwest corner. The edge is shared among the
+interfaces in proportion to their pin counts, in the order of the table from
+north to south. The pin placer chooses the order within a group, so take each
+pin's position from the LEF. The positions below are those of the top's
+floorplan in top run T12.
+
+Place the macro so that its west edge faces the logic that drives its streams
+and bus, and bring your clock to the southwest corner, where the macro's own
+tree starts. The macro routes its signals on M2 to M7 and carries its power
+on M8 and M9. Route nothing of your own across it, because its LEF obstructs
+every layer that the macro uses, up to M9, over the whole outline apart from
+the pins.
+
+Pins and port budgets
+---------------------
+
+The budgets are those of the committed constraints of the functional
+(``func``) and scan shift (``shift``) modes. Each is the maximum input or
+output delay outside the macro, and every minimum delay is 0 ps. A handshake
+signal that runs against its interface's data direction (the stream TREADYs
+and the AXI4-Lite readies) has that interface's budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 12 34 6 14 9 13 12
 
-   * - view
-     - per
-     - contents
-   * - GDS
-     - macro
-     - the full layout, the tiles and the SRAMs merged in
-   * - LEF
-     - macro
-     - outline, signal pins on the west edge, supply pins on M9, and
-       obstructions on M1 to M9 over the whole outline
-   * - Liberty
-     - corner (SS, TT, FF)
-     - timing model of the ports, with the clock insertion delay in every
-       arc, written one corner per session
-   * - netlist
-     - macro
-     - Verilog of ``sic_top`` and ``sic_tile``, with the tile instances and
-       the SRAM macros
-   * - SPEF
-     - level and corner
-     - parasitics of the top and of the tile, the tile's to be read once
-       per instance by its path
-   * - SDC
-     - mode (func, shift)
-     - the constraints the macro was closed with, by clock and interface
+   * - interface
+     - ports
+     - pins
+     - west edge (um)
+     - clock
+     - func
+     - shift
+   * - reference
+     - ``s_ref_tdata[31:0]``, ``s_ref_tuser[12:0]``, ``s_ref_tlast``,
+       ``s_ref_tvalid`` in, ``s_ref_tready`` out
+     - 48
+     - 240.5 to 289.9
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - receive
+     - ``s_rx_*``, the same form
+     - 48
+     - 189.0 to 238.5
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - registers
+     - ``axil_clk`` and ``s_axil_*``, AXI4-Lite with 8-bit address and
+       32-bit data
+     - 99
+     - 85.1 to 187.0
+     - ``axil_clk``
+     - 800 ps
+     - 800 ps
+   * - residual
+     - ``m_res_tdata[31:0]``, ``m_res_tuser[12:0]``, ``m_res_tlast``,
+       ``m_res_tvalid`` out, ``m_res_tready`` in
+     - 48
+     - 33.6 to 83.1
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - scan
+     - ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - 19 with the resets and ``scan_en``
+     - 12.0 to 31.6
+     - ``clk``
+     - 500 ps
+     - 4,000 ps
+   * - scan enable
+     - ``scan_en`` in
+     - (scan group)
+     - 12.0 to 31.6
+     -
+     - held at 0
+     - held at 1
+   * - resets
+     - ``rst_n``, ``axil_rst_n`` in
+     - (scan group)
+     - 12.0 to 31.6
+     - asynchronous
+     - see below
+     - see below
+   * - main clock
+     - ``clk`` in
+     - 1
+     - 5.0
+     -
+     -
+     -
 
-The Liberty views are written from an SDC without a driving cell on the
-clock port, because the timing model would otherwise count that cell's delay
-(about 25 ps) into every arc. The SRAMs have a typical view only, so the
-macro's timing on the SRAM paths and its power and IR figures are estimates.
+The scan ports carry data only in shift mode, where the tester gets 40% of
+the 10 ns period on each side. In functional mode they get 500 ps only so
+that no endpoint is left unconstrained. ``scan_en`` is held by case analysis
+in both modes, so no path from it is timed at the macro's port (section
+Scan).
 
-Placement
----------
-
-Every signal port is on the macro's west edge. From north to south the
-groups are reference, receive, registers with ``axil_clk``, residual, and
-scan with the resets. ``clk`` enters at the southwest corner. Place the macro
-so that its west edge faces the logic that drives its streams and bus, and
-bring your clock to the southwest corner, where the macro's own tree starts.
-
-The macro routes its signals up to M7 and carries its power on an M8 and M9
-mesh, with its supply pins on M9. Your grid connects to those pins on M9.
-Route nothing of your own across the macro, whose LEF obstructs M1 to M9
-over its whole outline apart from the pins.
+Each reset is asynchronous at its pin and enters a two-stage synchronizer.
+The constraints bound the wire from the pin to the synchronizer at one
+functional period of its clock (1,000 ps for ``rst_n``, 2,000 ps for
+``axil_rst_n``) without clock latency, and check no hold on it, so your
+reset needs no timing against the clocks.
 
 Clocks
 ------
@@ -73,98 +128,149 @@ The macro needs two clocks from one generator:
 * ``axil_clk`` at 500 MHz, synchronous with ``clk`` in the ratio 2:1, each
   rising edge aligned with every other rising edge of ``clk``.
 
-The macro has no synchronizer between the two clocks. The paths between its
-``clk`` and ``axil_clk`` registers were closed with both clocks arriving at
-their pins at the same time, so any offset between the pins moves the slack
-of every such path by that amount. Keep the offset within the slack that the
-top's timing report shows for those paths. In scan shift both clocks run at
-100 MHz.
+In shift mode both clocks run at 100 MHz, in phase. The macro has no
+synchronizer between the two clocks. The paths between its ``clk`` and
+``axil_clk`` registers were closed with both clocks arriving at their pins at
+the same time, so any offset between the pins moves the slack of every such
+path by that amount. Keep the offset within the slack that the top's timing
+report shows for those paths.
 
-The Liberty arcs carry the macro's clock insertion delay from the ``clk``
-pin to its registers, at most 578 ps at SS with the 5% late derate (550 ps
-without), so you balance your tree to the macro's clock pins and your timer
-sees the true requirement at every port.
+Clock tree
+~~~~~~~~~~
 
-Port budgets
-------------
+The top's clock tree is built by a script of the top flow rather than by the
+stock tree builder, which would put the tiles and the SRAMs on one tree and
+would not balance a tile's clock pin by the insertion inside the tile. A
+trunk of buffers runs east from the ``clk`` pin along the 10 um south margin
+to the middle column of the array. There a south spine in the margin taps
+the clock pins of tiles 8 to 15, and a riser in the middle column channel
+feeds a north spine in the centre channel, which taps tiles 0 to 7. Each
+spine is a binary tree with its buffers in the channels. Every tile clock pin
+has a tap buffer, and delay cells bring each tap to the latest one.
 
-The macro was closed against these port delays, counted from the mean clock
-arrival at its port registers. The registers on each interface sit within
-30 ps of that mean. A handshake signal that runs against its interface's
-data direction has that interface's budget.
+The top's own ``clk`` registers and the SRAMs hang on a register tree that
+branches off at the pin behind a delay line, and the ``axil_clk`` registers
+on a tree of their own from the ``axil_clk`` pin. Both are delayed until
+their mean arrival matches that of the tiles' flip-flops (the tile clock
+pins' mean plus the middle of the insertion range that the tile's slow
+Liberty gives), because tiles 0 and 15 hop to and from the top's registers.
+Clock nets route on M5 to M7, the trunk, spines and taps on wider wires.
+
+The specification (section Clocking) defines insertion delay as the latest
+clock arrival at any flip-flop at SS with the 5% late derate, and limits it
+to 595 ps. Skew is the spread of arrivals over the array's flip-flops at
+each corner without derate, limited to 100 ps.
+
+.. note::
+
+   Figures from the routed top are given in the README's table.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at each interface's port
+registers inside the macro, which is how sign-off measures them. An input
+budget of 500 ps means that the macro was closed with data reaching the pin
+up to 500 ps after the clock edge reaches those registers. An output budget
+of 450 ps keeps the last 450 ps before the next such edge for your logic. The
+port registers of each interface must sit within 30 ps of their mean, so
+none of them is early on the tree.
+
+You do not time against the port registers yourself. The hand-off Liberty
+(section Views and corners) is written with the built tree propagated, so its
+arcs carry the insertion delay from the ``clk`` and ``axil_clk`` pins to the
+port registers. When you balance your tree to the macro's clock pins, your
+timer then sees the true requirement at every port.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are on M9. The macro meshes M8 and M9
+over the whole die with 1.6 um straps at a 21.6 um pitch, and the M9 straps
+are the pins. Connect your grid to them on M9. M7 straps drop from the mesh
+onto the tiles' M6 strap pins and onto the top region's M5 and M6 grid.
+
+The specification limits static IR drop to 2% per rail and shares it between
+the levels, because their drops add:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 28 28
+   :widths: 60 20 20
 
-   * - ports
-     - clock
-     - your input path
-     - your output path
-   * - ``s_ref_*``
-     - clk
-     - 500 ps
-     - 500 ps
-   * - ``s_rx_*``
-     - clk
-     - 400 ps
-     - 400 ps
-   * - ``m_res_*``
-     - clk
-     - 450 ps
-     - 450 ps
-   * - ``s_axil_*``
-     - axil_clk
-     - 800 ps
-     - 800 ps
+   * - share
+     - limit
+     - at 0.7 V
+   * - inside a tile, from its M6 pins to its cells
+     - 1.0%
+     - 7 mV
+   * - in the top, from the M9 pins to the tiles' M6 pins and the top's cells
+     - 1.0%
+     - 7 mV
 
-Minimum delays are 0 ps. ``rst_n`` and ``axil_rst_n`` are asynchronous and
-synchronized inside. The scan ports are timed in shift mode only.
+The top's analysis loads each SRAM with 4 mW, as the specification states,
+so the top's figure is an estimate. The kit's technology LEF gives M8 and M9 no sheet resistance, so
+the analysis shows no drop along the mesh itself. Both shares count from the
+macro's M9 pins. The drop of your grid up to those pins is not in them and
+belongs to the chip's own IR budget, which is yours to set.
+
+The tile drew 20.6 mW on the sustained workload, with a static drop of
+0.38% (2.69 mV) inside the tile (tile run T14). The README's table gives the
+top's figures, or states that they have not been run.
 
 Resets
 ------
 
 ``rst_n`` resets the main domain and ``axil_rst_n`` the register domain.
 Both are active low and asynchronous at the pins, and each passes a
-two-stage synchronizer inside, so it takes effect at the second edge of its
-own clock. Keep both clocks running during reset, and hold each reset low
-for at least 4 cycles of its clock.
+two-stage synchronizer on its own clock, so its assertion and its release
+take effect at the second rising edge of that clock after the change. Keep
+both clocks running during reset, and hold each reset low for at least 4
+cycles of its clock.
 
 At power-up, start both clocks, assert both resets and release them in
 either order. After ``axil_rst_n`` the registers hold their defaults with
 the enable clear, so program the forgetting exponents, the receive gain
 shifts and then the enable. Reset your AXI4-Lite master together with
-``axil_rst_n``, because a transaction open at the reset is lost without a
-response.
+``axil_rst_n``, because a transaction open when the reset takes effect is
+lost without a response.
 
-You may reset either domain alone at any time. A main reset drops every
-snapshot in flight, marks every subband for clear and keeps the registers,
-so traffic resumes once both stream TREADYs rise again, at most 40 ``clk``
-cycles after ``rst_n`` rises. STATUS bit 2 reads 1 until then, and CLEAR
-returns SLVERR. If your stream source restarts its frame numbering, assert a
-main reset with it. A register reset alone returns the registers to their
-defaults, which clears the enable and stops admission after the snapshot in
-progress. It also returns every receive gain shift to 0 without clearing
-any subband, so write CLEAR for the subbands whose shift was not 0 before
-you set the enable again. The interface description gives the full
-behaviour of each.
+You can reset either domain alone at any time. The interface description
+(sections Main reset and Register reset) gives the exact edges, counting the
+first rising edge of ``clk`` after ``rst_n`` changes as edge 1:
+
+* A main reset takes effect at edge 2, where both stream TREADYs and
+  ``m_res_tvalid`` go low. It drops every snapshot in flight, marks every
+  subband for clear and keeps the registers.
+* After ``rst_n`` rises, both stream TREADYs rise at edge 22 and a waiting
+  beat is accepted at edge 23. STATUS bit 2 falls at edge 22 or 23, whichever
+  is an ``axil_clk`` edge, and CLEAR returns SLVERR while it is set.
+* A register reset drops the AXI4-Lite readies and valids at the second
+  ``axil_clk`` edge after ``axil_rst_n`` falls, and the registers take their
+  defaults at the third. A request waiting when ``axil_rst_n`` rises is
+  accepted at the fourth ``axil_clk`` edge after the rise.
+
+If your stream source restarts its frame numbering, assert a main reset with
+it. A register reset alone clears the enable, which stops admission after
+the snapshot in progress. It also returns every receive gain shift to 0
+without clearing any subband, so write CLEAR for the subbands whose shift was
+not 0 before you set the enable again.
 
 If your chip simulation starts with unknown values, the macro's control
 outputs are known from the third edge of each clock after its reset is
 asserted. ``make reset-sim`` checks this on the RTL in Icarus Verilog 13
-(about 16 s). Every flip-flop and SRAM word starts unknown, as do the data
-inputs and the ready inputs, while the valid inputs and ``scan_en`` are
-held at 0. It runs twice, once with both resets held for 4 cycles of their
-clocks and the main reset released first, and once with the main reset held
-for 100 clk cycles so that the register reset ends first. In each run the
-stream TREADYs, the ``m_res_tvalid``, ``m_res_tlast`` and ``m_res_tuser``
-outputs, the AXI4-Lite readies, valids and responses, and ``scan_out`` must
-be 0 or 1 in every clk cycle through 600 idle cycles and one read of ID,
-which must return 0x53494301 with OKAY. ``m_res_tdata`` and ``s_axil_rdata``
-are data, qualified by their valid, and are not judged. The stream TREADYs
-rose 22 clk cycles after ``rst_n`` in both runs. The check reads the RTL
+(about 15 s). Every flip-flop and SRAM word starts unknown, as do the data
+inputs and the ready inputs, while the valid inputs and ``scan_en`` are held
+at 0. It runs twice, once with both resets held for 4 cycles of their clocks
+and the main reset released first, and once with the main reset held for
+100 clk cycles so that the register reset ends first. In each run the stream
+TREADYs, the ``m_res_tvalid``, ``m_res_tlast`` and ``m_res_tuser`` outputs,
+the AXI4-Lite readies, valids and responses, and ``scan_out`` must be 0 or 1
+in every clk cycle through 600 idle cycles and one read of ID, which must
+return 0x53494301 with OKAY. ``m_res_tdata`` and ``s_axil_rdata`` are data,
+qualified by their valid, and are not judged. The stream TREADYs rose 22 clk
+edges after the release of ``rst_n`` in both runs. The check reads the RTL
 only, where ``scan_out`` is a constant 0 because the chains are inserted in
-synthesis, and Icarus takes an unknown ``if`` or ``case`` condition as false,
+the flow, and Icarus takes an unknown ``if`` or ``case`` condition as false,
 so an unknown that steers only such a branch is not seen.
 
 Residual output
@@ -172,34 +278,162 @@ Residual output
 
 The array cannot stall, so the residual port cannot hold back the inputs.
 Your downstream must keep ``m_res_tready`` high apart from gaps that the
-32-entry residual buffer covers. At the full rate of one snapshot every 32
-cycles, the buffer covers one low period of up to 40 cycles that starts with
-the buffer empty, and it needs about 64 cycles with ``m_res_tready`` high to
-empty again. A longer gap discards whole snapshots, which DISCARDS counts and
-STATUS bit 1 flags.
+32-entry residual buffer covers. At the full input rate, with
+``m_res_tready`` high before the gap, the interface description (section
+Residual buffer and discards) gives these outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - ``m_res_tready`` low for
+     - phase against the snapshots
+     - discarded snapshots
+   * - up to 47 cycles
+     - any
+     - none
+   * - 48 cycles
+     - low from the first cycle in which ``m_res_tvalid`` is high for a
+       snapshot
+     - 1
+   * - 200 cycles
+     - any
+     - exactly 5
+
+Once ``m_res_tready`` is high again, the buffer drains 16 entries net per 32
+cycles. A discarded snapshot leaves no beat, DISCARDS counts it and STATUS
+bit 1 flags it.
 
 Scan
 ----
 
-The macro has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``.
+The macro has eight scan chains. Chain c starts at ``scan_in[c]``, passes a
+band of the top's scan flops, enters tile 0 at its ``scan_in[c]``, runs
+through tiles 0 to 15 in chain order and leaves tile 15 for ``scan_out[c]``.
 Every flip-flop is on a chain, and the clock gates' test enables follow
-``scan_en``, so every register shifts. Shift with ``scan_en`` high and both
-clocks at 100 MHz. ``scan_en`` is timed in shift mode only, so capture runs
-at the shift rate, and you hold ``scan_en`` at 0 in functional operation.
-The chain lengths follow from the flip-flop count of the final netlist.
+``scan_en``, so every register shifts. To shift, set ``scan_en`` to 1 and run
+both clocks at 100 MHz in phase. Hold ``scan_en`` at 0 in functional
+operation.
+
+The flow prints each chain's length when it stitches the chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - part of a chain
+     - flops
+     - from
+   * - the top's flops
+     - 835 on every chain
+     - the top's placement check in its current build, not yet a recorded
+       run
+   * - one tile
+     - 721 on chains 0, 1, 2, 4, 5 and 6, 722 on chains 3 and 7
+     - tile run T14
+   * - whole chain (top and 16 tiles)
+     - 12,371, or 12,387 on chains 3 and 7
+     - sum of the two rows above
+
+The scan flops have an inverting output only, so each flop inverts the data
+that it shifts. Take the chain order, and with it each bit's polarity, from
+the routed netlists.
+
+``scan_en`` is held by case analysis in both modes of the top, at 0 in
+``func`` and at 1 in ``shift``, so the macro's timing does not cover its
+switch between shift and capture. The tiles time their ``scan_en``
+feedthrough only in their own shift mode. Give ``scan_en`` time to settle
+through all 16 tiles before the clock edge that follows a change. Capture
+paths are timed by the functional mode at 1.0 GHz.
+
+Views and corners
+-----------------
+
+``make views`` collects the hand-off views from the final routed database of
+each level into ``build/views/sic_top`` and ``build/views/sic_tile``, and
+writes ``build/views/manifest.txt``. You need only the ``sic_top`` views to
+place and time the macro. The ``sic_tile`` views are the abstract and timing
+model that the top's flow read, and you need them with the tile's netlist and
+SPEF for flat timing across the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - view
+     - files (NAME is ``sic_top`` or ``sic_tile``)
+     - contents
+   * - GDS
+     - ``NAME.gds``
+     - the layout. The top's has the tile's layout merged in. The SRAM cells
+       are empty, because the kit's SRAM model has no layout
+   * - LEF
+     - ``NAME.lef``
+     - outline, pins and obstructions, from the slow corner's session
+   * - Liberty
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing model at SS, TT and FF, with the clock insertion delay in its
+       arcs
+   * - netlist
+     - ``NAME.v``
+     - the routed Verilog. The top's instantiates ``sic_tile`` and
+       ``fakeram_256x128`` as cells
+   * - SPEF
+     - ``NAME.spef``
+     - parasitics of the level. Read the tile's once per instance with its
+       path (``g_tile[i].u_tile``)
+   * - SDC
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the committed constraints of each mode, arranged by clock and
+       interface
+   * - manifest
+     - ``manifest.txt``
+     - the commit that made the views (marked when the checkout had
+       uncommitted changes), each level's build stamp and the SHA-256 of
+       every file
+
+Each Liberty is written in a session of its own with one corner loaded,
+because with several corners loaded every view gets the slow clock-to-output,
+which hides hold. It is written from the functional SDC with the
+``set_driving_cell`` lines left out, because the timing model would
+otherwise count that cell's delay (about 25 ps) into every arc. The Liberty
+therefore models the functional mode. Time the shift mode with its SDC on the
+netlists and SPEF.
+
+Each level has one SPEF, because one set of extraction rules serves every
+corner on this platform. The SDCs source the sign-off command's ``sdc.tcl``
+for the mean clock arrival at the port registers, so they read as they stand
+only where that command is installed.
+
+The SRAMs have a typical Liberty view only, which every corner's model
+reads, and the constraints give their arcs 10% of derate instead of 5% for
+that reason. The timing of the SRAM paths rests on that model and the top's
+power and IR drop on the 4 mW assumed for each SRAM, so those figures are
+estimates.
+
+Sign-off status
+---------------
+
+The tile is signed off. Sign-off gave SIGNOFF PASS for ``sic_tile`` at
+commit 0d733d6, as recorded in ``runs/signoff.csv`` and in the document
+Tile runs (section T14). The README states whether the top has passed sign-off. Open
+items stand in ``signoff/pending`` and in the README.
 
 What the macro needs from your chip
 -----------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 70
 
    * - need
      - detail
+   * - placement
+     - the west edge faces the logic that drives the ports, and nothing of
+       yours is routed across the macro
    * - clocks
      - ``clk`` and ``axil_clk`` from one generator, synchronous 2:1, rising
-       edges aligned at the pins
+       edges aligned at the pins, and both at 100 MHz in phase to shift
    * - clocks during reset
      - both running while either reset is asserted
    * - resets
@@ -214,5 +448,5 @@ What the macro needs from your chip
      - ``scan_en`` at 0 in functional operation
    * - supply
      - a grid that reaches the M9 supply pins. The macro's 2% static drop
-       is counted from those pins, and your grid's drop to them comes on
+       is counted from those pins, and your grid's drop up to them comes on
        top of it
