@@ -13,6 +13,7 @@ include mk/top.mk
 include mk/reset.mk
 include mk/check.mk
 include mk/signoff.mk
+include mk/views.mk
 -include mk/flat.mk
 -include mk/scan.mk
 
