@@ -50,3 +50,16 @@ is the detailed router's violation count. The area is the cell area, with
 the utilization where the level's record gives it. Every top figure rests on
 tile abstracts written before the tile's clock tree and on the SRAM's
 typical-only model, so all of them are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at 2e474ef, the last change to ``rtl/``, which made the
+feeder's admission-spacing assertion wait for the first reset after the
+tile's first full sign-off run failed it at gate level. Sign-off's coverage
+check passes at both levels on the frozen RTL: the tile at 93.3% of lines
+and 93.3% of branches (tile run T14, ``signoff run signoff/sic_tile.toml``
+at 0d733d6), the top at 97.4% of lines and 97.6% of branches (``signoff run
+signoff/sic_top.toml --only lock,design,bench,mutants,coverage`` at
+d634365). From here on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit message.

@@ -306,6 +306,132 @@ The divergence is open. The soft keep-outs trigger it, and both ways of
 keeping the top's logic in the region without them cost timing or spread
 cells into the margins.
 
+T13: global placement converges without the soft keep-outs
+----------------------------------------------------------
+
+T13 is the top flow rebuilt from a clean build folder, on tile views from
+the routed tile of tile run T14. Global placement of the committed flow
+diverged again exactly like T12::
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0999] Revert to iter:  325 overflow: 0.194 HPWL: 355689954
+
+Every divergence so far had come in the last timing-driven step, at an
+overflow of about 0.19, when that step's repair changed the cell area by 7
+to 8%. Global placement alone was rerun on copies of T13's
+``3_2_place_iop.odb``, four threads each, one change at a time:
+
+===========================================  ==================================  ===========================
+change                                       result                              overflow at the end
+===========================================  ==================================  ===========================
+last timing-driven step at 0.35, not 0.20    diverged at iteration 340 (0.106)   0.148, fell back
+no timing-driven placement                   diverged                            0.218, fell back
+net weights capped at 1.2                    diverged                            0.176, fell back
+soft keep-outs removed                       converged at iteration 386          0.0993
+soft keep-outs from x = 219 um only          diverged at iteration 340 (0.199)   0.173, fell back
+===========================================  ==================================  ===========================
+
+The timing-driven step is not the cause: without it placement still
+diverged. The soft keep-outs over the south margin and the centre channel
+are. With them removed the run converged, and no cell of the top went
+further than 179 um east of the die's west edge, 61 um past the first tile
+column. With the keep-outs kept but starting one tile east of the region,
+where no cell went in the converged run, it diverged again, so the keep-outs
+disturb the placer's density field even where they bind nothing. They are
+gone (60c64ac), and the south margin and the centre channel hold the clock
+buffers and the ``tile_id`` ties as before. The placement of T13::
+
+   [INFO GPL-1001] Global placement finished at iteration 383
+   cells: 30916 of the top's own (4816.1 um2, 7.3% SLVT), 6482 taps and end caps, 1673 east of the region
+   timing: setup WNS -18.2 ps, TNS -150.7 ps at placement (target WNS above -50 ps: met)
+
+The 1,673 cells east of the region sit in the heads of the two margins,
+beside tiles 0 and 15. Setup at placement is 73.7 ps worse than T12's
+diverged placement (+55.5 ps), and the clock tree stage repairs it (T15).
+
+T14: placement repeats exactly
+------------------------------
+
+T9 and T12 gave +23.6 ps and +55.5 ps on what the record called equal
+inputs, but T7 to T12 rested on two tile databases written while the tile
+was still changing, so their inputs were not shown to be equal. The stage
+stamps now hash the content of every input, and the top's stages follow the
+tile views' content rather than the tile database. T14 ran ``make
+top-place`` a second time into another build folder on the same tile
+database, four threads, and every database matches T13 byte for byte::
+
+   36c3c23a5eb0186bcff3659ecee6f26e  1_synth.odb (both runs)
+   6e609f0b780b7ee0a404545e66a6ee9c  2_floorplan.odb (both runs)
+   565928028b1c8cee3cc44f6f2cebd278  3_3_place_gp.odb (both runs)
+   e7035fe50fcd61b6f03993e8503f1f5b  3_place.odb (both runs)
+
+Global placement alone, run twice side by side on one ``3_2_place_iop.odb``
+with four threads each, also gave equal databases. The thread count is
+fixed at four in ``mk/top.mk``; the placer has no other seed.
+
+T15: the designed clock tree
+----------------------------
+
+``flow/top/clock_tree.tcl`` builds both of the top's trees before the tree
+builder runs, which is then given the two port nets and adds nothing. It
+finds the tiles, their clock pins, the margins and the top's own clock sinks
+by query. Tile clock pins are tapped by a BUFx12 3 um below each pin; each
+row's eight taps form a binary spine of BUFx16f with a repeater wherever a
+branch is longer than 200 um; the south spine runs in the south margin and
+the north spine in the centre channel, fed by a riser up the middle column
+channel; a trunk of BUFx16f every 170 um runs from the pin at the south-west
+corner to the middle column. The top's registers and SRAMs get register
+trees (gates copied into groups of 24 flops within 25 um, stand-ins for
+ungated flops, an own stand-in for each SRAM, branch levels of eight, one
+root), whose leaves are brought to their 90th percentile and whose roots sit
+behind delay lines that put the mean register arrival at the tile pins'
+mean plus the middle of the tile's insertion as its slow Liberty gives it
+(min_clock_tree_path 122.5 ps, max_clock_tree_path 170.8 ps). All of it is
+SLVT.
+
+Trunk estimate
+~~~~~~~~~~~~~~
+
+The farthest tile pin is about 1,000 um of Manhattan wire from the clock
+pin. Two traps came first. Nets made by ``insert_buffer`` are of signal
+type, so the placement estimate gave them the signal wire's 32 ohm/um and
+global route's clock layers did not apply; the script now marks them as
+clock nets. With that, a line of BUFx16f on M6 and M7 at the platform's
+resistance (about 12 ohm/um, 0.17 fF/um) took 59 ps per 102 um at SS and put
+the north row's pins near 700 ps. On wires of four times the width (about 3
+ohm/um, 0.2 fF/um) the best repeater pitch is about 200 um, and the line
+takes about 40 ps per 170 um segment, 0.24 ps/um. The tree therefore routes
+its trunk, spines, riser and taps with a non-default rule of four times the
+width on M6 and M7 and twice the spacing, and every clock net on M5 to M7.
+
+==========================================  ==============================  ==============
+tile clock pins at SS (no derate)           spread                          source
+==========================================  ==============================  ==============
+estimate, default-width M6/M7 wires         about 640 to 700 ps (derated)   first tree
+estimate, four-width wires                  357.1 to 362.6 ps               after the tree
+global route parasitics                     352.7 to 369.5 ps               after global route
+==========================================  ==============================  ==============
+
+The budget of the specification is 360 ps from the pin to any tile pin.
+
+After the tree (estimates, both modes repaired)::
+
+   slow   setup WNS      7.2 ps  TNS        0.0 ps
+   fast   hold  WNS     14.3 ps  TNS        0.0 ps
+   slow   top registers     6680:  490.3 to  526.0 ps, mean  507.0 (no derate)
+   slow   SRAM clock pins      8:  502.7 to  511.1 ps, mean  507.2 (no derate)
+
+The first register tree had a root that drove 128 branch buffers, and
+stand-in groups that held an SRAM clock pin; its registers spread from
+469.6 to 590.0 ps. Branch levels of eight, an own stand-in for each SRAM and
+the leaf balancing brought that to 490.3 to 526.0 ps, for 701 delay cells
+at the leaves, 35 on the two roots and 16 at the south taps. After global route (0 overflow,
+7.2% of the routing resources in use)::
+
+   slow   setup WNS      1.1 ps  TNS        0.0 ps
+   fast   hold  WNS     14.7 ps  TNS        0.0 ps
+   slow   top registers     6680:  456.2 to  540.1 ps, mean  480.7 (no derate)
+
 Checks seen failing
 -------------------
 
