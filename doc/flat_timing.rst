@@ -1,0 +1,167 @@
+Flat timing
+===========
+
+The sign-off of the top times every tile by its Liberty view, so the hops
+between tiles, including the far-end turn from tile 7 to tile 8, rest on the
+clock arrivals that those views carry. Flat timing reads both levels at
+once: the top's routed netlist with its SPEF, and the tile's routed netlist
+with its SPEF read once for each of the 16 instances. One OpenSTA session
+for each corner and mode then times the whole macro with propagated clocks.
+It is the judge of the tile-to-tile hops, of the clock insertion delay and
+of the skew across the array.
+
+Running the check
+-----------------
+
+Run ``make flat-timing`` from the project's root. It starts four sessions,
+each an ``sta`` process on one thread, and writes its logs, the full path
+of every reported hop and ``summary.txt`` to ``build/flat/``. The target
+fails unless the last line of the summary is ``FLAT PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - make variable
+     - default
+   * - ``FLAT_TOP_NETLIST``
+     - ``6_final.v`` of the top flow
+   * - ``FLAT_TOP_SPEF_SLOW``, ``FLAT_TOP_SPEF_FAST``
+     - ``6_final.spef`` of the top flow, for both corners
+   * - ``FLAT_TILE_NETLIST``
+     - ``6_final.v`` of the tile flow
+   * - ``FLAT_TILE_SPEF_SLOW``, ``FLAT_TILE_SPEF_FAST``
+     - ``6_final.spef`` of the tile flow for every instance, or 16 files
+       in tile order
+   * - ``FLAT_SESSIONS``
+     - ``slow-func slow-shift fast-func fast-shift``
+   * - ``FLAT_JOBS``
+     - 2 sessions at a time
+   * - ``FLAT_MEMORY_GB``
+     - 14 GB free before a session starts
+   * - ``FLAT_TIMEOUT``
+     - 3 hours for each session
+
+ASAP7 has one set of extraction rules, so one SPEF serves both corners
+unless you give each corner its own. A session holds about 12 GB once the
+tiles' parasitics are read. A session therefore starts only when
+``FLAT_MEMORY_GB`` (14 by default) are free beyond what the running
+sessions have still to take, and at most ``FLAT_JOBS`` run side by side.
+
+The netlists and SPEF files are copied into ``build/flat/inputs/`` before
+the first session starts, so that every session reads the same files even
+if a flow rewrites its results during the run. The summary lists the source
+of each copy with the start of its SHA-256 sum.
+
+Each session reads:
+
+* the platform's SS Liberty (``WC_NLDM_LIB_FILES``) or FF Liberty
+  (``BC_NLDM_LIB_FILES``) for its corner,
+* the typical Liberty of ``fakeram_256x128`` at both corners, since the
+  SRAM has no other view, so every figure on an SRAM path is an estimate,
+* both netlists, linked as ``sic_top`` with no black box allowed,
+* the SPEF of the top and, with ``read_spef -path``, the SPEF of each tile
+  instance,
+* the mode's SDC (``constraints/sic_top/func.sdc`` or ``shift.sdc``).
+
+After the SDC the clocks are propagated and the sign-off derates are set
+again: 5% early and late on cell and net delays, and 10% on the SRAM's own
+arcs because its view is typical only.
+
+In shift mode the SDC holds ``scan_en`` at 1. OpenSTA passes no rising edge
+through an ICG whose SE pin is held at 1, which would leave every register
+behind a clock gate untimed. The session therefore moves the case value
+from the port onto each load of the scan enable buffer tree (the scan
+flops' SE pins and the logic that reads ``scan_en``) and leaves the clock
+gates' SE pins free, so that the gated clocks pass as they do while the
+chains shift. The log states how many loads were held and how many gate
+pins were left free.
+
+Reports
+-------
+
+A session reports setup at SS and hold at SS and FF for each kind of
+path. Each line gives the worst path of its kind, its slack, the clock
+arrival at the launch and at the capture register, and both registers by
+their instance paths:
+
+.. code-block:: text
+
+   FLAT hop tile7->tile8 setup slack_ps ... launch_arrival_ps ... capture_arrival_ps ... from LAUNCH/CLK to CAPTURE/D
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - name
+     - paths
+   * - ``hop top->tile0.chain``
+     - top registers into tile 0 through its ``chain_in_*`` pins
+   * - ``hop top->tile0.ring``
+     - top registers into tile 0 through its ``ring_in_*`` pins
+   * - ``hop tileI->tileJ``
+     - registers of tile I into registers of tile J, for I = 0 to 6 and
+       8 to 14 along the rows, and ``tile7->tile8`` across the far-end turn
+   * - ``hop tile15->top``
+     - tile 15 into the top's registers
+   * - ``inside top``
+     - between the top's registers and SRAMs
+   * - ``inside tiles``
+     - the worst path that stays inside any one tile
+
+Clock arrivals are measured at every register clock pin on the active edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - figure
+     - definition
+     - limit
+   * - insertion
+     - the latest arrival at any flip-flop or SRAM clock pin at SS, with
+       the late derate
+     - 595 ps
+   * - skew
+     - the latest minus the earliest arrival over every flip-flop on
+       ``clk``, the tiles' included, at SS and at FF without derate
+     - 100 ps
+
+The SRAM clock pins are listed apart from the flip-flops, and so is the
+spread of ``axil_clk``, which reaches only the top's register block and has
+no limit of its own. The five latest flip-flops and the three earliest and
+latest at each corner are printed by name.
+
+A session ends with ``FLAT PASS`` or ``FLAT FAIL`` and its reasons. It
+fails on:
+
+* a missing input file or a SPEF that is not read,
+* more than 10 drivers without full parasitics in
+  ``report_parasitic_annotation``,
+* a register without a clock arrival,
+* a kind of path with no path found, or a negative slack,
+* insertion or skew over its limit.
+
+The summary then checks that each session printed every line of the tables
+above and a verdict. A session that crashes, times out or leaves a line out
+fails, and so does a run that leaves a session out.
+
+Dry run
+-------
+
+Until a level has a routed netlist, the check writes that level's netlist
+from its placed database (``3_place.odb``) into ``build/flat/netlists/``
+and reads no SPEF for it. The log then states ``FLAT dry_run`` and the
+session fails with the reason ``dry run``. A dry run shows that the inputs
+link and that every section is produced, but its figures rest on ideal wires
+and, before the top has its clock tree, on an unbuffered clock net, so they
+say nothing about the hops.
+
+What the check leaves out
+-------------------------
+
+Port paths of the macro are not reported here, because each level's
+sign-off judges its ports against the mean register arrival of that level
+alone. The SDFH scan flops have no condition on their scan data checks, so
+in functional mode a hop's worst path can end on an SI pin. The path files
+in ``build/flat/reports/`` show which pin each worst path ends on.
