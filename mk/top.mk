@@ -214,3 +214,13 @@ pictures: $(TOP_WORK)/place.done $(TILE_WORK)/place.done
 		$(TOP_OPENROAD) $(TOP_FLOW)/layout_shapes.tcl
 	$(PYTHON_EXE) $(TOP_FLOW)/layout_picture.py $(PICTURE_SHAPES)/sic_tile.txt $(PICTURES)/sic_tile_placed.png \
 		--width 500 --source build/flow/sic_tile/results/asap7/sic_tile/base/3_place.odb
+
+# Routed layout pictures
+# Drawn from each level's final GDS with the routing layers M2 to M7; the tile's GDS comes from the tile flow.
+.PHONY: pictures-routed pictures-routed-tile
+pictures-routed-tile: $(TILE_WORK)/final.done
+	@mkdir -p $(PICTURES)
+	$(PYTHON_EXE) $(ROOT)/flow/gds_picture.py $(TILE_RESULTS)/6_final.gds $(PICTURES)/sic_tile_routed.png --width 400
+
+pictures-routed: pictures-routed-tile $(TOP_WORK)/final.done
+	$(PYTHON_EXE) $(ROOT)/flow/gds_picture.py $(TOP_RESULTS)/6_final.gds $(PICTURES)/sic_top_routed.png --width 1400
