@@ -8,6 +8,14 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 
+# SLVT share of each level's final database, at most 25%
+.PHONY: vt-share
+vt-share:
+	@for db in $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+		VT_DB=$$db VT_LIMIT_PCT=25 openroad -no_splash -no_init -exit $(ROOT)/scripts/vt_share.tcl \
+			| grep -E '^(vt|VT)' | tee /dev/stderr | grep -q '^VT PASS' || exit 1; \
+	done
+
 .PHONY: signoff signoff-build
 signoff-build:
 	$(MAKE) --no-print-directory tile-final
@@ -29,6 +37,7 @@ signoff: signoff-build
 	step scan $(MAKE) --no-print-directory scan-sim; \
 	step reset $(MAKE) --no-print-directory check-reset; \
 	step floorplan $(MAKE) --no-print-directory tile-place-checks; \
+	step vt $(MAKE) --no-print-directory vt-share; \
 	echo "== signoff summary, $$(( ($$(date +%s) - start) / 60 )) min after the builds"; \
 	cat $(SIGNOFF_SUMMARY); \
 	exit $$status
