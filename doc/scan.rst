@@ -92,18 +92,19 @@ and the tile's flops are checked one by one by the tile's own run.
 Results
 -------
 
-Both levels passed on the databases below. The tile's chains hold 721 flops
-(chains 0, 1, 2, 4, 5 and 6) or 722 flops (chains 3 and 7), and each top
-chain holds the top's 835 flops and 16 tiles, 12,371 or 12,387 flops in
-all. Every scan flop is on exactly one chain at both levels (5,770 in the
-tile, 6,680 of the top's own), and every length equals the stitcher's.
+Both levels passed in two runs of ``make scan-sim``, one on the placed and
+one on the routed databases. The tile's chains hold 721 flops (chains 0, 1,
+2, 4, 5 and 6) or 722 flops (chains 3 and 7), and each top chain holds the
+top's 835 flops and 16 tiles, 12,371 or 12,387 flops in all. Every scan flop
+is on exactly one chain at both levels (5,770 in the tile, 6,680 of the
+top's own), and every length equals the stitcher's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 35 15 12 13 12
+   :widths: 10 40 13 12 13 12
 
    * - level
-     - databases
+     - database
      - shifts
      - mismatches
      - checks
@@ -114,27 +115,34 @@ tile, 6,680 of the top's own), and every length equals the stitcher's.
      - 0
      - 11,540
      - 86 s
+   * - top
+     - ``3_place.odb`` of top runs T13 and T14 (the same file), with the
+       tile above
+     - 24,838
+     - 0
+     - 13,616
+     - 227 s
    * - tile
      - ``6_final.odb`` of tile run T14
      - 1,508
      - 0
      - 11,540
-     - 84 s
+     - 111 s
    * - top
-     - ``3_place.odb`` of top runs T13 and T14 (the same file), filled
-       with the tile of T14's ``3_place.odb``
+     - the top's first routed ``6_final.odb`` (MD5 ``cd9104fd``), which the
+       run records do not list yet, with the tile above
      - 24,838
      - 0
      - 13,616
-     - 227 s
+     - 291 s
 
 The checks column counts the comparisons of flop outputs (and of tile
 outputs at the top) in the two snapshots, beside the scan output
-comparison after each shift. Compiling takes most of the time, about 80 s
-of the tile's run and 143 s of the top's. The top's simulation itself takes
-72 s on one thread, the tile's under a second. Tile chains 3 and 7 have an
-even length, so their ``scan_out`` is not inverted. Every top chain has an
-odd length and is inverted.
+comparison after each shift. Compiling takes most of the time, 80 to 100 s
+of a tile run and 143 to 183 s of a top run. The top's simulation itself
+takes 72 s placed and 87 s routed on one thread, the tile's under a second.
+Tile chains 3 and 7 have an even length, so their ``scan_out`` is not
+inverted. Every top chain has an odd length and is inverted.
 
 The check was seen to fail on a copy of the tile's ``6_final.odb`` in which
 the ``SI`` pin of flop 101 on chain 2 was moved onto the ``SI`` net of flop
@@ -147,5 +155,3 @@ the ``SI`` pin of flop 101 on chain 2 was moved onto the ``SI`` net of flop
 Simulated against the trace of the unchanged tile, the same netlist failed
 too: ``scan_out[2]`` disagreed after 410 of its shifts, from shift 720 on,
 one shift early, and 912 flop checks disagreed.
-
-The routed top (``6_final.odb`` of the top flow) has not been simulated yet.
