@@ -1,6 +1,10 @@
 include = "signoff/sic_top.limits.toml"
 design = "designs/sic_top.json"
 
+# Both clocks come from the radio unit's clock generator, and axil_clk rises
+# with every other clk edge, so paths between them are timed as synchronous
+related_clocks = [["clk", "axil_clk"]]
+
 [files]
 synth = "build/flow/sic_top/results/asap7/sic_top/base/1_2_yosys.v"
 odb = "build/flow/sic_top/results/asap7/sic_top/base/6_final.odb"
@@ -75,3 +79,25 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Resets
+# Each reset pin is asynchronous and enters a two-flop synchronizer of its own
+# clock, so both its assertion and its release take effect on a clock edge.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stage1"]
+reason = "main reset into its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_register_reset.stage1"]
+reason = "register reset into its two-flop synchronizer on axil_clk"
+
+# The AXI4-Lite responses are OKAY (0b00) or SLVERR (0b10), so bit 0 of each
+# is always 0: the block never returns EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bit 0 of an AXI4-Lite response, 0 for OKAY and SLVERR, the only responses given"
