@@ -16,6 +16,10 @@ vt-share:
 			| grep -E '^(vt|VT)' | tee /dev/stderr | grep -q '^VT PASS' || exit 1; \
 	done
 
+# ECO stages of both levels, which the final stages include
+.PHONY: eco
+eco: tile-eco top-eco
+
 .PHONY: signoff signoff-build
 signoff-build:
 	$(MAKE) --no-print-directory tile-final

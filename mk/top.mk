@@ -76,7 +76,10 @@ $(TOP_WORK)/grt.sha: $(TOP_WORK)/cts.sha FORCE
 $(TOP_WORK)/route.sha: $(TOP_WORK)/grt.sha FORCE
 	$(call top_stamp,$@,$<)
 
-$(TOP_WORK)/final.sha: $(TOP_WORK)/route.sha FORCE
+$(TOP_WORK)/eco.sha: $(TOP_WORK)/route.sha FORCE
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,eco_extract.tcl eco.tcl) $(ROOT)/constraints/sic_top/shift.sdc)
+
+$(TOP_WORK)/final.sha: $(TOP_WORK)/eco.sha FORCE
 	$(call top_stamp,$@,$< $(TOP_VIEWS)/sic_tile.gds)
 
 # Tile views
@@ -161,14 +164,22 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.sha | $(TOP_WORK)/grt.done
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@cp $< $@
 
+# ECO on the routed database
+$(TOP_WORK)/eco.done: $(TOP_WORK)/eco.sha | $(TOP_WORK)/route.done
+	@echo "== top: ECO on the routed database"
+	@rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@cp $< $@
+
 # Final database, extraction, netlist and GDS with the tiles merged
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.sha | $(TOP_WORK)/route.done
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.sha | $(TOP_WORK)/eco.done
 	@echo "== top: final database, extraction and GDS"
 	@rm -f $@
 	$(TOP_ORFS) do-finish do-gds
 	@cp $< $@
 
-.PHONY: top-cts top-grt top-route top-final
+.PHONY: top-cts top-grt top-route top-eco top-final
 top-cts: $(TOP_WORK)/cts.done
 	@sed -n '/^== cts summary/,/^== cts end/p' $(TOP_LOGS)/4_1_cts.log | tee $(TOP_REPORTS)/cts_summary.txt
 	@grep -q 'tile clock pins' $(TOP_REPORTS)/cts_summary.txt
@@ -182,6 +193,10 @@ top-grt: $(TOP_WORK)/grt.done
 top-route: $(TOP_WORK)/route.done
 	@grep -E 'DRT-0199|Number of violations' $(TOP_LOGS)/5_2_route.log | tail -2 | tee $(TOP_REPORTS)/route_summary.txt
 	@grep -q 'violations' $(TOP_REPORTS)/route_summary.txt
+
+top-eco: $(TOP_WORK)/eco.done
+	@grep -E '^eco:|violations' $(TOP_LOGS)/5_4_eco.log | tail -3 | tee $(TOP_REPORTS)/eco_summary.txt
+	@grep -q '^eco:' $(TOP_REPORTS)/eco_summary.txt
 
 top-final: $(TOP_WORK)/final.done
 	@grep -E 'Clock clk (period|slack)|tns|wns' $(TOP_LOGS)/6_report.log | tee $(TOP_REPORTS)/final_summary.txt
