@@ -64,6 +64,11 @@ Each session reads:
   instance,
 * the mode's SDC (``constraints/sic_top/func.sdc`` or ``shift.sdc``).
 
+OpenSTA joins the top's part and the tile's part of a net that crosses a
+tile pin, so the driver in the top sees the wire and pin load inside the
+tile. A net with only one of its parts read counts as partially
+unannotated.
+
 After the SDC the clocks are propagated and the sign-off derates are set
 again: 5% early and late on cell and net delays, and 10% on the SRAM's own
 arcs because its view is typical only.
@@ -165,3 +170,60 @@ sign-off judges its ports against the mean register arrival of that level
 alone. The SDFH scan flops have no condition on their scan data checks, so
 in functional mode a hop's worst path can end on an SI pin. The path files
 in ``build/flat/reports/`` show which pin each worst path ends on.
+
+Results
+-------
+
+The first run on routed inputs timed tile run T14 (``6_final.v`` and its
+SPEF) in all 16 instances with the top's first routed database, before the
+top's ECO stage. Every net was annotated, and the four sessions took 23
+minutes. It failed. Every hop between tiles passes, but the top's own
+registers are clocked early against the tiles, which gives the skew miss
+and the hold misses into tile 0 at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path or figure
+     - setup SS
+     - hold SS
+     - hold FF
+   * - hop top->tile0.chain
+     - +656.6 ps
+     - +52.3 ps
+     - -39.8 ps
+   * - hop top->tile0.ring
+     - +468.3 ps
+     - +36.7 ps
+     - -48.7 ps
+   * - worst hop along the rows
+     - +510.8 ps (tile11->tile12)
+     - +169.9 ps (tile11->tile12)
+     - +67.4 ps (tile11->tile12)
+   * - hop tile7->tile8 (far-end turn)
+     - +298.8 ps
+     - +288.0 ps
+     - +144.8 ps
+   * - hop tile15->top
+     - +538.2 ps
+     - +158.1 ps
+     - +103.8 ps
+   * - inside top
+     - +2.6 ps
+     - -30.4 ps
+     - -14.8 ps
+   * - inside tiles
+     - +14.0 ps
+     - +31.7 ps
+     - +9.5 ps
+
+Insertion at SS with the late derate was 573.9 ps against the limit of
+595 ps. The skew on ``clk`` without derate was 154.1 ps at SS and 137.0 ps
+at FF, against 100 ps. The slacks above are those of functional mode.
+Shift mode gave the same holds, and setups of more than 9 ns. The earliest
+flip-flops are the top's (for example ``u_residual.in_valid`` at 392.5 ps at
+SS), and the latest are in the row state of tiles 4 and 5 (546.5 ps). The hold miss inside the top runs
+from ``u_buffer`` on ``clk`` into the scan input of the register domain's
+reset synchronizer ``u_register_reset.stage1`` on ``axil_clk``. The SRAM
+clock pins arrive at 402 to 419 ps at SS without derate.
