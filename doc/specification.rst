@@ -699,6 +699,46 @@ in a state word. With the top's 360 ps, T13's tile gives the array a
 latest arrival of (360 + 202.3) x 1.05 = 590.4 ps, within the 595 ps limit
 but with 4.6 ps to spare instead of 17.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The trunk, spines, riser and taps are BUFx16f and BUFx12 cells in SLVT. On
+wires of the default width, M6 and M7 have about 12 ohm/um and a buffered
+line at SS takes about 0.58 ps/um, which puts the farthest tile pin, about
+1,000 um of wire from ``clk``, near 700 ps. The trunk and spines are
+therefore routed at four times the width on M6 and M7 (about 3 ohm/um and
+0.2 fF/um), where a repeater every 200 um or so is fastest and the line
+takes about 0.24 ps/um. The trunk has a BUFx16f every 170 um, each spine is
+a binary tree over its eight taps with a repeater on branches longer than
+200 um, and every clock net routes on M5 to M7. The top's registers and
+SRAMs hang on register trees behind delay lines that bring their mean
+arrival to the tile pins' mean plus the middle of the tile's insertion as
+its Liberty gives it (122.5 to 170.8 ps at SS). The ECO stage repeats that
+balance on the extracted wires, because the register trees route faster
+than their placement estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - figure, flat timing of top run T17
+     - value
+     - limit
+   * - insertion, SS, late derate
+     - 573.9 ps
+     - 595 ps
+   * - skew over the array, SS, no derate
+     - 79.9 ps
+     - 100 ps
+   * - skew over the array, FF, no derate
+     - 92.4 ps
+     - 100 ps
+
+The split between the levels follows from these figures rather than from
+the first budget: the latest tile flip-flop arrives about 344 ps after
+``clk`` at its tile pin plus about 202 ps inside the tile, so 21 ps of
+insertion are left.
+
 Tile routing
 ~~~~~~~~~~~~
 

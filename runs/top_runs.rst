@@ -432,6 +432,85 @@ at the leaves, 35 on the two roots and 16 at the south taps. After global route 
    fast   hold  WNS     14.7 ps  TNS        0.0 ps
    slow   top registers     6680:  456.2 to  540.1 ps, mean  480.7 (no derate)
 
+T16: routed to GDS, first full sign-off and flat timing
+-------------------------------------------------------
+
+Detailed route of the first tree's top stuck at 213 ``Rect Only`` markers on
+M5, all on the trunk and spine nets, whose rule had twice the width on M5;
+with the wide rule on M6 and M7 only (M5 at the default), T16 routed in 30.4
+min to 0 violations (425,399 um of wire). The final stage extracted it and
+merged the 16 tiles' GDS. Sign-off's first full run on it (stopped in DRC
+after 30 min, when the database was rebuilt) gave::
+
+   FAIL  structure    fail constant_output: s_axil_bresp[0], s_axil_rresp[0]
+   FAIL  crossings    fail unlisted/func: 2425 crossings with no [[crossing]] entry
+   FAIL  electrical   fail slew/func/SS: 300 pins over; worst u_receive.g_entry[3].u_gate.u_cell_copy8/SE 0.694 ns
+   FAIL  slack        fail setup/func/SS: -0.00078 ns; fail hold/func/FF: -0.048937 ns, 181 of 18302 endpoints
+   FAIL  equiv        fail macros: 8 of 4424 macro inputs differ: g_tile[0].u_tile/scan_in[0] ...
+   FAIL  ir           fail drop/VDD: 1.2233 % (at most 1); fail drop/VSS: 1.1783 %
+   FAIL  rtl          fail registers: 157 of 6686 registers' next states differ from the RTL
+
+and passed lock, placement, size, design, grid, parasitics, corners, macros,
+bench, constrained, exceptions, clocks, sdc, power, coverage, routing,
+gatesim, lvs and mutants. Structure and crossings were configuration: bit 0
+of an AXI4-Lite response is always 0, and the two clocks are one
+generator's, so ``related_clocks`` and two reset entries now stand in
+``signoff/sic_top.toml``; both checks pass (``--only structure,crossings``).
+The slew is on the scan enable pins of the copied clock gates, whose nets
+gained the copies after placement's repair. Flat timing (``make
+flat-timing``) on T16 passed every tile-to-tile hop and the far-end turn and
+put the insertion at 573.9 ps, but found the top's registers early::
+
+   FLAT skew clk slow spread_ps 154.1 limit_ps 100.0 earliest_ps 392.5 latest_ps 546.5
+   FLAT hop top->tile0.ring hold slack_ps -48.7 launch_arrival_ps 249.8 capture_arrival_ps 396.2
+
+The register trees route faster than their placement estimate: the clk
+registers' mean arrival at SS was 412.3 ps on the extracted wires against
+the 512.6 ps that the tree aimed at.
+
+T17 and T18: the top's ECO stage
+--------------------------------
+
+``make top-eco`` (``flow/top/eco_extract.tcl``, ``flow/top/eco.tcl``) works
+on the routed and filled database with its extraction read into each corner.
+It first delays each register tree's root until its registers' mean
+arrival at SS is the tile pins' mean plus the middle of the tile's Liberty
+insertion (5 cells of 19.3 ps on clk, none on axil_clk), then repairs slew
+with the scan enable free, hold in both modes and setup, legalizes only the
+new and resized cells and reroutes the nets they touch.
+
+T17, the first round, reached 0 router violations (328 cells changed, 443
+nets rerouted). Sign-off then passed slack in every mode and corner (36 of
+36) and clocks (16 of 16), and flat timing passed in all four sessions::
+
+   FLAT skew clk slow spread_ps 79.9 limit_ps 100.0 earliest_ps 466.7 latest_ps 546.6
+   FLAT skew clk fast spread_ps 92.4 limit_ps 100.0 earliest_ps 302.0 latest_ps 394.4
+   FLAT PASS
+
+but two faults of the round itself showed::
+
+   FAIL  routing      fail opens: 1 of 43579 signal nets open: clk_eco_delay_net16440
+   FAIL  electrical   fail slew/func/SS: 149 pins over; worst u_sequencer.u_load_gate.u_cell_copy27/SE 0.6779 ns
+
+The delay cells had gone in before the incremental global route started, so
+one of their nets had no guide, and the round ran without the flow's
+don't-use list, so repair buffered the scan enable with ``HB3xp67`` cells.
+T18 sets the list and inserts the delay cells after the incremental route
+starts (170 cells changed, 306 nets rerouted).
+
+=========================================  ===============  ===============  ===============
+figure                                     T16              T17              T18
+=========================================  ===============  ===============  ===============
+setup, SS, worst (sign-off)                -0.8 ps          pass             T18_SETUP
+hold, FF, worst (sign-off)                 -48.9 ps         pass             T18_HOLD
+slew pins over the limit, SS               300              149              T18_SLEW
+flat skew, SS / FF                         154.1 / 137.0    79.9 / 92.4      T18_SKEW
+flat insertion, SS, late derate            573.9 ps         573.9 ps         T18_INS
+flat hold top to tile 0, FF                -48.7 ps         +6.7 ps          T18_TOPHOLD
+static IR drop, VDD / VSS                  1.22% / 1.18%    1.10% / 1.18%    T18_IR
+router violations, opens                   0, 0             0, 1             T18_ROUTE
+=========================================  ===============  ===============  ===============
+
 Checks seen failing
 -------------------
 
