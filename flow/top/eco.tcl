@@ -11,6 +11,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
+# Keep the flow's list of cells that repair must not use
+# Without it the first round buffered the scan enable with HB3xp67 cells,
+# whose slew at the copied clock gates reached 0.68 ns.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Read the constraints with the tree built and the parasitics in each corner
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
@@ -26,6 +31,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+
+# Start an incremental global route without the fill cells
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
+global_route -start_incremental
+
 # Bring the top's register trees to the tiles' flip-flops
 # The tree script balanced them on placement estimates. On the extracted
 # wires of the first routed top the clk registers arrived up to 154 ps before
@@ -33,6 +44,8 @@ foreach inst [$block getInsts] {
 # trees route faster than their estimate. Each tree's root now takes delay
 # cells until its registers' mean arrival at SS, without derate, is the tile
 # clock pins' mean plus the middle of the tile's insertion from its Liberty.
+# The cells go in once the incremental global route has started, so that
+# their nets get guides; inserted before it, one net stayed open.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 proc mean_arrival {pins} {
@@ -85,11 +98,6 @@ foreach {clock prefix} {clk clk_top axil_clk axil_top} {
   puts [format "eco: %s registers at %.1f ps mean against %.1f ps, %d delay cells of %.1f ps" $clock $mean $target $count $step]
 }
 read_sdc $::env(TOP_SDC_FILE)
-
-# Start an incremental global route without the fill cells
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
-global_route -start_incremental
 
 # Repair slew and capacitance with the scan enable free
 # Under the functional case analysis the scan enable is a constant, which
