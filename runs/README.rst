@@ -37,6 +37,12 @@ top    T9   RTL at 027d305            3_5_place_dp     +23.6   0           n/a  
 top    T10  T9, no kept GPL buffers   3_5_place_dp     -699.8  -46,824     n/a      0.210 r   n/a  5,124
 top    T11  T9, fence, no keep-outs   3_5_place_dp     -526.1  -5,474.9    n/a      0.0989    n/a  4,894
 top    T12  T9 flow as committed      3_5_place_dp     +55.5   0           n/a      0.194 r   n/a  4,825
+top    T13  no soft keep-outs         3_5_place_dp     -18.2   -150.7      n/a      0.0998    n/a  4,816
+top    T14  T13 again, other folder   3_5_place_dp     -18.2   -150.7      n/a      0.0998    n/a  4,816
+top    T15  designed clock tree       5_1_grt          +1.1    0           +14.7    0         n/a  n/a
+top    T16  T15, wide rule M6-M7      6_final          -0.8    -0.8        -48.9    0         0    n/a
+top    T17  T16 and ECO round 1       6_final, ECO     met     0           met      0         0    n/a
+top    T18  T16 and ECO round 2       6_final, ECO     +6.6    0           +8.5     0         0    5,597
 =====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
 
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode
@@ -47,9 +53,12 @@ before the clock tree. Overflow is the global placer's density overflow
 before the clock tree and the global router's overflow after it, and an r
 marks a placement that diverged and went back to an earlier iteration. DRC
 is the detailed router's violation count. The area is the cell area, with
-the utilization where the level's record gives it. Every top figure rests on
-tile abstracts written before the tile's clock tree and on the SRAM's
-typical-only model, so all of them are estimates.
+the utilization where the level's record gives it. Top runs T1 to T12 rest
+on tile abstracts written before the tile's clock tree; from T13 the top
+reads the views of the routed tile of tile run T14. Every top figure rests
+on the SRAM's typical-only model, so all of them are estimates. From T16 the
+top's figures are sign-off's, from its own extraction, and "met" marks a
+check that sign-off passed in a run stopped before its figures were written.
 
 RTL freeze
 ----------

@@ -501,15 +501,27 @@ starts (170 cells changed, 306 nets rerouted).
 =========================================  ===============  ===============  ===============
 figure                                     T16              T17              T18
 =========================================  ===============  ===============  ===============
-setup, SS, worst (sign-off)                -0.8 ps          pass             T18_SETUP
-hold, FF, worst (sign-off)                 -48.9 ps         pass             T18_HOLD
-slew pins over the limit, SS               300              149              T18_SLEW
-flat skew, SS / FF                         154.1 / 137.0    79.9 / 92.4      T18_SKEW
-flat insertion, SS, late derate            573.9 ps         573.9 ps         T18_INS
-flat hold top to tile 0, FF                -48.7 ps         +6.7 ps          T18_TOPHOLD
-static IR drop, VDD / VSS                  1.22% / 1.18%    1.10% / 1.18%    T18_IR
-router violations, opens                   0, 0             0, 1             T18_ROUTE
+setup, SS, worst (sign-off)                -0.8 ps          pass             +6.6 ps
+hold, FF, worst (sign-off)                 -48.9 ps         pass             +8.5 ps
+slew pins over the limit, SS               300              149              73
+flat skew, SS / FF                         154.1 / 137.0    79.9 / 92.4      79.5 / 92.1
+flat insertion, SS, late derate            573.9 ps         573.9 ps         573.9 ps
+flat hold top to tile 0, FF                -48.7 ps         +6.7 ps          +6.2 ps
+static IR drop, VDD / VSS                  1.22% / 1.18%    1.10% / 1.18%    1.22% / 1.18%
+router violations, opens                   0, 0             0, 1             0, 0
 =========================================  ===============  ===============  ===============
+
+Sign-off's last run on T18 (every check but drc and mutants, which take
+over 40 and 20 minutes at the top) ended::
+
+   SIGNOFF FAIL sic_top (not signed off): 23 passed; failed: electrical; open: equiv, rtl, ir;
+   not run: mutants, frozen, antenna, drc, rebuilt, faults, record
+
+with 397.3 mW on the workload (each tile at its own run's 20.61 mW), a clock
+slew of 47.3 ps at the registers and 426,334 um of wire. The slew still
+misses on 73 pins of the scan enable's nets (worst 0.439 ns), now listed in
+``signoff/pending`` with the IR drop, the two netlist comparisons and DRC.
+Mutants passed in the CI run of the same RTL (26 of 30, 18 of 20).
 
 Checks seen failing
 -------------------
