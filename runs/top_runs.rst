@@ -302,9 +302,8 @@ floorplan.
    blue, SRAMs orange, flops purple, other cells green, clock gates ochre,
    keep-outs and margins grey, pins red.
 
-The divergence is open. The soft keep-outs trigger it, and both ways of
-keeping the top's logic in the region without them cost timing or spread
-cells into the margins.
+The soft keep-outs were later shown to cause the divergence and removed
+(T13).
 
 T13: global placement converges without the soft keep-outs
 ----------------------------------------------------------
@@ -578,8 +577,11 @@ were not judged there.
 Open and unchecked
 ------------------
 
-- Global placement diverges and returns to a snapshot at an overflow of
-  about 0.19 (T8 to T10, T12); see Global placement divergence.
+- Global placement converges since T13 and repeats exactly (T14).
+- The static IR drop of the top region's east strip, the slew on the scan
+  enable nets of the copied clock gates, the two netlist comparisons at tile
+  0's scan inputs and the merged registers, and DRC stand open (T18,
+  ``signoff/pending``).
 - The routability estimate of global placement is off (T9 on); global
   route was run only on copies of T7, T8 and T9, not in the flow.
 - Every run reads the RTL and the tile database as they stood, while their
