@@ -249,7 +249,8 @@ foreach net {VDD VSS} {
 
 # Scan flops and chains
 # Every flop of the top is a scan flop with SE on scan_en. After placement each chain runs from scan_in[c]
-# through top flops into a tile's scan_in[c], and together the chains hold every scan flop once.
+# into a tile's scan_in[c] and, behind the tiles, from a tile's scan_out[c] through top flops to
+# scan_out[c], and together the chains hold every scan flop once.
 proc through_buffers {net} {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver ""
@@ -260,6 +261,30 @@ proc through_buffers {net} {
     set net [[$driver findITerm A] getNet]
   }
   return $net
+}
+
+# Follow a net and the buffers behind it to its scan inputs, tile pins of one name and ports
+proc scan_links {net tile_pin} {
+  set links {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] { lappend ports [$bterm getName] }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend links $inst
+      } elseif {$master eq "sic_tile" && $pin eq $tile_pin} {
+        lappend links $inst
+      } elseif {[string match BUF* $master] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $links $ports]
 }
 
 set scan_port_net [[$block findBTerm scan_en] getNet]
@@ -281,52 +306,60 @@ foreach inst [$block getInsts] {
 if {$stage eq "place"} {
   array set on_chain {}
   for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Check the port's way into the first tile
+    lassign [scan_links [[$block findBTerm "scan_in\[$chain\]"] getNet] "scan_in\[$chain\]"] links ports
+    if {[llength $links] != 1 || [[[lindex $links 0] getMaster] getName] ne "sic_tile"} {
+      fail scan "scan_in\[$chain\] reaches [llength $links] loads, not one tile"
+      incr scan_faults
+      continue
+    }
+
+    # Walk the tiles to the one whose output leaves the array
+    set tile [lindex $links 0]
+    set tiles 1
+    while 1 {
+      lassign [scan_links [[$tile findITerm "scan_out\[$chain\]"] getNet] "scan_in\[$chain\]"] links ports
+      if {[llength $links] == 1 && [[[lindex $links 0] getMaster] getName] eq "sic_tile" && $tiles < 16} {
+        set tile [lindex $links 0]
+        incr tiles
+      } else {
+        break
+      }
+    }
+
+    # Walk the top flops behind it to the port
     set length 0
     set end ""
-    # The next link is a scan input or the tile's pin on the net, or behind buffers on it, as behind the
-    # scan_in port or where repair buffered a long net.
     while {$end eq ""} {
-      set links {}
-      set nets [list $net]
-      while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-          set inst [$iterm getInst]
-          set pin [[$iterm getMTerm] getName]
-          set master [[$inst getMaster] getName]
-          if {[string match SDF* $master] && $pin eq "SI"} {
-            lappend links $inst
-          } elseif {$master eq "sic_tile" && $pin eq "scan_in\[$chain\]"} {
-            lappend links $inst
-          } elseif {[string match BUF* $master] && $pin eq "A" && [[$inst findITerm Y] getNet] ne "NULL"} {
-            lappend nets [[$inst findITerm Y] getNet]
-          }
-        }
-      }
       if {[llength $links] > 1} {
         set end "a fork after $length top flops"
       } elseif {[llength $links] == 1} {
         set inst [lindex $links 0]
         if {[[$inst getMaster] getName] eq "sic_tile"} {
-          set end [$inst getName]
+          set end "a tile after $length top flops"
         } elseif {[info exists on_chain([$inst getName])]} {
           set end "a loop at [$inst getName]"
         } else {
           set on_chain([$inst getName]) $chain
           incr length
           set net [[$inst findITerm QN] getNet]
+          if {$net eq "NULL"} {
+            set end "nothing"
+          } else {
+            lassign [scan_links $net "scan_in\[$chain\]"] links ports
+          }
         }
+      } elseif {[lsearch -exact $ports "scan_out\[$chain\]"] >= 0} {
+        set end "scan_out\[$chain\]"
       } else {
         set end "nothing"
       }
-      if {$end eq "" && $net eq "NULL"} { set end "nothing" }
     }
-    if {![string match *u_tile $end]} {
-      fail scan "chain $chain ends at $end after $length top flops"
+    if {$end ne "scan_out\[$chain\]" || $tiles != 16} {
+      fail scan "chain $chain runs through $tiles tiles and ends at $end after $length top flops"
       incr scan_faults
     } else {
-      record "   chain $chain: $length top flops, then $end"
+      record "   chain $chain: scan_in, 16 tiles, then $length top flops to $end"
     }
   }
   set missing [expr {[llength $scan_flops] - [array size on_chain]}]

@@ -11,6 +11,17 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
+# Buffer the scan enable
+# The functional case analysis makes scan_en a constant, which repair leaves
+# alone, and the tree's copies of the clock gates add SE loads after
+# placement's repair (73 SE pins over the slew limit at SS in top run T18).
+# Repair it here with the case analysis removed and the fanout limit of
+# global route's repair.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+
 # Repair hold in shift mode
 # The functional constraints hold scan_en at 0, which leaves the chains'
 # flop-to-flop paths untimed, so their hold is repaired under the shift

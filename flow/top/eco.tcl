@@ -99,13 +99,6 @@ foreach {clock prefix} {clk clk_top axil_clk axil_top} {
 }
 read_sdc $::env(TOP_SDC_FILE)
 
-# Repair slew and capacitance with the scan enable free
-# Under the functional case analysis the scan enable is a constant, which
-# repair_design leaves alone.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-read_sdc $::env(TOP_SDC_FILE)
-
 # Repair hold in both modes, then setup
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports scan_en]
@@ -113,6 +106,17 @@ read_sdc $::env(TOP_SHIFT_SDC_FILE)
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc $::env(TOP_SDC_FILE)
 repair_timing -setup -setup_margin 5 -verbose
+
+# Repair slew and capacitance with the scan enable free
+# Under the functional case analysis the scan enable is a constant, which
+# repair_design leaves alone. This comes last and on placement estimates:
+# with only the extracted parasitics the resizer took a bare net for each
+# new buffer, and the BUFx2 that split the SE fanout reached 0.44 ns at SS
+# (top run T18).
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc $::env(TOP_SDC_FILE)
 
 # Legalize only the new and resized cells
 set locked {}

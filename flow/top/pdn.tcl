@@ -9,10 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top mesh and the region's own grid
 # M8 and M9 mesh the whole die and carry the supply pins on M9. M7 straps cross the die too and drop onto the
 # region's M6 grid and onto the tiles' M6 strap pins. The region's M5 and M6 grid feeds its rows.
+# M5 straps stand 2.7 um apart. At 5.4 um the rows that begin beside the SRAM columns met their first strap
+# up to 4.7 um in, and the clock buffers at those row ends had the worst drop, 8.6 mV (top run T18).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
