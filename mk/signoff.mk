@@ -6,6 +6,9 @@
 # runs even when one before it fails; the summary lists each verdict and the
 # target fails if any step did.
 SIGNOFF_OUT := $(BUILD)/signoff
+
+# SIGNOFF_FLAGS=--release judges both levels by the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 
 # SLVT share of each level's final database, at most 25%
@@ -35,8 +38,8 @@ signoff: signoff-build
 		printf '%-12s %-5s %s\n' "$$name" "$$verdict" "$$line" >> $(SIGNOFF_SUMMARY); \
 	}; \
 	set -o pipefail; \
-	step sic_tile signoff run signoff/sic_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sic_tile; \
-	step sic_top signoff run signoff/sic_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sic_top; \
+	step sic_tile signoff run signoff/sic_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sic_tile; \
+	step sic_top signoff run signoff/sic_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sic_top; \
 	step flat $(MAKE) --no-print-directory flat-timing; \
 	step scan $(MAKE) --no-print-directory scan-sim; \
 	step reset $(MAKE) --no-print-directory check-reset; \
