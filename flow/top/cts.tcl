@@ -7,19 +7,21 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize
-repair_timing_helper
-detailed_placement
-
 # Buffer the scan enable
 # The functional case analysis makes scan_en a constant, which repair leaves
 # alone, and the tree's copies of the clock gates add SE loads after
 # placement's repair (73 SE pins over the slew limit at SS in top run T18).
 # Repair it here with the case analysis removed and the fanout limit of
-# global route's repair.
+# global route's repair, ahead of the timing repair: after it, the fanout
+# splits left setup at -119 ps.
 unset_case_analysis [get_ports scan_en]
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+read_sdc $::env(TOP_SDC_FILE)
+
+# Repair setup and hold, then legalize
+repair_timing_helper
 detailed_placement
 
 # Repair hold in shift mode
