@@ -32,6 +32,100 @@ eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
 
+Hold buffers of the tile
+------------------------
+
+The routed tile of run T14 carries 2,779 hold buffers (2,778
+``BUFx2_ASAP7_75t_R`` and one ``BUFx8_ASAP7_75t_R``), 202.7 um2 or 2.8% of
+its cell area, and 44,464 cells over the array. Timing repair added all of
+them at the 15 ps margin of ``flow/tile/config.mk`` and named them
+``holdN``. It added 2,724 in functional repair after the clock tree, 6 in
+shift repair and 49 at global route, and the ECO stage adds none. The script
+``scripts/hold_buffer_classes.tcl`` reads ``6_final.odb`` with its SPEF in
+each corner and the functional and shift constraints, groups the buffers
+into 2,231 chains and follows each chain to every endpoint it reaches at FF.
+A chain is counted under the endpoint whose path through it has the least
+slack once the buffers are taken off (103 chains also reach endpoints of
+another class). The session reads the same worst hold as sign-off, +9.5 ps
+in both modes. It takes 6 minutes on two threads::
+
+   HOLD_SLOW_LIBS="$(make -s -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/tile/config.mk print-SLOW_LIB_FILES | cut -d: -f2)" \
+   HOLD_FAST_LIBS="$(make -s -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/tile/config.mk print-FAST_LIB_FILES | cut -d: -f2)" \
+   openroad -threads 2 -no_splash -no_init -exit scripts/hold_buffer_classes.tcl
+
+A scan hop is an SI pin fed by a flip-flop. A delay line is a D pin fed by a
+flip-flop through buffers and inverters only, here the kind, first, update
+and saturation flags that travel with each beat through the rotator stages.
+No chain protects a D pin fed from a state read. The row state's words
+appear only as scan hops (770 of the 1,489 scan hop chains), because their
+flip-flops stand side by side in the chains. Two of the three scan enable
+buffers sit ahead of the port buffer of ``scan_en_in``, so every SE pin is
+behind them, and the third drives a branch of 42 SE pins. Endpoints are
+counted under the class of their own worst path through a chain.
+
+========================  =======  ========  =========  ===============  =======  ===========  ===========================
+class                     buffers  area um2  endpoints  hold at FF,      without  failing      buffers at a margin
+                                                        func / shift     buffers  at 8 / 0 ps  of 0 / 5 / 10 / 15 ps
+========================  =======  ========  =========  ===============  =======  ===========  ===========================
+scan hops                 1,589    115.84    1,547      +12.6 / +12.6    -20.7    93 / 8       98 / 243 / 821 / 1,645
+ring inputs (ring_in)     512      37.32     135        +12.8 / +13.2    -35.2    135 / 135    389 / 468 / 497 / 581
+output ports              290      21.14     175        +15.6 / +15.2    -14.2    123 / 2      120 / 143 / 256 / 301
+chain inputs (chain_in)   271      19.76     55         +19.7 / +20.0    -38.2    55 / 55      174 / 187 / 226 / 231
+delay lines               50       3.65      79         +16.8 / +16.8    -3.6     1 / 0        0 / 1 / 20 / 51
+scan inputs (scan_in)     39       2.84      8          +13.6 / +13.9    -38.4    8 / 8        27 / 31 / 34 / 38
+tile_id inputs            24       1.75      4          +26.0 / +26.3    -41.7    4 / 4        16 / 20 / 20 / 20
+scan enable (scan_en_in)  3        0.32      6,197      untimed / +26.8  -19.9    42 / 22      2 / 3 / 3 / 4
+other logic               1        0.07      28         +20.7 / +20.7    +5.4     0 / 0        0 / 0 / 1 / 1
+all                       2,779    202.69                                                      826 / 1,096 / 1,878 / 2,872
+========================  =======  ========  =========  ===============  =======  ===========  ===========================
+
+The buffers, areas, endpoints and the hold with buffers are measured on the
+extracted tile, with the constraints' 8 ps of hold uncertainty. The rest is
+an estimate. The slack without buffers takes the arrival difference across
+each hold chain on the path off that path, at FF, and ignores the wire and
+driver load that would change. The failing counts are of endpoints below 0
+with the 8 ps and with no uncertainty. The buffers for a margin are the
+margin less that slack, in whole buffers of 11.6 ps (the median delay of one
+hold buffer at FF), for each path that a chain protects. At 15 ps this gives
+2,872 against the 2,779 placed, so the estimate runs about 3% high.
+
+The input and output classes, 1,139 buffers, are set by the tile's own hop
+budget (input delay -10 ps, output delay -40 ps at the minimum) and not by
+the margin. Every input endpoint fails without its buffers even with no
+uncertainty, and a margin of 0 ps would still need about 730 buffers in
+these classes. They also carry the hop from the top into tile 0 in flat
+timing. In top run T18 its worst paths, +6.2 ps into
+``u_ring.swap_data[86]`` and +6.9 ps into
+``u_chain_input.diagonal_data[16]``, run through 44.4 and 53.1 ps of tile
+0's hold buffers. The tile alone gives these endpoints +23.8 and +25.3 ps,
+so the top's launch reaches tile 0 about 18 ps earlier than the tile's input
+delay assumes. One buffer fewer on either path (11.6 ps), with the top as
+built, would fail that hop. The worst hop between tiles, +67.4 ps (tile 11
+to tile 12, into ``scan_in[5]``), carries 45.8 ps of tile 12's hold buffers
+and would keep about +21.6 ps without them.
+
+The scan hops, delay lines and other logic, 1,640 buffers, are there
+mostly for the margin. Without them 94 endpoints fail at 8 ps and 8 at 0
+ps (worst -20.7 ps, ``u_vectoring.g_stage[21].update_q`` to ``valid_q``).
+The margin covers the difference between the flow's parasitics and the
+extraction. Repair closed global route at +15.0 ps at FF, while the
+extracted tile reads +9.5 ps, and 201 endpoints that have no hold buffer
+read below 15 ps (2 below 10 ps). If the extraction takes the same 5.5 ps,
+a margin of 10 ps leaves about +4.5 ps at sign-off and 5 ps about -0.5 ps.
+Flat timing of top run T18 read +9.5 ps inside the tiles, the same as the
+tile alone, so the 4 to 6 ps that the sign-off command's closing notes
+give for flat timing did not appear here.
+
+The 15 ps margin is needed, and it stays. A margin of 10 ps would save about
+1,000 buffers a tile (72 um2, 1% of the cell area, and 16,000 cells over the
+array), about 820 of them on scan hops. It would leave +4.5 ps at sign-off
+and nothing for a flat difference, and it can take a buffer off the inputs
+behind the +6.2 ps hop into tile 0. A smaller margin for scan hops alone
+would need a repair step of its own, which the flow does not have. Hold at
+SS, the hops between tiles with fewer buffers and a rebuild at a lower
+margin were not run. The top reads the tile's Liberty, and whether its own
+repair would then take up the hop into tile 0 is open.
+
 T14: final stage, ECO and the full sign-off run
 -----------------------------------------------
 
