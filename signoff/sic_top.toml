@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# SRAM address registers renamed by synthesis
+[[retimed]]
+registers = ["u_sequencer.macro_address[1]", "u_sequencer.macro_address[4]"]
+reason = "Synthesis widens the array of eight 8-bit SRAM addresses to two 32-bit words, so the RTL's macro_address[4w+j][b] is macro_address[w][8j+b] in the netlist and still drives SRAM 4w+j. The netlist's macro_address[1][0..7] is therefore the address of SRAM 4, and that of SRAM 1 is macro_address[0][8..15]."
+
 # Scan ports: half a period at speed, 4 ns each way in shift mode
 [[timing.port]]
 name = "scan_*"
