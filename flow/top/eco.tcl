@@ -109,11 +109,13 @@ repair_timing -setup -setup_margin 5 -verbose
 
 # Repair slew and capacitance with the scan enable free
 # Under the functional case analysis the scan enable is a constant, which
-# repair_design leaves alone. This comes last and on placement estimates:
-# with only the extracted parasitics the resizer took a bare net for each
-# new buffer, and the BUFx2 that split the SE fanout reached 0.44 ns at SS
-# (top run T18).
+# repair_design leaves alone. The first pass reads the extracted wires. The
+# resizer takes a bare net for each buffer that it adds, and the BUFx2 that
+# split the SE fanout in top run T18 reached 0.44 ns at SS, so a second pass
+# on placement estimates checks the new nets. The second pass alone missed
+# 11 routed nets into tile 0 at up to 0.346 ns (top run T20).
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(TOP_SDC_FILE)
