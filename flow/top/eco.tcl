@@ -150,57 +150,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Drop the wires of the signal nets on their neighbours too
-# A new or resized cell can take the access of a neighbour's pin, and the
-# router then stops on that pin (DRT-1231 on an SE pin beside the changed
-# cells, top run T21). Cells within 1 um of a changed cell are found through
-# a 5 um bucket grid; macros and clock nets are left as routed.
-set dbu [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $dbu}]
-set reach $dbu
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend buckets "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-set neighbours 0
-set own [dict size $nets]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
-    for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
-      if {![dict exists $buckets "$bx,$by"]} continue
-      foreach other [dict get $buckets "$bx,$by"] {
-        set near [$other getBBox]
-        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
-          if {[lsearch -exact [lmap pin [$net getITerms] { [$pin getMTerm] getSigType }] CLOCK] >= 0} continue
-          dict set nets [$net getName] $net
-          incr neighbours
-        }
-      }
-    }
-  }
-}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: $changed new or changed cells, $own of their nets and $neighbours of their neighbours' to route again"
+puts "eco: $changed new or changed cells, [dict size $nets] nets to route again"
 
 # Route the changed nets
+# The router can stop on a pin of an untouched net that it finds without an
+# access point (DRT-1231 at u_reference.g_entry[30].stored[23]/SE in top run
+# T21, whose neighbours and net were unchanged). The pins that it names are
+# read back from this stage's log, their cells' nets lose their wires too,
+# and the route runs again, three times at most.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set log_file $::env(LOG_DIR)/5_4_eco.log
+set dropped {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+    utl::error FLW 772 "eco: detailed route failed after $attempt attempts: $message"
+  }
+  set channel [open $log_file]
+  set text [read $channel]
+  close $channel
+  set again 0
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {[lsearch -exact $dropped $pin] >= 0} continue
+    lappend dropped $pin
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 773 "eco: no cell for the pin $pin that the router named"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+      }
+    }
+    puts "eco: the router found no access to $pin, so its cell's nets are routed again"
+  }
+  if {!$again} {
+    utl::error FLW 774 "eco: detailed route failed on DRT-1231 with no new pin in $log_file"
+  }
+}
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
