@@ -109,13 +109,11 @@ repair_timing -setup -setup_margin 5 -verbose
 
 # Repair slew and capacitance with the scan enable free
 # Under the functional case analysis the scan enable is a constant, which
-# repair_design leaves alone. The first pass reads the extracted wires. The
-# resizer takes a bare net for each buffer that it adds, and the BUFx2 that
-# split the SE fanout in top run T18 reached 0.44 ns at SS, so a second pass
-# on placement estimates checks the new nets. The second pass alone missed
-# 11 routed nets into tile 0 at up to 0.346 ns (top run T20).
+# repair_design leaves alone. This comes last and on placement estimates:
+# with only the extracted parasitics the resizer took a bare net for each
+# new buffer, and the BUFx2 that split the SE fanout reached 0.44 ns at SS
+# (top run T18).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(TOP_SDC_FILE)
@@ -149,52 +147,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
 }
-
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: $changed new or changed cells, [dict size $nets] nets to route again"
 
 # Route the changed nets
-# The router can stop on a pin of an untouched net that it finds without an
-# access point (DRT-1231 at u_reference.g_entry[30].stored[23]/SE in top run
-# T21, whose neighbours and net were unchanged). The pins that it names are
-# read back from this stage's log, their cells' nets lose their wires too,
-# and the route runs again, three times at most.
 global_route -end_incremental
-set log_file $::env(LOG_DIR)/5_4_eco.log
-set dropped {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-    utl::error FLW 772 "eco: detailed route failed after $attempt attempts: $message"
-  }
-  set channel [open $log_file]
-  set text [read $channel]
-  close $channel
-  set again 0
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    if {[lsearch -exact $dropped $pin] >= 0} continue
-    lappend dropped $pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 773 "eco: no cell for the pin $pin that the router named"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr again
-      }
-    }
-    puts "eco: the router found no access to $pin, so its cell's nets are routed again"
-  }
-  if {!$again} {
-    utl::error FLW 774 "eco: detailed route failed on DRT-1231 with no new pin in $log_file"
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
