@@ -10,15 +10,12 @@ read_sdc $::env(TOP_SDC_FILE)
 # clock pins' layer
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 
-# Give the trunk, the spines, the riser and the taps five times the width on
-# M6 and M7 and twice the spacing; the clock tree's estimate assumed four.
-# The deck bars a width of an even multiple of the minimum across M6 and M7
-# wires, and at four times the width the ends of short M7 stubs in the south
-# margin broke it (M7.W.3, sign-off's DRC on top run T18).
+# Give the trunk, the spines, the riser and the taps four times the width on
+# M6 and M7 and twice the spacing, which the clock tree's estimate assumes.
 # M5 keeps the default rule: at twice the width, the wires' landings on the
 # buffer pins broke the rectangle-only rule of M5 in 213 places that the
 # detailed router could not mend (top run T16).
-create_ndr -name clock_trunk -width {M6:M7 *5} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -width {M6:M7 *4} -spacing {M6:M7 *2}
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[regexp {^clk_(trunk|riser|north|south|tap|repeater)} [$net getName]]} {
