@@ -307,9 +307,10 @@ bit 1 flags it.
 Scan
 ----
 
-The macro has eight scan chains. Chain c starts at ``scan_in[c]``, passes a
-band of the top's scan flops, enters tile 0 at its ``scan_in[c]``, runs
-through tiles 0 to 15 in chain order and leaves tile 15 for ``scan_out[c]``.
+The macro has eight scan chains. Chain c starts at ``scan_in[c]``, enters
+tile 0 at its ``scan_in[c]``, runs through tiles 0 to 15 in chain order,
+leaves tile 15, passes a band of the top's scan flops and ends at
+``scan_out[c]``.
 Every flip-flop is on a chain, and the clock gates' test enables follow
 ``scan_en``, so every register shifts. To shift, set ``scan_en`` to 1 and run
 both clocks at 100 MHz in phase. Hold ``scan_en`` at 0 in functional
@@ -326,8 +327,7 @@ The flow prints each chain's length when it stitches the chains:
      - from
    * - the top's flops
      - 835 on every chain
-     - the top's placement check in its current build, not yet a recorded
-       run
+     - top run T20
    * - one tile
      - 721 on chains 0, 1, 2, 4, 5 and 6, 722 on chains 3 and 7
      - tile run T14

@@ -46,7 +46,7 @@ Chain trace
 each ``scan_out[c]`` back through buffers, inverters and the ``SI`` pins of
 scan flops until it reaches an input port, which must be ``scan_in[c]``. At
 the top it follows a chain into a tile through the tile's own trace, so a
-top chain lists the top's flops and then every flop of tiles 0 to 15. A cell
+top chain lists every flop of tiles 0 to 15 and then the top's flops. A cell
 of any other kind on the way, a tied ``SI`` pin or a loop fails the trace.
 The trace then checks the following:
 

@@ -43,6 +43,10 @@ top    T15  designed clock tree       5_1_grt          +1.1    0           +14.7
 top    T16  T15, wide rule M6-M7      6_final          -0.8    -0.8        -48.9    0         0    n/a
 top    T17  T16 and ECO round 1       6_final, ECO     met     0           met      0         0    n/a
 top    T18  T16 and ECO round 2       6_final, ECO     +6.6    0           +8.5     0         0    5,597
+top    T19  M5 2.7 um, stitch at end  4_cts, stopped   -119.0  -2,777.2    +15.3    n/a       n/a  n/a
+top    T20  T19, scan_en repair 1st  6_final, ECO     +9.0    0           +10.0    0         0    5,586
+top    T21  clean checkout, trunk x5  ECO failed       n/a     n/a         n/a      0         343  n/a
+top    T22  T21 route, T20 ECO       ECO stopped      n/a     n/a         n/a      0         n/a  n/a
 =====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
 
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode
@@ -72,3 +76,30 @@ at 0d733d6), the top at 97.4% of lines and 97.6% of branches (``signoff run
 signoff/sic_top.toml --only lock,design,bench,mutants,coverage`` at
 d634365). From here on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message.
+
+Clean checkout and release 1.0
+------------------------------
+
+``make signoff-build`` was run in a clean clone of the repository with an
+empty build folder. Its tile part (synthesis to the final database, at
+c9b9bfa) took 44 min on six threads and gave a database byte-identical to
+tile run T14's, with the same views. Sign-off of that tile by the release
+bars, in the same clone::
+
+   signoff run signoff/sic_tile.toml --release -j 6 --out build/signoff/sic_tile
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sic_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+took 26 min. The lock check has nothing to compare in a clone that has no
+locked limits beside it. In the project folder it passes (2 of 2 files).
+
+The top part of the same build is top run T21, whose ECO did not finish
+(Top runs, T19 to T21), and no build of the top in a clean checkout reached
+GDS in this session. The top's release run was therefore not made, so
+release 1.0 is not made either, and ``make signoff`` has not been timed end
+to end. The parts measured on this machine add up to about five hours when
+run in sequence: the tile build (44 min), the top build from synthesis (its
+floorplan and placement in T19 took 8 min, and the tree stage to GDS in T20
+took 74 min on four threads), the tile's sign-off (26 min), the top's
+sign-off without DRC (about 40 min), its DRC (79 min on six jobs, T18), and
+flat timing with the scan simulation (about 30 min).

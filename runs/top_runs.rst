@@ -368,6 +368,30 @@ Global placement alone, run twice side by side on one ``3_2_place_iop.odb``
 with four threads each, also gave equal databases. The thread count is
 fixed at four in ``mk/top.mk``; the placer has no other seed.
 
+How the top moved with the routed tile views
+--------------------------------------------
+
+Up to T12 the top read tile views written from the tile's placed database
+with ideal clocks. Their ``clk`` pin carried the tile's whole unbuffered
+clock load (456 fF) and no insertion, so every arc into and out of the tile
+was timed from a clock at the pin. From T13 the top reads the views of the
+routed tile of tile run T14, written one corner a session from its own
+extraction and an SDC without a driving cell. The ``clk`` pin now has 8.7 fF
+and, at SS, a clock tree path of 122.5 ps (earliest) to 170.8 ps (latest),
+and the port arcs count from the flip-flops' own arrivals.
+
+No run changed the views alone. T13 took the routed views and diverged in
+global placement exactly like T12 (overflow 0.194 at the fallback), so the
+views did not cause the divergence; its figures after the fallback were not
+kept. The placement figures that follow T13 (-18.2 ps against T12's
++55.5 ps) also carry the removal of the soft keep-outs, and so do not
+measure the views. What the views changed is the top's clock tree: the tree
+script reads the tile's insertion from the slow Liberty and sets the
+register target at the tile pins' mean plus its middle (522.8 ps at SS in
+T20, against 376.1 ps at the pins), which a top built on the placed views
+could not have done. The flat runs of T16 to T20 time the tiles from their
+routed netlists, so their figures do not depend on the views.
+
 T15: the designed clock tree
 ----------------------------
 
@@ -522,6 +546,127 @@ misses on 73 pins of the scan enable's nets (worst 0.439 ns), now listed in
 ``signoff/pending`` with the IR drop, the two netlist comparisons and DRC.
 Mutants passed in the CI run of the same RTL (26 of 30, 18 of 20).
 
+T19 to T21: closing the top's open classes
+------------------------------------------
+
+T18 left five classes open: slew on the scan enable, the IR drop, the two
+netlist comparisons and DRC. Each was traced to its cause and the fixes went
+into one run from the floorplan.
+
+Electrical. All 73 pins over the limit in T18 were SE pins of copied clock
+gates, behind the ``fanout164xx`` buffers that the ECO's ``repair_design``
+had added. That call ran on the extracted wires, which the resizer does not
+extend to the nets it creates (``EST-0027 no estimated parasitics``), so each
+new BUFx2 saw a bare net and took 32 loads. The nets only reached the ECO
+because the tree stage never repaired them: its functional constraints hold
+``scan_en`` at 0, and the tree's clock gate copies come after placement's
+repair. The tree stage now repairs slew and fanout with the case analysis
+removed, ahead of its timing repair (``flow/top/cts.tcl``).
+
+IR drop. The worst points of T18 (8.57 mV VDD, 8.25 mV VSS) were clock
+buffers at the west ends of the rows that begin beside the SRAM columns
+(x = 52.2 and 103.7 um). With the M5 straps 5.4 um apart, the nearest pair
+stood just west of those rows, in the SRAMs' halo, so a row met its first
+strap up to 4.7 um in. The M5 pitch in the top region is now 2.7 um
+(``flow/top/pdn.tcl``).
+
+Netlist comparisons. ``equiv`` failed only on tile 0's eight ``scan_in``
+pins, which the stitched chains drove from the top's flops instead of the
+ports. The top's flops now follow tile 15 (``flow/top/scan_stitch.tcl``),
+so tile 0 keeps the port nets of synthesis, and the chains end at
+``scan_out`` through one buffer each. The place-stage check walks the new
+order (``flow/top/checks.tcl``). For ``rtl``, synthesis widens the array of
+eight 8-bit SRAM addresses into two 32-bit words, so the netlist's
+``macro_address[1]`` is the RTL's ``macro_address[4]``. That array is listed
+under ``[[retimed]]`` with its reason in ``signoff/sic_top.toml``. The other
+registers of the T18 list (the register block's settings and the residual
+unit's slices) failed only because of the differing tile pins, and pass
+without an entry.
+
+DRC. Sign-off's deck, run alone on T18's GDS (``--only drc``, 6 jobs,
+79 min on 552 of 2,760 windows), found one rule beyond those that stock
+blocks break::
+
+   fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+        at (480.59, 5.90) in sic_top, (480.59, 5.46) in sic_top, (482.77, 5.90) in sic_top and 1 more
+
+The markers sit on the clock trunk in the south margin, whose rule gave M6
+and M7 four times the minimum width. The rule now gives five
+(``flow/top/global_route.tcl``).
+
+T19 stopped in the tree stage. ``repair_design`` had been placed after the
+timing repair, and its fanout splits left setup at -119.0 ps at SS. T20 runs
+it first and reached ``slow setup WNS -0.7 ps`` after the tree, +0.5 ps at
+global route with no overflow, and 0 router violations. Sign-off on T20
+(every check but bench, coverage, mutants and drc) gave::
+
+   PASS  equiv     macros: 4424 of 4424 macro inputs proved equal to the synthesised netlist
+   PASS  rtl       registers: 6690 of 6703 registers' next states proved equal to the RTL
+                   random: 0 differences from the RTL in 64 random runs of 20000 cycles
+   PASS  ir        drop/VDD: 0.759 % (at most 1), 5.31 mV at clk_top_branch9369 (104.274, 90.45)
+                   drop/VSS: 0.80414 % (at most 1), 5.63 mV at clk_top_branch9370 (53.082, 240.84)
+   FAIL  electrical  slew/func/SS: 11 pins over; worst _35309_/Y 0.3463 ns (at most 0.32)
+
+with setup +9.0 ps at SS, hold +10.0 ps at FF and 397.1 mW. Flat timing
+(``make flat-timing``) on T20 passed all four sessions::
+
+   FLAT insertion derated slow latest_ps 578.9 limit_ps 595.0
+   FLAT skew clk slow spread_ps 81.6 limit_ps 100.0 registers 98613 earliest_ps 469.7 latest_ps 551.4
+   FLAT skew clk fast spread_ps 95.5 limit_ps 100.0 registers 98613 earliest_ps 302.8 latest_ps 398.3
+   FLAT hop top->tile0.ring hold slack_ps 6.0 launch_arrival_ps 294.0 capture_arrival_ps 400.5
+   FLAT hop tile15->top hold slack_ps 60.0 launch_arrival_ps 340.1 capture_arrival_ps 341.8
+
+The scan enable is clean. The 11 pins are inverters in the east channel
+that drive tile 0's ``ring_in_data`` pins on long routed nets. T20's ECO had
+moved its electrical repair onto placement estimates, which understate those
+routes. The ECO now repairs on the extracted wires first and then on
+placement estimates for the nets that the first pass adds. T20's routed
+database was not kept, so T21 is the first run of this ECO.
+
+T21 is the build of ``make signoff-build`` in a clean checkout (the tile at
+c9b9bfa, the top's placement and tree at 3377448, its routing with the trunk
+at five times the width at e1104a1, its ECO at 1b33efc). The tile came
+out byte-identical to tile run T14 (the same ``6_final.odb`` and views). The
+ECO's first repair pass found 17 slew violations on the extracted wires, the
+second only 2 fanout violations, and then its detailed route stopped::
+
+   [ERROR DRT-1231] Pin u_reference.g_entry\[30\].stored\[23\]$_DFF_P_/SE does not have access point
+
+Neither the flop, its net (``net8758``, 31 SE loads) nor any cell within
+2 um of it had changed. Rerouting the nets of every cell within 1 um of a
+changed cell (473ba13) stopped on the same pin. The ECO now reads the pins
+that the router names from its own log, drops the wires of their cells' nets
+and routes again, three times at most (9954956). On T21 the second attempt
+ran past the pin and the third stopped on another::
+
+   eco: the router found no access to u_reference.g_entry\[30\].stored\[23\]$_DFF_P_/SE, so its cell's nets are routed again
+   [ERROR DRT-1231] Pin u_buffer.g_entry\[24\].stored\[28\]$_DFF_P_/D does not have access point
+   eco: the router found no access to u_buffer.g_entry\[24\].stored\[28\]$_DFF_P_/D, so its cell's nets are routed again
+
+Each attempt began from the one before, whose partial wires were not
+removed (94, then 188, then 442 violations at the start), and the last ended
+at 343 violations after 64 iterations. T22 put T20's form of the ECO on
+T21's routed database and stopped on the same SE pin. The pin thus fails on
+T21's routing, with the trunk at five times the width, and not on the ECO's
+changes. No further attempt fit in the session, so the flow went back to
+T20's (15d64e5): the trunk at four times the width and the ECO that repairs
+slew last on placement estimates. T20 is the top's final database, and its
+open items are the 11 slew pins and the M7.W.3 markers of the trunk.
+
+=========================================  ===============  ===============  ===============
+figure                                     T18              T20              T21 and T22
+=========================================  ===============  ===============  ===============
+setup, SS, worst (sign-off)                +6.6 ps          +9.0 ps          not reached
+hold, FF, worst (sign-off)                 +8.5 ps          +10.0 ps         not reached
+slew pins over the limit, SS               73               11               not reached
+static IR drop, VDD / VSS                  1.22% / 1.18%    0.76% / 0.80%    not reached
+equiv, rtl                                 open, open       pass, pass       not reached
+flat skew, SS / FF                         79.5 / 92.1      81.6 / 95.5      not reached
+flat insertion, SS, late derate            573.9 ps         578.9 ps         not reached
+flat hold top to tile 0, FF                +6.2 ps          +6.0 ps          not reached
+router violations after the ECO            0                0                343 (T21), stopped (T22)
+=========================================  ===============  ===============  ===============
+
 Checks seen failing
 -------------------
 
@@ -555,6 +700,13 @@ SRAM pin edge                 word 1 turned from MY to R0                    ``F
 illegal placement             one register moved 7 nm off its site           ``FAIL macros: the placement is not legal: DPL-0033``
 ============================  =============================================  =================================================================
 
+The chain walk for the order behind tile 15 (2cfc3c9) was run on T18's
+placed database, whose chains still ran in front of tile 0; the run exited
+with FLW-0741::
+
+   FAIL scan: scan_in[0] reaches 1 loads, not one tile
+   FAIL scan: 6680 of 6680 scan flops are on no chain
+
 Early sign-off
 --------------
 
@@ -577,26 +729,14 @@ were not judged there.
 Open and unchecked
 ------------------
 
-- Global placement converges since T13 and repeats exactly (T14).
-- The static IR drop of the top region's east strip, the slew on the scan
-  enable nets of the copied clock gates, the two netlist comparisons at tile
-  0's scan inputs and the merged registers, and DRC stand open (T18,
-  ``signoff/pending``).
-- The routability estimate of global placement is off (T9 on); global
-  route was run only on copies of T7, T8 and T9, not in the flow.
-- Every run reads the RTL and the tile database as they stood, while their
-  owners were still changing them; T5 and T6 differ only in RTL commits landed between them.
-  T7 and T8 to T12 rest on two different tile databases, both from the tile
-  flow after a56dd87.
-- The tile abstract comes from the tile's placed database with ideal
-  clocks, so it carries no insertion delay, and its clock pin shows the
-  whole unbuffered clock load (456 fF).
-- The top's flops are scan flops on eight chains in front of tile 0, but no
-  flush through the top's part of the chains has been simulated, and the
-  shift-mode constraints were not timed on the placed top.
-- Placement timing has no ``repair_timing``; setup is judged after
-  ``repair_design`` only.
-- Hold, clock tree, routing, DRC and IR drop are not run. The designed clock
-  tree exists as a plan only (``make top-clock-plan``).
-- The via cut pitches follow the platform notes and have not been checked
-  against the DRC deck on this layout.
+- The slew limit at SS is missed on 11 pins into tile 0 (T20), and the
+  trunk's M7 stubs break M7.W.3 (T18; the rule of the trunk is unchanged in
+  T20). Both stand in ``signoff/pending``. The fixes tried in T21 stopped
+  the ECO's route (DRT-1231), whose cause on T21's routing was not found.
+- Sign-off's DRC judges a sample of the windows (552 of 2,760); the others
+  are not checked.
+- Global placement converges since T13 and repeats exactly (T14). Its
+  routability estimate is off; global route of every run since T15 had no
+  overflow.
+- Every top figure rests on the SRAM's typical-only model.
+- The top's release run was not made (Runs, Clean checkout and release 1.0).

@@ -1,6 +1,6 @@
 # After global placement
 
-# Stitch the top's scan flops in front of tile 0
+# Stitch the top's scan flops behind tile 15
 source $::env(TOP_FLOW)/scan_stitch.tcl
 
 # Put each tile_id tie below the tile pin that it drives
