@@ -653,6 +653,24 @@ T20's (15d64e5): the trunk at four times the width and the ECO that repairs
 slew last on placement estimates. T20 is the top's final database, and its
 open items are the 11 slew pins and the M7.W.3 markers of the trunk.
 
+Sign-off of T20 with ``--record`` (every check but drc, which ran alone)
+ended::
+
+   OPEN  electrical   11 of 13 items passed
+   PASS  mutants      2 of 2 items passed (26 of 30 caught, 18 of 20 in control)
+   SIGNOFF PARTIAL sic_top (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+and wrote the top's figures to ``runs/signoff.csv`` for the first time.
+DRC alone on T20's GDS (``--only drc``, ten jobs, 44 min) found the same
+four M7.W.3 markers as on T18 and nothing else that is judged::
+
+   fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+        at (480.59, 5.90) in sic_top, (480.59, 5.46) in sic_top, (482.77, 5.90) in sic_top and 1 more
+   note: the deck ran on 552 of the die's 2760 windows; --seed draws others
+
+The run read ``signoff/pending`` before its DRC row was written back, so it
+reported the rule as failed rather than open.
+
 =========================================  ===============  ===============  ===============
 figure                                     T18              T20              T21 and T22
 =========================================  ===============  ===============  ===============

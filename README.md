@@ -15,7 +15,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (26 checks passed); by the release bars, 27 passed | tile run T14 at 0d733d6; `--release` on a clean-checkout build equal to T14, at c9b9bfa |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 passed, electrical failed, equiv, rtl and ir open, drc and mutants not in this run | top run T18 |
+| sign-off, top | SIGNOFF PASS | every check but DRC: SIGNOFF PARTIAL, 27 passed, electrical open (11 slew pins); DRC alone: M7.W.3 fails (listed in `signoff/pending`) | top run T20 (`signoff run --record`, and `--only drc`) |
 | setup at SS, hold at SS and FF, tile | not negative | +14.0 ps setup, +9.5 ps hold (FF) | tile run T14 |
 | setup and hold, top, both modes, three corners | not negative | setup +9.0 ps (SS), hold +10.0 ps (FF) | top run T20 |
 | flat hops, tile to tile and the far-end turn | not negative | worst hold +67.1 ps at FF (tile 11 to 12); turn 7 to 8 setup +298.8 ps, hold +145.5 ps at FF | flat timing of top run T20 |
@@ -26,14 +26,14 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | slew, capacitance, fanout | Liberty and SDC limits | tile met; top 11 slew pins over at SS (worst 0.346 ns, inverters into tile 0), capacitance met | tile run T14, top run T20 |
 | static IR drop | at most 1.0% per level | tile 0.38%; top 0.76% VDD, 0.80% VSS | tile run T14, top run T20 |
 | power on the workload | none | tile 20.6 mW; top 397.1 mW (with 20.6 mW per tile and 4 mW per SRAM) | tile run T14, top run T20 |
-| DRC, LVS, routing | clean | tile pass; top LVS pass, router 0 violations, DRC not finished | tile run T14, top run T18 |
+| DRC, LVS, routing | clean | tile pass; top LVS pass, router 0 violations, DRC 4 markers of M7.W.3 on the clock trunk (552 of 2,760 windows judged), every other rule clean | tile run T14, top run T20 (`--only drc`, 44 min on ten jobs) |
 | SLVT share | at most 25% per level | tile 10.2%, top 10.3% | `make vt-share` on the final databases of tile run T14 and top run T20 |
 | tile outline and utilization | 2:3, 60% | 89.208 x 133.92 um, 60.0% placed, 63.1% routed | tile run T14 |
 | die area | tile 12,000 um2, top 269,000 um2 | 11,947 um2, 267,663 um2 (913.68 x 292.95 um) | tile run T14, top run T13 |
 | routing layers | tile M1-M6, top to M7, M8-M9 power | as limited | both runs |
 | throughput | 32 cycles a snapshot, 128 a change | 32, 99 (104 with a change on every snapshot) | bench, workload and changes runs |
-| coverage | 90% lines and branches | tile 93.3% and 93.3%, top 97.4% and 97.6% | tile run T14, top sign-off at d634365 |
-| mutants | 26 of 30, 14 of 20 in control | tile 28 and 18, top 26 and 18 | tile run T14, CI dry run at f684778 (same RTL) |
+| coverage | 90% lines and branches | tile 93.3% and 93.3%, top 97.4% and 97.6% | tile run T14, top run T20 |
+| mutants | 26 of 30, 14 of 20 in control | tile 28 and 18, top 26 and 18 | tile run T14, top run T20 |
 | scan shift simulation | every chain, flop by flop | 8 chains pass at both levels (tile 721 or 722 flops, top 12,371 or 12,387 with the top's flops behind tile 15) | `make scan-sim` on tile run T14 and `make scan-sim-top` on top run T20 |
 | reset simulation | no unknown control output | pass | `make reset-sim` |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
