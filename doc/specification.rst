@@ -721,23 +721,23 @@ than their placement estimate.
    :header-rows: 1
    :widths: 55 20 25
 
-   * - figure, flat timing of top run T17
+   * - figure, flat timing of top run T20
      - value
      - limit
    * - insertion, SS, late derate
-     - 573.9 ps
+     - 578.9 ps
      - 595 ps
    * - skew over the array, SS, no derate
-     - 79.9 ps
+     - 81.6 ps
      - 100 ps
    * - skew over the array, FF, no derate
-     - 92.4 ps
+     - 95.5 ps
      - 100 ps
 
 The split between the levels follows from these figures rather than from
-the first budget: the latest tile flip-flop arrives about 344 ps after
-``clk`` at its tile pin plus about 202 ps inside the tile, so 21 ps of
-insertion are left.
+the first budget. In top run T17 the latest tile flip-flop arrived about
+344 ps after ``clk`` at its tile pin plus about 202 ps inside the tile. In
+T20 16.1 ps of insertion are left.
 
 Tile routing
 ~~~~~~~~~~~~
