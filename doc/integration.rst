@@ -416,8 +416,25 @@ Sign-off status
 
 The tile is signed off. Sign-off gave SIGNOFF PASS for ``sic_tile`` at
 commit 0d733d6, as recorded in ``runs/signoff.csv`` and in the document
-Tile runs (section T14). The README states whether the top has passed sign-off. Open
-items stand in ``signoff/pending`` and in the README.
+Tile runs (section T14). The top is not signed off. Its last run (top run
+T20) misses two items, which stand in ``signoff/pending`` and in the README:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - what it means for you
+   * - slew on 11 pins into tile 0
+     - inverters in the top's east channel drive tile 0's ``ring_in_data``
+       pins at up to 0.346 ns at SS against 0.32 ns. Setup and hold on those
+       paths pass in sign-off and in flat timing.
+   * - DRC rule M7.W.3
+     - four markers on the clock trunk's M7 stubs in the south margin, whose
+       wires are four times the minimum width. Check them in your chip's own
+       DRC run.
+
+Release 1.0 has not been made.
 
 What the macro needs from your chip
 -----------------------------------
