@@ -94,8 +94,14 @@ took 26 min. The lock check has nothing to compare in a clone that has no
 locked limits beside it. In the project folder it passes (2 of 2 files).
 
 The top part of the same build is top run T21, whose ECO did not finish
-(Top runs, T19 to T21), and no build of the top in a clean checkout reached
-GDS in this session. The top's release run was therefore not made, so
+(Top runs, T19 to T21). With the flow back at T20's, the clean checkout's
+top gave a placed database and a tree-stage database byte-identical to
+T20's (``3_place.odb`` and ``4_cts.odb``), and its rebuild from global
+route to GDS (70 min, at a lower priority beside other runs) gave a
+``6_final.odb`` and a ``6_final.v`` byte-identical to T20's, with a SPEF
+that differs only in its date line. T20's sign-off figures are therefore
+those of the top as a clean checkout builds it, but no sign-off run was made
+on the clean checkout's own top. The top's release run was therefore not made, so
 release 1.0 is not made either, and ``make signoff`` has not been timed end
 to end. The parts measured on this machine add up to about five hours when
 run in sequence: the tile build (44 min), the top build from synthesis (its
