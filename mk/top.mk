@@ -77,7 +77,7 @@ $(TOP_WORK)/route.sha: $(TOP_WORK)/grt.sha FORCE
 	$(call top_stamp,$@,$<)
 
 $(TOP_WORK)/eco.sha: $(TOP_WORK)/route.sha FORCE
-	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,eco_extract.tcl eco.tcl) $(ROOT)/constraints/sic_top/shift.sdc)
+	$(call top_stamp,$@,$< $(addprefix $(TOP_FLOW)/,eco_extract.tcl eco.tcl eco_sizing.tcl eco_route.tcl) $(ROOT)/constraints/sic_top/shift.sdc,$(TOP_ECO_ATTEMPTS))
 
 $(TOP_WORK)/final.sha: $(TOP_WORK)/eco.sha FORCE
 	$(call top_stamp,$@,$< $(TOP_VIEWS)/sic_tile.gds)
@@ -165,11 +165,24 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.sha | $(TOP_WORK)/grt.done
 	@cp $< $@
 
 # ECO on the routed database
+# The route runs from the ECO's unrouted database, again while the router
+# names new pins without access (flow/top/eco_route.tcl).
+TOP_ECO_ATTEMPTS := 6
+TOP_ECO_ACCESS = $(TOP_RESULTS)/5_4_eco_access.txt
+TOP_ECO_RETRY = $(TOP_RESULTS)/5_4_eco_retry
 $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.sha | $(TOP_WORK)/route.done
 	@echo "== top: ECO on the routed database"
 	@rm -f $@
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@rm -f $(TOP_ECO_ACCESS) $(TOP_ECO_RETRY) $(TOP_LOGS)/5_4_eco_route_*.log
+	@for attempt in $$(seq 1 $(TOP_ECO_ATTEMPTS)); do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
+			TOP_ECO_ATTEMPT=$$attempt TOP_ECO_LOG=$(TOP_LOGS)/5_4_eco_route_$$attempt.log \
+			TOP_ECO_ACCESS=$(TOP_ECO_ACCESS) TOP_ECO_RETRY=$(TOP_ECO_RETRY) || exit 1; \
+		test -f $(TOP_ECO_RETRY) || exit 0; \
+	done; \
+	echo "top: the ECO's route found pins without access in all $(TOP_ECO_ATTEMPTS) attempts"; exit 1
 	@cp $< $@
 
 # Final database, extraction, netlist and GDS with the tiles merged
@@ -195,7 +208,9 @@ top-route: $(TOP_WORK)/route.done
 	@grep -q 'violations' $(TOP_REPORTS)/route_summary.txt
 
 top-eco: $(TOP_WORK)/eco.done
-	@grep -E '^eco:|violations' $(TOP_LOGS)/5_4_eco.log | tail -3 | tee $(TOP_REPORTS)/eco_summary.txt
+	@{ grep -E '^eco:' $(TOP_LOGS)/5_4_eco.log | tail -4; \
+	   for log in $(TOP_LOGS)/5_4_eco_route_*.log; do grep -E '^eco:|violations' $$log | tail -2; done; } \
+		| tee $(TOP_REPORTS)/eco_summary.txt
 	@grep -q '^eco:' $(TOP_REPORTS)/eco_summary.txt
 
 top-final: $(TOP_WORK)/final.done

@@ -31,11 +31,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-
 # Start an incremental global route without the fill cells
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 global_route -start_incremental
+
+# Upsize the drivers of slew and capacitance misses on the extracted wires
+# The later electrical repair runs on placement estimates, which understate
+# long routes: 11 inverters in the east channel that drive tile 0's
+# ring_in_data pins reached up to 0.346 ns at SS after it (top run T20). A
+# stronger driver of the same function keeps the net and so its extracted
+# parasitics, where a new buffer would leave a net without them (EST-0027).
+# Each round swaps the driver of every pin still over a limit at SS one drive
+# step up. The swaps come after the state above is kept and after the
+# incremental global route has started, so that the legalization, the
+# global route and the detailed route below take the swapped cells in. A
+# driver in a tile or a memory, or one at its family's strongest allowed
+# drive, is reported and left.
+source $::env(TOP_FLOW)/eco_sizing.tcl
+eco_size_drivers
 
 # Bring the top's register trees to the tiles' flip-flops
 # The tree script balanced them on placement estimates. On the extracted
@@ -152,13 +166,8 @@ dict for {name net} $nets {
 }
 puts "eco: $changed new or changed cells, [dict size $nets] nets to route again"
 
-# Route the changed nets
+# Save the database for the route
+# The route runs in sessions of its own (eco_route.tcl), each from this
+# database, so that a route that stops leaves no partial wires behind.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
