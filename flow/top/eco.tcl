@@ -48,8 +48,15 @@ global_route -start_incremental
 # global route and the detailed route below take the swapped cells in. A
 # driver in a tile or a memory, or one at its family's strongest allowed
 # drive, is reported and left.
+# The sizing keeps 5% of slew margin, a design limit of 304 ps under the
+# cells' 320 ps: without it, sign-off's extraction of the rerouted top read
+# _35291_/Y, an inverter beside the sized ones, at 0.3227 ns where the ECO's
+# extraction had it under the limit (top run T23). The cells' limit is set
+# back afterwards.
 source $::env(TOP_FLOW)/eco_sizing.tcl
+set_max_transition 304 [current_design]
 eco_size_drivers
+set_max_transition 320 [current_design]
 
 # Bring the top's register trees to the tiles' flip-flops
 # The tree script balanced them on placement estimates. On the extracted
