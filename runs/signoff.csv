@@ -15,7 +15,7 @@ sic_tile,timed_endpoints,30530
 sic_tile,wire_length_um,199770
 sic_top,bench_snapshot_cycles,32
 sic_top,bench_subband_change_cycles,99
-sic_top,cell_area_um2,5586.05
+sic_top,cell_area_um2,5586.98
 sic_top,core_area_um2,266361
 sic_top,die_area_um2,267663
 sic_top,excepted_endpoints,8
@@ -24,7 +24,7 @@ sic_top,hold_slack_ns,0.010004
 sic_top,max_delays_ns,3
 sic_top,period_ns,1
 sic_top,power_mw,397.086
-sic_top,setup_slack_ns,0.009007
+sic_top,setup_slack_ns,0.009726
 sic_top,synth_cells,30800
 sic_top,timed_endpoints,36790
-sic_top,wire_length_um,428162
+sic_top,wire_length_um,428168
