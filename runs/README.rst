@@ -44,9 +44,11 @@ top    T16  T15, wide rule M6-M7      6_final          -0.8    -0.8        -48.9
 top    T17  T16 and ECO round 1       6_final, ECO     met     0           met      0         0    n/a
 top    T18  T16 and ECO round 2       6_final, ECO     +6.6    0           +8.5     0         0    5,597
 top    T19  M5 2.7 um, stitch at end  4_cts, stopped   -119.0  -2,777.2    +15.3    n/a       n/a  n/a
-top    T20  T19, scan_en repair 1st  6_final, ECO     +9.0    0           +10.0    0         0    5,586
+top    T20  T19, scan_en repair 1st   6_final, ECO     +9.0    0           +10.0    0         0    5,586
 top    T21  clean checkout, trunk x5  ECO failed       n/a     n/a         n/a      0         343  n/a
-top    T22  T21 route, T20 ECO       ECO stopped      n/a     n/a         n/a      0         n/a  n/a
+top    T22  T21 route, T20 ECO        ECO stopped      n/a     n/a         n/a      0         n/a  n/a
+top    T23  trunk x5 at 28be01e       6_final, ECO     met     0           met      0         0    n/a
+top    T24  304 ps sizing, c0949bc    6_final, ECO     +9.7    0           +10.0    0         0    5,587
 =====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
 
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode
@@ -80,32 +82,63 @@ or a failing test, named in its commit message.
 Clean checkout and release 1.0
 ------------------------------
 
-``make signoff-build`` was run in a clean clone of the repository with an
-empty build folder. Its tile part (synthesis to the final database, at
-c9b9bfa) took 44 min on six threads and gave a database byte-identical to
-tile run T14's, with the same views. Sign-off of that tile by the release
-bars, in the same clone::
+Release 1.0 is the design at commit c0949bc. Its release run was made in a
+clean clone of that commit with an empty build folder, beside the locked
+limits so that the lock check compares them::
 
-   signoff run signoff/sic_tile.toml --release -j 6 --out build/signoff/sic_tile
-   PASS  record       16 of 16 items passed, 0 s
-   SIGNOFF PASS sic_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   make signoff SIGNOFF_FLAGS=--release
 
-took 26 min. The lock check has nothing to compare in a clone that has no
-locked limits beside it. In the project folder it passes (2 of 2 files).
+It built the tile and the top from synthesis to GDS, ECOs included, signed
+off each level by the release bars (``SIGNOFF_JOBS`` 8) and ran the
+project's own checks. Its summary (``build/signoff/summary.txt``)::
 
-The top part of the same build is top run T21, whose ECO did not finish
-(Top runs, T19 to T21). With the flow back at T20's, the clean checkout's
-top gave a placed database and a tree-stage database byte-identical to
-T20's (``3_place.odb`` and ``4_cts.odb``), and its rebuild from global
-route to GDS (70 min, at a lower priority beside other runs) gave a
-``6_final.odb`` and a ``6_final.v`` byte-identical to T20's, with a SPEF
-that differs only in its date line. T20's sign-off figures are therefore
-those of the top as a clean checkout builds it, but no sign-off run was made
-on the clean checkout's own top. The top's release run was therefore not made, so
-release 1.0 is not made either, and ``make signoff`` has not been timed end
-to end. The parts measured on this machine add up to about five hours when
-run in sequence: the tile build (44 min), the top build from synthesis (its
-floorplan and placement in T19 took 8 min, and the tree stage to GDS in T20
-took 74 min on four threads), the tile's sign-off (26 min), the top's
-sign-off without DRC (about 40 min), its DRC (79 min on six jobs, T18), and
-flat timing with the scan simulation (about 30 min).
+   sic_tile     pass  SIGNOFF PASS sic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   sic_top      pass  SIGNOFF PASS sic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat         pass
+   scan         pass
+   reset        pass
+   floorplan    pass
+   vt           pass
+
+The whole ``make signoff`` took 233 min: 108 min for the builds of both
+levels and 125 min for the sign-off runs and the checks after them. It ran
+beside a second build of the same commit in the project folder (top run
+T24), so the two shared the machine's 15 cores. The scan step of
+``make signoff`` simulates the chains of the placed databases, its
+default; the routed ones were simulated in the project folder (README,
+scan row). The tile part is tile run T14's flow; the top part is
+top run T24. The clone's final databases and netlists of both levels are
+byte-identical to the project folder's (``6_final.odb`` and ``6_final.v``),
+and its top GDS has the same size and differs in 808 bytes, the first of
+them in the library's date record; the others were not mapped. The top's
+sign-off lines of the release run::
+
+   PASS  electrical   13 of 13 items passed, 124 s
+   PASS  slack        36 of 36 items passed, 130 s
+   PASS  lvs          7 of 7 items passed, 758 s
+   PASS  rtl          7 of 7 items passed, 1037 s
+   PASS  mutants      2 of 2 items passed, 1607 s
+   PASS  drc          3 of 3 items passed, 4210 s
+           note: the deck ran on 552 of the die's 2760 windows; --seed draws others
+           note: 279619 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared the run's figures with the T20 rows of
+``runs/signoff.csv`` that the release commit carries. The rows were then
+renewed from T24's sign-off in the project folder (``--record``, every check
+but drc). ``signoff/pending`` is empty, as the release bars require, and no
+miss is listed at either level.
+
+The tile's sign-off in the project folder at c0949bc (``--record``, four
+jobs, 30 min) gave ``SIGNOFF PASS sic_tile: 27 passed`` with T14's figures
+(setup +14.0 ps, hold +9.5 ps, 20.609 mW), so its rows in
+``runs/signoff.csv`` did not change.
+
+Earlier clean checkouts. ``make signoff-build`` in a clean clone at c9b9bfa
+gave a tile byte-identical to tile run T14's (44 min on six threads), and
+its sign-off by the release bars passed (27 checks, 26 min); its top part
+was top run T21, whose ECO did not finish. A release run at 87053e2 (top
+run T23's flow) passed the tile by the release bars and failed the top's
+electrical check on one pin (``_35291_/Y`` at 0.3227 ns against 0.32 ns);
+the machine was replaced while its DRC ran, so that run has no summary.
