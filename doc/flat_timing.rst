@@ -227,3 +227,52 @@ SS), and the latest are in the row state of tiles 4 and 5 (546.5 ps). The hold m
 from ``u_buffer`` on ``clk`` into the scan input of the register domain's
 reset synchronizer ``u_register_reset.stage1`` on ``axil_clk``. The SRAM
 clock pins arrive at 402 to 419 ps at SS without derate.
+
+Release 1.0 (top run T24) passed all four sessions in the release run of
+c0949bc (``make flat-timing`` within ``make signoff``, on the routed
+netlists and SPEFs of tile run T14's flow and of top run T24), with every
+net annotated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path or figure
+     - setup SS
+     - hold SS
+     - hold FF
+   * - hop top->tile0.chain
+     - +578.2 ps
+     - +135.8 ps
+     - +7.1 ps
+   * - hop top->tile0.ring
+     - +496.0 ps
+     - +135.3 ps
+     - +6.1 ps
+   * - worst hop along the rows
+     - +511.2 ps (tile11->tile12)
+     - +169.7 ps (tile11->tile12)
+     - +67.1 ps (tile11->tile12)
+   * - hop tile7->tile8 (far-end turn)
+     - +298.8 ps
+     - +278.1 ps
+     - +145.5 ps
+   * - hop tile15->top
+     - +474.9 ps
+     - +90.3 ps
+     - +60.0 ps
+   * - inside top
+     - +11.6 ps
+     - +33.1 ps
+     - +10.0 ps
+   * - inside tiles
+     - +14.0 ps
+     - +31.7 ps
+     - +9.5 ps
+
+Insertion at SS with the late derate was 578.9 ps against 595 ps
+(``g_tile[4].u_tile/u_state.g_slot[23].entry_q[16]``). The skew on ``clk``
+without derate was 81.6 ps at SS (469.7 to 551.4 ps over 98,613 registers)
+and 95.5 ps at FF (302.8 to 398.3 ps), against 100 ps. Shift mode gave the
+same holds and setups of more than 9 ns. The SRAM clock pins arrive at
+479.7 to 497.7 ps at SS without derate.

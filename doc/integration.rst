@@ -327,7 +327,7 @@ The flow prints each chain's length when it stitches the chains:
      - from
    * - the top's flops
      - 835 on every chain
-     - top run T20
+     - top runs T20 and T24
    * - one tile
      - 721 on chains 0, 1, 2, 4, 5 and 6, 722 on chains 3 and 7
      - tile run T14
@@ -414,10 +414,14 @@ estimates.
 Sign-off status
 ---------------
 
-The tile is signed off. Sign-off gave SIGNOFF PASS for ``sic_tile`` at
-commit 0d733d6, as recorded in ``runs/signoff.csv`` and in the document
-Tile runs (section T14). The top is not signed off. Its last run (top run
-T20) misses two items, which stand in ``signoff/pending`` and in the README:
+Both levels are signed off, and this is release 1.0, the design at commit
+c0949bc. From a clean checkout of that commit, sign-off by the release bars
+gave SIGNOFF PASS for ``sic_tile`` (28 checks) and for ``sic_top`` (30
+checks, DRC included), and the project's flat timing, scan shift, reset and
+floorplan checks passed (document Runs, section Clean checkout and release
+1.0; the top is top run T24). No item is listed as open.
+
+What is left to your own checks:
 
 .. list-table::
    :header-rows: 1
@@ -425,16 +429,17 @@ T20) misses two items, which stand in ``signoff/pending`` and in the README:
 
    * - item
      - what it means for you
-   * - slew on 11 pins into tile 0
-     - inverters in the top's east channel drive tile 0's ``ring_in_data``
-       pins at up to 0.346 ns at SS against 0.32 ns. Setup and hold on those
-       paths pass in sign-off and in flat timing.
-   * - DRC rule M7.W.3
-     - four markers on the clock trunk's M7 stubs in the south margin, whose
-       wires are four times the minimum width. Check them in your chip's own
-       DRC run.
-
-Release 1.0 has not been made.
+   * - DRC sample
+     - sign-off's deck judged two draws of 552 of the top's 2,760 windows,
+       with no marker outside the rules that stock blocks break. Run your
+       chip's DRC over the whole macro.
+   * - SRAM timing and power
+     - the SRAM views are typical only, so the SRAM paths, power and IR drop
+       of the top are estimates.
+   * - hold from the top into tile 0
+     - the flat hold slack at FF is +6.1 ps on the ring hop and +7.1 ps on
+       the chain hop, the smallest of any hop; keep the clock entry as the
+       section Clocks gives it.
 
 What the macro needs from your chip
 -----------------------------------

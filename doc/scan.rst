@@ -135,6 +135,14 @@ top's own), and every length equals the stitcher's.
      - 0
      - 13,616
      - 291 s
+   * - tile and top
+     - ``6_final.odb`` of the tile built at c0949bc (MD5 ``e3324964``)
+       alone, and that of top run T24 (release 1.0, MD5 ``b7cd17b6``) with
+       that tile
+     - 1,508 and 24,838
+     - 0
+     - 11,540 and 13,616
+     - 404 s for both
 
 The checks column counts the comparisons of flop outputs (and of tile
 outputs at the top) in the two snapshots, beside the scan output

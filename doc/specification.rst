@@ -706,8 +706,9 @@ The trunk, spines, riser and taps are BUFx16f and BUFx12 cells in SLVT. On
 wires of the default width, M6 and M7 have about 12 ohm/um and a buffered
 line at SS takes about 0.58 ps/um, which puts the farthest tile pin, about
 1,000 um of wire from ``clk``, near 700 ps. The trunk and spines are
-therefore routed at four times the width on M6 and M7 (about 3 ohm/um and
-0.2 fF/um), where a repeater every 200 um or so is fastest and the line
+therefore routed at four times the minimum width on M6 and five times on
+M7 (about 3 ohm/um and 0.2 fF/um; the sign-off deck's rule M7.W.3 bars an
+even multiple of the minimum width on M7), where a repeater every 200 um or so is fastest and the line
 takes about 0.24 ps/um. The trunk has a BUFx16f every 170 um, each spine is
 a binary tree over its eight taps with a repeater on branches longer than
 200 um, and every clock net routes on M5 to M7. The top's registers and
@@ -721,7 +722,7 @@ than their placement estimate.
    :header-rows: 1
    :widths: 55 20 25
 
-   * - figure, flat timing of top run T20
+   * - figure, flat timing of top run T24 (release 1.0)
      - value
      - limit
    * - insertion, SS, late derate
@@ -737,7 +738,7 @@ than their placement estimate.
 The split between the levels follows from these figures rather than from
 the first budget. In top run T17 the latest tile flip-flop arrived about
 344 ps after ``clk`` at its tile pin plus about 202 ps inside the tile. In
-T20 16.1 ps of insertion are left.
+T20 and in T24 16.1 ps of insertion are left.
 
 Tile routing
 ~~~~~~~~~~~~
