@@ -4,7 +4,8 @@
 # sign-off command on each level, the tile first because the top's levels
 # check reads the tile's run, and then the project's own checks. Every step
 # runs even when one before it fails; the summary lists each verdict and the
-# target fails if any step did.
+# target fails if any step did. The tile-pin-slew step fails on the routed
+# top of release 1.0 (84 pins of tile 8 at the far-end turn), a listed miss.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # SIGNOFF_FLAGS=--release judges both levels by the release bars
@@ -18,6 +19,18 @@ vt-share:
 		VT_DB=$$db VT_LIMIT_PCT=25 openroad -no_splash -no_init -exit $(ROOT)/scripts/vt_share.tcl \
 			| grep -E '^(vt|VT)' | tee /dev/stderr | grep -q '^VT PASS' || exit 1; \
 	done
+
+# Slew at the tiles' input pins in the routed top, at most the cells' 320 ps
+# at SS; sign-off does not judge these pins (scripts/tile_pin_slew.tcl)
+PIN_SLEW_LIMIT_PS ?= 320
+PIN_SLEW_SPEF ?= $(TOP_RESULTS)/6_final.spef
+.PHONY: tile-pin-slew
+tile-pin-slew:
+	@PIN_SLEW_DB=$(TOP_RESULTS)/6_final.odb PIN_SLEW_SPEF=$(PIN_SLEW_SPEF) \
+	PIN_SLEW_SDC=$(ROOT)/constraints/sic_top/func.sdc PIN_SLEW_MASTER=sic_tile PIN_SLEW_LIMIT_PS=$(PIN_SLEW_LIMIT_PS) \
+	PIN_SLEW_LIBS="$$($(FLAT_PLATFORM_LIBS) print-WC_NLDM_LIB_FILES | cut -d: -f2) $(TOP_WORK)/views/sic_tile_slow.lib $(FLAT_SRAM_LIB)" \
+	openroad -threads 4 -no_splash -no_init -exit $(ROOT)/scripts/tile_pin_slew.tcl \
+		| grep -E '^PIN SLEW' | tee /dev/stderr | tail -1 | grep -q '^PIN SLEW PASS'
 
 # ECO stages of both levels, which the final stages include
 .PHONY: eco
@@ -45,6 +58,7 @@ signoff: signoff-build
 	step reset $(MAKE) --no-print-directory check-reset; \
 	step floorplan $(MAKE) --no-print-directory tile-place-checks; \
 	step vt $(MAKE) --no-print-directory vt-share; \
+	step pinslew $(MAKE) --no-print-directory tile-pin-slew; \
 	echo "== signoff summary, $$(( ($$(date +%s) - start) / 60 )) min after the builds"; \
 	cat $(SIGNOFF_SUMMARY); \
 	exit $$status
