@@ -419,7 +419,15 @@ c0949bc. From a clean checkout of that commit, sign-off by the release bars
 gave SIGNOFF PASS for ``sic_tile`` (28 checks) and for ``sic_top`` (30
 checks, DRC included), and the project's flat timing, scan shift, reset and
 floorplan checks passed (document Runs, section Clean checkout and release
-1.0; the top is top run T24). No item is listed as open.
+1.0; the top is top run T24). Sign-off lists no open item.
+
+One miss is listed outside sign-off: at the far-end turn, 84 of tile 8's
+input pins see a slew over the cells' 320 ps at SS, up to 401.2 ps on
+``g_tile[8].u_tile/chain_in_data[7]`` (``make tile-pin-slew``). Sign-off
+gives tile pins no slew limit, so it does not judge them. The slow edge is
+inside the macro only and is timed: the turn passes flat timing with
++298.8 ps of setup at SS and +145.5 ps of hold at FF. Nothing at the
+macro's own pins is affected.
 
 What is left to your own checks:
 

@@ -127,8 +127,16 @@ sign-off lines of the release run::
 The record check compared the run's figures with the T20 rows of
 ``runs/signoff.csv`` that the release commit carries. The rows were then
 renewed from T24's sign-off in the project folder (``--record``, every check
-but drc). ``signoff/pending`` is empty, as the release bars require, and no
-miss is listed at either level.
+but drc). ``signoff/pending`` is empty, as the release bars require, and
+sign-off lists no miss at either level.
+
+Release 1.0 carries one listed miss that sign-off does not judge. A check
+written after the release run, ``make tile-pin-slew`` on the same routed
+top, finds 84 of tile 8's input pins at the far-end turn over the cells'
+320 ps slew limit at SS, worst ``g_tile[8].u_tile/chain_in_data[7]`` at
+401.2 ps (Top runs, T23 and T24). ``make signoff`` now runs that check as
+its last step, so on release 1.0's design the target fails on it while
+both levels give SIGNOFF PASS.
 
 The tile's sign-off in the project folder at c0949bc (``--record``, four
 jobs, 30 min) gave ``SIGNOFF PASS sic_tile: 27 passed`` with T14's figures

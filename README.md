@@ -2,7 +2,7 @@
 
 Shinyanga-SIC is a QR-decomposition least-squares self-interference canceller for a sub-band full-duplex radio unit: 16 reference streams by 16 receive ports, 16 subbands. It is an ASAP7 macro at 1.0 GHz in two levels: 16 hardened `sic_tile` (one row of the triangular array each) and the top `sic_top` (AXI4-Lite registers, three AXI4-Stream ports, the swap sequencer and eight 256x128 SRAMs).
 
-Both levels are signed off, and this is release 1.0: the design at commit c0949bc. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.0). The top of that run is top run T24: its final database and netlist are byte-identical to those built in the project folder, whose sign-off with `--record` gave the same figures. Commits after c0949bc change only records and documents. What stays open is listed under Known gaps: none of it is a sign-off miss.
+Both levels are signed off, and this is release 1.0: the design at commit c0949bc. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.0). The top of that run is top run T24: its final database and netlist are byte-identical to those built in the project folder, whose sign-off with `--record` gave the same figures. Commits after c0949bc change only records and documents. One miss stays open outside sign-off's view: the project's own check finds 84 of tile 8's input pins at the far-end turn over the cells' slew limit at SS (worst 401.2 ps against 320 ps), so `make signoff` now fails on that check (Known gaps).
 
 ![Routed top: the top region with its eight SRAMs at the west edge, tiles 0 to 7 in the north row and 8 to 15 (mirrored) in the south row, routing layers M2 to M7](doc/images/sic_top_routed.png)
 
@@ -23,7 +23,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | clock insertion, SS, late derate, flat | at most 595 ps | 578.9 ps | flat timing of top run T24 (release run) |
 | clock skew over the array, flat, no derate | at most 100 ps | 81.6 ps at SS, 95.5 ps at FF | flat timing of top run T24 (release run) |
 | tile clock skew, clock slew at the flops | 50 ps, 60 ps at TT | 39.5 ps, 54.9 ps | tile run T14 |
-| slew, capacitance, fanout | Liberty and SDC limits | tile met; top met, worst slew 0.294 ns at SS, worst load 11.9 fF of 23.04 fF | tile run T14, top run T24 |
+| slew, capacitance, fanout | Liberty and SDC limits | tile met; top met at its standard-cell pins (worst slew 0.294 ns at SS, worst load 11.9 fF of 23.04 fF); **missed** at tile 8's input pins at the far-end turn, 84 pins over 320 ps at SS, worst 401.2 ps (`make tile-pin-slew`) | tile run T14, top run T24 |
 | static IR drop | at most 1.0% per level | tile 0.38%; top 0.76% VDD, 0.80% VSS | tile run T14, top run T24 |
 | power on the workload | none | tile 20.6 mW; top 397.1 mW (with 20.6 mW per tile and 4 mW per SRAM) | tile run T14, top run T24 |
 | DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 552 of 2,760 windows, and 0 again on a second draw of 552 (`--seed 2`) | tile run T14, top run T24 (release run, 70 min on eight jobs; the second draw in the project folder, 82 min on six jobs) |
@@ -43,7 +43,8 @@ The figures come from the commit that carries this README, unless a row names an
 ## Known gaps
 
 - `signoff/pending` is empty: sign-off lists no open item at either level.
-- The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23). After sizing, the ECO's own report still puts 99 pins on nets driven by tile 7's outputs over 304 ps, where sign-off reads no pin of the top above 294 ps; the cause of that difference was not looked into (Top runs, T23 and T24).
+- **Slew at the far-end turn, a listed miss.** The project's own check `make tile-pin-slew` finds 84 of tile 8's input pins over the cells' 320 ps slew limit at SS, worst `g_tile[8].u_tile/chain_in_data[7]` at 401.2 ps (top run T24). Sign-off judges slew at standard-cell pins only, and the tile's Liberty gives its input pins no limit, so both levels pass sign-off while the standard cells behind those pins inside tile 8 see a slew over their limit. The cause is the tile's output buffer (BUFx2, sized in the tile's SDC for 4 fF) driving the turn's 44 fF over 144 um. Timing includes the slow edge and passes (turn setup +298.8 ps at SS, hold +145.5 ps at FF). The fix, a turn-sized load on the tile's ring, chain and scan outputs and both levels rebuilt, was not made. `make signoff` runs the check as its last step, so the target fails on it; the release run of c0949bc was made before the check existed (Top runs, T23 and T24).
+- The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
 - Sign-off's DRC judges a sample of the top's windows: two draws of 552 of the 2,760 windows each (the release run, and `--seed 2` on the same GDS) found no judged marker. Windows in neither draw are not checked.
 - The mutant checks pass with survivors that no test reaches from the ports as far as the bench's author could find (listed in the runs' notes).
@@ -61,6 +62,7 @@ You need the installed `signoff` command (the project's sign-off; only SIGNOFF P
 | `make tile-place`, `make top-place` | each level through placement, with the flow checks |
 | `make tile-final`, `make top-final` | each level through clock tree, routing, ECO (tile) and GDS |
 | `make flat-timing` | flat timing of the routed top with all 16 tiles, per hop, with insertion and skew |
+| `make tile-pin-slew` | slew at every tile input pin of the routed top at SS against the cells' 320 ps, which sign-off does not judge (fails on release 1.0: 84 pins at the far-end turn) |
 | `make scan-sim` | scan shift simulation through every chain of the stitched netlists |
 | `make pictures`, `make pictures-routed` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the state swap (needs the Debian package rumur; outside CI) |
