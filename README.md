@@ -2,7 +2,7 @@
 
 Shinyanga-SIC is a QR-decomposition least-squares self-interference canceller for a sub-band full-duplex radio unit: 16 reference streams by 16 receive ports, 16 subbands. It is an ASAP7 macro at 1.0 GHz in two levels: 16 hardened `sic_tile` (one row of the triangular array each) and the top `sic_top` (AXI4-Lite registers, three AXI4-Stream ports, the swap sequencer and eight 256x128 SRAMs).
 
-Both levels are signed off, and this is release 1.0: the design at commit c0949bc. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.0). The top of that run is top run T24: its final database and netlist are byte-identical to those built in the project folder, whose sign-off with `--record` gave the same figures. Commits after c0949bc change only records and documents. One miss stays open outside sign-off's view: the project's own check finds 84 of tile 8's input pins at the far-end turn over the cells' slew limit at SS (worst 401.2 ps against 320 ps), so `make signoff` now fails on that check (Known gaps).
+Both levels are signed off, and this is release 1.0: the design at commit c0949bc. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.0). The top of that run is top run T24: its final database and netlist are byte-identical to those built in the project folder, whose sign-off with `--record` gave the same figures. Commits after c0949bc change only records, documents and the project's own checks (`make tile-pin-slew` is new); the design, its constraints and its flow are those of c0949bc. One miss stays open outside sign-off's view: the project's own check finds 84 of tile 8's input pins at the far-end turn over the cells' slew limit at SS (worst 401.2 ps against 320 ps), so `make signoff` now fails on that check (Known gaps).
 
 ![Routed top: the top region with its eight SRAMs at the west edge, tiles 0 to 7 in the north row and 8 to 15 (mirrored) in the south row, routing layers M2 to M7](doc/images/sic_top_routed.png)
 
