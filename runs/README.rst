@@ -138,6 +138,11 @@ top, finds 84 of tile 8's input pins at the far-end turn over the cells'
 its last step, so on release 1.0's design the target fails on it while
 both levels give SIGNOFF PASS.
 
+``make views`` in the same clone afterwards wrote the hand-off views of
+both levels in 2 min 53 s (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and the SDC of each mode), with a manifest that names commit c0949bc
+and the sha256 of each file.
+
 The tile's sign-off in the project folder at c0949bc (``--record``, four
 jobs, 30 min) gave ``SIGNOFF PASS sic_tile: 27 passed`` with T14's figures
 (setup +14.0 ps, hold +9.5 ps, 20.609 mW), so its rows in
