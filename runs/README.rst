@@ -25,6 +25,7 @@ tile   T11  RTL at 22d7444            5_route          +11.9   0           +1.2 
 tile   T12  RTL at 22d7444            5_route          +20.3   0           +10.6    0         0    7,337 (63%)
 tile   T13  RTL at 22d7444            5_route          +14.0   0           +9.5     0         0    7,389 (63%)
 tile   T14  T13 flow at 0d733d6       6_final, ECO     +14.0   0           +9.5     0         0    7,339 (63.1%)
+tile   T15  T14, set_load 44, trial   3_place          +26.1   0           -10.8    n/a       n/a  7,042 (60%)
 top    T1   RTL at 3a5092a            synthesis        n/a     n/a         n/a      n/a       n/a  n/a
 top    T2   RTL at 3a5092a            floorplan check  n/a     n/a         n/a      n/a       n/a  n/a
 top    T3   RTL, tile 63.288 x 95.04  3_3_place_gp     +3.6    0           n/a      n/a       n/a  3,066

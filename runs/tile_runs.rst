@@ -126,6 +126,35 @@ SS, the hops between tiles with fewer buffers and a rebuild at a lower
 margin were not run. The top reads the tile's Liberty, and whether its own
 repair would then take up the hop into tile 0 is open.
 
+T15 (trial): output buffers sized for the far-end turn
+------------------------------------------------------
+
+The top's own check ``make tile-pin-slew`` finds 84 of tile 8's input pins
+over the cells' 320 ps at SS in top run T24, worst ``chain_in_data[7]`` at
+401.2 ps (Top runs, T23 and T24). The net from tile 7's output carries
+44.2 fF, 37.3 fF of it wire over 144 um, while every tile output leaves
+through a BUFx2 that the tile's SDC sizes for ``set_load 4``.
+
+T15 tried, in a separate clone and without a commit, one more line in the
+tile's functional and shift SDCs, ``set_load 44`` on ``chain_out_*``,
+``ring_out_*`` and ``scan_out[*]``, and ran ``make tile-place`` (8 min)::
+
+   slow   setup WNS     26.1 ps  TNS        0.0 ps
+   Design area 7042 um^2 60% utilization.
+
+The placement's repair then gave the outputs stronger buffers: of the 136
+ring outputs 87 became BUFx3 and 49 BUFx5, the chain outputs BUFx3 (and
+``chain_out_reset`` BUFx10), while the eight ``scan_out`` pins kept BUFx2,
+as did ``scan_en_out``, which had no added load. With the load lumped at
+the pin, the repair sees no wire resistance, so it sizes for delay rather
+than for the far end's slew. Whether BUFx3 and BUFx5 bring tile 8's pins
+under 320 ps needs the tile rebuilt to its views and the top routed on
+them, which was not run. Two further points bear on the fix: the tile's
+sign-off configuration gives every port a load of 4 fF (``load_ff = 4``
+under ``[[timing.port]]``), which has to follow the SDC; and a slew limit
+on the input pins of the tile's Liberty would let the top's sign-off judge
+these pins itself.
+
 T14: final stage, ECO and the full sign-off run
 -----------------------------------------------
 
@@ -197,7 +226,7 @@ rotation's subband copy (sic_back_rotation.sv). They are open for better
 tests.
 
 T13: smaller gate and branch groups, fewer balancing buffers, a fanout cap
--------------------------------------------------------------------------
+--------------------------------------------------------------------------
 
 T13 is the current state. It aimed at the insertion and at T12's two
 remaining misses, each with its own change:
