@@ -43,7 +43,7 @@ The figures come from the commit that carries this README, unless a row names an
 ## Known gaps
 
 - `signoff/pending` is empty: sign-off lists no open item at either level.
-- **Slew at the far-end turn, a listed miss.** The project's own check `make tile-pin-slew` finds 84 of tile 8's input pins over the cells' 320 ps slew limit at SS, worst `g_tile[8].u_tile/chain_in_data[7]` at 401.2 ps (top run T24). Sign-off judges slew at standard-cell pins only, and the tile's Liberty gives its input pins no limit, so both levels pass sign-off while the standard cells behind those pins inside tile 8 see a slew over their limit. The cause is the tile's output buffer (BUFx2, sized in the tile's SDC for 4 fF) driving the turn's 44 fF over 144 um. Timing includes the slow edge and passes (turn setup +298.8 ps at SS, hold +145.5 ps at FF). The fix, a turn-sized load on the tile's ring, chain and scan outputs and both levels rebuilt, was not made. `make signoff` runs the check as its last step, so the target fails on it; the release run of c0949bc was made before the check existed (Top runs, T23 and T24).
+- **Slew at the far-end turn, a listed miss.** The project's own check `make tile-pin-slew` finds 84 of tile 8's input pins over the cells' 320 ps slew limit at SS, worst `g_tile[8].u_tile/chain_in_data[7]` at 401.2 ps (top run T24). Sign-off judges slew at standard-cell pins only, and the tile's Liberty gives its input pins no limit, so both levels pass sign-off while the standard cells behind those pins inside tile 8 see a slew over their limit. The cause is the tile's output buffer (BUFx2, sized in the tile's SDC for 4 fF) driving the turn's 44 fF over 144 um. Timing includes the slow edge and passes (turn setup +298.8 ps at SS, hold +145.5 ps at FF). The fix, a turn-sized load on the tile's ring, chain and scan outputs and both levels rebuilt, was not made; a placement trial of that load (tile run T15) gave the ring and chain outputs BUFx3 and BUFx5 and left the scan outputs at BUFx2. `make signoff` runs the check as its last step, so the target fails on it; the release run of c0949bc was made before the check existed (Top runs, T23 and T24).
 - The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
 - Sign-off's DRC judges a sample of the top's windows: two draws of 552 of the 2,760 windows each (the release run, and `--seed 2` on the same GDS) found no judged marker. Windows in neither draw are not checked.
