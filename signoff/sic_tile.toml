@@ -30,3 +30,9 @@ output_ns = [-0.04, 0.57]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
+
+# Every output may drive the far-end turn from tile 7 to tile 8, the longest
+# hop (44.2 fF with the pins, top run T24); the SDC loads each output with it
+[[timing.port]]
+name = "*_out*"
+load_ff = 44

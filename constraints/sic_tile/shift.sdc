@@ -16,7 +16,14 @@ set tile_inputs [get_ports {chain_in_* ring_in_* scan_in[*] scan_en_in tile_id[*
 set tile_outputs [get_ports {chain_out_* ring_out_* scan_out[*] scan_en_out}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $tile_inputs
-set_load 4 $tile_outputs
+# Every output may drive the far-end turn, the longest hop: tile 7's outputs
+# reach tile 8's inputs over 144 um of top wire, 44.2 fF with the pins (top
+# run T24). The wire's resistance adds about 140 ps of slew at the far end,
+# which a lumped load does not show (T24: 401 ps there behind a BUFx2 whose
+# table gives 258 ps at the pin), so each output is held to 150 ps at its pin
+# and the far end stays under the cells' 320 ps.
+set_load 44 $tile_outputs
+set_max_transition 150 $tile_outputs
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
