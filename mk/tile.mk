@@ -49,10 +49,10 @@ $(TILE_WORK)/floorplan.sha: $(TILE_WORK)/synth.sha FORCE
 		Floorplan Repair Reports)
 
 $(TILE_WORK)/place.sha: $(TILE_WORK)/floorplan.sha FORCE
-	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_stitch.tcl resize.tcl detail_place.tcl),Placement)
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_stitch.tcl resize.tcl post_resize.tcl output_drive.tcl detail_place.tcl),Placement)
 
 $(TILE_WORK)/cts.sha: $(TILE_WORK)/place.sha FORCE
-	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,clock_tree.tcl cts.tcl stage_report.tcl) \
+	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,clock_tree.tcl cts.tcl output_drive.tcl stage_report.tcl) \
 		$(ROOT)/constraints/sic_tile/shift.sdc,Repair Clocks)
 
 $(TILE_WORK)/grt.sha: $(TILE_WORK)/cts.sha FORCE

@@ -45,6 +45,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TILE_FLOW)/resize.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place.tcl
 
 # Repair

@@ -42,6 +42,15 @@ check_placement -verbose
 read_sdc $::env(TILE_SDC_FILE)
 estimate_parasitics -placement
 
+# Size the output buffers again
+# Repair after the tree may have moved their loads or placed new cells on
+# their nets; the buffers stay where placement put them.
+source $::env(TILE_FLOW_DIR)/output_drive.tcl
+tile_output_drive 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Connect the supply pins of the tree and repair buffers
 global_connect
 
