@@ -788,6 +788,15 @@ Hold at FF across a hop: the launch side guarantees 40 ps and the capture
 side tolerates 10 ps of early data, so neighbouring tiles may differ by up to
 50 ps in clock arrival against the 30 ps that the tree allows.
 
+Every tile output is loaded in the tile's SDC with the far-end turn's net,
+44 fF, the longest that any output drives (tile 7's east pins down to tile
+8's, 144 um), and held to 150 ps of slew at its pin at SS. The turn's wire
+adds about 170 ps of slew at its far end, and tile 8's pins stay under the
+cells' 320 ps: 301.4 ps at worst in top run T25, behind outputs of at most
+123.6 ps at the pin in tile run T17. The tile's flow places the buffer of each output at its pin
+and sizes it for that load (BUFx5 in the routed tile, BUFx10 on
+``chain_out_reset``); the short hops along the rows see the same drivers.
+
 The top's hops to tile 0 and from tile 15 follow the same rules. Flat timing
 across both levels, with the tiles' and the top's parasitics together, is
 the judge, since the sign-off of the top times the tiles by their Liberty

@@ -26,6 +26,8 @@ tile   T12  RTL at 22d7444            5_route          +20.3   0           +10.6
 tile   T13  RTL at 22d7444            5_route          +14.0   0           +9.5     0         0    7,389 (63%)
 tile   T14  T13 flow at 0d733d6       6_final, ECO     +14.0   0           +9.5     0         0    7,339 (63.1%)
 tile   T15  T14, set_load 44, trial   3_place          +26.1   0           -10.8    n/a       n/a  7,042 (60%)
+tile   T16  44 fF, 150 ps, 26819d5    5_1_grt stopped  -0.1    -0.1        +15.0    0         n/a  n/a
+tile   T17  output drive, bf7ac62     6_final, ECO     +13.3   0           +12.1    0         0    7,331 (62.6%)
 top    T1   RTL at 3a5092a            synthesis        n/a     n/a         n/a      n/a       n/a  n/a
 top    T2   RTL at 3a5092a            floorplan check  n/a     n/a         n/a      n/a       n/a  n/a
 top    T3   RTL, tile 63.288 x 95.04  3_3_place_gp     +3.6    0           n/a      n/a       n/a  3,066
@@ -50,6 +52,7 @@ top    T21  clean checkout, trunk x5  ECO failed       n/a     n/a         n/a  
 top    T22  T21 route, T20 ECO        ECO stopped      n/a     n/a         n/a      0         n/a  n/a
 top    T23  trunk x5 at 28be01e       6_final, ECO     met     0           met      0         0    n/a
 top    T24  304 ps sizing, c0949bc    6_final, ECO     +9.7    0           +10.0    0         0    5,587
+top    T25  T24 on tile T17, bf7ac62  6_final, ECO     +6.2    0           +10.1    0         0    5,649
 =====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
 
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode

@@ -126,6 +126,54 @@ SS, the hops between tiles with fewer buffers and a rebuild at a lower
 margin were not run. The top reads the tile's Liberty, and whether its own
 repair would then take up the hop into tile 0 is open.
 
+T16 and T17: output drive for the far-end turn
+----------------------------------------------
+
+T16 (26819d5) gave every tile output the turn's load and a slew limit at
+the pin, in both SDCs::
+
+   set_load 44 $tile_outputs
+   set_max_transition 150 $tile_outputs
+
+The 150 ps come from top run T24: behind a BUFx2, whose table gives about
+258 ps into 44 fF at SS, tile 8's pins read up to 401 ps, so the turn's
+wire adds about 140 ps, and an output at 150 ps at the pin stays under the
+cells' 320 ps at the far end. The flow's ``repair_design`` found the 152
+output nets over the limit after placement, inserted 110 buffers on them
+and still left the outputs behind BUFx3 and BUFx5 cells placed inside the
+tile. Read at global route with the flow's parasitics, 151 of the 200
+outputs were over 150 ps, ``chain_out_data[0]`` at 251.7 ps at the pin and
+219.9 ps at its buffer's output, so the wire from the buffer to the pin
+carried a good part of it. T16 was stopped in detailed route.
+
+T17 (bf7ac62) adds a step, ``flow/tile/output_drive.tcl``, after the
+buffering of placement and again after the tree's repair. It takes the
+buffer that drives each output port, places it at the port's pin (after
+placement only; detailed placement then legalizes it) and gives it the
+weakest drive of its threshold voltage that brings the pin under 130 ps,
+13% under the SDC's limit. From the stage logs::
+
+   output drive: 200 ports, 200 buffers placed at their pins, 150 resized, worst slew 116.8 ps at scan_out[5]
+   output drive: 200 ports, 0 buffers placed at their pins, 0 resized, worst slew 118.0 ps at chain_out_subband[0]
+
+The routed tile drives 199 outputs through BUFx5 and ``chain_out_reset``
+through BUFx10; read in a session on ``6_final.odb`` with its SPEF at SS,
+the worst output pin is ``ring_out_data[19]`` at 123.6 ps. The ECO stage
+swapped three fanout buffers to SLVT (load slews of 304.3 to 328.1 ps with
+the extracted wires). ``signoff run signoff/sic_tile.toml --record`` (4
+jobs, 30 min) on T17::
+
+   SIGNOFF PASS sic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=7330.7 wire_length_um=1.9945e+05 power_mw=20.845 period_ns=1 setup_slack_ns=0.013336 hold_slack_ns=0.012054 ...
+
+Against T14: setup +13.3 ps (+14.0), hold +12.1 ps (+9.5), power 20.845 mW
+(20.609), cell area 7,330.7 um2 (7,339). Electrical passed 13 of 13 items,
+the SDC's 150 ps at the output pins included; the worst pin in the tile is
+``_85319_/A1`` at 0.301 ns against 0.32 ns at SS. The output paths keep
+their budget: at SS the worst setup to an output is +158.8 ps
+(``chain_out_reset``) and at the slow corner's hold +83.7 ps
+(``scan_out[7]``), read in the same session.
+
 T15 (trial): output buffers sized for the far-end turn
 ------------------------------------------------------
 
