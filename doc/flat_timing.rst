@@ -276,3 +276,54 @@ without derate was 81.6 ps at SS (469.7 to 551.4 ps over 98,613 registers)
 and 95.5 ps at FF (302.8 to 398.3 ps), against 100 ps. Shift mode gave the
 same holds and setups of more than 9 ns. The SRAM clock pins arrive at
 479.7 to 497.7 ps at SS without derate.
+
+Top run T25, on tile run T17 whose outputs are buffered at their pins for
+the far-end turn, passed all four sessions (``make flat-timing`` in the
+project folder, 25 min, on the routed netlists and SPEFs of T17 and T25),
+with every net annotated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path or figure
+     - setup SS
+     - hold SS
+     - hold FF
+   * - hop top->tile0.chain
+     - +576.9 ps
+     - +132.8 ps
+     - +6.6 ps
+   * - hop top->tile0.ring
+     - +426.1 ps
+     - +137.4 ps
+     - +8.6 ps
+   * - worst hop along the rows
+     - +542.6 ps (tile3->tile4)
+     - +135.5 ps (tile11->tile12)
+     - +51.7 ps (tile11->tile12)
+   * - hop tile7->tile8 (far-end turn)
+     - +380.4 ps
+     - +218.4 ps
+     - +118.8 ps
+   * - hop tile15->top
+     - +594.6 ps
+     - +79.0 ps
+     - +61.8 ps
+   * - inside top
+     - +6.2 ps
+     - +29.1 ps
+     - +10.1 ps
+   * - inside tiles
+     - +13.3 ps
+     - +34.6 ps
+     - +12.2 ps
+
+The stronger output buffers shorten every hop: the turn gains 81.6 ps of
+setup, and the worst hold along the rows falls from +67.1 ps to +51.7 ps at
+FF. Insertion at SS with the late derate was 573.9 ps against 595 ps
+(``g_tile[4].u_tile/u_state.g_slot[17].entry_q[18]``). The skew on ``clk``
+without derate was 76.6 ps at SS (470.0 to 546.6 ps over 98,613 registers)
+and 95.8 ps at FF (302.7 to 398.5 ps), against 100 ps. Shift mode gave the
+same holds and setups of more than 9 ns. The SRAM clock pins arrive at
+491.2 to 508.4 ps at SS without derate.

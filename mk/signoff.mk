@@ -4,8 +4,9 @@
 # sign-off command on each level, the tile first because the top's levels
 # check reads the tile's run, and then the project's own checks. Every step
 # runs even when one before it fails; the summary lists each verdict and the
-# target fails if any step did. The tile-pin-slew step fails on the routed
-# top of release 1.0 (84 pins of tile 8 at the far-end turn), a listed miss.
+# target fails if any step did. The tile-pin-slew step failed on the routed
+# top of release 1.0 (84 pins of tile 8 at the far-end turn) and passes on
+# top run T25, whose tile buffers its outputs for the turn.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # SIGNOFF_FLAGS=--release judges both levels by the release bars

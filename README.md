@@ -6,7 +6,7 @@ Both levels are signed off, and this is release 1.0: the design at commit c0949b
 
 ![Routed top: the top region with its eight SRAMs at the west edge, tiles 0 to 7 in the north row and 8 to 15 (mirrored) in the south row, routing layers M2 to M7](doc/images/sic_top_routed.png)
 
-The picture is the routed top of top run T24, drawn from its final GDS with the tiles merged in by `flow/gds_picture.py`, the script of `make pictures-routed`. The routed tile is in `doc/images/sic_tile_routed.png`, and the placed views in `doc/images/sic_top_placed.png` and `doc/images/sic_tile_placed.png`.
+The picture is the routed top of top run T25, drawn from its final GDS with the tiles merged in by `flow/gds_picture.py`, the script of `make pictures-routed`. The routed tile is in `doc/images/sic_tile_routed.png`, and the placed views in `doc/images/sic_top_placed.png` and `doc/images/sic_tile_placed.png`.
 
 ## Targets and measured results
 
@@ -16,25 +16,25 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (26 checks passed) at 0d733d6; by the release bars, 28 passed | tile run T14; `--release` in the clean-checkout release run at c0949bc |
 | sign-off, top | SIGNOFF PASS | by the release bars, SIGNOFF PASS (30 checks passed, DRC included) | top run T24, `--release` in the clean-checkout release run at c0949bc |
-| setup at SS, hold at SS and FF, tile | not negative | +14.0 ps setup, +9.5 ps hold (FF) | tile run T14 |
-| setup and hold, top, both modes, three corners | not negative | setup +9.7 ps (SS), hold +10.0 ps (FF) | top run T24 |
-| flat hops, tile to tile and the far-end turn | not negative | worst hold +67.1 ps at FF (tile 11 to 12); turn 7 to 8 setup +298.8 ps, hold +145.5 ps at FF | flat timing of top run T24 (release run) |
-| flat hops, top to tile 0 and tile 15 to top | not negative | top to tile 0: setup +496.0 ps, hold +6.1 ps at FF; tile 15 to top: setup +474.9 ps, hold +60.0 ps at FF | flat timing of top run T24 (release run) |
-| clock insertion, SS, late derate, flat | at most 595 ps | 578.9 ps | flat timing of top run T24 (release run) |
-| clock skew over the array, flat, no derate | at most 100 ps | 81.6 ps at SS, 95.5 ps at FF | flat timing of top run T24 (release run) |
-| tile clock skew, clock slew at the flops | 50 ps, 60 ps at TT | 39.5 ps, 54.9 ps | tile run T14 |
-| slew, capacitance, fanout | Liberty and SDC limits | tile met; top met at its standard-cell pins (worst slew 0.294 ns at SS, worst load 11.9 fF of 23.04 fF); **missed** at tile 8's input pins at the far-end turn, 84 pins over 320 ps at SS, worst 401.2 ps (`make tile-pin-slew`) | tile run T14, top run T24 |
-| static IR drop | at most 1.0% per level | tile 0.38%; top 0.76% VDD, 0.80% VSS | tile run T14, top run T24 |
-| power on the workload | none | tile 20.6 mW; top 397.1 mW (with 20.6 mW per tile and 4 mW per SRAM) | tile run T14, top run T24 |
+| setup at SS, hold at SS and FF, tile | not negative | +13.3 ps setup, +12.1 ps hold (FF) | tile run T17 |
+| setup and hold, top, both modes, three corners | not negative | setup +6.2 ps (SS), hold +10.1 ps (FF) | top run T25 |
+| flat hops, tile to tile and the far-end turn | not negative | worst hold +51.7 ps at FF (tile 11 to 12); turn 7 to 8 setup +380.4 ps, hold +118.8 ps at FF | flat timing of top run T25 |
+| flat hops, top to tile 0 and tile 15 to top | not negative | top to tile 0: setup +426.1 ps, hold +6.6 ps at FF; tile 15 to top: setup +594.6 ps, hold +61.8 ps at FF | flat timing of top run T25 |
+| clock insertion, SS, late derate, flat | at most 595 ps | 573.9 ps | flat timing of top run T25 |
+| clock skew over the array, flat, no derate | at most 100 ps | 76.6 ps at SS, 95.8 ps at FF | flat timing of top run T25 |
+| tile clock skew, clock slew at the flops | 50 ps, 60 ps at TT | 36.0 ps, 54.3 ps | tile run T17 |
+| slew, capacitance, fanout | Liberty and SDC limits | tile met, its outputs at most 150 ps into 44 fF by its SDC; top met at its standard-cell pins (worst slew 0.2996 ns at SS); tiles' input pins in the routed top, which sign-off does not judge: 0 of 3,280 over 320 ps at SS, worst 309.0 ps (`make tile-pin-slew`) | tile run T17, top run T25 |
+| static IR drop | at most 1.0% per level | tile 0.43%; top 0.82% VDD, 0.84% VSS | tile run T17, top run T25 |
+| power on the workload | none | tile 20.8 mW; top 401.2 mW (with 20.8 mW per tile and 4 mW per SRAM) | tile run T17, top run T25 |
 | DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 552 of 2,760 windows, and 0 again on a second draw of 552 (`--seed 2`) | tile run T14, top run T24 (release run, 70 min on eight jobs; the second draw in the project folder, 82 min on six jobs) |
-| SLVT share | at most 25% per level | tile 10.2%, top 10.3% | `make vt-share` on the final databases of tile run T14 and top run T24 |
-| tile outline and utilization | 2:3, 60% | 89.208 x 133.92 um, 60.0% placed, 63.1% routed | tile run T14 |
-| die area | tile 12,000 um2, top 269,000 um2 | 11,947 um2, 267,663 um2 (913.68 x 292.95 um) | tile run T14, top run T13 |
+| SLVT share | at most 25% per level | tile 10.3%, top 10.5% | `make vt-share` on the final databases of tile run T17 and top run T25 |
+| tile outline and utilization | 2:3, 60% | 89.208 x 133.92 um, fixed at 59.9% of the synthesis of tile run T9; now 61.1% after synthesis, 62% placed, 63.0% routed | tile run T17 |
+| die area | tile 12,000 um2, top 269,000 um2 | 11,947 um2, 267,663 um2 (913.68 x 292.95 um) | tile run T17, top run T25 |
 | routing layers | tile M1-M6, top to M7, M8-M9 power | as limited | both runs |
 | throughput | 32 cycles a snapshot, 128 a change | 32, 99 (104 with a change on every snapshot) | bench, workload and changes runs |
-| coverage | 90% lines and branches | tile 93.3% and 93.3%, top 97.4% and 97.6% | tile run T14, top run T24 |
-| mutants | 26 of 30, 14 of 20 in control | tile 28 and 18, top 26 and 18 | tile run T14, top run T24 |
-| scan shift simulation | every chain, flop by flop | 8 chains pass at both levels (tile 721 or 722 flops, top 12,371 or 12,387 with the top's flops behind tile 15) | `make scan-sim` on the routed databases (`SCAN_TILE_DB`, `SCAN_TOP_DB` and `SCAN_TOP_TILE_DB` at `6_final.odb`) of tile run T14's flow and top run T24, and on the placed ones in the release run |
+| coverage | 90% lines and branches | tile 93.3% and 93.3%, top 97.4% and 97.6% | tile run T17, top run T25 |
+| mutants | 26 of 30, 14 of 20 in control | tile 28 and 18, top 26 and 18 | tile run T17, top run T25 |
+| scan shift simulation | every chain, flop by flop | 8 chains pass at both levels (tile 721 or 722 flops, top 12,371 or 12,387 with the top's flops behind tile 15) | `make scan-sim` on the routed databases (`SCAN_TILE_DB`, `SCAN_TOP_DB` and `SCAN_TOP_TILE_DB` at `6_final.odb`) of tile run T17 and top run T25, and on the placed ones in the release run |
 | reset simulation | no unknown control output | pass | `make reset-sim` |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
 
@@ -43,7 +43,8 @@ The figures come from the commit that carries this README, unless a row names an
 ## Known gaps
 
 - `signoff/pending` is empty: sign-off lists no open item at either level.
-- **Slew at the far-end turn, a listed miss.** The project's own check `make tile-pin-slew` finds 84 of tile 8's input pins over the cells' 320 ps slew limit at SS, worst `g_tile[8].u_tile/chain_in_data[7]` at 401.2 ps (top run T24). Sign-off judges slew at standard-cell pins only, and the tile's Liberty gives its input pins no limit, so both levels pass sign-off while the standard cells behind those pins inside tile 8 see a slew over their limit. The cause is the tile's output buffer (BUFx2, sized in the tile's SDC for 4 fF) driving the turn's 44 fF over 144 um. Timing includes the slow edge and passes (turn setup +298.8 ps at SS, hold +145.5 ps at FF). The fix, a turn-sized load on the tile's ring, chain and scan outputs and both levels rebuilt, was not made; a placement trial of that load (tile run T15) gave the ring and chain outputs BUFx3 and BUFx5 and left the scan outputs at BUFx2. `make signoff` runs the check as its last step, so the target fails on it; the release run of c0949bc was made before the check existed (Top runs, T23 and T24).
+- Sign-off judges slew at standard-cell pins only: the tile's Liberty gives its input pins no limit. The project's own check `make tile-pin-slew` holds every tile input pin of the routed top to the cells' 320 ps at SS and passes on top run T25 (worst 309.0 ps, at tile 0's `ring_in_data[27]`, driven by the top's east-channel inverters, 11 ps under the limit). Release 1.0 failed it (84 of tile 8's pins at the far-end turn, up to 401.2 ps): its tile outputs left through BUFx2 cells sized for 4 fF. Since tile run T17 each output's buffer sits at its pin and is sized for the turn's 44 fF and 150 ps at the pin (Tile runs, T16 and T17).
+- The tile's utilization is 61.1% after synthesis in an outline fixed at 59.9% of tile run T9's synthesis; the output buffers and their SDC load raised it. The outline was not regrown, since that moves every tile in the top's floorplan; the die-area goal (12,000 um2) holds.
 - The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
 - Sign-off's DRC judges a sample of the top's windows: two draws of 552 of the 2,760 windows each (the release run, and `--seed 2` on the same GDS) found no judged marker. Windows in neither draw are not checked.
@@ -62,7 +63,7 @@ You need the installed `signoff` command (the project's sign-off; only SIGNOFF P
 | `make tile-place`, `make top-place` | each level through placement, with the flow checks |
 | `make tile-final`, `make top-final` | each level through clock tree, routing, ECO (tile) and GDS |
 | `make flat-timing` | flat timing of the routed top with all 16 tiles, per hop, with insertion and skew |
-| `make tile-pin-slew` | slew at every tile input pin of the routed top at SS against the cells' 320 ps, which sign-off does not judge (fails on release 1.0: 84 pins at the far-end turn) |
+| `make tile-pin-slew` | slew at every tile input pin of the routed top at SS against the cells' 320 ps, which sign-off does not judge (passes on top run T25, worst 309.0 ps; failed on release 1.0: 84 pins at the far-end turn) |
 | `make scan-sim` | scan shift simulation through every chain of the stitched netlists |
 | `make pictures`, `make pictures-routed` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the state swap (needs the Debian package rumur; outside CI) |
