@@ -213,8 +213,8 @@ the analysis shows no drop along the mesh itself. Both shares count from the
 macro's M9 pins. The drop of your grid up to those pins is not in them and
 belongs to the chip's own IR budget, which is yours to set.
 
-The tile drew 20.6 mW on the sustained workload, with a static drop of
-0.38% (2.69 mV) inside the tile (tile run T14). The README's table gives the
+The tile drew 20.8 mW on the sustained workload, with a static drop of
+0.43% (3.0 mV) inside the tile (tile run T17). The README's table gives the
 top's figures, or states that they have not been run.
 
 Resets
@@ -327,10 +327,10 @@ The flow prints each chain's length when it stitches the chains:
      - from
    * - the top's flops
      - 835 on every chain
-     - top runs T20 and T24
+     - top runs T20, T24 and T25
    * - one tile
      - 721 on chains 0, 1, 2, 4, 5 and 6, 722 on chains 3 and 7
-     - tile run T14
+     - tile runs T14 and T17
    * - whole chain (top and 16 tiles)
      - 12,371, or 12,387 on chains 3 and 7
      - sum of the two rows above
@@ -414,20 +414,22 @@ estimates.
 Sign-off status
 ---------------
 
-Both levels are signed off, and this is release 1.0, the design at commit
-c0949bc. From a clean checkout of that commit, sign-off by the release bars
+Both levels are signed off, and this is release 1.1, the design at commit
+bf7ac62. From a clean checkout of that commit, sign-off by the release bars
 gave SIGNOFF PASS for ``sic_tile`` (28 checks) and for ``sic_top`` (30
-checks, DRC included), and the project's flat timing, scan shift, reset and
-floorplan checks passed (document Runs, section Clean checkout and release
-1.0; the top is top run T24). Sign-off lists no open item.
+checks, DRC included), and the project's flat timing, scan shift, reset,
+floorplan, SLVT and tile-pin slew checks passed (document Runs, section
+Clean checkout and release 1.1; the tile is tile run T17 and the top top
+run T25). Sign-off lists no open item.
 
-One miss is listed outside sign-off: at the far-end turn, 84 of tile 8's
-input pins see a slew over the cells' 320 ps at SS, up to 401.2 ps on
-``g_tile[8].u_tile/chain_in_data[7]`` (``make tile-pin-slew``). Sign-off
-gives tile pins no slew limit, so it does not judge them. The slow edge is
-inside the macro only and is timed: the turn passes flat timing with
-+298.8 ps of setup at SS and +145.5 ps of hold at FF. Nothing at the
-macro's own pins is affected.
+Release 1.1 replaces release 1.0 (c0949bc). In release 1.0, 84 of tile 8's
+input pins at the far-end turn saw a slew over the cells' 320 ps at SS, up
+to 401.2 ps, inside the macro; sign-off gives tile pins no slew limit and
+did not judge them. In release 1.1 every tile output is driven by a buffer
+at its pin, sized for the turn's 44 fF, and the project's check
+``make tile-pin-slew`` reads no tile input pin above 309.0 ps at SS.
+The macro's outline, pins and interfaces are those of release 1.0, from the
+same floorplan; its views are written anew from the new build.
 
 What is left to your own checks:
 

@@ -143,6 +143,13 @@ top's own), and every length equals the stitcher's.
      - 0
      - 11,540 and 13,616
      - 404 s for both
+   * - tile and top
+     - ``6_final.odb`` of tile run T17 (MD5 ``18fe818d``) alone, and that
+       of top run T25 (MD5 ``4ac94dd6``) with that tile
+     - 1,508 and 24,838
+     - 0
+     - 11,540 and 13,616
+     - 87 s and 267 s
 
 The checks column counts the comparisons of flop outputs (and of tile
 outputs at the top) in the two snapshots, beside the scan output

@@ -722,23 +722,23 @@ than their placement estimate.
    :header-rows: 1
    :widths: 55 20 25
 
-   * - figure, flat timing of top run T24 (release 1.0)
+   * - figure, flat timing of top run T25 (release 1.1)
      - value
      - limit
    * - insertion, SS, late derate
-     - 578.9 ps
+     - 573.9 ps
      - 595 ps
    * - skew over the array, SS, no derate
-     - 81.6 ps
+     - 76.6 ps
      - 100 ps
    * - skew over the array, FF, no derate
-     - 95.5 ps
+     - 95.8 ps
      - 100 ps
 
 The split between the levels follows from these figures rather than from
 the first budget. In top run T17 the latest tile flip-flop arrived about
 344 ps after ``clk`` at its tile pin plus about 202 ps inside the tile. In
-T20 and in T24 16.1 ps of insertion are left.
+T20 and in T24 16.1 ps of insertion are left, in T25 21.1 ps.
 
 Tile routing
 ~~~~~~~~~~~~

@@ -83,6 +83,50 @@ signoff/sic_top.toml --only lock,design,bench,mutants,coverage`` at
 d634365). From here on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message.
 
+Clean checkout and release 1.1
+------------------------------
+
+Release 1.1 is the design at commit bf7ac62: release 1.0 with every tile
+output buffered at its pin for the far-end turn (tile runs T16 and T17, top
+run T25). Its release run was made the same way as release 1.0's, in a
+clean clone of that commit with an empty build folder::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+Its summary (``build/signoff/summary.txt``)::
+
+   sic_tile     pass  SIGNOFF PASS sic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   sic_top      pass  SIGNOFF PASS sic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat         pass
+   scan         pass
+   reset        pass
+   floorplan    pass
+   vt           pass
+   pinslew      pass
+
+The whole ``make signoff`` took 233 min: 124 min for the builds of both
+levels and 109 min for the sign-off runs and the checks after them, beside
+a second build of the same commit in the project folder. Its final
+databases and netlists of both levels are byte-identical to the project
+folder's (tile run T17 and top run T25; ``6_final.odb`` MD5 ``18fe818d``
+for the tile and ``4ac94dd6`` for the top), and its flat timing gave the
+same slacks, insertion and skew to 0.1 ps. Lines of the release run::
+
+   PASS  drc          3 of 3 items passed, 3585 s       (sic_top)
+           note: the deck ran on 552 of the die's 2760 windows; --seed draws others
+           note: 279442 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  record       17 of 17 items passed, 0 s        (sic_top)
+   PASS  record       16 of 16 items passed, 0 s        (sic_tile)
+   PIN SLEW PASS: 0 of 3280 tile input pins over 320 ps at SS, worst g_tile[0].u_tile/ring_in_data[27] 309.0 ps
+
+The record checks compared the run's figures with the rows of
+``runs/signoff.csv`` that the release commit carries (tile run T14 and top
+run T24), within the command's 2%; the rows were then renewed from the
+project folder's sign-off of T17 and T25 (``--record``). ``signoff/pending``
+is empty. ``make views`` in the same clone afterwards wrote the hand-off
+views of both levels in 2 min 49 s, with a manifest that names commit
+bf7ac62.
+
 Clean checkout and release 1.0
 ------------------------------
 

@@ -2,7 +2,7 @@
 
 Shinyanga-SIC is a QR-decomposition least-squares self-interference canceller for a sub-band full-duplex radio unit: 16 reference streams by 16 receive ports, 16 subbands. It is an ASAP7 macro at 1.0 GHz in two levels: 16 hardened `sic_tile` (one row of the triangular array each) and the top `sic_top` (AXI4-Lite registers, three AXI4-Stream ports, the swap sequencer and eight 256x128 SRAMs).
 
-Both levels are signed off, and this is release 1.0: the design at commit c0949bc. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.0). The top of that run is top run T24: its final database and netlist are byte-identical to those built in the project folder, whose sign-off with `--record` gave the same figures. Commits after c0949bc change only records, documents and the project's own checks (`make tile-pin-slew` is new); the design, its constraints and its flow are those of c0949bc. One miss stays open outside sign-off's view: the project's own check finds 84 of tile 8's input pins at the far-end turn over the cells' slew limit at SS (worst 401.2 ps against 320 ps), so `make signoff` now fails on that check (Known gaps).
+Both levels are signed off, and this is release 1.1: the design at commit bf7ac62. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed, DRC included), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share, slew at the tiles' input pins) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.1). Its tile is tile run T17 and its top top run T25: their final databases and netlists are byte-identical to those built in the project folder, whose sign-off with `--record` gave the figures below. Release 1.1 replaces release 1.0 (c0949bc), which passed both sign-offs too but whose tile outputs, BUFx2 cells sized for 4 fF, left 84 of tile 8's input pins at the far-end turn over the cells' slew limit (up to 401.2 ps against 320 ps at SS), a miss that sign-off does not judge and the project's own check `make tile-pin-slew` found. Since release 1.1 the buffer of every tile output sits at its pin and is sized for the turn's 44 fF. Commits after bf7ac62 change only records and documents.
 
 ![Routed top: the top region with its eight SRAMs at the west edge, tiles 0 to 7 in the north row and 8 to 15 (mirrored) in the south row, routing layers M2 to M7](doc/images/sic_top_routed.png)
 
@@ -14,8 +14,8 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (26 checks passed) at 0d733d6; by the release bars, 28 passed | tile run T14; `--release` in the clean-checkout release run at c0949bc |
-| sign-off, top | SIGNOFF PASS | by the release bars, SIGNOFF PASS (30 checks passed, DRC included) | top run T24, `--release` in the clean-checkout release run at c0949bc |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) in the project folder; by the release bars, 28 passed | tile run T17; `--release` in the clean-checkout release run at bf7ac62 |
+| sign-off, top | SIGNOFF PASS | by the release bars, SIGNOFF PASS (30 checks passed, DRC included) | top run T25, `--release` in the clean-checkout release run at bf7ac62 |
 | setup at SS, hold at SS and FF, tile | not negative | +13.3 ps setup, +12.1 ps hold (FF) | tile run T17 |
 | setup and hold, top, both modes, three corners | not negative | setup +6.2 ps (SS), hold +10.1 ps (FF) | top run T25 |
 | flat hops, tile to tile and the far-end turn | not negative | worst hold +51.7 ps at FF (tile 11 to 12); turn 7 to 8 setup +380.4 ps, hold +118.8 ps at FF | flat timing of top run T25 |
@@ -26,7 +26,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | slew, capacitance, fanout | Liberty and SDC limits | tile met, its outputs at most 150 ps into 44 fF by its SDC; top met at its standard-cell pins (worst slew 0.2996 ns at SS); tiles' input pins in the routed top, which sign-off does not judge: 0 of 3,280 over 320 ps at SS, worst 309.0 ps (`make tile-pin-slew`) | tile run T17, top run T25 |
 | static IR drop | at most 1.0% per level | tile 0.43%; top 0.82% VDD, 0.84% VSS | tile run T17, top run T25 |
 | power on the workload | none | tile 20.8 mW; top 401.2 mW (with 20.8 mW per tile and 4 mW per SRAM) | tile run T17, top run T25 |
-| DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 552 of 2,760 windows, and 0 again on a second draw of 552 (`--seed 2`) | tile run T14, top run T24 (release run, 70 min on eight jobs; the second draw in the project folder, 82 min on six jobs) |
+| DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 552 of 2,760 windows | tile run T17, top run T25 (release run at bf7ac62, DRC 60 min on eight jobs); release 1.0's top (T24) also passed a second draw (`--seed 2`) |
 | SLVT share | at most 25% per level | tile 10.3%, top 10.5% | `make vt-share` on the final databases of tile run T17 and top run T25 |
 | tile outline and utilization | 2:3, 60% | 89.208 x 133.92 um, fixed at 59.9% of the synthesis of tile run T9; now 61.1% after synthesis, 62% placed, 63.0% routed | tile run T17 |
 | die area | tile 12,000 um2, top 269,000 um2 | 11,947 um2, 267,663 um2 (913.68 x 292.95 um) | tile run T17, top run T25 |
@@ -38,7 +38,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | reset simulation | no unknown control output | pass | `make reset-sim` |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
 
-The figures come from the commit that carries this README, unless a row names another. Top run T24 was built from the flow files of c0949bc, the release commit. The cell count is 54,008 per tile and 31,021 in the top after synthesis at 10 micro-rotations, about 895,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. RTL is frozen at 2e474ef (see the run table in `runs/`).
+The figures come from the commit that carries this README, unless a row names another. Tile run T17 and top run T25 were built from the design, constraints and flow of bf7ac62, the release commit. The cell count is 54,008 per tile and 31,021 in the top after synthesis at 10 micro-rotations, about 895,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. RTL is frozen at 2e474ef (see the run table in `runs/`).
 
 ## Known gaps
 
