@@ -184,7 +184,7 @@ top, finds 84 of tile 8's input pins at the far-end turn over the cells'
 320 ps slew limit at SS, worst ``g_tile[8].u_tile/chain_in_data[7]`` at
 401.2 ps (Top runs, T23 and T24). ``make signoff`` now runs that check as
 its last step, so on release 1.0's design the target fails on it while
-both levels give SIGNOFF PASS.
+both levels give SIGNOFF PASS. Release 1.1 (above) closes the miss.
 
 ``make views`` in the same clone afterwards wrote the hand-off views of
 both levels in 2 min 53 s (GDS, LEF, Liberty at SS, TT and FF, netlist,

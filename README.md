@@ -48,7 +48,7 @@ The figures come from the commit that carries this README, unless a row names an
 - The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
 - Sign-off's DRC judges a sample of the top's windows: two draws of 552 of the 2,760 windows each (the release run, and `--seed 2` on the same GDS) found no judged marker. Windows in neither draw are not checked.
-- The mutant checks pass with survivors that no test reaches from the ports as far as the bench's author could find (listed in the runs' notes).
+- The mutant checks pass with survivors that the tests do not reach from the ports (listed in the runs' notes); no proof that they are unreachable was made.
 - The top's own clock tree is balanced on placement estimates, which put its registers about 100 ps early against the extraction. The ECO stage corrects that on the routed database (Top runs, T17 and T18).
 
 ## Use
