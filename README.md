@@ -26,7 +26,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | slew, capacitance, fanout | Liberty and SDC limits | tile met, its outputs at most 150 ps into 44 fF by its SDC; top met at its standard-cell pins (worst slew 0.2996 ns at SS); tiles' input pins in the routed top, which sign-off does not judge: 0 of 3,280 over 320 ps at SS, worst 309.0 ps (`make tile-pin-slew`) | tile run T17, top run T25 |
 | static IR drop | at most 1.0% per level | tile 0.43%; top 0.82% VDD, 0.84% VSS | tile run T17, top run T25 |
 | power on the workload | none | tile 20.8 mW; top 401.2 mW (with 20.8 mW per tile and 4 mW per SRAM) | tile run T17, top run T25 |
-| DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 552 of 2,760 windows | tile run T17, top run T25 (release run at bf7ac62, DRC 60 min on eight jobs); release 1.0's top (T24) also passed a second draw (`--seed 2`) |
+| DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 552 of 2,760 windows, and 0 again on a second draw of 552 (`--seed 3`) | tile run T17, top run T25 (release run at bf7ac62, DRC 60 min on eight jobs; the second draw in the project folder, 67 min on six jobs) |
 | SLVT share | at most 25% per level | tile 10.3%, top 10.5% | `make vt-share` on the final databases of tile run T17 and top run T25 |
 | tile outline and utilization | 2:3, 60% | 89.208 x 133.92 um, fixed at 59.9% of the synthesis of tile run T9; now 61.1% after synthesis, 62% placed, 63.0% routed | tile run T17 |
 | die area | tile 12,000 um2, top 269,000 um2 | 11,947 um2, 267,663 um2 (913.68 x 292.95 um) | tile run T17, top run T25 |
@@ -47,7 +47,7 @@ The figures come from the commit that carries this README, unless a row names an
 - The tile's utilization is 61.1% after synthesis in an outline fixed at 59.9% of tile run T9's synthesis; the output buffers and their SDC load raised it. The outline was not regrown, since that moves every tile in the top's floorplan; the die-area goal (12,000 um2) holds.
 - The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
-- Sign-off's DRC judges a sample of the top's windows: two draws of 552 of the 2,760 windows each (the release run, and `--seed 2` on the same GDS) found no judged marker. Windows in neither draw are not checked.
+- Sign-off's DRC judges a sample of the top's windows: on top run T25 two draws of 552 of the 2,760 windows each (the release run of bf7ac62, and `--seed 3` on the same GDS in the project folder, 67 min on six jobs) found no judged marker, as two draws did on T24. Windows in neither draw are not checked.
 - The mutant checks pass with survivors that the tests do not reach from the ports (listed in the runs' notes); no proof that they are unreachable was made.
 - The top's own clock tree is balanced on placement estimates, which put its registers about 100 ps early against the extraction. The ECO stage corrects that on the routed database (Top runs, T17 and T18).
 
