@@ -197,5 +197,14 @@ tile-final: $(TILE_WORK)/final.done
 	@grep -E 'IR drop|Worstcase voltage' $(TILE_LOGS)/6_report.log | tee $(TILE_REPORTS)/final_summary.txt
 	@test -s $(TILE_RESULTS)/6_final.gds && test -s $(TILE_RESULTS)/6_final.spef
 
+# Area and power of the routed tile by unit, cell and power group
+# Reads the instance power of the tile's last sign-off run.
+TILE_POWER_TABLE ?= $(BUILD)/signoff/sic_tile/power/instances.tsv
+.PHONY: tile-breakdown
+tile-breakdown:
+	python3 $(ROOT)/scripts/tile_breakdown.py $(TILE_RESULTS)/6_final.v $(TILE_POWER_TABLE) \
+		"$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" | tee $(TILE_REPORTS)/breakdown.txt
+	@grep -q '^BREAKDOWN total' $(TILE_REPORTS)/breakdown.txt
+
 tile-clean:
 	rm -rf $(TILE_WORK)

@@ -32,6 +32,63 @@ eight gated state words, kept under ``build/`` while the RTL was written. Its
 rows are flow development only. Overflow is the global placer's final
 density overflow. DRC needs routing and is not run yet.
 
+Area and power of tile run T17 by unit
+--------------------------------------
+
+This is the starting point of the cost-down that follows. ``make
+tile-breakdown`` reads the routed netlist of run T17, the cell sizes of the
+library's LEF and the instance power of the tile's sign-off run with
+``--record`` (sustained workload at TT, tile 0's activity). Flip-flops and
+clock gates keep their hierarchical names and so their unit. Every other
+cell takes the unit of most of its loads, and the clock tree's buffers form
+a unit of their own. The rotation unit is the phase section, the Givens
+section without its gain correction, and the back-rotation. The script's
+totals equal sign-off's, 7,330.7 um2 and 20.845 mW.
+
+==============================  ======  ========  =====  ======  =====
+unit                            cells   area um2  share  mW      share
+==============================  ======  ========  =====  ======  =====
+rotation unit                   33,959  4,610.6   62.9%  14.201  68.1%
+gain correction and forgetting  6,590   788.6     10.8%  2.290   11.0%
+row state                       3,868   696.4     9.5%   0.820   3.9%
+vectoring rotator               5,008   651.5     8.9%   0.663   3.2%
+ring and chain registers        4,546   528.3     7.2%   1.058   5.1%
+control                         409     34.7      0.5%   0.277   1.3%
+clock tree buffers              95      20.6      0.3%   1.535   7.4%
+==============================  ======  ========  =====  ======  =====
+
+By cell, the scan flip-flops hold 28.7% of the area and the XNOR2x2 cells of
+the adders 14.6%. Every flop is an SDFHx1, and no logic cell is below its x1
+or x2 drive, because the platform's list of cells not to use bars the xp and
+x1p drives.
+
+===========  =====  ========  =====  =====
+cell         count  area um2  share  mW
+===========  =====  ========  =====  =====
+SDFHx1       5,770  2,103.2   28.7%  7.619
+XNOR2x2      6,653  1,067.0   14.6%  2.350
+AO21x1       4,889  427.7     5.8%   0.778
+OA21x2       3,126  319.0     4.4%   0.675
+XOR2x2       1,763  282.7     3.9%   0.612
+BUFx2        3,792  276.4     3.8%   1.001
+OA211x2      2,280  265.9     3.6%   0.407
+NAND2x1      2,873  251.3     3.4%   0.254
+MAJx2        1,846  242.2     3.3%   0.638
+OR3x1        2,671  233.7     3.2%   0.241
+INVx1        5,062  221.4     3.0%   0.714
+ICGx4        430    131.7     1.8%   1.507
+===========  =====  ========  =====  =====
+
+By power group, combinational cells draw 10.131 mW, flip-flops 7.603 mW,
+the clock tree (gates and buffers) 3.021 mW and leakage 0.090 mW, within
+0.05 mW of sign-off's own split. The flip-flops of the Givens section,
+phase section and back-rotation draw 1.3 uW each against 0.3 uW for a row
+state flip-flop, because at tile 0's activity their stage gates open on
+nearly every cycle. Clock gating of those stages therefore saves nothing on
+this workload. Leakage is under 0.5%, so threshold swaps recover little.
+The 64 branch buffers (BUFx12) draw 1.10 mW, most of it in the 430 gate
+clock pins of 2.19 fF each that they drive.
+
 Hold buffers of the tile
 ------------------------
 
