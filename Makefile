@@ -14,6 +14,7 @@ include mk/reset.mk
 include mk/check.mk
 include mk/signoff.mk
 include mk/views.mk
+include mk/mesh.mk
 -include mk/flat.mk
 -include mk/scan.mk
 
@@ -24,5 +25,6 @@ help:
 	@echo "make tile-place  tile flow through global placement"
 	@echo "make top-place   top flow through global placement"
 	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"
+	@echo "make mesh-drop   drop along the top's M8-M9 mesh against its IR share"
 
 test: check
