@@ -208,8 +208,11 @@ the levels, because their drops add:
      - 7 mV
 
 The top's analysis loads each SRAM with 4 mW, as the specification states,
-so the top's figure is an estimate. The kit's technology LEF gives M8 and M9 no sheet resistance, so
-the analysis shows no drop along the mesh itself. Both shares count from the
+so the top's figure is an estimate. The kit gives M8 and M9 no sheet
+resistance, so the analysis counts the drop along M8 at M7's 0.401 ohm a
+square and holds the M9 pins at the supply along their whole length. The
+top's share holds while M8 stays under about 0.578 ohm a square, 44% above
+M7's (document Drop along the top's supply mesh). Both shares count from the
 macro's M9 pins. The drop of your grid up to those pins is not in them and
 belongs to the chip's own IR budget, which is yours to set.
 

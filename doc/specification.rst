@@ -834,10 +834,14 @@ The drops of the two levels add, so the 2% static drop per rail is split:
 
 The top's IR analysis loads each tile instance with its own routed power
 from the sustained workload, which the sign-off command takes by default for
-a hardened block, and each SRAM with 4 mW (32 mW in all). Note that the
-kit's technology LEF gives M8 and M9 no sheet resistance, so the analysis
-shows no drop along the mesh itself. The top's figure covers M7, the vias
-and the lower grid.
+a hardened block, and each SRAM with 4 mW (32 mW in all). The kit's
+technology LEF gives no layer a sheet resistance, and its RC settings give
+M8 and M9 none either, so the analysis takes M7's 0.401 ohm a square for
+them. It feeds the mesh over the M9 pins along their whole length, so the
+top's figure covers M8, M7, the vias and the lower grid, and M9 shows no
+drop. The document Drop along the top's supply mesh bounds the mesh's own
+drop and the sheet resistance of M8 at which the top's share would be
+spent.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
