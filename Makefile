@@ -16,6 +16,7 @@ include mk/signoff.mk
 include mk/views.mk
 -include mk/flat.mk
 -include mk/scan.mk
+include mk/power.mk
 
 .PHONY: help test
 help:
@@ -24,5 +25,6 @@ help:
 	@echo "make tile-place  tile flow through global placement"
 	@echo "make top-place   top flow through global placement"
 	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"
+	@echo "make tile-power  each tile's power from its own activity on the workload (outside CI)"
 
 test: check
