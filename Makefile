@@ -17,6 +17,7 @@ include mk/views.mk
 include mk/mesh.mk
 -include mk/flat.mk
 -include mk/scan.mk
+include mk/power.mk
 
 .PHONY: help test
 help:
@@ -26,5 +27,6 @@ help:
 	@echo "make top-place   top flow through global placement"
 	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"
 	@echo "make mesh-drop   drop along the top's M8-M9 mesh against its IR share"
+	@echo "make tile-power  each tile's power from its own activity on the workload (outside CI)"
 
 test: check
