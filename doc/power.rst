@@ -33,10 +33,10 @@ has been computed. It runs outside CI.
    * - ``POWER_TILE_DB``, ``POWER_TILE_SPEF``
      - ``6_final.odb`` and ``6_final.spef`` of the tile flow
    * - ``POWER_SIGNOFF_TILE_MW``, ``POWER_SIGNOFF_GROUPS_MW``
-     - 20.845 mW, and 7.619, 3.042 and 10.184 mW for the register, clock
-       and logic groups (tile run T17)
+     - the tile's power and its sequential, clock and combinational groups
+       from ``build/signoff/sic_tile/report.json``
    * - ``POWER_SIGNOFF_TOP_MW``
-     - 401.16 mW (top run T25)
+     - the top's power from ``build/signoff/sic_top/report.json``
    * - ``POWER_SHARE_FLOOR``
      - 15% of the driver pins annotated
    * - ``POWER_SAIF``

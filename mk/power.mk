@@ -11,11 +11,17 @@ POWER_PLATFORM_LIBS = $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CON
 POWER_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 POWER_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 
-# Sign-off figures that the table is scaled to, from tile run T17 and top run T25
-# The tile's groups are register, clock and logic.
-POWER_SIGNOFF_TILE_MW ?= 20.845
-POWER_SIGNOFF_GROUPS_MW ?= 7.619 3.042 10.184
-POWER_SIGNOFF_TOP_MW ?= 401.16
+# Sign-off figures that the table is scaled to, from the last sign-off run of each level
+# The tile's groups are register, clock and logic. A missing report leaves them empty, and the analysis
+# then fails.
+POWER_TILE_REPORT ?= $(BUILD)/signoff/sic_tile/report.json
+POWER_TOP_REPORT ?= $(BUILD)/signoff/sic_top/report.json
+power_figures = $(shell python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	print(" ".join(str(figures[name]) for name in sys.argv[2:]))' $(1) $(2) 2>/dev/null)
+POWER_SIGNOFF_TILE_MW ?= $(call power_figures,$(POWER_TILE_REPORT),power_mw)
+POWER_SIGNOFF_GROUPS_MW ?= $(call power_figures,$(POWER_TILE_REPORT),sequential_power_mw clock_power_mw \
+	combinational_power_mw)
+POWER_SIGNOFF_TOP_MW ?= $(call power_figures,$(POWER_TOP_REPORT),power_mw)
 
 # Registers, clock gates, ports and named nets make up 17.7% of the driver pins, so a share under the
 # floor means that a group lost its mapping.

@@ -60,6 +60,8 @@ signoff: signoff-build
 	step floorplan $(MAKE) --no-print-directory tile-place-checks; \
 	step vt $(MAKE) --no-print-directory vt-share; \
 	step pinslew $(MAKE) --no-print-directory tile-pin-slew; \
+	step mesh $(MAKE) --no-print-directory mesh-drop; \
+	step tilepower $(MAKE) --no-print-directory tile-power; \
 	echo "== signoff summary, $$(( ($$(date +%s) - start) / 60 )) min after the builds"; \
 	cat $(SIGNOFF_SUMMARY); \
 	exit $$status
