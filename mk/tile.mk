@@ -9,13 +9,23 @@ TILE_THREADS := 6
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the tile's
 # list goes on ORFS's command line. DFFHQx4 has no scan twin, so synthesis must
-# map to DFFHQN, which the floorplan swaps for SDFH.
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# map to DFFHQN, which the floorplan swaps for SDFH. The platform's list also
+# bars the xp and x1p drives, the smallest cells of the library; the tile
+# allows them but bars the HB hold buffers among them. Repair used those as
+# fanout buffers too, and a read select of the row state then crossed twelve
+# buffers and missed setup by 10.1 ps (tile run T21).
+TILE_DONT_USE := SDF* ICG* DFFHQx4* HB*
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Synthesis maps to LVT and RVT only. Given SLVT, ABC's area script put 43% of
+# the cells in SLVT against the specification's 25%; the floorplan's repair
+# swaps to SLVT only where a path needs it.
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
+
+TILE_ORFS_WITH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
-	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	NUM_CORES=$(TILE_THREADS) DONT_USE_CELLS='$(1)' \
 	$(if $(TILE_RTL),TILE_RTL='$(TILE_RTL)')
+TILE_ORFS = $(call TILE_ORFS_WITH,$(TILE_DONT_USE))
 TILE_OPENROAD = openroad -threads $(TILE_THREADS) -no_splash -no_init -exit
 TILE_OPENROAD_HALF = openroad -threads $(shell echo $$(($(TILE_THREADS) / 2))) -no_splash -no_init -exit
 
@@ -42,7 +52,7 @@ FORCE:
 $(TILE_WORK)/synth.sha: FORCE
 	$(call tile_stamp,$@,$$($(TILE_ORFS) -s print-VERILOG_FILES | cut -d: -f2) \
 		$(ROOT)/constraints/sic_tile/func.sdc $(addprefix $(ROOT)/flow/tile/,cell_count.tcl rtl_files.py), \
-		Sources Synthesis,$(TILE_TOOLS) $(TILE_DONT_USE))
+		Sources Synthesis,$(TILE_TOOLS) $(TILE_SYNTH_DONT_USE))
 
 $(TILE_WORK)/floorplan.sha: $(TILE_WORK)/synth.sha FORCE
 	$(call tile_stamp,$@,$< $(addprefix $(ROOT)/flow/tile/,scan_swap.tcl pdn.tcl pins.tcl), \
@@ -72,7 +82,7 @@ $(TILE_WORK)/synth.done: $(TILE_WORK)/synth.sha
 	@echo "== tile: synthesis"
 	@rm -f $@
 	$(TILE_ORFS) clean_synth
-	$(TILE_ORFS) synth
+	$(call TILE_ORFS_WITH,$(TILE_SYNTH_DONT_USE)) synth
 	TILE_DB=$(TILE_RESULTS)/1_synth.odb $(TILE_OPENROAD) -log $(TILE_REPORTS)/synth_cells.log \
 		-metrics $(TILE_REPORTS)/synth_cells.json $(ROOT)/flow/tile/cell_count.tcl \
 		| tee $(TILE_REPORTS)/synth_cells.txt

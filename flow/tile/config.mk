@@ -21,18 +21,22 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# ABC's area script maps with the library's delays and recovers area. On the
+# same outline, its netlist had 135 ps of setup slack after the clock tree and
+# 5.5% less cell area, where the speed script's needed repair to meet timing.
+export ABC_AREA = 1
 
 # Floorplan
-# Outline from the synthesis of the tile at 10 micro-rotations: 6,593.5 um2 of
-# cells and 419.4 um2 more for the scan flops make 7,012.8 um2, which at 60%
-# needs an 11,688 um2 core. The die is 2:3 with a core margin of 0.54 um. Its
-# width is a multiple of the 0.054 um site whose half lies on an M5 track
-# (0.012 + 0.048 k), so that the clock pin stays on the track grid in both
-# orientations, and its height is whole rows: 89.208 x 133.92 um, 496 rows,
-# an 88.128 x 132.84 um core (11,707 um2, 59.9%). cell_count.tcl prints this
-# outline after each synthesis.
-export DIE_AREA = 0 0 89.208 133.92
-export CORE_AREA = 0.54 0.54 88.668 133.38
+# Outline from the synthesis with ABC's area script and the xp and x1p cells:
+# 5,389.9 um2 of cells and 420.6 um2 more for the scan flops make 5,810.5 um2,
+# which at 60% needs a 9,684 um2 core. The die is 2:3 with a core margin of
+# 0.54 um. Its width is a multiple of the 0.054 um site whose half lies on an
+# M5 track (0.012 + 0.048 k), so that the clock pin stays on the track grid in
+# both orientations, and its height is whole rows: 81.432 x 122.04 um, 452
+# rows, an 80.352 x 120.96 um core (9,719 um2, 59.8%). cell_count.tcl prints
+# this outline after each synthesis.
+export DIE_AREA = 0 0 81.432 122.04
+export CORE_AREA = 0.54 0.54 80.892 121.50
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
