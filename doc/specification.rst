@@ -707,16 +707,20 @@ wires of the default width, M6 and M7 have about 12 ohm/um and a buffered
 line at SS takes about 0.58 ps/um, which puts the farthest tile pin, about
 1,000 um of wire from ``clk``, near 700 ps. The trunk and spines are
 therefore routed at four times the minimum width on M6 and five times on
-M7 (about 3 ohm/um and 0.2 fF/um; the sign-off deck's rule M7.W.3 bars an
-even multiple of the minimum width on M7), where a repeater every 200 um or so is fastest and the line
-takes about 0.24 ps/um. The trunk has a BUFx16f every 170 um, each spine is
-a binary tree over its eight taps with a repeater on branches longer than
-200 um, and every clock net routes on M5 to M7. The top's registers and
-SRAMs hang on register trees behind delay lines that bring their mean
-arrival to the tile pins' mean plus the middle of the tile's insertion as
-its Liberty gives it (122.5 to 170.8 ps at SS). The ECO stage repeats that
-balance on the extracted wires, because the register trees route faster
-than their placement estimate.
+M7, with twice the spacing (the sign-off deck's rule M7.W.3 bars an even
+multiple of the minimum width on M7). The extraction rules give each layer
+one width, so the extracted trunk keeps about 13 ohm/um and gains through
+the spacing alone: 0.10 fF/um, and a line of about 0.30 ps/um (top run
+T25). The trunk has a BUFx16f every 170 um, each spine is a binary tree over
+its eight taps with a repeater on branches longer than 200 um, and every
+clock net routes on M5 to M7. The top's registers and SRAMs hang on register
+trees behind delay lines that bring their mean arrival to the tile pins'
+mean plus the middle of the tile's insertion as its Liberty gives it (122.6
+to 167.2 ps at SS in tile run T17). The tree stage reads the trunk and the
+register trees without derate, each with wire figures fitted to the
+extraction of a routed top, and the ECO stage checks the balance on the
+extracted wires, where it adds delay cells only to registers that are still
+early.
 
 .. list-table::
    :header-rows: 1

@@ -12,15 +12,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Estimate clock wires as the trunk and spines are routed
-# Global route puts the clock on M5 to M7, and the trunk, spines and taps get
-# four times the width of M6 and M7 (global_route.tcl). The platform's 12
-# ohm/um on those layers then falls to about 3 ohm/um, at about 0.2 fF/um.
-# A buffered line at SS is then fastest with a repeater every 200 um or so;
-# at the default width it took 59 ps per 102 um, which put the farthest tile
-# pin near 700 ps. Leaf nets of the register trees are short and the lower
-# resistance hardly moves them.
-set_wire_rc -clock -resistance 0.0031 -capacitance 0.20
+# Estimate the trunk's wires as the flow extracts them
+# The extraction rules give each layer one width, so the wide rule of the
+# trunk, spines, riser and taps (global_route.tcl) lowers their capacitance
+# through its spacing but not their resistance. On the routed top of run T25
+# those nets read 13 to 14 ohm/um and 0.10 fF/um, and these figures put the
+# tile clock pins' estimate within 1 ps of the extraction. The register
+# trees get figures of their own further down.
+set_wire_rc -clock -resistance 0.013 -capacitance 0.106
 
 # Cells and sizes
 # The flow sources this script inside a procedure, so the settings that the
@@ -114,6 +113,47 @@ proc add_delay {inst count cell prefix} {
   }
 }
 
+# Legalize the new cells and estimate again
+# Delay cells go in stacked at one point. Spread over the rows by the
+# legalizer after the tree, they put the clk registers 10 ps later than the
+# stacked chains had read, so every count below is taken on legal places.
+proc legalize {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Return the delay cells ahead of a cell's input, nearest first
+proc delay_chain {inst} {
+  set chain {}
+  set input [$inst findITerm A]
+  while 1 {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::delay_cell} break
+    lappend chain $driver
+    set input [$driver findITerm A]
+  }
+  return $chain
+}
+
+# Take the nearest delay cells out ahead of a cell's input
+proc remove_delay {inst count} {
+  foreach cell [lrange [delay_chain $inst] 0 [expr {$count - 1}]] {
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+  }
+}
+
 # Build the register tree of one clock net below a root buffer
 # Clock gates are sized and copied until each drives one group of flops. The
 # ungated flops get stand-ins for gates in groups of the same count and span,
@@ -129,6 +169,7 @@ proc register_tree {net prefix} {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
       $inst swapMaster [[ord::get_db] findMaster $::gate_cell]
+      [[$inst findITerm GCLK] getNet] setSigType CLOCK
       lappend gates $inst
     }
   }
@@ -201,6 +242,15 @@ proc mean_sink_arrival {drivers} {
 # Find the clock nets, the tiles and the margins
 set clock_net [[$block findBTerm clk] getNet]
 set register_net [[$block findBTerm axil_clk] getNet]
+
+# Mark the port nets as clock nets
+# Synthesis leaves them signal nets until global route, so the estimate gave
+# them the signal wire's 32 ohm/um. The clk port net runs about 230 um from
+# the pin to the register tree's delay line, which then read 92 ps late, and
+# its registers arrived 98 ps early after routing (top run T25).
+$clock_net setSigType CLOCK
+$register_net setSigType CLOCK
+
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sic_tile"} { lappend tiles $inst }
@@ -318,8 +368,9 @@ puts [format "clock tree: trunk from (%.1f, %.1f) to (%.1f, %.1f) in %d segments
 lassign [register_tree $own_net clk_top] clk_gates clk_stand_ins clk_root
 lassign [register_tree $register_net axil_top] axil_gates axil_stand_ins axil_root
 
-# Feed the clk register tree from the trunk's root
-# Its delay line goes between the trunk's first buffer and the tree's root.
+# Feed the clk register tree from the clk port
+# Its delay line hangs on the port net beside the trunk's first buffer and
+# stands at the tree's root.
 set own_input [$clk_root findITerm A]
 $own_input disconnect
 $own_input connect [[$trunk_root findITerm A] getNet]
@@ -327,20 +378,14 @@ $own_input connect [[$trunk_root findITerm A] getNet]
 # Measure one delay cell at the slow corner
 # Three cells go ahead of the clk register tree's root, which needs the most
 # delay; the middle one's delay, input to output, is the step for the counts
-# below.
+# below. Arrivals are read without derate, as the ECO and flat timing read
+# them, since the tile's insertion from its Liberty carries none.
 set_propagated_clock [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
 add_delay $clk_root 3 $::delay_cell clk_delay
-estimate_parasitics -placement
-set chain {}
-set pin [$clk_root findITerm A]
-for {set i 0} {$i < 3} {incr i} {
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  lappend chain $driver
-  set pin [$driver findITerm A]
-}
-set middle [lindex $chain 1]
+legalize
+set middle [lindex [delay_chain $clk_root] 1]
 set step [expr {[output_arrival $middle] - [get_property [sta::find_pin [[$middle findITerm A] getName]] arrival_max_rise]}]
 puts [format "clock tree: one %s adds %.1f ps at the slow corner" $::delay_cell $step]
 
@@ -360,7 +405,7 @@ foreach buffer $tap_buffers {
   add_delay $buffer $count $::delay_cell clk_tap_delay
   incr delays $count
 }
-estimate_parasitics -placement
+legalize
 set tile_pins [lmap buffer $tap_buffers { output_arrival $buffer }]
 set pin_mean [expr {[::tcl::mathop::+ 0.0 {*}$tile_pins] / [llength $tile_pins]}]
 puts [format "clock tree: tile clock pins from %.1f to %.1f ps at the slow corner, mean %.1f, %d delay cells" \
@@ -382,6 +427,17 @@ set tile_insertion [expr {($earliest + $latest) / 2.0}]
 set target [expr {$pin_mean + $tile_insertion}]
 puts [format "clock tree: tile insertion %.1f to %.1f ps at the slow corner, register target %.1f ps" \
   $earliest $latest $target]
+
+# Estimate the register trees' wires
+# Their nets run at the default width in the crowded top region, over lower
+# layers too, where the trunk's figures read the clk registers 31 ps early.
+# With 0.010 kohm/um and 0.15 fF/um the estimate of T25's routed top put the
+# clk and axil_clk registers' means within 1 ps of its extraction (416.3 and
+# 509.1 ps). The setting stays for the timing repair of cts.tcl, which
+# mostly times the top's own registers.
+set_wire_rc -clock -resistance 0.010 -capacitance 0.15
+estimate_parasitics -placement
+
 # Balance the leaves of each register tree
 # Gates and stand-ins whose flops arrive early get delay cells at their clock
 # input worth their lead over the tree's 90th percentile, rounded to whole
@@ -400,24 +456,40 @@ foreach {name drivers} [list clk [concat $clk_gates $clk_stand_ins] axil_clk [co
       incr count $cells
     }
   }
-  estimate_parasitics -placement
+  legalize
   set means [lmap driver $drivers { leaf_mean $driver }]
   puts [format "clock tree: %s leaves from %.1f to %.1f ps after %d delay cells" $name \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $count]
 }
 
-# Each register tree takes delay cells in up to three rounds, since the
-# cells ahead of a root's larger input are slower than the step.
+# Delay each register tree's root to the target
+# Each round adds or removes the cells that the remaining gap needs at the
+# step that the chain last gave. Inside a chain a cell drives only the next
+# cell's input and adds less than the measured step, by about 15 ps against
+# 19 in top run T25.
 foreach {name root drivers} [list clk $clk_root [concat $clk_gates $clk_stand_ins] \
                                   axil_clk $axil_root [concat $axil_gates $axil_stand_ins]] {
-  set total 0
-  for {set round 0} {$round < 3} {incr round} {
-    set count [expr {max(0, round(($target - [mean_sink_arrival $drivers]) / $step))}]
+  set chain_step $step
+  for {set round 0} {$round < 4} {incr round} {
+    set before [mean_sink_arrival $drivers]
+    set count [expr {round(($target - $before) / $chain_step)}]
+    set count [expr {max($count, -[llength [delay_chain $root]])}]
     if {$count == 0} break
-    add_delay $root $count $::delay_cell ${name}_delay
-    estimate_parasitics -placement
-    incr total $count
+    if {$count > 0} {
+      add_delay $root $count $::delay_cell ${name}_delay
+    } else {
+      remove_delay $root [expr {-$count}]
+    }
+    legalize
+    set change [expr {[mean_sink_arrival $drivers] - $before}]
+    if {$change * $count > 0} { set chain_step [expr {$change / $count}] }
   }
-  puts [format "clock tree: %s registers at %.1f ps mean against %.1f, %d delay cells" \
-    $name [mean_sink_arrival $drivers] $target $total]
+  puts [format "clock tree: %s registers at %.1f ps mean against %.1f, %d delay cells ahead of the root" \
+    $name [mean_sink_arrival $drivers] $target [llength [delay_chain $root]]]
 }
+
+# Restore the derates of the constraints
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -11,8 +11,9 @@ read_sdc $::env(TOP_SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 
 # Give the trunk, the spines, the riser and the taps four times the width on
-# M6, five times on M7 and twice the spacing; the clock tree's estimate
-# assumes four times on both.
+# M6, five times on M7 and twice the spacing. The extraction rules know one
+# width a layer, so the rule lowers these nets' capacitance but not their
+# resistance, and the clock tree's estimate takes the extracted figures.
 # M7 takes an odd multiple because the deck's M7.W.3 forbids an even integer
 # multiple of the minimum width on horizontal M7: at four times, the trunk's
 # horizontal M7 stubs in the south margin gave four markers (top runs T18
