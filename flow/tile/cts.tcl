@@ -38,6 +38,32 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
+# Buffer the scan enable
+# Repair under the functional case analysis skips the scan enable's nets. In
+# tile run T22 one of them kept 86 loads, and after routing its clock gates'
+# SE pins saw 336 ps (limit 320 ps). Each of its nets with more than 32 loads
+# is split here into groups of at most 24 by location. A repair_design pass
+# with the enable free did the same but also split every other net above 32
+# loads, and setup fell to -52 ps (tile run T23, stopped).
+set scan_enable_nets [list [[$block findBTerm scan_en_in] getNet]]
+set scan_enable_buffers 0
+for {set index 0} {$index < [llength $scan_enable_nets]} {incr index} {
+  set net [lindex $scan_enable_nets $index]
+  set sinks [net_sinks $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  if {[llength $sinks] > 32} {
+    incr scan_enable_buffers [llength [buffer_groups $net $sinks 24 BUFx4_ASAP7_75t_L scan_enable]]
+  }
+}
+puts "cts: $scan_enable_buffers buffers on [llength $scan_enable_nets] scan enable nets"
+detailed_placement
+check_placement -verbose
+
 # Return to the functional constraints
 read_sdc $::env(TILE_SDC_FILE)
 estimate_parasitics -placement

@@ -10,8 +10,12 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # Read the functional constraints with the tree built
+# Free the scan enable, as sign-off judges the slew on its net in both modes.
+# Under the case analysis its loads have no slew, and in tile run T22 the
+# clock gates' SE pins went out at 330 ps unseen.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
+unset_case_analysis [get_ports scan_en_in]
 
 # Read the extracted wires into each corner
 # Parasitics extracted in the session reach only part of a two-corner timer:
@@ -33,8 +37,11 @@ set report [utl::redirectStringEnd]
 set drivers {}
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin slew]} continue
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} continue
+  # Database names escape the brackets of bus bits
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 720 "eco: no pin $pin in the database"
+  }
   foreach driver [[$iterm getNet] getITerms] {
     if {[$driver isOutputSignal]} { dict set drivers [[$driver getInst] getName] $slew }
   }
@@ -60,12 +67,47 @@ dict for {name slew} $drivers {
   incr swapped
 }
 
-# Check the result with the same extraction
+# Swap the cells of failing setup paths for SLVT
+# Only threshold swaps, which keep every footprint and pin, so the routed
+# wires stand. Routing can take a few ps off the slack of global route (tile
+# run T24 read -6.0 ps here).
+# repair_timing with only threshold swaps crashes here in the global
+# router's callback (signal 11 in GlobalRouter::addDirtyNet), so the swaps
+# are made directly, a round at a time, on the paths under 3 ps. Flip-flops
+# and clock gates keep their cells, so the clock tree stays as built.
 set_max_transition $slew_limit [current_design]
 read_sdc $::env(TILE_SDC_FILE)
+set setup_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 3.0]
+  if {[llength $paths] == 0} break
+  set round_swaps 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[regexp {^(DFF|SDF|ICG)} [$master getName]]} continue
+      if {![regsub {_(L|R)$} [$master getName] {_SL} twin_name]} continue
+      set twin [[ord::get_db] findMaster $twin_name]
+      if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+      $inst swapMaster $twin
+      incr round_swaps
+    }
+  }
+  puts [format "eco: setup round %d, %d paths under 3 ps, worst %.1f ps, %d cells swapped" $round \
+    [llength $paths] [sta::worst_slack -max] $round_swaps]
+  incr setup_swaps $round_swaps
+  if {$round_swaps == 0} break
+}
+puts [format "eco: %d cells swapped for setup, worst slack %.1f ps" $setup_swaps [sta::worst_slack -max]]
+
+# Check the result with the same extraction
 puts "eco: $swapped drivers swapped"
-report_check_types -max_slew -violators
 report_worst_slack -max
 report_worst_slack -min
+unset_case_analysis [get_ports scan_en_in]
+report_check_types -max_slew -violators
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
