@@ -1,18 +1,18 @@
 name,figure,value
 sic_tile,bench_snapshot_cycles,32
 sic_tile,bench_subband_change_cycles,99
-sic_tile,cell_area_um2,7330.72
-sic_tile,core_area_um2,11706.9
-sic_tile,die_area_um2,11946.7
+sic_tile,cell_area_um2,6213.12
+sic_tile,core_area_um2,9719.38
+sic_tile,die_area_um2,9937.96
 sic_tile,excepted_endpoints,0
 sic_tile,exceptions,1
-sic_tile,hold_slack_ns,0.012054
+sic_tile,hold_slack_ns,0.006556
 sic_tile,period_ns,1
-sic_tile,power_mw,20.8451
-sic_tile,setup_slack_ns,0.013336
-sic_tile,synth_cells,54008
-sic_tile,timed_endpoints,30539
-sic_tile,wire_length_um,199455
+sic_tile,power_mw,15.6612
+sic_tile,setup_slack_ns,0.017686
+sic_tile,synth_cells,58397
+sic_tile,timed_endpoints,30425
+sic_tile,wire_length_um,181944
 sic_top,bench_snapshot_cycles,32
 sic_top,bench_subband_change_cycles,99
 sic_top,cell_area_um2,5649.49
