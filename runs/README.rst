@@ -31,7 +31,7 @@ tile   T17  output drive, bf7ac62     6_final, ECO     +13.3   0           +12.1
 tile   T18  speed script, xp cells    5_1_grt          -9.5    -33.0       +14.5    0         n/a  6,379 (54%)
 tile   T19  area script               5_1_grt          +7.9    0           +15.0    0         n/a  7,132 (61%)
 tile   T20  area script, xp cells     5_1_grt          -1.2    -1.2        +15.0    0         n/a  6,371 (54%)
-tile   T21  T20, LVT/RVT, new outline 6_final, ECO     -10.1   n/a         +10.1    0         0    6,291 (64.7%)
+tile   T21  T20 in LVT/RVT, 81 um     6_final, ECO     -10.1   n/a         +10.1    0         0    6,291 (64.7%)
 tile   T22  T21, HB cells barred      6_final, ECO     +7.3    0           +2.3     0         0    6,172 (64.0%)
 tile   T23  T22, enable repair        4_cts, stopped   -52.1   -1,140.4    +14.5    n/a       n/a  n/a
 tile   T24  enable split, ECO swaps   6_final, ECO     +17.7   0           +6.6     0         0    6,213 (64.4%)
