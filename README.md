@@ -2,7 +2,7 @@
 
 Shinyanga-SIC is a QR-decomposition least-squares self-interference canceller for a sub-band full-duplex radio unit: 16 reference streams by 16 receive ports, 16 subbands. It is an ASAP7 macro at 1.0 GHz in two levels: 16 hardened `sic_tile` (one row of the triangular array each) and the top `sic_top` (AXI4-Lite registers, three AXI4-Stream ports, the swap sequencer and eight 256x128 SRAMs).
 
-Release 1.1 is the signed-off design. Its files stay buildable from commit bf7ac62 (`git checkout bf7ac62`, then `make signoff`). The commits after it carry the cost-down planned as release 1.2, which is not yet released. Its tile, tile run T24, synthesizes with ABC's area script and the xp and x1p cells in an outline re-derived at 60% and 2:3 (81.432 x 122.04 um). Its sign-off with `--record` in the project folder gave **SIGNOFF PASS** (27 checks) with 6,213.1 um2 of cells against 7,330.7 um2 in tile run T17 (-15.2%) and 15.661 mW against 20.845 mW (-24.9%), setup +17.7 ps and hold +6.6 ps (Tile runs, T18 to T24). The top has been rebuilt on it to GDS (top run T27, die 851.472 x 269.19 um against 913.68 x 292.95 um), with the clock tree now balanced at the tree stage (top run T26). Its sign-off with every check but DRC passed 28 checks (setup +6.4 ps, hold +9.6 ps, IR 0.817%, 318.5 mW against 401.2 mW), but DRC, flat timing, scan, the tile pin slew and the clean-checkout run were not run on it. The figures of the table below are release 1.1's.
+Release 1.1 is the signed-off design. Its files stay buildable from commit bf7ac62 (`git checkout bf7ac62`, then `make signoff`). The commits after it carry the cost-down planned as release 1.2, which is not yet released. Its tile, tile run T24, synthesizes with ABC's area script and the xp and x1p cells in an outline re-derived at 60% and 2:3 (81.432 x 122.04 um). Its sign-off with `--record` in the project folder gave **SIGNOFF PASS** (27 checks) with 6,213.1 um2 of cells against 7,330.7 um2 in tile run T17 (-15.2%) and 15.661 mW against 20.845 mW (-24.9%), setup +17.7 ps and hold +6.6 ps (Tile runs, T18 to T24). The top has been rebuilt on it to GDS (top run T27, die 851.472 x 269.19 um against 913.68 x 292.95 um), with the clock tree now balanced at the tree stage (top run T26). Its sign-off with every check but DRC passed 28 checks (setup +6.4 ps, hold +9.6 ps, IR 0.817%, 318.5 mW against 401.2 mW) and flat timing passed (insertion 550.9 ps, skew 58.0 ps SS and 70.7 ps FF), but DRC, scan, the tile pin slew and the clean-checkout run were not run on it. The figures of the table below are release 1.1's.
 
 Both levels are signed off, and this is release 1.1: the design at commit bf7ac62. From a clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built both levels to GDS and gave, by the release bars, **SIGNOFF PASS** for `sic_tile` (28 checks passed) and **SIGNOFF PASS** for `sic_top` (30 checks passed, DRC included), and the project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share, slew at the tiles' input pins) all passed; the whole run took 233 min (Runs, Clean checkout and release 1.1). Its tile is tile run T17 and its top top run T25: their final databases and netlists are byte-identical to those built in the project folder, whose sign-off with `--record` gave the figures below. Release 1.1 replaces release 1.0 (c0949bc), which passed both sign-offs too but whose tile outputs, BUFx2 cells sized for 4 fF, left 84 of tile 8's input pins at the far-end turn over the cells' slew limit (up to 401.2 ps against 320 ps at SS), a miss that sign-off does not judge and the project's own check `make tile-pin-slew` found. Since release 1.1 the buffer of every tile output sits at its pin and is sized for the turn's 44 fF. Commits after bf7ac62 change only records and documents.
 
@@ -44,7 +44,7 @@ The figures come from the commit that carries this README, unless a row names an
 
 ## Known gaps
 
-- The tile of release 1.2 (tile run T24) is signed off alone. The top on it (top run T27) passed every sign-off check but DRC, which was not run, and flat timing, scan, the tile pin slew and the clean-checkout run were not run either. Release 1.2 is therefore not signed off.
+- The tile of release 1.2 (tile run T24) is signed off alone. The top on it (top run T27) passed every sign-off check but DRC, which was not run, and flat timing passed, but scan, the tile pin slew and the clean-checkout run were not run either. Release 1.2 is therefore not signed off.
 - Sign-off gives M8 and M9, which have no resistance in the kit, M7's 0.401 ohm a square and feeds the mesh over its M9 pins, so the top's 0.82% (`VDD`) and 0.84% (`VSS`) include the drop along M8. `make mesh-drop` bounds the mesh's own drop at 0.35% and 0.36% and finds that the top's 1.0% share holds while M8 stays under about 0.578 ohm a square (top run T25, document Drop along the top's supply mesh).
 - Sign-off counts every tile at tile 0's activity, so the top's 401.2 mW (top run T25) has all 16 tiles as busy as tile 0. With each tile's own activity, `make tile-power` estimates 12.3 mW (tile 15) to 20.8 mW (tile 0) per tile of tile run T17 and about 333 mW for the macro (document Power by tile).
 - `signoff/pending` is empty: sign-off lists no open item at either level.
