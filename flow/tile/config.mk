@@ -27,9 +27,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ABC_AREA = 1
 
 # Floorplan
-# Outline from the synthesis with ABC's area script and the xp and x1p cells:
-# 5,389.9 um2 of cells and 420.6 um2 more for the scan flops make 5,810.5 um2,
-# which at 60% needs a 9,684 um2 core. The die is 2:3 with a core margin of
+# Outline from the synthesis with ABC's area script and the xp and x1p cells
+# (tile run T21): 5,389.9 um2 of cells and 420.6 um2 more for the scan flops
+# make 5,810.5 um2, which at 60% needs a 9,684 um2 core. With the HB cells
+# barred (tile run T22 on) synthesis gives 5,401.9 um2, 59.9% of this core. The die is 2:3 with a core margin of
 # 0.54 um. Its width is a multiple of the 0.054 um site whose half lies on an
 # M5 track (0.012 + 0.048 k), so that the clock pin stays on the track grid in
 # both orientations, and its height is whole rows: 81.432 x 122.04 um, 452
