@@ -522,6 +522,27 @@ synthesized cell area, with the scan flip-flops that replace the plain ones,
 and the core that this area fills to 60% at 2:3, and the tile's floorplan
 settings round that core up to the placement grid.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - release
+     - cells with scan
+     - outline
+     - run
+   * - 1.2
+     - 5,810.5 um2
+     - 81.432 x 122.04 um, 59.8%
+     - tile run T21
+   * - 1.1
+     - 7,152 um2
+     - 89.208 x 133.92 um, 59.9%
+     - tile run T9
+
+Release 1.2's outline comes from the synthesis of tile run T21. The tile of
+release 1.2, tile run T24, bars the HB cells and synthesizes to 5,822.5 um2
+with scan, 59.9% of that core.
+
 Data enters at the tile's west edge and leaves at its east edge. The
 vectoring rotator sits in the west third, the rotation sections follow
 eastward, the row state sits beside the Givens section, and the 136-bit ring
@@ -563,7 +584,9 @@ channel. For a tile W um wide and H um high the die is:
 
 which came to about 705 x 215 um for the planned 63 x 95 um tile. The top
 flow derives the die from the fixed tile outline by these sums, rounded to
-the routing track and placement grids.
+the routing track and placement grids: 851.472 x 269.19 um (229,208 um2)
+for release 1.2's tile (top run T27), and 913.68 x 292.95 um (267,663 um2)
+for release 1.1's (top run T25).
 
 The channels between tiles are 10 um wide and hold no logic on the hops.
 The south margin holds the clock trunk and the south spine, and the centre
@@ -666,38 +689,40 @@ ps of lead on the placement estimate, which reads the tree about 1.3 times
 slower than extraction after routing.
 
 The clock gates are ICGx4 and the tree's buffers BUFx24, BUFx12 and BUFx8,
-all SLVT. Run T13 of the tile records, the current flow, gave these figures
-after routing, with sign-off's extraction:
+all SLVT. Tile run T24, the tile of release 1.2, gave these figures after
+routing, with sign-off's extraction, one corner a session and the
+functional constraints. Skew here is the spread of the arrivals over all
+flip-flops; sign-off's clock check, which gave 37.3 ps, judges it
+otherwise.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 20 25
 
-   * - figure
-     - T13
+   * - figure, tile run T24
+     - value
      - budget
    * - insertion, SS, late derate
-     - 212.4 ps
+     - 205.5 ps
      - 190 ps
    * - latest arrival, SS, no derate
-     - 202.3 ps
+     - 195.7 ps
      -
-   * - skew, SS, no derate
-     - 49.6 ps
+   * - spread of arrivals, SS, no derate
+     - 47.2 ps
      - 50 ps
-   * - skew, FF, no derate
-     - 32.0 ps
+   * - spread of arrivals, FF, no derate
+     - 31.1 ps
      - 50 ps
    * - clock slew at the flip-flops, TT
-     - 54.9 ps
+     - 55.7 ps
      - 60 ps
 
-The tree has 427 clock gates, 85 tree buffers and 3 delay buffers. Skew
-and clock slew meet their budgets. Insertion does not: runs T11 to T13
-gave 195.6 to 212.4 ps with the late derate, and T13's latest flip-flop is
-in a state word. With the top's 360 ps, T13's tile gives the array a
-latest arrival of (360 + 202.3) x 1.05 = 590.4 ps, within the 595 ps limit
-but with 4.6 ps to spare instead of 17.
+The tree has 392 clock gates, 85 tree buffers (16 of them stand-ins for
+gates over ungated flip-flops) and no delay buffer. Skew and clock slew
+meet their budgets. Insertion does not: 205.5 ps against 190 ps, where
+tile run T13 gave 212.4 ps. The array's insertion, which flat timing
+judges, stays within its limit (section Top clock tree).
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -715,8 +740,8 @@ T25). The trunk has a BUFx16f every 170 um, each spine is a binary tree over
 its eight taps with a repeater on branches longer than 200 um, and every
 clock net routes on M5 to M7. The top's registers and SRAMs hang on register
 trees behind delay lines that bring their mean arrival to the tile pins'
-mean plus the middle of the tile's insertion as its Liberty gives it (122.6
-to 167.2 ps at SS in tile run T17). The tree stage reads the trunk and the
+mean plus the middle of the tile's insertion as its Liberty gives it (119.0
+to 164.8 ps at SS in tile run T24). The tree stage reads the trunk and the
 register trees without derate, each with wire figures fitted to the
 extraction of a routed top, and the ECO stage checks the balance on the
 extracted wires, where it adds delay cells only to registers that are still
@@ -724,35 +749,46 @@ early.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 40 20 20 20
 
-   * - figure, flat timing of top run T25 (release 1.1)
-     - value
+   * - figure, flat timing
+     - top run T27
+     - top run T25
      - limit
    * - insertion, SS, late derate
+     - 550.9 ps
      - 573.9 ps
      - 595 ps
    * - skew over the array, SS, no derate
+     - 58.0 ps
      - 76.6 ps
      - 100 ps
    * - skew over the array, FF, no derate
+     - 70.7 ps
      - 95.8 ps
      - 100 ps
 
-The split between the levels follows from these figures rather than from
-the first budget. In top run T17 the latest tile flip-flop arrived about
-344 ps after ``clk`` at its tile pin plus about 202 ps inside the tile. In
-T20 and in T24 16.1 ps of insertion are left, in T25 21.1 ps.
+Top run T27 is the top of release 1.2 and T25 that of release 1.1. The
+split between the levels follows from these figures rather than from the
+first budget. In top run T27 the tree stage put the tile clock pins at
+346.6 to 354.3 ps after ``clk`` at SS, on its fitted wire figures, and flat
+timing put the latest flip-flop at 524.6 ps without derate, so the tiles
+take about 170 to 178 ps of it (the tile alone, behind its SDC's driving
+cell, 195.7 ps). The top's share is thus about 350 ps against its budget of
+360 ps and the tile's about 175 ps against 190 ps, and 44.1 ps of the
+limit are left, against 21.1 ps in T25. The shorter trunk of the smaller
+array and the tree's balance at the tree stage (top run T26) made the
+difference.
 
 Tile routing
 ~~~~~~~~~~~~
 
 Signals route on M2 to M6, with clock nets on M4 to M6, and the M6 straps
 of the power grid run across the full width. The 136-bit ring band takes
-its M6 pins at the north edge. After global route in run T11, the router
-reports no overflow on any layer, with 40% of M2, 42% of M3, 10% of M4, 4%
-of M5 and 1% of M6 in use, and the detailed router ends with no
-violation in runs T11 to T13.
+its M6 pins at the north edge. After global route in tile run T24, the
+router reports no overflow on any layer, with 41% of M2, 45% of M3, 12% of
+M4, 6% of M5 and 3% of M6 in use, and the detailed router ends with no
+violation (sign-off's routing check, tile run T24).
 
 Timing budgets
 --------------
@@ -909,20 +945,32 @@ the guard bits and the scan flip-flops, gives:
    * - level
      - cells at 10 micro-rotations
      - run
-   * - tile
+   * - tile, release 1.2
+     - 58,397 (5,770 flip-flops, 5,822.5 um2 with scan)
+     - tile run T24
+   * - top, release 1.2
+     - 30,800 (6,680 scan flip-flops)
+     - top run T27
+   * - macro (16 tiles and the top), release 1.2
+     - 965,152
+     -
+   * - tile, release 1.1
      - 54,008 (5,770 flip-flops, 7,152 um2 with scan)
      - tile run T9
-   * - top
+   * - top, release 1.1
      - 31,021 (6,680 scan flip-flops)
      - top run T12
-   * - macro (16 tiles and the top)
+   * - macro (16 tiles and the top), release 1.1
      - 895,149
      -
 
 The macro is therefore more than twice the planned size at the smallest
-accepted micro-rotation count. About 8% of each tile's cells are
-buffers that the timing-driven mapping adds (4,336 in T9), and the guard
-bits widen the words inside the rotator sections by four bits.
+accepted micro-rotation count. The guard bits widen the words inside the
+rotator sections by four bits. Release 1.1 mapped the tile with ABC's speed
+script, whose timing-driven mapping added about 8% of the cells as buffers
+(4,336 in T9). Release 1.2 maps it with ABC's area script and the xp and
+x1p drives, in LVT and RVT only: more cells, each smaller, and 5,401.9 um2
+of cells before scan against 6,731.3 um2 (Tile runs, T18 to T24).
 
 Estimates
 ~~~~~~~~~

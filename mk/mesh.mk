@@ -11,8 +11,12 @@ MESH_VIA_OHMS ?= 6.3
 MESH_VOLTS ?= 0.7
 MESH_BUDGET_PCT ?= 1.0
 
-# Power that sign-off adds to each macro: the tile's own run (tile run T17) and the SRAM's power.macro_mw
-MESH_MACRO_MW ?= sic_tile 20.85 fakeram_256x128 4.0
+# Power that sign-off adds to each macro: the tile's own sign-off run and the SRAM's power.macro_mw
+# A missing tile report leaves the tile's figure empty, and the script then fails on the odd list.
+MESH_TILE_REPORT ?= $(abspath $(BUILD))/signoff/sic_tile/report.json
+MESH_TILE_MW ?= $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	$(MESH_TILE_REPORT) 2>/dev/null)
+MESH_MACRO_MW ?= sic_tile $(MESH_TILE_MW) fakeram_256x128 4.0
 
 .PHONY: mesh-drop
 mesh-drop:
