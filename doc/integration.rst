@@ -1,8 +1,8 @@
 Shinyanga-SIC integration notes
 ===============================
 
-Shinyanga-SIC is delivered as one hard macro, ``sic_top``, of 913.68 x
-292.95 um in ASAP7 (top run T12). It contains 16 instances of the hardened
+Shinyanga-SIC is delivered as one hard macro, ``sic_top``, of 851.472 x
+269.19 um in ASAP7 (top run T27, release 1.2). It contains 16 instances of the hardened
 tile ``sic_tile`` in two rows of eight, eight SRAMs in the top region at its
 west end, and the top's logic. It runs at 1.0 GHz on ``clk`` with its
 registers on a 500 MHz ``axil_clk``. This page tells you how to place the
@@ -17,8 +17,8 @@ Every signal pin is on the macro's west edge, on M4 at the die boundary, and
 ``clk`` enters at the southwest corner. The edge is shared among the
 interfaces in proportion to their pin counts, in the order of the table from
 north to south. The pin placer chooses the order within a group, so take each
-pin's position from the LEF. The positions below are those of the top's
-floorplan in top run T12.
+pin's position from the LEF. The ranges below are the pin regions of the
+top's floorplan in top run T27.
 
 Place the macro so that its west edge faces the logic that drives its streams
 and bus, and bring your clock to the southwest corner, where the macro's own
@@ -51,14 +51,14 @@ and the AXI4-Lite readies) has that interface's budget.
      - ``s_ref_tdata[31:0]``, ``s_ref_tuser[12:0]``, ``s_ref_tlast``,
        ``s_ref_tvalid`` in, ``s_ref_tready`` out
      - 48
-     - 240.5 to 289.9
+     - 221.1 to 266.2
      - ``clk``
      - 500 ps
      - 500 ps
    * - receive
      - ``s_rx_*``, the same form
      - 48
-     - 189.0 to 238.5
+     - 174.0 to 219.1
      - ``clk``
      - 400 ps
      - 400 ps
@@ -66,7 +66,7 @@ and the AXI4-Lite readies) has that interface's budget.
      - ``axil_clk`` and ``s_axil_*``, AXI4-Lite with 8-bit address and
        32-bit data
      - 99
-     - 85.1 to 187.0
+     - 79.0 to 172.0
      - ``axil_clk``
      - 800 ps
      - 800 ps
@@ -74,28 +74,28 @@ and the AXI4-Lite readies) has that interface's budget.
      - ``m_res_tdata[31:0]``, ``m_res_tuser[12:0]``, ``m_res_tlast``,
        ``m_res_tvalid`` out, ``m_res_tready`` in
      - 48
-     - 33.6 to 83.1
+     - 31.9 to 77.0
      - ``clk``
      - 450 ps
      - 450 ps
    * - scan
      - ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
      - 19 with the resets and ``scan_en``
-     - 12.0 to 31.6
+     - 12.0 to 29.9
      - ``clk``
      - 500 ps
      - 4,000 ps
    * - scan enable
      - ``scan_en`` in
      - (scan group)
-     - 12.0 to 31.6
+     - 12.0 to 29.9
      -
      - held at 0
      - held at 1
    * - resets
      - ``rst_n``, ``axil_rst_n`` in
      - (scan group)
-     - 12.0 to 31.6
+     - 12.0 to 29.9
      - asynchronous
      - see below
      - see below
@@ -211,13 +211,14 @@ The top's analysis loads each SRAM with 4 mW, as the specification states,
 so the top's figure is an estimate. The kit gives M8 and M9 no sheet
 resistance, so the analysis counts the drop along M8 at M7's 0.401 ohm a
 square and holds the M9 pins at the supply along their whole length. The
-top's share holds while M8 stays under about 0.578 ohm a square, 44% above
-M7's (document Drop along the top's supply mesh). Both shares count from the
+top's share holds while M8 stays under about 0.61 ohm a square, 52% above
+M7's (top run T27, document Drop along the top's supply mesh). Both shares count from the
 macro's M9 pins. The drop of your grid up to those pins is not in them and
 belongs to the chip's own IR budget, which is yours to set.
 
-The tile drew 20.8 mW on the sustained workload, with a static drop of
-0.43% (3.0 mV) inside the tile (tile run T17). The README's table gives the
+The tile drew 15.7 mW on the sustained workload, with a static drop of
+0.81% (5.7 mV) inside the tile (tile run T24), and the top 318.5 mW with a
+drop of 0.60% on ``VDD`` and 0.82% on ``VSS`` (top run T27). The README's table gives the
 top's figures, or states that they have not been run.
 
 Resets

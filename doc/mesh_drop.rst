@@ -1,9 +1,10 @@
 Drop along the top's supply mesh
 ================================
 
-The top meshes M8 and M9 over the whole die. Each rail has 14 horizontal M8
-straps and 42 (``VDD``) or 43 (``VSS``) vertical M9 straps, all 1.6 um wide
-at a pitch of 21.6 um, and the M9 straps are the supply pins. Where two
+The top meshes M8 and M9 over the whole die. In top run T27 each rail has
+13 horizontal M8 straps and 40 vertical M9 straps (14, and 42 or 43, on the
+larger die of top run T25), all 1.6 um wide at a pitch of 21.6 um, and the
+M9 straps are the supply pins. Where two
 straps of one rail cross, a V8 array of 196 cuts joins them. The M7 straps,
 10.8 um apart, reach each M8 strap of their rail through a V7 array of 147
 cuts, and they carry the whole current of the macro down to the tiles and
@@ -92,9 +93,10 @@ mesh twice.
 Results
 -------
 
-The figures below come from top run T25 and the sign-off run of its
-database. The SRAM power rests on the 4 mW that the specification assumes,
-so these figures are estimates.
+The figures below come from top run T27, the top of release 1.2, and the
+sign-off run of its database (``--record``, every check but DRC). The SRAM
+power rests on the 4 mW that the specification assumes, so these figures
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -107,23 +109,27 @@ so these figures are estimates.
      - sum
      - share
    * - ``VDD``
-     - 0.821%
+     - 0.603%
      - 0.353% (2.47 mV), at (79.2, 223.7) over SRAM 2
      - 0.000%
-     - 0.821%
+     - 0.603%
      - 1.0%
    * - ``VSS``
-     - 0.845%
+     - 0.817%
      - 0.361% (2.53 mV), at (78.1, 220.5) over SRAM 2
      - 0.000%
-     - 0.845%
+     - 0.817%
      - 1.0%
 
 At M7's resistance the check passes, because sign-off already counts the
 mesh at that value. Adding the whole mesh to sign-off's figure would give
-1.174% and 1.206%. In the model the largest V7 array draws 1.62 mA.
+0.956% and 1.178%. The mesh's worst point lies over the SRAMs in the top
+region, whose load is the top's cells and the SRAMs' assumed power, so it
+did not move from top run T25 (401.2 mW, tiles of tile run T17) to T27
+(318.5 mW, 455.1 mA, tiles of tile run T24). In the model the largest V7
+array draws 1.62 mA.
 
-The result depends on the assumed resistance of M8:
+The result depends on the assumed resistance of M8 (top run T27):
 
 .. list-table::
    :header-rows: 1
@@ -133,23 +139,24 @@ The result depends on the assumed resistance of M8:
      - ``VDD``
      - ``VSS``
    * - 0.338 (OpenRCX rules)
-     - 0.821%, pass
-     - 0.845%, pass
+     - 0.603%, pass
+     - 0.817%, pass
    * - 0.401 (M7, default)
-     - 0.821%, pass
-     - 0.845%, pass
+     - 0.603%, pass
+     - 0.817%, pass
    * - 0.56
-     - 0.957%, pass
-     - 0.984%, pass
-   * - 0.578
-     - 0.972%, pass
+     - 0.738%, pass
+     - 0.955%, pass
+   * - 0.61
+     - 0.781%, pass
      - 0.999%, pass
-   * - 0.58
-     - 0.974%, pass
-     - 1.001%, fail
+   * - 0.615
+     - 0.785%, pass
+     - 1.003%, fail
 
-The top's share therefore holds while M8 stays under about 0.578 ohm a
-square, 44% above M7.
+The top's share therefore holds while M8 stays under about 0.61 ohm a
+square, 52% above M7. On top run T25 the same sweep gave about 0.578 ohm a
+square (``VSS`` at 0.845% in sign-off).
 
 Failing cases
 -------------
