@@ -3,7 +3,7 @@ Power by tile
 
 Sign-off computes the tile's power once, from tile 0's activity in the
 sustained workload, and the top's sign-off gives every hardened tile that
-figure. Tile run T17 has 20.845 mW, so the top's 401.2 mW (top run T25)
+figure. Tile run T24 has 15.661 mW, so the top's 318.5 mW (top run T27)
 counts all 16 tiles as busy as tile 0.
 
 The array's schedule makes the later tiles less busy. Tile i takes x_i to
@@ -68,11 +68,11 @@ For each tile in turn, its own activity is set on these pins:
 - the QN output of every register (5,770), with the register bit's toggle
   rate and the complement of its duty, because each QN drives an inverter
   back to the bit;
-- the gated clock and enable of every clock gate (430 with the clock tree's
-  copies, which share the original's enable);
-- the clock, the ports and the 3,505 nets that keep a signal's name.
+- the gated clock and enable of every clock gate (392 with the clock tree's
+  copies in tile run T24, which share the original's enable);
+- the clock, the ports and the nets that keep a signal's name.
 
-That is 17.7% of the tile's driver pins. The timer propagates the rest
+That is 15.6% of the tile's driver pins in tile run T24 (17.7% in T17). The timer propagates the rest
 through the logic and the clock tree, so clock power is counted by the same
 method for every tile. Each instance's power is summed into three groups:
 the clock network (the buffers, inverters and clock gates from the clock
@@ -88,11 +88,12 @@ the floor, or a sum that disagrees with the report.
 Results
 -------
 
-Figures are in mW, from ``make tile-power`` on tile run T17 with the
-bench's test ``workload``. The annotated share counts driver pins. The scaled column is
-the tile's total times the ratio of sign-off's tile 0 to this analysis' tile
-0 (0.7273). The last column scales each group by its own ratio (register
-0.9583, clock 1.0000, logic 0.5764). Both scaled columns are estimates.
+Figures are in mW, from ``make tile-power`` on tile run T24, the tile of
+release 1.2, with the bench's test ``workload``. The annotated share counts
+driver pins. The scaled column is the tile's total times the ratio of
+sign-off's tile 0 to this analysis' tile 0 (0.7519). The last column scales
+each group by its own ratio (register 0.9550, clock 1.0000, logic 0.5598).
+Both scaled columns are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -110,194 +111,198 @@ the tile's total times the ratio of sign-off's tile 0 to this analysis' tile
      - scaled
      - by group
    * - 0
-     - 17.7%
-     - 28.661
-     - 17.443
-     - 11.128
-     - 0.090
-     - 7.950
-     - 3.042
-     - 17.669
-     - 20.845
-     - 20.845
+     - 15.6%
+     - 20.828
+     - 10.894
+     - 9.888
+     - 0.047
+     - 6.890
+     - 2.905
+     - 11.033
+     - 15.661
+     - 15.661
    * - 1
-     - 17.7%
-     - 27.965
-     - 17.002
-     - 10.872
-     - 0.090
-     - 7.741
-     - 3.014
-     - 17.209
-     - 20.339
-     - 20.352
-   * - 2
-     - 17.7%
-     - 27.268
-     - 16.571
-     - 10.607
-     - 0.090
-     - 7.550
-     - 2.981
-     - 16.738
-     - 19.832
-     - 19.864
-   * - 3
-     - 17.7%
-     - 26.333
-     - 16.001
-     - 10.242
-     - 0.090
-     - 7.297
-     - 2.947
-     - 16.089
-     - 19.152
-     - 19.213
-   * - 4
-     - 17.7%
-     - 25.700
-     - 15.609
-     - 10.001
-     - 0.091
-     - 7.117
-     - 2.913
-     - 15.670
-     - 18.692
-     - 18.766
-   * - 5
-     - 17.7%
-     - 24.742
-     - 15.024
-     - 9.627
-     - 0.091
-     - 6.857
+     - 15.6%
+     - 20.335
+     - 10.637
+     - 9.651
+     - 0.047
+     - 6.713
      - 2.878
-     - 15.007
-     - 17.995
-     - 18.099
-   * - 6
-     - 17.7%
-     - 23.799
-     - 14.451
-     - 9.257
-     - 0.091
-     - 6.608
-     - 2.844
-     - 14.347
-     - 17.309
-     - 17.446
-   * - 7
-     - 17.7%
-     - 23.121
-     - 14.030
-     - 9.000
-     - 0.091
-     - 6.409
-     - 2.809
-     - 13.904
-     - 16.816
-     - 16.965
-   * - 8
-     - 17.7%
-     - 22.356
-     - 13.562
-     - 8.702
-     - 0.092
-     - 6.198
-     - 2.774
-     - 13.383
-     - 16.260
-     - 16.428
-   * - 9
-     - 17.7%
-     - 21.904
-     - 13.270
-     - 8.542
-     - 0.092
-     - 6.035
-     - 2.739
-     - 13.130
-     - 15.931
-     - 16.091
-   * - 10
-     - 17.7%
-     - 20.921
-     - 12.676
-     - 8.153
-     - 0.092
-     - 5.770
-     - 2.704
-     - 12.447
-     - 15.216
-     - 15.408
-   * - 11
-     - 17.7%
-     - 20.160
-     - 12.205
-     - 7.862
-     - 0.093
-     - 5.549
-     - 2.669
-     - 11.942
-     - 14.662
-     - 14.870
-   * - 12
-     - 17.7%
-     - 19.063
-     - 11.547
-     - 7.423
-     - 0.093
-     - 5.260
-     - 2.633
-     - 11.170
-     - 13.865
-     - 14.112
-   * - 13
-     - 17.7%
-     - 18.234
-     - 11.036
-     - 7.104
-     - 0.094
-     - 5.023
-     - 2.597
-     - 10.613
-     - 13.262
-     - 13.529
-   * - 14
-     - 17.7%
-     - 17.599
-     - 10.641
-     - 6.864
-     - 0.094
-     - 4.825
-     - 2.561
-     - 10.212
-     - 12.800
-     - 13.072
-   * - 15
-     - 17.7%
-     - 16.930
-     - 10.223
-     - 6.612
-     - 0.095
-     - 4.618
-     - 2.525
+     - 10.744
+     - 15.291
+     - 15.304
+   * - 2
+     - 15.6%
+     - 19.823
+     - 10.379
+     - 9.398
+     - 0.047
+     - 6.549
+     - 2.845
+     - 10.429
+     - 14.906
+     - 14.938
+   * - 3
+     - 15.6%
+     - 19.179
+     - 10.056
+     - 9.076
+     - 0.047
+     - 6.337
+     - 2.812
+     - 10.031
+     - 14.421
+     - 14.478
+   * - 4
+     - 15.6%
+     - 18.751
+     - 9.834
+     - 8.870
+     - 0.047
+     - 6.185
+     - 2.778
      - 9.787
-     - 12.313
-     - 12.592
+     - 14.099
+     - 14.164
+   * - 5
+     - 15.6%
+     - 18.084
+     - 9.500
+     - 8.537
+     - 0.047
+     - 5.967
+     - 2.745
+     - 9.372
+     - 13.598
+     - 13.690
+   * - 6
+     - 15.6%
+     - 17.422
+     - 9.172
+     - 8.202
+     - 0.047
+     - 5.758
+     - 2.711
+     - 8.953
+     - 13.100
+     - 13.222
+   * - 7
+     - 15.6%
+     - 16.951
+     - 8.927
+     - 7.977
+     - 0.047
+     - 5.588
+     - 2.677
+     - 8.687
+     - 12.746
+     - 12.876
+   * - 8
+     - 15.6%
+     - 16.412
+     - 8.651
+     - 7.713
+     - 0.048
+     - 5.405
+     - 2.643
+     - 8.364
+     - 12.340
+     - 12.487
+   * - 9
+     - 15.6%
+     - 16.072
+     - 8.461
+     - 7.563
+     - 0.048
+     - 5.263
+     - 2.608
+     - 8.200
+     - 12.085
+     - 12.225
+   * - 10
+     - 15.6%
+     - 15.390
+     - 8.119
+     - 7.223
+     - 0.048
+     - 5.042
+     - 2.574
+     - 7.774
+     - 11.572
+     - 11.741
+   * - 11
+     - 15.6%
+     - 14.867
+     - 7.849
+     - 6.970
+     - 0.048
+     - 4.855
+     - 2.539
+     - 7.472
+     - 11.179
+     - 11.359
+   * - 12
+     - 15.6%
+     - 14.120
+     - 7.478
+     - 6.594
+     - 0.048
+     - 4.615
+     - 2.505
+     - 7.001
+     - 10.618
+     - 10.831
+   * - 13
+     - 15.6%
+     - 13.542
+     - 7.181
+     - 6.313
+     - 0.048
+     - 4.413
+     - 2.470
+     - 6.660
+     - 10.183
+     - 10.412
+   * - 14
+     - 15.6%
+     - 13.070
+     - 6.930
+     - 6.091
+     - 0.048
+     - 4.241
+     - 2.435
+     - 6.394
+     - 9.828
+     - 10.064
+   * - 15
+     - 15.6%
+     - 12.605
+     - 6.681
+     - 5.875
+     - 0.048
+     - 4.062
+     - 2.399
+     - 6.143
+     - 9.478
+     - 9.718
 
-Tile 0 comes to 28.661 mW here against sign-off's 20.845 mW. Sign-off
-annotates all 196,642 pins of the tile from a zero-delay run of its routed
+Tile 0 comes to 20.828 mW here against sign-off's 15.661 mW. Sign-off
+annotates every pin of the tile from a zero-delay run of its routed
 netlist in the same workload. Here only the registers, clock gates, ports
 and named nets carry simulated activity, and the timer propagates the rest
 as if each cell's inputs were independent. That overstates the toggling in
-the rotators' adder and XOR chains, so the logic group comes to 17.669 mW
-against sign-off's 10.184 mW. The clock group, which rests on the clock
-gates' simulated activity, agrees (3.042 mW against 3.042 mW), and the
-registers are 4.3% above. The ratio between tiles is therefore the usable
+the rotators' adder and XOR chains, so the logic group comes to 11.033 mW
+against sign-off's 6.176 mW. The clock group, which rests on the clock
+gates' simulated activity, agrees (2.905 mW against 2.905 mW), and the
+registers are 4.7% above. The ratio between tiles is therefore the usable
 result, and the scaled figures carry sign-off's level to each tile.
 
-Tile 15, the least busy, has 59.1% of tile 0's power, 12.3 mW scaled (12.6 mW
+The annotated share fell from 17.7% of the driver pins in tile run T17 to
+15.6% in T24, because the area mapping gives the tile more, smaller logic
+cells around the same registers. The floor of 15% still holds.
+
+Tile 15, the least busy, has 60.5% of tile 0's power, 9.5 mW scaled (9.7 mW
 by group). The power falls steadily from tile to tile.
 
 .. list-table::
@@ -308,28 +313,31 @@ by group). The power falls steadily from tile to tile.
      - 16 tiles
      - rest of the macro
      - macro
-   * - every tile at tile 0's activity (sign-off, top run T25)
-     - 333.5
-     - 67.6
-     - 401.2
+   * - every tile at tile 0's activity (sign-off, top run T27)
+     - 250.6
+     - 68.0
+     - 318.5
    * - each tile's own activity, scaled
-     - 265.3
-     - 67.6
-     - 332.9
+     - 201.1
+     - 68.0
+     - 269.1
    * - each tile's own activity, scaled by group
-     - 267.7
-     - 67.6
-     - 335.3
+     - 203.2
+     - 68.0
+     - 271.1
    * - every tile at tile 15's activity, scaled
-     - 197.0
-     - 67.6
-     - 264.7
+     - 151.6
+     - 68.0
+     - 219.6
 
 The rest of the macro is the top's own cells and its SRAMs as the top's
-sign-off counts them, 401.2 mW less 16 times 20.845 mW. The macro's power on
-the workload is therefore about 333 mW with each tile's own activity,
-against 401.2 mW with every tile at tile 0's. The SRAMs' share rests on
+sign-off counts them, 318.5 mW less 16 times 15.661 mW. The macro's power on
+the workload is therefore about 269 mW with each tile's own activity,
+against 318.5 mW with every tile at tile 0's. The SRAMs' share rests on
 their typical-only model, so every macro figure here is an estimate.
+
+On release 1.1 (tile run T17, top run T25) the same analysis gave tile 15
+59.1% of tile 0 and the macro about 333 mW against 401.2 mW.
 
 What it leaves out
 ------------------
@@ -338,12 +346,12 @@ What it leaves out
   delays.
 - The propagation error within a tile. Only the ratios between tiles are
   used, and they assume that the overstatement in the logic is the same
-  share in every tile. The two scalings differ by 2.4 mW over the 16 tiles.
+  share in every tile. The two scalings differ by 2.1 mW over the 16 tiles.
 - Other workloads. The figures hold for the bench's sustained workload over
   its whole run, which includes the reset and the drain after the last
   snapshot, as sign-off's figure does.
 - Other corners. Only TT is computed.
-- The top's IR analysis. It still loads each tile with sign-off's 20.845 mW,
+- The top's IR analysis. It still loads each tile with sign-off's 15.661 mW,
   which is the upper end of the range.
 - A register whose QN does not drive an inverter back to its bit would get
   its duty the wrong way round. Its toggle rate would still be right, so
