@@ -605,6 +605,15 @@ height. About 12,400 um2 remain for the top's logic, which needs about
 3,500 um2 at 60% (14,000 cells at the tile's mean cell area). The first
 synthesis fixes the top's cell area.
 
+The width is set by the SRAM columns rather than by the cells. The four
+columns and their 2 um halos take 76.9 um, and each SRAM's pin edge must
+face a strip of rows at least 10 um wide, three strips in all, so the
+narrowest region is 98 um. At 110 um, in top run T27, the rows hold 4,761.5
+um2 of cells on 18,280.5 um2 (26.0%) at placement. A region of 98 um (top
+run T29) filled them to 35.2%, met setup after global route with +0.4 ps
+where T27 read -34.2 ps, and saves 1.4% of the die. Release 1.2 keeps 110
+um (Top runs, T28 and T29).
+
 The stream collectors and the registers sit at the west edge beside their
 pins. The sequencer and the ring and chain registers sit at the region's
 east edge, beside tile 0 in the north and tile 15 in the south. Every port
