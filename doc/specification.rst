@@ -842,7 +842,9 @@ Every tile output is loaded in the tile's SDC with the far-end turn's net,
 8's, 144 um), and held to 150 ps of slew at its pin at SS. The turn's wire
 adds about 170 ps of slew at its far end, and tile 8's pins stay under the
 cells' 320 ps: 301.4 ps at worst in top run T25, behind outputs of at most
-123.6 ps at the pin in tile run T17. The tile's flow places the buffer of each output at its pin
+123.6 ps at the pin in tile run T17. In top run T27 no tile input pin is
+over 300.7 ps (``make tile-pin-slew``, worst at tile 0's
+``ring_in_data[2]``, which the top drives). The tile's flow places the buffer of each output at its pin
 and sizes it for that load (BUFx5 in the routed tile, BUFx10 on
 ``chain_out_reset``); the short hops along the rows see the same drivers.
 
