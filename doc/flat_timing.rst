@@ -327,3 +327,53 @@ without derate was 76.6 ps at SS (470.0 to 546.6 ps over 98,613 registers)
 and 95.8 ps at FF (302.7 to 398.5 ps), against 100 ps. Shift mode gave the
 same holds and setups of more than 9 ns. The SRAM clock pins arrive at
 491.2 to 508.4 ps at SS without derate.
+
+Top run T27, the top of release 1.2 on tile run T24, passed all four
+sessions (``make flat-timing`` in the project folder, on the routed
+netlists and SPEFs of T24 and T27), with every net annotated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path or figure
+     - setup SS
+     - hold SS
+     - hold FF
+   * - hop top->tile0.chain
+     - +462.5 ps
+     - +187.0 ps
+     - +34.2 ps
+   * - hop top->tile0.ring
+     - +465.2 ps
+     - +144.8 ps
+     - +25.9 ps
+   * - worst hop along the rows
+     - +525.6 ps (tile5->tile6)
+     - +138.7 ps (tile11->tile12)
+     - +54.3 ps (tile11->tile12)
+   * - hop tile7->tile8 (far-end turn)
+     - +418.7 ps
+     - +206.8 ps
+     - +107.9 ps
+   * - hop tile15->top
+     - +571.4 ps
+     - +58.8 ps
+     - +73.5 ps
+   * - inside top
+     - +6.4 ps
+     - +26.9 ps
+     - +9.6 ps
+   * - inside tiles
+     - +17.7 ps
+     - +34.5 ps
+     - +9.0 ps
+
+The hops into tile 0 gain 17 to 28 ps of hold at FF over T25, and the turn
+38.3 ps of setup, on the shorter array. Insertion at SS with the late
+derate was 550.9 ps against 595 ps (latest register
+``u_residual.g_port[5].stored[34]``). The skew on ``clk`` without derate was
+58.0 ps at SS (466.7 to 524.6 ps over 98,613 registers) and 70.7 ps at FF
+(303.5 to 374.2 ps), against 100 ps. Shift mode gave the same holds and
+setups of more than 9 ns. The SRAM clock pins arrive at 488.3 to 498.5 ps
+at SS without derate.

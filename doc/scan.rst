@@ -150,6 +150,13 @@ top's own), and every length equals the stitcher's.
      - 0
      - 11,540 and 13,616
      - 87 s and 267 s
+   * - tile and top
+     - ``6_final.odb`` of tile run T24 (MD5 ``b12dd110``) alone, and that
+       of top run T27 (MD5 ``5d85fac5``) with that tile
+     - 1,508 and 24,838
+     - 0
+     - 11,540 and 13,616
+     - 91 s and 315 s
 
 The checks column counts the comparisons of flop outputs (and of tile
 outputs at the top) in the two snapshots, beside the scan output
