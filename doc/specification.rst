@@ -610,9 +610,11 @@ columns and their 2 um halos take 76.9 um, and each SRAM's pin edge must
 face a strip of rows at least 10 um wide, three strips in all, so the
 narrowest region is 98 um. At 110 um, in top run T27, the rows hold 4,761.5
 um2 of cells on 18,280.5 um2 (26.0%) at placement. A region of 98 um (top
-run T29) filled them to 35.2%, met setup after global route with +0.4 ps
-where T27 read -34.2 ps, and saves 1.4% of the die. Release 1.2 keeps 110
-um (Top runs, T28 and T29).
+run T29) filled them to 35.2% and met setup after global route, but after
+routing it missed setup by 21.4 ps at sign-off on the paths from
+``m_res_tready`` to the residual buffer's output stage, which spread over
+the narrower strips. It would have saved 1.4% of the die. Release 1.2 keeps
+110 um (Top runs, T28 and T29).
 
 The stream collectors and the registers sit at the west edge beside their
 pins. The sequencer and the ring and chain registers sit at the region's

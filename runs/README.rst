@@ -63,7 +63,7 @@ top    T25  T24 on tile T17, bf7ac62  6_final, ECO     +6.2    0           +10.1
 top    T26  T25, tree on extraction   6_final, ECO     +6.6    0           +4.1     0         0    5,732
 top    T27  T26 on tile T24, 648151d  6_final, ECO     +6.4    0           +9.6     0         0    5,682
 top    T28  T27, region 90 um         floorplan check  n/a     n/a         n/a      n/a       n/a  n/a
-top    T29  T27, region 98 um         5_1_grt          +0.4    0           +13.8    0         n/a  n/a
+top    T29  T27, region 98 um         6_final, ECO     -21.4   -46.1       +10.1    0         0    5,656
 =====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
 
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode
