@@ -418,22 +418,20 @@ estimates.
 Sign-off status
 ---------------
 
-Both levels are signed off, and this is release 1.1, the design at commit
-bf7ac62. From a clean checkout of that commit, sign-off by the release bars
+Both levels are signed off, and this is release 1.2, the design at commit
+40a70d4. From a clean checkout of that commit, sign-off by the release bars
 gave SIGNOFF PASS for ``sic_tile`` (28 checks) and for ``sic_top`` (30
 checks, DRC included), and the project's flat timing, scan shift, reset,
-floorplan, SLVT and tile-pin slew checks passed (document Runs, section
-Clean checkout and release 1.1; the tile is tile run T17 and the top top
-run T25). Sign-off lists no open item.
+floorplan, SLVT, tile-pin slew, mesh drop and power-by-tile checks passed
+(document Runs, section Clean checkout and release 1.2; the tile is tile run
+T24 and the top top run T27). Sign-off lists no open item.
 
-Release 1.1 replaces release 1.0 (c0949bc). In release 1.0, 84 of tile 8's
-input pins at the far-end turn saw a slew over the cells' 320 ps at SS, up
-to 401.2 ps, inside the macro; sign-off gives tile pins no slew limit and
-did not judge them. In release 1.1 every tile output is driven by a buffer
-at its pin, sized for the turn's 44 fF, and the project's check
-``make tile-pin-slew`` reads no tile input pin above 309.0 ps at SS.
-The macro's outline, pins and interfaces are those of release 1.0, from the
-same floorplan; its views are written anew from the new build.
+Release 1.2 replaces release 1.1 (bf7ac62) with the same function, ports,
+registers and timing budgets in a smaller macro: 851.472 x 269.19 um
+against 913.68 x 292.95 um, and 318.5 mW against 401.2 mW on the sustained
+workload. The pins keep their edge, order and layers, but their positions
+move with the die's height, so take them from the new LEF. Its views are
+written anew from the new build.
 
 What is left to your own checks:
 
@@ -444,16 +442,16 @@ What is left to your own checks:
    * - item
      - what it means for you
    * - DRC sample
-     - sign-off's deck judged two draws of 552 of the top's 2,760 windows,
+     - sign-off's deck judged a draw of 465 of the top's 2,322 windows,
        with no marker outside the rules that stock blocks break. Run your
        chip's DRC over the whole macro.
    * - SRAM timing and power
      - the SRAM views are typical only, so the SRAM paths, power and IR drop
        of the top are estimates.
    * - hold from the top into tile 0
-     - the flat hold slack at FF is +6.1 ps on the ring hop and +7.1 ps on
-       the chain hop, the smallest of any hop; keep the clock entry as the
-       section Clocks gives it.
+     - the flat hold slack at FF is +25.9 ps on the ring hop and +34.2 ps on
+       the chain hop (top run T27); keep the clock entry as the section
+       Clocks gives it.
 
 What the macro needs from your chip
 -----------------------------------

@@ -94,6 +94,67 @@ signoff/sic_top.toml --only lock,design,bench,mutants,coverage`` at
 d634365). From here on an RTL change needs a reason from a report, a review
 or a failing test, named in its commit message.
 
+Clean checkout and release 1.2
+------------------------------
+
+Release 1.2 is the design at commit 40a70d4: the tile of tile run T24 (ABC's
+area script, the xp and x1p drives, synthesis in LVT and RVT, the outline
+re-derived at 60% and 2:3) and the top of top run T27 on it, with the
+clock tree balanced at the tree stage. Its release run was made in a clean
+clone of that commit with an empty build folder::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+Its summary (``build/signoff/summary.txt``)::
+
+   sic_tile     pass  SIGNOFF PASS sic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   sic_top      pass  SIGNOFF PASS sic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat         pass
+   scan         pass
+   reset        pass
+   floorplan    pass
+   vt           pass
+   pinslew      pass
+   mesh         pass
+   tilepower    pass
+
+The whole ``make signoff`` took 261 min: 140 min for the builds of both
+levels (the tile 37 min, the top 103 min) and 120 min for the sign-off
+runs and the checks after them. It shared the machine's 15 cores with trial
+runs in other folders. The clone's final databases and netlists of both
+levels are byte-identical to the project folder's (tile run T24 and top run
+T27; ``6_final.odb`` MD5 ``b12dd110`` for the tile and ``5d85fac5`` for
+the top), and its top GDS has the same size and differs in 1,758 bytes,
+the first of them in the library's date record. Its flat timing gave the
+same slacks, insertion and skew as the project folder's to 0.1 ps, and its
+checks after sign-off the project folder's figures: tile pin slew 300.7 ps
+at worst, SLVT 0.9% and 11.0%, mesh drop 0.603% and 0.817%, and the macro at
+269.1 mW with each tile's own activity. The scan step simulated the placed
+databases, its default; the routed ones passed in the project folder
+(document Scan shift simulation, tile run T24 and top run T27). Lines of the release run::
+
+   PASS  slack        30 of 30 items passed, 88 s        (sic_tile)
+   PASS  drc          3 of 3 items passed, 660 s        (sic_tile)
+           note: the deck ran on 36 of the die's 117 windows; --seed draws others
+   PASS  record       16 of 16 items passed, 0 s        (sic_tile)
+   PASS  electrical   13 of 13 items passed, 124 s      (sic_top)
+   PASS  slack        36 of 36 items passed, 130 s      (sic_top)
+   PASS  lvs          7 of 7 items passed, 899 s        (sic_top)
+   PASS  mutants      2 of 2 items passed, 1316 s       (sic_top)
+   PASS  drc          3 of 3 items passed, 3646 s       (sic_top)
+           note: the deck ran on 465 of the die's 2322 windows; --seed draws others
+           note: 250306 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  record       17 of 17 items passed, 0 s        (sic_top)
+
+The record checks compared the run's figures with the rows of
+``runs/signoff.csv`` that the release commit carries: the tile's from its
+sign-off of T24 and the top's from its sign-off of T27, both with
+``--record`` in the project folder. The top's DRC drew the same 465 windows
+as its run in the project folder, so the two runs judged the same sample.
+``signoff/pending`` is empty. ``make views`` in the same clone afterwards
+wrote the hand-off views of both levels in 2 min 57 s, with a manifest that
+names commit 40a70d4.
+
 Clean checkout and release 1.1
 ------------------------------
 
