@@ -28,7 +28,7 @@ The picture is the routed top of top run T27, drawn from its final GDS with the 
 | top wire length | 427,653 um | 405,306 um | -5.2% |
 | cells after synthesis, tile and macro | 54,008 and 895,149 | 58,397 and 965,152 | +8.1%, +7.8% |
 
-Release 1.1 is tile run T17 and top run T25, release 1.2 tile run T24 and top run T27. Every figure is sign-off's, from the project folder's runs with `--record`, except the flat ones (`make flat-timing`) and the power with each tile's own activity (document Power by tile).
+Release 1.1 is tile run T17 and top run T25, release 1.2 tile run T24 and top run T27. Every figure is sign-off's, from the project folder's runs with `--record`, except the flat ones (`make flat-timing`), the power with each tile's own activity (document Power by tile) and the tile's insertion, which an OpenSTA session read on each routed tile with its flow's SPEF, one corner loaded (on T24 the flow's SPEF gives the same arrivals as sign-off's extraction; specification, Tile clock tree).
 
 ## Targets and measured results
 
