@@ -1,27 +1,29 @@
-// Reset wave through the array
+// Array ready after the reset wave
 
-module sic_array_reset (
+module sic_array_reset
+  import sic_pkg::*;
+(
   input  logic clk,
   input  logic reset,
-  input  logic chain_reset_returned,
   output logic array_ready
 );
 
-  logic returned;
+  // The wave takes one register in the feeder, one per tile and one in the
+  // residual unit. Count those edges from the top's own release instead of
+  // watching tile 15's reset bit, which holds its power-up value or the tail
+  // of an earlier wave until the new one arrives.
+  localparam int WAVE_EDGES = TILES + 2;
 
-  // Wait for the wave to come back from tile 15 and end
-  // A short reset is still travelling when the top leaves reset, so the wave
-  // must be seen high at the end of the chain before its fall counts.
+  logic [$clog2(WAVE_EDGES+1)-1:0] count;
+
+  // Open the array once the wave has passed tile 15
   always_ff @(posedge clk) begin
     if (reset) begin
-      returned <= 1'b0;
+      count <= '0;
       array_ready <= 1'b0;
     end else if (!array_ready) begin
-      if (chain_reset_returned) begin
-        returned <= 1'b1;
-      end else if (returned) begin
-        array_ready <= 1'b1;
-      end
+      count <= count + 1'b1;
+      array_ready <= count == WAVE_EDGES;
     end
   end
 

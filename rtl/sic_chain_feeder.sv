@@ -7,6 +7,7 @@ module sic_chain_feeder
   input  logic                         reset,
 
   // Admission
+  input  logic                         admit_next,
   input  logic                         admit,
   input  logic [3:0]                   head_subband,
   input  logic                         head_update,
@@ -43,6 +44,8 @@ module sic_chain_feeder
   logic                 update;
   logic [3:0]           exponent;
   logic [2:0]           shift;
+  logic [3:0]           judged_exponent;
+  logic [2:0]           judged_shift;
 
   logic                 reference_latched;
   logic                 sample_valid;
@@ -88,6 +91,16 @@ module sic_chain_feeder
     end
   end
 
+  // Take k and G in the cycle that judges the head's clear mark
+  // A write that the main domain sees at the admit edge itself would
+  // otherwise reach k and G but not the mark.
+  always_ff @(posedge clk) begin
+    if (admit_next) begin
+      judged_exponent <= exponents[head_subband];
+      judged_shift <= shifts[head_subband];
+    end
+  end
+
   // Attach subband, mode, k and G at admission
   always_ff @(posedge clk) begin
     if (admit) begin
@@ -95,12 +108,12 @@ module sic_chain_feeder
       receive_read_slot <= receive_slot;
       subband <= head_subband;
       update <= head_update;
-      exponent <= exponents[head_subband];
-      shift <= head_shift;
+      exponent <= judged_exponent;
+      shift <= judged_shift;
     end
   end
 
-  assign head_shift = shifts[head_subband];
+  assign head_shift = judged_shift;
 
   // The sequencer spaces admissions by 32 cycles or more, so an admission
   // never meets a snapshot still being read. The check waits for the first

@@ -82,7 +82,6 @@ module sic_registers
   logic                     write_listed;
   logic                     write_error;
   logic [31:0]              write_bits;
-  logic [SUBBANDS-1:0]      shift_changes;
 
   // Read channel
   logic                     read_ready;
@@ -106,6 +105,9 @@ module sic_registers
 
   // Clear request across the domains
   logic                     clear_seen;
+  logic                     clear_pending;
+  logic [SUBBANDS-1:0][2:0] shift_seen;
+  logic [SUBBANDS-1:0]      shift_marks;
 
   function automatic logic [3:0] clamp_exponent(input logic [3:0] value);
     if (value < 4'd4) begin
@@ -153,13 +155,6 @@ module sic_registers
   end
 
   assign write_error = !write_listed || (write_address == ADDRESS_CLEAR && main_busy);
-
-  // Mark every subband whose G a write changes, compared after clamping
-  for (genvar s = 0; s < SUBBANDS; s++) begin : g_shift_change
-    assign shift_changes[s] = (write_address == (s < 8 ? ADDRESS_RX_SHIFT_LO : ADDRESS_RX_SHIFT_HI))
-                              && write_strobe[(s % 8) / 2]
-                              && clamp_shift(write_data[4*(s%8)+:3]) != shift[s];
-  end
 
   for (genvar b = 0; b < 4; b++) begin : g_strobe
     assign write_bits[8*b+7:8*b] = write_strobe[b] ? write_data[8*b+7:8*b] : 8'd0;
@@ -221,10 +216,6 @@ module sic_registers
               if (write_strobe[j / 2]) begin
                 shift[j + (write_address[2] ? 8 : 0)] <= clamp_shift(write_data[4*j+:3]);
               end
-            end
-            if (shift_changes != '0) begin
-              clear_toggle <= !clear_toggle;
-              clear_bits <= shift_changes;
             end
           end
           default: begin
@@ -370,11 +361,11 @@ module sic_registers
   end
 
   // Pass settings to the main domain
-  // The main domain reads k, G and the clear marks directly from the register
-  // flops. The enable is sampled on every clk edge, so a pair that completes
-  // at the edge of a CONTROL write still sees the old enable. A clear request
-  // is a toggle in the register domain, and the main domain turns each change
-  // into one clk pulse.
+  // The main domain reads k and G directly from the register flops. The
+  // enable is sampled on every clk edge, so a pair that completes at the edge
+  // of a CONTROL write still sees the old enable. A CLEAR write is a toggle
+  // in the register domain, and the main domain turns each change into one
+  // clk pulse.
   always_ff @(posedge clk) begin
     if (main_reset) begin
       enable <= 1'b0;
@@ -391,11 +382,23 @@ module sic_registers
     end
   end
 
-  // The request is high in the clk cycle that follows the write's edge, the
-  // same cycle from which the main domain sees a new G. It is held low
-  // while the register reset clears the toggle.
-  assign clear_request = clear_toggle != clear_seen && !register_reset;
-  assign clear_mask = clear_bits;
+  // Mark every subband whose G changes, in the clk cycle from which the
+  // main domain sees the new G
+  // This covers writes and the register reset alike, so the mark, k and G
+  // always reach admission from the same edge.
+  always_ff @(posedge clk) begin
+    shift_seen <= shift;
+  end
+
+  for (genvar s = 0; s < SUBBANDS; s++) begin : g_shift_mark
+    assign shift_marks[s] = shift[s] != shift_seen[s];
+  end
+
+  // A CLEAR write's request is high in the clk cycle that follows the
+  // write's edge. It is held low while the register reset clears the toggle.
+  assign clear_pending = clear_toggle != clear_seen && !register_reset;
+  assign clear_request = clear_pending || shift_marks != '0;
+  assign clear_mask = (clear_pending ? clear_bits : '0) | shift_marks;
 
   assign exponents = exponent;
   assign shifts = shift;

@@ -9,7 +9,6 @@ module sic_residual_unit
   input  logic                         scan_en,
 
   // Chain from tile 15
-  input  logic                         chain_reset,
   input  logic                         chain_valid,
   input  logic                         chain_first,
   input  logic [1:0]                   chain_kind,
@@ -17,7 +16,6 @@ module sic_residual_unit
   input  logic                         chain_update,
   input  logic                         chain_saturated,
   input  logic [2*WORD_BITS-1:0]       chain_data,
-  output logic                         chain_reset_returned,
 
   // Admitted snapshot queue
   output logic                         queue_pop,
@@ -123,7 +121,6 @@ module sic_residual_unit
 
   // Capture the chain
   always_ff @(posedge clk) begin
-    chain_reset_returned <= chain_reset;
     if (reset) begin
       in_valid <= 1'b0;
     end else begin

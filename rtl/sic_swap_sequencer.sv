@@ -11,6 +11,7 @@ module sic_swap_sequencer
   // Admission
   input  logic                       head_valid,
   input  logic [3:0]                 head_subband,
+  output logic                       admit_next,
   output logic                       admit,
 
   // Clear requests
@@ -52,7 +53,6 @@ module sic_swap_sequencer
   logic                    head_loaded;
   logic                    snapshot_due;
   logic                    change_due;
-  logic                    admit_next;
 
   // Phase records, one change each
   logic [PHASES-1:0]       record_active;
@@ -127,6 +127,8 @@ module sic_swap_sequencer
   assign slot_phase = slot[FRAME_BITS-1:3];
 
   // Judge the head for admission in the next cycle
+  // The feeder takes k and G at the same edge, so the mark, k and G that
+  // admission uses all come from this cycle.
   assign clear_now = clear_request ? clear_mask : '0;
   assign head_marked = marks[head_subband] || clear_now[head_subband];
   assign head_loaded = last_valid && (head_subband == last_subband) && !head_marked;

@@ -75,6 +75,7 @@ module sic_top
   logic                         receive_error;
   logic                         pair_error;
   logic                         head_valid;
+  logic                         admit_next;
   logic                         admit;
 
   // Feeder
@@ -102,7 +103,6 @@ module sic_top
   logic                         change_event;
 
   // Residuals
-  logic                         chain_reset_returned;
   logic                         residual_valid;
   logic                         residual_first;
   logic [31:0]                  residual_data;
@@ -147,7 +147,6 @@ module sic_top
   sic_array_reset u_array_reset (
     .clk                  (clk),
     .reset                (main_reset),
-    .chain_reset_returned (chain_reset_returned),
     .array_ready          (array_ready)
   );
 
@@ -220,6 +219,7 @@ module sic_top
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_subband   (reference_head_user[3:0]),
+    .admit_next     (admit_next),
     .admit          (admit),
     .clear_request  (clear_request),
     .clear_mask     (clear_mask),
@@ -238,6 +238,7 @@ module sic_top
   sic_chain_feeder u_feeder (
     .clk                 (clk),
     .reset               (main_reset),
+    .admit_next          (admit_next),
     .admit               (admit),
     .head_subband        (reference_head_user[3:0]),
     .head_update         (reference_head_user[4]),
@@ -326,7 +327,6 @@ module sic_top
     .reset                (main_reset),
     .array_ready          (array_ready),
     .scan_en              (scan_en),
-    .chain_reset          (chain_reset[TILES]),
     .chain_valid          (chain_valid[TILES]),
     .chain_first          (chain_first[TILES]),
     .chain_kind           (chain_kind[TILES]),
@@ -334,7 +334,6 @@ module sic_top
     .chain_update         (chain_update[TILES]),
     .chain_saturated      (chain_saturated[TILES]),
     .chain_data           (chain_data[TILES]),
-    .chain_reset_returned (chain_reset_returned),
     .queue_pop            (queue_pop),
     .queue_frame          (queue_frame),
     .queue_shift          (queue_shift),

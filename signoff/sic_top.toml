@@ -34,6 +34,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# Bench cases beyond the twelve runs that the design's bench may list
+# They run the same testbench on vectors from tests/cases/gen_cases.py, and the
+# mutants check fails when one of them does not pass with no mutant on.
+[[extra_bench]]
+top = "sic_top_tb"
+files = ["tb/fakeram_256x128.sv", "tb/sic_bench_pkg.sv", "tb/sic_axil_master.sv", "tb/sic_stream_source.sv",
+         "tb/sic_residual_monitor.sv", "tb/sic_top_tb.sv"]
+plusargs = ["+test=admission", "+test=axil_reset_waiting"]
+timescale = "1ns/1ps"
+
 # SRAM address registers renamed by synthesis
 [[retimed]]
 registers = ["u_sequencer.macro_address[1]", "u_sequencer.macro_address[4]"]

@@ -1335,6 +1335,8 @@ def build_axil_reset(micro_rotations, scale):
     run.halted = False
     run.enable = 0
     run.exponent = [DEFAULT_EXPONENT] * 16
+    # The reset returns G to 0 and marks every subband whose G it changes (6 and 10)
+    run._mark(sum(1 << subband for subband in range(16) if run.shift[subband] != 0))
     run.shift = [0] * 16
     run.snapshots = run.changes = run.framing_errors = 0
     run.framing_sticky = 0
@@ -1349,7 +1351,7 @@ def build_axil_reset(micro_rotations, scale):
     shifts_after[6] = 3
     run.op(OP_AXIL_RESET_RELEASE, EXPONENT_LO, 0x66666666, RX_SHIFT_LO, field_register(shifts_after[:8]))
 
-    # The reset itself marks nothing; the write changes G of subband 6 from 0 and marks it
+    # The write changes G of subband 6 from 0 and marks it again
     run.shift = list(shifts_after)
     run._mark(1 << 6)
     run.note('axil_reset: registers at their reset values')

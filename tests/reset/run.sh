@@ -56,20 +56,32 @@ grep -v "sorry: constant selects" "$build/compile.log"
 # The short case holds both resets for the minimum of 4 cycles of their
 # clocks and releases the main reset first. The long case holds the main
 # reset for 100 clk cycles, so the register domain leaves reset first. The
-# simulation's own verdicts are held back and printed last.
+# stale case starts tile 15's reset bit at 1 and the one behind it at 0, and
+# the rearm case asserts rst_n again one cycle after a first release, while
+# the first wave is still in the tiles. Both offer beats from the first cycle
+# after the last release and read STATUS across it, the stale case up to the
+# last edge that must see bit 2 set and the rearm case from the first that
+# must see it clear. The simulation's own verdicts are held back and printed
+# last.
 verdicts=()
-for case in "short 4 4" "long 100 4"; do
+for case in "short 4 4" "long 100 4" \
+  "stale 4 4 +stale_chain +offer_beats +poll_status +idle_cycles=20 +tail_cycles=10" \
+  "rearm 6 4 +main_gap_cycles=1 +main_second_cycles=16 +offer_beats +poll_status +poll_delay=5 +idle_cycles=20 +tail_cycles=10"; do
   set -- $case
-  echo "== case $1: main reset $2 clk cycles, register reset $3 axil_clk cycles (time limit $seconds s)"
-  log="$build/run_$1.log"
-  timeout "$seconds" vvp -n "$build/sic_top_reset_tb.vvp" +main_reset_cycles=$2 +register_reset_cycles=$3 2>&1 \
+  name=$1
+  main=$2
+  register=$3
+  shift 3
+  echo "== case $name: main reset $main clk cycles, register reset $register axil_clk cycles $* (time limit $seconds s)"
+  log="$build/run_$name.log"
+  timeout "$seconds" vvp -n "$build/sic_top_reset_tb.vvp" +main_reset_cycles=$main +register_reset_cycles=$register "$@" 2>&1 \
     | tee "$log" | grep --line-buffered -v "^RESET SIM"
   status=${PIPESTATUS[0]}
-  [ "$status" -eq 124 ] && fail "case $1 simulator time-out after $seconds s"
-  [ "$status" -eq 0 ] || fail "case $1 simulator exit status $status"
+  [ "$status" -eq 124 ] && fail "case $name simulator time-out after $seconds s"
+  [ "$status" -eq 0 ] || fail "case $name simulator exit status $status"
   last=$(grep -E "^RESET SIM (PASS|FAIL)" "$log" | tail -1)
-  [ -n "$last" ] || fail "case $1 ended without a final line"
-  verdicts+=("$1: $last")
+  [ -n "$last" ] || fail "case $name ended without a final line"
+  verdicts+=("$name: $last")
 done
 
 # Report

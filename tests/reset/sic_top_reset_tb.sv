@@ -6,7 +6,14 @@ module sic_top_reset_tb;
   import sic_pkg::*;
 
   localparam logic [31:0] IDENTIFICATION = 32'h5349_4301;
+  localparam logic [7:0]  STATUS = 8'h0C;
   localparam int READY_LIMIT = 40;
+
+  // Edges after the last release of rst_n, edge 1 being the first clk edge after it
+  localparam int READY_EDGE = 22;
+  localparam int ACCEPT_EDGE = 23;
+  localparam int LAST_BUSY_ACCESS_EDGE = 23;
+  localparam int POLL_EDGES = 30;
 
   // Clocks and resets
   logic                  clk = 1'b0;
@@ -57,8 +64,12 @@ module sic_top_reset_tb;
 
   // Bench state
   int                    main_reset_cycles = 4;
+  int                    main_gap_cycles = 0;
+  int                    main_second_cycles = 0;
   int                    register_reset_cycles = 4;
   int                    idle_cycles = 600;
+  int                    tail_cycles = 100;
+  int                    poll_delay = 0;
   longint                clk_edges = 0;
   longint                axil_edges = 0;
   bit                    main_checking = 1'b0;
@@ -67,6 +78,11 @@ module sic_top_reset_tb;
   int                    errors = 0;
   int                    busy_errors = 0;
   longint                main_release_edge = 0;
+  bit                    main_released = 1'b0;
+  bit                    offering = 1'b0;
+  longint                ref_accept_edge = -1;
+  longint                rx_accept_edge = -1;
+  bit                    poll_done = 1'b0;
 
   sic_top dut (
     .clk            (clk),
@@ -178,11 +194,24 @@ module sic_top_reset_tb;
   end
 
   // Check that no port offers a handshake while its domain is held in reset
+  // Both stream TREADYs stay low, and not unknown, until edge 22 after the
+  // last release of rst_n, however many resets came before it.
   always @(negedge clk) begin
     if (main_checking && !rst_n && (s_ref_tready === 1'b1 || s_rx_tready === 1'b1 || m_res_tvalid === 1'b1)) begin
       busy_errors++;
       if (busy_errors <= 3) begin
         $display("ERROR stream handshake high in main reset at %t", $realtime);
+      end
+    end
+    if (main_checking && (!main_released || clk_edges < main_release_edge + READY_EDGE)
+        && (s_ref_tready !== 1'b0 || s_rx_tready !== 1'b0)) begin
+      busy_errors++;
+      if (busy_errors <= 3 && main_released) begin
+        $display("ERROR stream TREADY %b %b after clk edge %0d, edge %0d after the last release of rst_n", s_ref_tready,
+                 s_rx_tready, clk_edges, clk_edges - main_release_edge);
+      end else if (busy_errors <= 3) begin
+        $display("ERROR stream TREADY %b %b after clk edge %0d, before the last release of rst_n", s_ref_tready,
+                 s_rx_tready, clk_edges);
       end
     end
     if (register_checking && !axil_rst_n && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1
@@ -191,6 +220,35 @@ module sic_top_reset_tb;
       if (busy_errors <= 3) begin
         $display("ERROR register handshake high in register reset at %t", $realtime);
       end
+    end
+  end
+
+  // Start tile 15's reset bit at 1 and the one behind it at 0
+  // Odd tiles start at 1 and even tiles at 0, so the end of the chain shows a
+  // 1 and then a 0 ahead of the reset wave, however long the reset is.
+  for (genvar t = 0; t < TILES; t++) begin : g_stale
+    initial begin
+      if ($test$plusargs("stale_chain")) begin
+        force dut.g_tile[t].u_tile.u_chain_input.reset_q = 1'(t % 2);
+        #0.25;
+        release dut.g_tile[t].u_tile.u_chain_input.reset_q;
+      end
+    end
+  end
+
+  initial begin
+    if ($test$plusargs("stale_chain")) begin
+      $display("tile reset bits start at 1 in odd tiles and 0 in even tiles");
+    end
+  end
+
+  // Record the first beat accepted on each stream
+  always @(posedge clk) begin
+    if (offering && s_ref_tvalid && s_ref_tready === 1'b1 && ref_accept_edge < 0) begin
+      ref_accept_edge <= clk_edges + 1;
+    end
+    if (offering && s_rx_tvalid && s_rx_tready === 1'b1 && rx_accept_edge < 0) begin
+      rx_accept_edge <= clk_edges + 1;
     end
   end
 
@@ -210,12 +268,38 @@ module sic_top_reset_tb;
   end
 
   // Release the resets between edges after their minimum length
+  // A second assertion follows the first release after main_gap_cycles, when that is not 0
   initial begin
     void'($value$plusargs("main_reset_cycles=%d", main_reset_cycles));
+    void'($value$plusargs("main_gap_cycles=%d", main_gap_cycles));
+    void'($value$plusargs("main_second_cycles=%d", main_second_cycles));
     #(main_reset_cycles * 1.0);
     rst_n = 1'b1;
+    if (main_gap_cycles > 0) begin
+      $display("rst_n released after %0d clk edges (%t), asserted again %0d cycles later for %0d cycles", clk_edges,
+               $realtime, main_gap_cycles, main_second_cycles);
+      #(main_gap_cycles * 1.0);
+      rst_n = 1'b0;
+      #(main_second_cycles * 1.0);
+      rst_n = 1'b1;
+    end
     main_release_edge = clk_edges;
-    $display("rst_n released after %0d clk edges (%t)", main_release_edge, $realtime);
+    main_released = 1'b1;
+    $display("rst_n released for the last time after %0d clk edges (%t)", main_release_edge, $realtime);
+
+    // Offer a beat on both streams from the first cycle after the release
+    if ($test$plusargs("offer_beats")) begin
+      s_ref_tdata = '0;
+      s_ref_tuser = '0;
+      s_ref_tlast = 1'b0;
+      s_ref_tvalid = 1'b1;
+      s_rx_tdata = '0;
+      s_rx_tuser = '0;
+      s_rx_tlast = 1'b0;
+      s_rx_tvalid = 1'b1;
+      offering = 1'b1;
+      $display("beats offered on both streams from the first cycle after the release");
+    end
   end
 
   initial begin
@@ -223,6 +307,103 @@ module sic_top_reset_tb;
     #(register_reset_cycles * 2.0);
     axil_rst_n = 1'b1;
     $display("axil_rst_n released after %0d axil_clk edges (%t)", axil_edges, $realtime);
+  end
+
+  // Read STATUS back to back from the register release to edge 30 after the last main release
+  // A read whose handshake completes at edge 23 or earlier after that release
+  // must see bit 2 set, and one at edge 24 or later must see it clear. The
+  // port takes a new read only once the last response is accepted, so one
+  // handshake edge is kept. poll_delay moves the reads by axil_clk cycles.
+  task automatic poll_status();
+    longint      asked;
+    longint      handshake;
+    longint      relative;
+    bit          waiting;
+    bit          busy;
+    bit          address_taken;
+    bit          response_taken;
+    bit          stopping;
+    bit          busy_seen;
+    bit          clear_seen;
+    int          reads;
+    logic [1:0]  response;
+    logic [31:0] data;
+
+    asked = 0;
+    waiting = 1'b0;
+    stopping = 1'b0;
+    busy_seen = 1'b0;
+    clear_seen = 1'b0;
+    reads = 0;
+    void'($value$plusargs("poll_delay=%d", poll_delay));
+    repeat (poll_delay + 1) @(posedge axil_clk);
+    #0.25;
+    s_axil_araddr = STATUS;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (s_axil_arvalid || waiting) begin
+      address_taken = s_axil_arvalid && s_axil_arready === 1'b1;
+      response_taken = s_axil_rvalid === 1'b1;
+      response = s_axil_rresp;
+      data = s_axil_rdata;
+      handshake = clk_edges + 2;
+      @(posedge axil_clk);
+      #0.25;
+
+      // Judge a response against the edge of its handshake
+      if (response_taken && !waiting) begin
+        $display("ERROR read data without a read request at clk edge %0d", clk_edges);
+        errors++;
+        break;
+      end
+      if (response_taken) begin
+        waiting = 1'b0;
+        relative = main_released ? asked - main_release_edge : 0;
+        busy = relative <= LAST_BUSY_ACCESS_EDGE;
+        reads++;
+        if (response !== 2'b00 || data[2] !== busy) begin
+          $display("ERROR STATUS read completing at clk edge %0d (edge %0d after the last release): rresp %b, bit 2 %b, expected %b",
+                   asked, relative, response, data[2], busy);
+          errors++;
+        end
+        if (relative > 0) begin
+          $display("STATUS read completing at edge %0d after the last release: bit 2 %b", relative, data[2]);
+        end
+        busy_seen |= relative > 0 && relative <= LAST_BUSY_ACCESS_EDGE;
+        clear_seen |= relative > LAST_BUSY_ACCESS_EDGE;
+      end
+
+      // Keep the request up until the window has passed
+      if (address_taken) begin
+        asked = handshake;
+        waiting = 1'b1;
+        if (stopping) begin
+          s_axil_arvalid = 1'b0;
+          s_axil_araddr = 'x;
+        end
+      end
+      stopping |= main_released && clk_edges >= main_release_edge + POLL_EDGES;
+      if (main_released && clk_edges > main_release_edge + READY_LIMIT + POLL_EDGES) begin
+        $display("ERROR STATUS reads still going at clk edge %0d", clk_edges);
+        errors++;
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'bx;
+    $display("%0d STATUS reads from %0d axil_clk cycles after the register release", reads, poll_delay);
+    if (!busy_seen || !clear_seen) begin
+      $display("ERROR the STATUS reads did not span edge %0d after the last release", LAST_BUSY_ACCESS_EDGE);
+      errors++;
+    end
+  endtask
+
+  initial begin
+    if ($test$plusargs("poll_status")) begin
+      wait (axil_rst_n);
+      poll_status();
+    end
+    poll_done = 1'b1;
   end
 
   // Stop a run that hangs
@@ -244,10 +425,11 @@ module sic_top_reset_tb;
 
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("tail_cycles=%d", tail_cycles));
     $display("resets asserted at 0 ns with data inputs at X, valid inputs low, ready inputs at X");
 
-    // Wait for both stream ports to be ready again
-    wait (rst_n);
+    // Wait for both stream ports to be ready again, at edge 22 after the last release
+    wait (main_released);
     ready_seen = 1'b0;
     while (!ready_seen && clk_edges < main_release_edge + READY_LIMIT) begin
       @(negedge clk);
@@ -261,9 +443,29 @@ module sic_top_reset_tb;
                READY_LIMIT, s_ref_tready, s_rx_tready);
       errors++;
     end
+    if (ready_seen && ready_edge - main_release_edge != READY_EDGE) begin
+      $display("ERROR stream ports ready at edge %0d after the release, expected %0d", ready_edge - main_release_edge,
+               READY_EDGE);
+      errors++;
+    end
 
-    // Idle with the data inputs at X and the valid inputs low
+    // Check the first beats accepted
+    if (offering) begin
+      while (clk_edges < main_release_edge + ACCEPT_EDGE) begin
+        @(negedge clk);
+      end
+      $display("first beats accepted at edges %0d and %0d after the release", ref_accept_edge - main_release_edge,
+               rx_accept_edge - main_release_edge);
+      if (ref_accept_edge != main_release_edge + ACCEPT_EDGE || rx_accept_edge != main_release_edge + ACCEPT_EDGE) begin
+        $display("ERROR first beats accepted at edges %0d and %0d after the release, expected %0d",
+                 ref_accept_edge - main_release_edge, rx_accept_edge - main_release_edge, ACCEPT_EDGE);
+        errors++;
+      end
+    end
+
+    // Idle with the data inputs at X and the valid inputs low, unless beats are offered
     wait (axil_rst_n);
+    wait (poll_done);
     $display("idling for %0d clk cycles", idle_cycles);
     repeat (idle_cycles) @(negedge clk);
     $display("idle done at clk edge %0d, %0d samples so far", clk_edges, samples);
@@ -307,7 +509,7 @@ module sic_top_reset_tb;
 
     // Idle after the read
     s_axil_rready = 1'bx;
-    repeat (100) @(negedge clk);
+    repeat (tail_cycles) @(negedge clk);
 
     // Report
     // The data outputs are shown and not judged.

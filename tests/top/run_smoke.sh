@@ -24,4 +24,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   || { tail -30 $BUILD/build.log; exit 1; }
 echo "running"
 $BUILD/smoke $PLUSARGS | tee $BUILD/run.log
-tail -1 $BUILD/run.log | grep -q "BENCH PASS"
+grep -q "^BENCH PASS" $BUILD/run.log

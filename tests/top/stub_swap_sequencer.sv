@@ -10,6 +10,7 @@ module sic_swap_sequencer
   // Admission
   input  logic                       head_valid,
   input  logic [3:0]                 head_subband,
+  output logic                       admit_next,
   output logic                       admit,
 
   // Clear requests
@@ -37,7 +38,6 @@ module sic_swap_sequencer
   logic [3:0]          last_subband;
   logic                any_admitted;
   logic [5:0]          admit_gap;
-  logic                admit_next;
   logic [SUBBANDS-1:0] clear_marks;
 
   assign admit_next = head_valid && !admit && admit_gap >= 6'd31;
