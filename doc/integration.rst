@@ -255,9 +255,9 @@ first rising edge of ``clk`` after ``rst_n`` changes as edge 1:
 
 If your stream source restarts its frame numbering, assert a main reset with
 it. A register reset alone clears the enable, which stops admission after
-the snapshot in progress. It also returns every receive gain shift to 0
-without clearing any subband, so write CLEAR for the subbands whose shift was
-not 0 before you set the enable again.
+the snapshot in progress. It also returns every receive gain shift to 0 and
+marks every subband whose shift was not 0 for clear, so those subbands start
+again from zero weights.
 
 If your chip simulation starts with unknown values, the macro's control
 outputs are known from the third edge of each clock after its reset is

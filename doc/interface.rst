@@ -277,16 +277,24 @@ A snapshot is admitted when both heads are complete and carry the same
 TUSER, the enable bit (CONTROL bit 0) is set and, for a subband change, the
 change's slot on the state ring has come. The array then takes its
 32 samples on 32 consecutive cycles, so at most one snapshot is admitted
-every 32 cycles. The forgetting exponent k and the receive gain shift G of
-the snapshot's subband are sampled at admission and apply to that snapshot
-alone, including the scaling of its residuals.
+every 32 cycles. The clear mark (section Clear), the forgetting exponent k
+and the receive gain shift G of the snapshot's subband are all taken at one
+clk edge, the admission edge, and k and G apply to that snapshot alone,
+including the scaling of its residuals. A write of RX_SHIFT_LO, RX_SHIFT_HI,
+EXPONENT_LO, EXPONENT_HI or CLEAR that takes effect before the admission
+edge is seen by the snapshot, and one that takes effect at that edge or
+later is not. For a snapshot that is not a subband change and waits for no
+earlier snapshot, the admission edge is the third clk edge after the one
+that accepts the last beat of the pair's later frame.
 
 With both streams offering beats on every cycle and ``m_res_tready`` high,
 one snapshot is admitted every 32 clk cycles, so each TREADY is high for 16
-cycles in 32 on average. The latency from admission to the first residual is
-about 16 TILE_LATENCY + 40 cycles and is the same for every snapshot.
-TILE_LATENCY is a constant of the build (specification, section Snapshot and
-chain).
+cycles in 32 on average. The latency from admission to the first residual
+is the same for every snapshot. With TILE_LATENCY = 50, a constant of the
+build (specification, section Snapshot and chain), the first residual of a
+snapshot that is not a subband change and waits for no earlier one can be
+taken at the 848th clk edge after the one that accepts the last beat of its
+later frame.
 
 Update and freeze
 ~~~~~~~~~~~~~~~~~
@@ -320,13 +328,15 @@ about -42 dBFS is never learned, and each step of G lowers that level by
 about 6 dB. The receive samples times 2^G must stay below the saturation
 limit given in the specification (section Saturation limit).
 
-The stored receive terms carry the scale of G, so a write to RX_SHIFT_LO or
-RX_SHIFT_HI that changes a subband's G also marks that subband for clear
-(section Clear) in the same transfer. The main domain sees the new G and the
-mark from the same clk edge, and both are taken at admission, so the first
-snapshot admitted with the new G starts from zero weights and the stored
-terms never mix two scales. Snapshots admitted before the write keep the old
-G, also in the scaling of their residuals. G is compared after clamping, so a write that stores
+The stored receive terms carry the scale of G, so every change of a
+subband's G marks that subband for clear (section Clear), whether a write to
+RX_SHIFT_LO or RX_SHIFT_HI or the register reset makes it. The main domain
+sees the new G and the mark from the same clk edge, and both are taken at
+the admission edge (section Collection and admission). Whatever the edge of
+the change, each snapshot of that subband uses either the old G on the old
+state, with the mark kept for the subband's next snapshot, or the new G, and
+the first to use the new G starts from zero weights, so the stored terms
+never mix two scales. G is compared after clamping, so a write that stores
 the value already held marks nothing, and neither does a byte whose WSTRB
 bit is 0.
 
@@ -336,7 +346,10 @@ Saturation
 Any saturation in a snapshot's arithmetic, including a freeze quotient at
 its limit and a residual clamped to 16 bits, sets the sticky bit of the
 snapshot's subband in SATURATION. The snapshot's residuals still leave,
-clamped. A snapshot that is later discarded still sets its bit.
+clamped. A snapshot that is later discarded still sets its bit. The
+saturation is an event in the cycle in which the snapshot's last residual
+reaches the buffer, 15 cycles after its first (section Residual buffer and
+discards).
 
 Subband changes
 ~~~~~~~~~~~~~~~
@@ -385,20 +398,24 @@ subband's state is:
 
 Snapshots admitted before the write complete with the state they started
 from. Clear marks accumulate, and a write of 0 to a bit does not remove a
-mark. Every subband is marked after a main reset, and a write that changes a
-subband's G marks that subband (section Receive gain shift).
+mark. Every subband is marked after a main reset, and a change of a
+subband's G, by a write or by the register reset, marks that subband
+(section Receive gain shift).
 
 Residual buffer and discards
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The residual port has a 32-entry buffer. The array cannot stall, so when a
-snapshot's residuals reach the buffer and it has fewer than 16 free entries,
-the whole snapshot is discarded. No beat of it leaves, DISCARDS counts it and
-STATUS bit 1 is set. A snapshot never leaves in part.
+The residual port has a buffer of 32 entries behind its output register,
+and the beat held in the output register takes no entry. The array cannot
+stall, so when a snapshot's residuals reach the buffer and it has fewer than
+16 free entries, the whole snapshot is discarded. No beat of it leaves,
+DISCARDS counts it and STATUS bit 1 is set. A snapshot never leaves in part.
 
 The free entries are counted in the cycle in which the snapshot's first
-residual reaches the buffer, before the beat that leaves the port in that
-cycle, if any, is taken out.
+residual reaches the buffer, two clk cycles before the first cycle in which
+``m_res_tvalid`` could show that residual with the buffer and the port
+empty. A beat that moves from the buffer into the output register in that
+cycle still takes its entry.
 
 You must keep ``m_res_tready`` high apart from gaps that the buffer covers.
 At the full input rate a snapshot's residuals arrive every 32 cycles, and
@@ -503,19 +520,26 @@ marks every subband anyway.
 
 Counters and sticky bits belong to the register domain. A reset of the main
 domain alone keeps them, and ``axil_rst_n`` clears them. An event reaches
-its counter or sticky bit within 4 clk cycles.
+its counter or sticky bit within 4 clk cycles. The discard of a snapshot is
+an event in the cycle in which its first residual reaches the buffer, and
+its saturation one in the cycle in which its last does (section Saturation),
+so a snapshot that a main reset drops before then sets and counts nothing.
+An event in the last 4 clk cycles before a main reset takes effect may or
+may not be counted.
 
 Accesses
 ~~~~~~~~
 
 The port handles one write and one read at a time, and the two proceed
 independently. A write takes effect at the ``axil_clk`` edge that completes
-the later of its AW and W handshakes, and its response follows no later than
-the second edge after it. A read samples the register at the edge that
-completes its AR handshake, and its data follows no later than the second
-edge after it. The port may wait for both AWVALID and WVALID before it
-raises either ready. Responses stay valid until accepted, and a new request
-of the same kind is not accepted until the previous response has been.
+the later of its AW and W handshakes, and a master that holds BREADY high
+completes the response at the first or second ``axil_clk`` edge after it. A
+read samples the register at the edge that completes its AR handshake, and
+a master that holds RREADY high completes the response at the first or
+second ``axil_clk`` edge after it. The port may wait for both AWVALID and
+WVALID before it raises either ready. Responses stay valid until accepted,
+and a new request of the same kind is accepted only at an edge after the one
+that completes the previous response.
 
 Only the bytes whose WSTRB bit is 1 are written. This applies to clearing
 sticky bits and to the bits of CLEAR, and each k or G field lies in a single
@@ -540,24 +564,26 @@ subband's state as follows.
      - the bit stays set
    * - an event and a read of its counter or sticky bit at the same edge
      - the read returns the old or the new value (order free)
-   * - a write of CONTROL and a snapshot pair that becomes complete at the
-       same edge
-     - the admission uses the old enable
-   * - a write of EXPONENT and the admission of a snapshot of that subband
-       at the same edge
-     - the snapshot uses the old k
-   * - a write that changes G and the admission of a snapshot of that
-       subband at the same edge
-     - the snapshot uses the old G and is not cleared by the write. The
-       subband's next snapshot uses the new G and starts from zero weights
+   * - a write of CONTROL and the last beat of a snapshot pair's later
+       frame
+     - a write that takes effect at or before the edge that accepts that
+       beat is seen by the pair's admission, and a later one is not
+   * - a write of EXPONENT at the admission edge of a snapshot of that
+       subband (section Collection and admission)
+     - the snapshot uses the old k, and the subband's next snapshot the new k
+   * - a change of G, by a write or by the register reset, at the admission
+       edge of a snapshot of that subband
+     - the snapshot uses the old G on the old state and is not cleared by
+       the change. The mark stays, so the subband's next snapshot uses the
+       new G and starts from zero weights
    * - a write that changes G while a snapshot of that subband waits for
        admission (for its ring slot or for the array to take it)
      - the snapshot uses the new G and starts from zero weights. If the
        subband is loaded, the snapshot becomes a subband change and waits
        for a ring slot
-   * - a write of CLEAR and the admission of a snapshot of that subband at
-       the same edge
-     - the mark clears this snapshot or the subband's next one (order free)
+   * - a write of CLEAR at the admission edge of a snapshot of that subband
+     - the snapshot is not cleared by the write, and the mark clears the
+       subband's next snapshot
    * - a write of CLEAR for the loaded subband while snapshots of it are in
        flight
      - those snapshots complete with the state they started from, and the
@@ -578,7 +604,9 @@ subband's state as follows.
    * - a write whose handshake completes at the edge at which a register
        reset takes effect
      - no response, and the main domain uses the written value until the
-       registers reset one ``axil_clk`` edge later (section Register reset)
+       registers reset one ``axil_clk`` edge later. A write that changes G
+       marks the subband, and the reset marks it again if it returns G to 0
+       (section Register reset)
 
 Enable
 ~~~~~~
@@ -614,8 +642,10 @@ A main reset alone, at any point in the traffic, does the following:
   so each subband starts from zero weights at its next snapshot. The first
   snapshot after the reset is a subband change.
 * ``s_ref_tready`` and ``s_rx_tready`` go low when the reset takes effect.
-  The end of the reset then travels down the tile chain, and both rise again
-  once it has come back from tile 15, at the edge given below.
+  Both rise again once the end of the reset has had time to pass the whole
+  tile chain, at the edge given below counted from the last rise of
+  ``rst_n``, also when ``rst_n`` fell again before an earlier rise reached
+  that edge.
 * ``m_res_tvalid`` goes low when the reset takes effect and stays low until
   the first residual of a snapshot admitted after the reset.
 * The registers, counters and sticky bits keep their values, and the enable
@@ -668,12 +698,14 @@ registers take their reset values at the third. A transaction in progress
 when the reset takes effect is lost without a response, so reset your bus
 master with it. Note that a write whose handshake completes at that second
 edge still holds its value until the third, and the main domain uses it for
-those two ``clk`` cycles. A write that sets the enable there lets one
-waiting pair be offered, and that pair is admitted with k = 6 and G = 0.
+those two ``clk`` cycles. A write that changes G there marks the subband as
+any such write does, and the reset marks it again if it returns G to 0. A
+write that sets the enable there lets one waiting pair be offered, and that
+pair is admitted with k = 6 and G = 0.
 
-A request that is waiting when ``axil_rst_n`` rises, or that is offered in
-the first cycle after it, is accepted at the fourth ``axil_clk`` edge after
-the rise and sees the reset values.
+A request offered at or before the third ``axil_clk`` edge after
+``axil_rst_n`` rises (for a write, with both AWVALID and WVALID) is accepted
+at the fourth and sees the reset values.
 
 The main domain keeps running. The snapshot in progress completes, the
 snapshots in flight leave as residuals with the k and G they were admitted
@@ -684,16 +716,20 @@ are not affected, so a beat offered in the first cycle after ``axil_rst_n``
 rises is accepted at once if its collector has room, and the residual port
 goes on sending.
 
-The reset returns G to 0 without a write, so it marks no subband for clear,
-and a subband whose G was not 0 keeps stored terms at the old scale. Before
-you set the enable again, write CLEAR for those subbands, or write their G
-again, which marks them.
+The reset marks for clear every subband whose G it changes, from the third
+edge, as a write that changes G does (section Receive gain shift). The first
+snapshot of such a subband admitted with G = 0 therefore starts from zero
+weights, and no write of CLEAR is needed before you set the enable again.
 
 Reset cases in the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset is tested alone, in traffic, and with an access on every port in
-the first cycle after it ends. The testbench runs are these.
+the first cycle after it ends. The testbench runs are these. The four-state
+reset simulation (``make reset-sim``) adds power-up with tile 15's reset bit
+at 1 ahead of the reset wave, and ``rst_n`` asserted again one cycle after
+a release, both with TREADY and STATUS bit 2 checked at every edge up to
+edge 22 after the last release.
 
 .. list-table::
    :header-rows: 1
@@ -717,6 +753,9 @@ the first cycle after it ends. The testbench runs are these.
    * - ``axil_rst_n`` alone with the streams running, requests waiting
        across the release
      - axil_reset
+   * - ``axil_rst_n`` alone while a pair of a subband with G not 0 waits
+       for its ring slot, admitted after the reset from zero weights
+     - axil_reset_waiting
    * - ``axil_rst_n`` alone with a CONTROL write completing where it takes
        effect
      - reset_edges

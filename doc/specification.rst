@@ -217,8 +217,9 @@ and also when its subband is the loaded one and is marked. The tiles' state
 is then written back and the same subband is loaded with zeros, so a clear
 always acts at the subband's next snapshot. A pair that waits for admission
 is judged again in every cycle, so a mark set during the wait turns it into
-a change. The mark, k and G are taken in the admission cycle. A write of
-CLEAR sets marks, and so does a write that changes a subband's G (below).
+a change. The mark, k and G are taken in the cycle that judges the head, at
+the edge at which admission starts. A write of CLEAR sets marks, and so does
+a change of a subband's G (below).
 
 The schedule of the bursts, the spacing rule for changes and the separation
 of reads and writes on the single-port SRAMs are given in the section State
@@ -237,12 +238,13 @@ changes, framing errors, discards and saturations) are gathered over the two
 ``clk`` cycles of each ``axil_clk`` cycle and added to the counters and
 sticky bits at the next ``axil_clk`` edge.
 
-A write to RX_SHIFT_LO or RX_SHIFT_HI compares each written G field, after
-clamping, with the stored one and sets the clear mark of every subband whose
-G changes. The main domain sees the new G and that mark from the same
-``clk`` edge, so no snapshot is admitted with a G other than the one its
-subband's stored receive terms were built with. The register reset is the
-exception (section Resets).
+The main domain compares each subband's G with its value one ``clk`` cycle
+earlier and sets the clear mark of every subband whose G differs, which
+covers a write to RX_SHIFT_LO or RX_SHIFT_HI and the register reset alike.
+It sees the new G and that mark from the same ``clk`` edge, so no snapshot
+is admitted with a G other than the one its subband's stored receive terms
+were built with. A write of CLEAR reaches the main domain as a toggle
+request, which the register reset holds low.
 
 State swap
 ----------
@@ -469,19 +471,20 @@ its pipeline valid bits and ring valid bits when the reset passes its chain
 input register, so it drops every beat and ring word it holds. The row
 state and the data paths have no reset. The state is loaded before it is
 used, and the clear marks make every first load after a reset load zeros. A
-tile that holds no subband has its first write-back discarded. The top
-watches the reset bit on tile 15's chain output and keeps both stream
-TREADYs low until one cycle after it has fallen. The residual unit ignores
-tile 15's outputs until then, so no residual of a snapshot admitted before
-the reset leaves.
+tile that holds no subband has its first write-back discarded. The end of
+the reset takes one register in the feeder, one in each tile and one in the
+residual unit to pass the array, so the top counts ``TILES + 2`` = 18
+``clk`` edges from its own release of the synchronized main reset, and the
+array is ready at the next edge. Until then both stream TREADYs stay low
+and the residual unit ignores tile 15's outputs, so no residual of a
+snapshot admitted before the reset leaves.
 
 The synchronized register reset returns every register to its default,
 which clears the enable, and holds the AXI4-Lite ready and valid outputs
 low. The main domain keeps running with the default k and G for later
-snapshots, but admits none until the enable is set again. The reset changes
-G without a write, so it sets no clear mark, and a subband whose G was not 0
-keeps its stored terms at the old scale until it is cleared. The interface
-description gives both resets as seen at the ports.
+snapshots, but admits none until the enable is set again. The return of G
+to 0 marks every subband whose G it changes, as a write does (section Top).
+The interface description gives both resets as seen at the ports.
 
 Scan and clock gating
 ---------------------
@@ -1162,7 +1165,8 @@ rms magnitude of one complex sample, with full scale at 1.0.
 
 The 16 references are complex Gaussian at the stated level, and each port's
 leakage d = L x uses the model tests' random matrix L (complex Gaussian
-entries of variance 1/16). The cancellation is the receive power over the
+entries of variance 1/16). The figures hold for that draw of L, and another
+draw moves them by several dB. The cancellation is the receive power over the
 residual power. An update subband is measured over the last 200 of 800
 update snapshots (``test_convergence``, ``test_convergence_level_dependence``)
 and a freeze over 100 freeze snapshots that follow them
