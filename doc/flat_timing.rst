@@ -73,14 +73,10 @@ After the SDC the clocks are propagated and the sign-off derates are set
 again: 5% early and late on cell and net delays, and 10% on the SRAM's own
 arcs because its view is typical only.
 
-In shift mode the SDC holds ``scan_en`` at 1. OpenSTA passes no rising edge
-through an ICG whose SE pin is held at 1, which would leave every register
-behind a clock gate untimed. The session therefore moves the case value
-from the port onto each load of the scan enable buffer tree (the scan
-flops' SE pins and the logic that reads ``scan_en``) and leaves the clock
-gates' SE pins free, so that the gated clocks pass as they do while the
-chains shift. The log states how many loads were held and how many gate
-pins were left free.
+In shift mode the SDC leaves ``scan_en`` free, so the clock gates pass
+their clocks to every register behind them, and the scan enable is timed as
+data from its pin, through the 16 tiles' feedthroughs, to every SE pin and
+clock gate test enable, with the tester's 4 ns of input delay.
 
 Reports
 -------
@@ -113,6 +109,12 @@ their instance paths:
      - between the top's registers and SRAMs
    * - ``inside tiles``
      - the worst path that stays inside any one tile
+   * - ``scan_en``
+     - in shift mode, the scan enable from its pin to any SE pin or clock
+       gate, with its settle time, the delay from the pin to that endpoint
+   * - ``crossing clk->axil_clk``, ``crossing axil_clk->clk``
+     - setup and hold between the two clocks, at both corners, which bound
+       the offset between the clock pins (integration notes, section Clocks)
 
 Clock arrivals are measured at every register clock pin on the active edge:
 

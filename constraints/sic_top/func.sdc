@@ -22,6 +22,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test mode
 # Scan enable is low in functional operation. Its paths are timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
+# Each tile passes scan_en on to the next through a feedthrough whose view has no logic function, so the
+# constant is also put on every tile's scan_en_in. Without it, tiles 1 to 15 would show the enable's
+# setup arcs as unconstrained endpoints.
+set_case_analysis 0 [get_pins */scan_en_in]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -18,10 +18,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Test mode
-# Scan enable is held high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -73,8 +69,11 @@ set_output_delay {*}$axil_outside -max 800 $register_outputs
 set_output_delay {*}$axil_outside -min 0 $register_outputs
 
 # Scan ports
-# The tester gets 40% of the shift period on each side.
-set scan_inputs [get_ports {scan_in[*]}]
+# The tester gets 40% of the shift period on each side. Scan enable is timed as data, as in the tile's
+# shift constraints, from its pin through the tiles' feedthroughs to every SE pin and clock gate, so that
+# the switch into and out of shift settles within the period. Left free, it also lets the clock gates
+# pass their clocks to the registers behind them.
+set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$clk_outside -max 4000 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 # global route's repair, ahead of the timing repair: after it, the fanout
 # splits left setup at -119 ps.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins */scan_en_in]
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
@@ -29,6 +30,7 @@ detailed_placement
 # flop-to-flop paths untimed, so their hold is repaired under the shift
 # constraints with the case analysis removed.
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins */scan_en_in]
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

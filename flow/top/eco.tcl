@@ -123,6 +123,7 @@ read_sdc $::env(TOP_SDC_FILE)
 # Repair hold in both modes, then setup
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins */scan_en_in]
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc $::env(TOP_SDC_FILE)
@@ -135,6 +136,7 @@ repair_timing -setup -setup_margin 5 -verbose
 # new buffer, and the BUFx2 that split the SE fanout reached 0.44 ns at SS
 # (top run T18).
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins */scan_en_in]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(TOP_SDC_FILE)

@@ -18,14 +18,17 @@ puts "tile views: $::env(TILE_DB), $corner corner"
 set routed [expr {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""}]
 set ::clock_tree_built $routed
 
-# Read the tile's constraints without its driving cells
+# Read the tile's constraints without its driving cells and its scan enable constant
 # write_timing_model counts a driving cell on the clock port into every arc (about 25 ps), so the
-# set_driving_cell lines are dropped from a copy of the SDC.
+# set_driving_cell lines are dropped from a copy of the SDC. The case analysis on scan_en_in is dropped
+# too, so that the view carries the scan enable's feedthrough and its setup and hold to the tile's SE
+# pins and clock gates, which the top times in shift mode.
 set channel [open $::env(TILE_SDC)]
 set text [read $channel]
 close $channel
 regsub -all {\\\n} $text " " text
 regsub -all -line {^\s*set_driving_cell\s.*$} $text "# driving cell left out" text
+regsub -all -line {^\s*set_case_analysis\s.*scan_en_in.*$} $text "# scan enable left free" text
 set stripped $views/sic_tile_$corner.sdc
 set channel [open $stripped w]
 puts $channel $text

@@ -138,57 +138,6 @@ read_sdc $sdc
 puts "FLAT input sdc $sdc"
 set_propagated_clock [all_clocks]
 
-# Hold scan enable past the clock gates
-# OpenSTA passes no rising edge through an ICG whose SE pin is held at 1, so in shift mode every register
-# behind a clock gate would go untimed. The port's case value therefore moves onto each load of its
-# buffer tree except the clock gates' SE pins, which are left free, so that the gated clocks pass.
-proc held_loads {pin value} {
-  set found {}
-  set gates 0
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    set load [$connected next]
-    if {![$load is_leaf] || ![$load is_load]} {
-      continue
-    }
-    set instance [$load instance]
-    set cell [get_lib_cells -of_objects $instance]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      set next [expr {[get_property $cell is_inverter] ? !$value : $value}]
-      foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-        lassign [held_loads $output $next] more more_gates
-        lappend found {*}$more
-        incr gates $more_gates
-      }
-    } elseif {[string match ICG* [get_name $cell]] && [get_name [$load port]] eq "SE"} {
-      incr gates
-    } else {
-      lappend found [list $load $value]
-    }
-  }
-  $connected finish
-  return [list $found $gates]
-}
-
-foreach port [all_inputs] {
-  set pin [sta::find_pin [get_full_name $port]]
-  if {[sta::pin_case_logic_value $pin] ne "1"} {
-    continue
-  }
-  lassign [held_loads $pin 1] loads gates
-  if {!$gates} {
-    continue
-  }
-  unset_case_analysis $port
-  foreach value {0 1} {
-    set pins [lmap entry $loads { expr {[lindex $entry 1] == $value ? [lindex $entry 0] : [continue]} }]
-    if {[llength $pins]} {
-      set_case_analysis $value $pins
-    }
-  }
-  puts "FLAT case [get_full_name $port] 1 moved onto [llength $loads] loads, $gates clock gate SE pins left free"
-}
-
 # Apply sign-off's derates
 # The specification's 5% on cells and nets of data and clock paths, and 10% on the SRAM, whose only view
 # is typical.
@@ -338,6 +287,61 @@ for {set index 0} {$index < $tile_count - 1} {incr index} {
 # Tile 15 back into the top
 set last [expr {$tile_count - 1}]
 report_hop tile$last->top $tile_registers($last) $top_registers
+
+# Scan enable from its pin
+# In shift mode scan_en is data from its pin through the tiles' feedthroughs to every SE pin and clock
+# gate. The settle time is the path's delay from the pin, without the tester's input delay.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  set scan_enable_vertex [lindex [[sta::find_pin scan_en] vertices] 0]
+  foreach {analysis delay} $analyses {
+    set worst ""
+    foreach path_end [find_timing_paths -from $scan_enable -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      if {![$path_end is_unconstrained] && ($worst eq "" || [$path_end slack] < [$worst slack])} {
+        set worst $path_end
+      }
+    }
+    if {$worst eq ""} {
+      fail "no $analysis path from scan_en"
+      continue
+    }
+    set start [sta::vertex_worst_arrival_path $scan_enable_vertex $delay]
+    set settle [expr {[$worst data_arrival_time] - [$start arrival]}]
+    set slack [ps [$worst slack]]
+    puts "FLAT scan_en $analysis slack_ps $slack settle_ps [ps $settle] to [get_full_name [$worst pin]]"
+    if {$slack < 0} {
+      fail "scan_en $analysis slack $slack ps"
+    }
+    set channel [open $::report_file a]
+    puts $channel "== scan_en $analysis"
+    puts $channel [capture {sta::report_path_end $worst}]
+    close $channel
+  }
+}
+
+# Paths between the two clocks
+# Their slack at each corner bounds the offset between the clk and axil_clk pins that the macro
+# tolerates, which the integration notes give.
+foreach {from to} {clk axil_clk axil_clk clk} {
+  foreach {analysis delay} {setup max hold min} {
+    set worst ""
+    foreach path_end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1] {
+      if {![$path_end is_unconstrained] && ($worst eq "" || [$path_end slack] < [$worst slack])} {
+        set worst $path_end
+      }
+    }
+    if {$worst eq ""} {
+      fail "no $analysis path from $from to $to"
+      continue
+    }
+    set slack [ps [$worst slack]]
+    puts "FLAT crossing $from->$to $analysis slack_ps $slack to [get_full_name [$worst pin]]"
+    if {$slack < 0} {
+      fail "crossing $from->$to $analysis slack $slack ps"
+    }
+  }
+}
 
 # Worst inside the top and inside any tile
 foreach {analysis delay} $analyses {
