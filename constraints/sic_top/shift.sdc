@@ -70,15 +70,22 @@ set_output_delay {*}$axil_outside -min 0 $register_outputs
 
 # Scan ports
 # The tester gets 40% of the shift period on each side. Scan enable is timed as data, as in the tile's
-# shift constraints, from its pin through the tiles' feedthroughs to every SE pin and clock gate, so that
-# the switch into and out of shift settles within the period. Left free, it also lets the clock gates
-# pass their clocks to the registers behind them.
+# shift constraints, from its pin through the tiles' feedthroughs to every SE pin and clock gate. Left
+# free, it also lets the clock gates pass their clocks to the registers behind them.
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$clk_outside -max 4000 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max 4000 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+# Scan enable switch
+# scan_en changes only between loading and capture, and the tester then runs no clock edge for four shift
+# periods (integration notes, section Scan; the scan shift simulation checks its own clock against this).
+# Its path crosses the 16 tiles' feedthroughs in series, which takes about 24 ns at SS, so it is timed over
+# four periods. The hold check stays at the launch edge.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
 
 # Resets
 # Each reset is asynchronous and enters a two-stage synchronizer. The bound of the functional period of its

@@ -108,7 +108,7 @@ grep "Verilator: Walltime" "$build/compile.log"
 echo "compiled after $(elapsed), $(grep -c '%Warning' "$build/compile.log") warnings in $build/compile.log"
 
 # Simulate
-timeout "$seconds" "$build/verilated/Vscan_shift_tb" 2>&1 | tee "$build/simulation.log"
+timeout "$seconds" "$build/verilated/Vscan_shift_tb" ${SCAN_PLUSARGS:-} 2>&1 | tee "$build/simulation.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 124 ] && fail "simulator time-out after $seconds s"
 [ "$status" -eq 0 ] || fail "simulator exit status $status"

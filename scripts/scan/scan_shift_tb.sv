@@ -8,9 +8,10 @@ module scan_shift_tb;
   localparam int MARGIN = 64;
   localparam int PROGRESS = 1000;
   localparam real PERIOD = 10.0;
+  localparam int SETTLE_PERIODS = 4;
 
   logic clock = 1'b0;
-  logic scan_en = 1'b1;
+  logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -26,6 +27,23 @@ module scan_shift_tb;
   int flop_errors = 0;
   int flop_checks = 0;
   int flop_snapshots = 0;
+  int settle_errors = 0;
+  int settle_wait = SETTLE_PERIODS;
+  realtime scan_en_changed = -1.0e9;
+
+  // Keep the clock still for four shift periods after scan_en changes
+  // The shift constraints time scan_en over four periods, since it crosses the 16 tiles in series, so no
+  // edge may come sooner. +settle_wait=N makes this bench wait N periods instead, to show the check fail.
+  always @(scan_en) scan_en_changed = $realtime;
+
+  always @(posedge clock) begin
+    if ($realtime - scan_en_changed < SETTLE_PERIODS * PERIOD) begin
+      settle_errors++;
+      if (settle_errors <= 5)
+        $display("SCAN MISMATCH clock edge %.1f ns after scan_en changed, %0d periods required",
+                 $realtime - scan_en_changed, SETTLE_PERIODS);
+    end
+  end
 
   // Compare one flop with the bit that entered its chain position - 1 shifts earlier
   function automatic void check_flop(input int shift, input int chain, input int position, input bit inverted,
@@ -64,7 +82,7 @@ module scan_shift_tb;
     end
   end
 
-  // Shift with scan_en held high
+  // Raise scan_en, wait for it to settle and shift
   initial begin
     int index;
     logic expected;
@@ -72,7 +90,9 @@ module scan_shift_tb;
 
     $display("SCAN SIM %0d chains, longest %0d flops, %0d flops in all: shifting %0d bits in and %0d out",
              CHAINS, LONGEST, FLOPS, PATTERN, SHIFTS);
-    #(PERIOD / 2);
+    void'($value$plusargs("settle_wait=%d", settle_wait));
+    scan_en = 1'b1;
+    #(settle_wait * PERIOD - PERIOD / 2);
     for (int shift = 0; shift < SHIFTS; shift++) begin
       for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = stream[chain][shift];
       #(PERIOD / 2) clock = 1'b1;
@@ -105,7 +125,7 @@ module scan_shift_tb;
     end
 
     // Report each chain
-    failed = flop_errors > 0 || flop_checks != 2 * CHECKS;
+    failed = flop_errors > 0 || flop_checks != 2 * CHECKS || settle_errors > 0;
     $display("SCAN SIM chain  length  inverted  output mismatches  first mismatch");
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("SCAN SIM %5d  %6d  %8d  %17d  %14d", chain, chain_length(chain), INVERTED[chain],
@@ -114,6 +134,7 @@ module scan_shift_tb;
     end
     $display("SCAN SIM %0d checks of flops and tile outputs in %0d snapshots, %0d mismatches",
              flop_checks, flop_snapshots, flop_errors);
+    $display("SCAN SIM %0d clock edges within %0d periods of a scan_en change", settle_errors, SETTLE_PERIODS);
     if (failed) $display("SCAN SIM FAIL");
     else $display("SCAN SIM PASS");
     $finish;
