@@ -379,3 +379,81 @@ derate was 550.9 ps against 595 ps (latest register
 (303.5 to 374.2 ps), against 100 ps. Shift mode gave the same holds and
 setups of more than 9 ns. The SRAM clock pins arrive at 488.3 to 498.5 ps
 at SS without derate.
+
+Top run T30, the top of the mended design on tile run T25, passed all four
+sessions (``make flat-timing`` in the project folder, on the routed
+netlists and SPEFs of T25 and T30, 24 min), with every net annotated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - path or figure
+     - setup SS
+     - hold SS
+     - hold FF
+   * - hop top->tile0.chain
+     - +517.3 ps
+     - +189.1 ps
+     - +39.1 ps
+   * - hop top->tile0.ring
+     - +452.9 ps
+     - +173.4 ps
+     - +30.8 ps
+   * - worst hop along the rows
+     - +523.7 ps (tile11->tile12)
+     - +141.4 ps (tile11->tile12)
+     - +57.2 ps (tile11->tile12)
+   * - hop tile7->tile8 (far-end turn)
+     - +419.2 ps
+     - +207.1 ps
+     - +108.1 ps
+   * - hop tile15->top
+     - +610.2 ps
+     - +63.7 ps
+     - +66.1 ps
+   * - inside top
+     - +15.9 ps
+     - +31.5 ps
+     - +11.5 ps
+   * - inside tiles
+     - +17.7 ps
+     - +34.5 ps
+     - +9.0 ps
+
+Insertion at SS with the late derate was 553.6 ps against 595 ps (latest
+register ``u_receive.g_entry[7].stored[3]``). The skew on ``clk`` without
+derate was 61.7 ps at SS (465.5 to 527.2 ps over 98,671 registers) and
+68.4 ps at FF (305.1 to 373.5 ps), against 100 ps. Shift mode gave the same
+holds and setups of more than 9 ns, and every register, those behind the
+clock gates included, had a clock arrival. In shift mode ``scan_en``
+reached its last SE pin, in tile 15, 26.1 ns after its pin at SS, with
+9,782.8 ps of slack over the four shift periods that the shift constraints
+allow it, and its earliest SE pin 113.5 ps after its pin, with +23.9 ps of
+hold at SS (+27.3 ps at FF). The paths between the two clocks, in
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - paths
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``clk`` to ``axil_clk``
+     - +92.6 ps
+     - +38.7 ps
+     - +458.9 ps
+     - +25.7 ps
+   * - ``axil_clk`` to ``clk``
+     - +41.0 ps
+     - +134.0 ps
+     - +515.2 ps
+     - +37.5 ps
+
+On a dry run of the placed top of T30, the session with the shift
+constraints of release 1.2, which held ``scan_en`` at 1, failed with ``no
+setup path from scan_en`` and 91,584 registers without a clock arrival,
+the registers behind the clock gates that those constraints left untimed.

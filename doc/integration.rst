@@ -2,7 +2,7 @@ Shinyanga-SIC integration notes
 ===============================
 
 Shinyanga-SIC is delivered as one hard macro, ``sic_top``, of 851.472 x
-269.19 um in ASAP7 (top run T27, release 1.2). It contains 16 instances of the hardened
+269.19 um in ASAP7 (top run T30). It contains 16 instances of the hardened
 tile ``sic_tile`` in two rows of eight, eight SRAMs in the top region at its
 west end, and the top's logic. It runs at 1.0 GHz on ``clk`` with its
 registers on a 500 MHz ``axil_clk``. This page tells you how to place the
@@ -18,7 +18,8 @@ Every signal pin is on the macro's west edge, on M4 at the die boundary, and
 interfaces in proportion to their pin counts, in the order of the table from
 north to south. The pin placer chooses the order within a group, so take each
 pin's position from the LEF. The ranges below are the pin regions of the
-top's floorplan in top run T27.
+top's floorplan in top runs T27 and T30, whose outline and pin scripts are
+the same.
 
 Place the macro so that its west edge faces the logic that drives its streams
 and bus, and bring your clock to the southwest corner, where the macro's own
@@ -91,7 +92,7 @@ and the AXI4-Lite readies) has that interface's budget.
      - 12.0 to 29.9
      -
      - held at 0
-     - held at 1
+     - ``clk``, 4,000 ps, over four periods (section Scan)
    * - resets
      - ``rst_n``, ``axil_rst_n`` in
      - (scan group)
@@ -109,9 +110,8 @@ and the AXI4-Lite readies) has that interface's budget.
 
 The scan ports carry data only in shift mode, where the tester gets 40% of
 the 10 ns period on each side. In functional mode they get 500 ps only so
-that no endpoint is left unconstrained. ``scan_en`` is held by case analysis
-in both modes, so no path from it is timed at the macro's port (section
-Scan).
+that no endpoint is left unconstrained. ``scan_en`` is held at 0 in
+functional mode and timed in shift mode (section Scan).
 
 Each reset is asynchronous at its pin and enters a two-stage synchronizer.
 The constraints bound the wire from the pin to the synchronizer at one
@@ -132,8 +132,35 @@ In shift mode both clocks run at 100 MHz, in phase. The macro has no
 synchronizer between the two clocks. The paths between its ``clk`` and
 ``axil_clk`` registers were closed with both clocks arriving at their pins at
 the same time, so any offset between the pins moves the slack of every such
-path by that amount. Keep the offset within the slack that the top's timing
-report shows for those paths.
+path by that amount. Their worst slacks give the offset that the macro
+tolerates (flat timing of top run T30, functional mode, which binds in both
+modes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - paths
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``clk`` to ``axil_clk``
+     - +92.6 ps
+     - +38.7 ps
+     - +458.9 ps
+     - +25.7 ps
+   * - ``axil_clk`` to ``clk``
+     - +41.0 ps
+     - +134.0 ps
+     - +515.2 ps
+     - +37.5 ps
+
+An ``axil_clk`` edge that reaches its pin late adds to the setup slack of
+the ``clk`` to ``axil_clk`` paths and takes from their hold slack, and the
+reverse for the other direction. Keep ``axil_clk`` at most 38.7 ps late and
+92.6 ps early against ``clk`` at SS, and at most 25.7 ps late and 37.5 ps
+early at FF, less whatever margin your own clock tree needs.
 
 Clock tree
 ~~~~~~~~~~
@@ -212,13 +239,14 @@ so the top's figure is an estimate. The kit gives M8 and M9 no sheet
 resistance, so the analysis counts the drop along M8 at M7's 0.401 ohm a
 square and holds the M9 pins at the supply along their whole length. The
 top's share holds while M8 stays under about 0.61 ohm a square, 52% above
-M7's (top run T27, document Drop along the top's supply mesh). Both shares count from the
+M7's (top run T27; in top run T30 the mesh bound is 0.353% on ``VDD`` and
+0.361% on ``VSS``, document Drop along the top's supply mesh). Both shares count from the
 macro's M9 pins. The drop of your grid up to those pins is not in them and
 belongs to the chip's own IR budget, which is yours to set.
 
 The tile drew 15.7 mW on the sustained workload, with a static drop of
-0.81% (5.7 mV) inside the tile (tile run T24), and the top 318.5 mW with a
-drop of 0.60% on ``VDD`` and 0.82% on ``VSS`` (top run T27). The README's table gives the
+0.81% (5.7 mV) inside the tile (tile runs T24 and T25), and the top 318.1
+mW with a drop of 0.55% on ``VDD`` and 0.84% on ``VSS`` (top run T30). The README's table gives the
 top's figures, or states that they have not been run.
 
 Resets
@@ -330,25 +358,27 @@ The flow prints each chain's length when it stitches the chains:
      - flops
      - from
    * - the top's flops
-     - 835 on every chain
-     - top runs T20, T24 and T25
+     - 842 on chains 0, 1, 2, 4, 5 and 6, 843 on chains 3 and 7
+     - top run T30
    * - one tile
      - 721 on chains 0, 1, 2, 4, 5 and 6, 722 on chains 3 and 7
-     - tile runs T14 and T17
+     - tile runs T14, T17, T24 and T25
    * - whole chain (top and 16 tiles)
-     - 12,371, or 12,387 on chains 3 and 7
+     - 12,378, or 12,395 on chains 3 and 7
      - sum of the two rows above
 
 The scan flops have an inverting output only, so each flop inverts the data
 that it shifts. Take the chain order, and with it each bit's polarity, from
 the routed netlists.
 
-``scan_en`` is held by case analysis in both modes of the top, at 0 in
-``func`` and at 1 in ``shift``, so the macro's timing does not cover its
-switch between shift and capture. The tiles time their ``scan_en``
-feedthrough only in their own shift mode. Give ``scan_en`` time to settle
-through all 16 tiles before the clock edge that follows a change. Capture
-paths are timed by the functional mode at 1.0 GHz.
+``scan_en`` reaches the tiles' SE pins and clock gates through the 16
+tiles' feedthroughs in series, so it settles slowly. Change it only between
+loading and capture, and run no clock edge for 40 ns (four shift periods)
+after a change. The shift mode times it from its pin with 4 ns of input
+delay over those four periods. Its settle time, from the pin to the last SE
+pin in tile 15, is 26.1 ns at SS, which leaves 9.8 ns of slack (flat timing
+of top run T30). The functional mode holds it at 0. Capture paths are timed
+by the functional mode at 1.0 GHz.
 
 Views and corners
 -----------------
@@ -418,20 +448,20 @@ estimates.
 Sign-off status
 ---------------
 
-Both levels are signed off, and this is release 1.2, the design at commit
-40a70d4. From a clean checkout of that commit, sign-off by the release bars
-gave SIGNOFF PASS for ``sic_tile`` (28 checks) and for ``sic_top`` (30
-checks, DRC included), and the project's flat timing, scan shift, reset,
-floorplan, SLVT, tile-pin slew, mesh drop and power-by-tile checks passed
-(document Runs, section Clean checkout and release 1.2; the tile is tile run
-T24 and the top top run T27). Sign-off lists no open item.
+Both levels are signed off at the commit that carries these notes. The
+tile (tile run T25) gave SIGNOFF PASS with 28 checks, and the top (top run
+T30) passed every check, 28 in one sign-off run and DRC in a run of its
+own, and the project's flat timing, scan shift, reset, floorplan, SLVT,
+tile-pin slew, mesh drop and power-by-tile checks passed (document Runs,
+section The mended design). Sign-off lists no open item.
 
-Release 1.2 replaces release 1.1 (bf7ac62) with the same function, ports,
-registers and timing budgets in a smaller macro: 851.472 x 269.19 um
-against 913.68 x 292.95 um, and 318.5 mW against 401.2 mW on the sustained
-workload. The pins keep their edge, order and layers, but their positions
-move with the die's height, so take them from the new LEF. Its views are
-written anew from the new build.
+This design keeps release 1.2's ports, pins, registers, timing budgets and
+die, and mends three defects of its top: the admission of a snapshot now
+takes the clear mark, k and G at one edge, the stream ports open at edge 22
+after the last release of ``rst_n`` for any reset length, and the register
+reset marks every subband whose G it returns to 0. Its scan enable is now
+timed in shift mode, over four shift periods (section Scan). Take its views
+from its own build, since the top's netlist and layout changed.
 
 What is left to your own checks:
 
@@ -442,15 +472,15 @@ What is left to your own checks:
    * - item
      - what it means for you
    * - DRC sample
-     - sign-off's deck judged a draw of 465 of the top's 2,322 windows,
-       with no marker outside the rules that stock blocks break. Run your
-       chip's DRC over the whole macro.
+     - sign-off's deck judged a draw of 465 of the top's 2,322 windows
+       (top run T30), with no marker outside the rules that stock blocks
+       break. Run your chip's DRC over the whole macro.
    * - SRAM timing and power
      - the SRAM views are typical only, so the SRAM paths, power and IR drop
        of the top are estimates.
    * - hold from the top into tile 0
-     - the flat hold slack at FF is +25.9 ps on the ring hop and +34.2 ps on
-       the chain hop (top run T27); keep the clock entry as the section
+     - the flat hold slack at FF is +30.8 ps on the ring hop and +39.1 ps on
+       the chain hop (top run T30); keep the clock entry as the section
        Clocks gives it.
 
 What the macro needs from your chip

@@ -121,6 +121,12 @@ are estimates.
      - 0.817%
      - 1.0%
 
+On top run T30, the top of the mended design, the same check passed with
+sign-off's 0.554% on ``VDD`` and 0.836% on ``VSS`` and the mesh alone at
+0.353% (2.47 mV) and 0.361% (2.53 mV), for 318.1 mW (454.4 mA). Its worst
+points, at (79.2, 94.1) and (78.1, 90.9) um, lie in the top region as in
+T27. The sweep of the M8 resistance below was not repeated on T30.
+
 At M7's resistance the check passes, because sign-off already counts the
 mesh at that value. Adding the whole mesh to sign-off's figure would give
 0.956% and 1.178%. The mesh's worst point lies over the SRAMs in the top

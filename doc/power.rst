@@ -3,8 +3,8 @@ Power by tile
 
 Sign-off computes the tile's power once, from tile 0's activity in the
 sustained workload, and the top's sign-off gives every hardened tile that
-figure. Tile run T24 has 15.661 mW, so the top's 318.5 mW (top run T27)
-counts all 16 tiles as busy as tile 0.
+figure. Tile runs T24 and T25 have 15.661 mW, so the top's 318.1 mW (top
+run T30) counts all 16 tiles as busy as tile 0.
 
 The array's schedule makes the later tiles less busy. Tile i takes x_i to
 x_15, d_0 to d_15 and, from tile 1 on, the g beat. That is 33 - i beats per
@@ -89,7 +89,8 @@ Results
 -------
 
 Figures are in mW, from ``make tile-power`` on tile run T24, the tile of
-release 1.2, with the bench's test ``workload``. The annotated share counts
+release 1.2, with the bench's test ``workload``; tile run T25 gave the same
+figures. The annotated share counts
 driver pins. The scaled column is the tile's total times the ratio of
 sign-off's tile 0 to this analysis' tile 0 (0.7519). The last column scales
 each group by its own ratio (register 0.9550, clock 1.0000, logic 0.5598).
@@ -313,27 +314,29 @@ by group). The power falls steadily from tile to tile.
      - 16 tiles
      - rest of the macro
      - macro
-   * - every tile at tile 0's activity (sign-off, top run T27)
+   * - every tile at tile 0's activity (sign-off, top run T30)
      - 250.6
-     - 68.0
-     - 318.5
+     - 67.5
+     - 318.1
    * - each tile's own activity, scaled
      - 201.1
-     - 68.0
-     - 269.1
+     - 67.5
+     - 268.6
    * - each tile's own activity, scaled by group
      - 203.2
-     - 68.0
-     - 271.1
+     - 67.5
+     - 270.7
    * - every tile at tile 15's activity, scaled
      - 151.6
-     - 68.0
-     - 219.6
+     - 67.5
+     - 219.1
 
 The rest of the macro is the top's own cells and its SRAMs as the top's
-sign-off counts them, 318.5 mW less 16 times 15.661 mW. The macro's power on
-the workload is therefore about 269 mW with each tile's own activity,
-against 318.5 mW with every tile at tile 0's. The SRAMs' share rests on
+sign-off counts them, 318.1 mW less 16 times 15.661 mW (``make tile-power``
+on tile run T25 and top run T30; the tile figures equal those of T24). The
+macro's power on the workload is therefore about 269 mW with each tile's
+own activity, against 318.1 mW with every tile at tile 0's. On top run T27,
+the top of release 1.2, the rest was 68.0 mW and the macro 269.1 mW. The SRAMs' share rests on
 their typical-only model, so every macro figure here is an estimate.
 
 On release 1.1 (tile run T17, top run T25) the same analysis gave tile 15

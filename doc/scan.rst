@@ -78,6 +78,16 @@ the chains hold the random bits and after the flush, it compares the output
 of every flop with the bit that should sit at its position. All other inputs
 are held at 0.
 
+The bench raises ``scan_en`` with the clock still and waits four shift
+periods before the first edge, and it fails on any clock edge within four
+periods of a change of ``scan_en``, the gap that the shift constraints
+assume (integration notes, section Scan). With ``SCAN_PLUSARGS=+settle_wait=1``
+it waits one period instead, and the tile's run then fails::
+
+   SCAN MISMATCH clock edge 10.0 ns after scan_en changed, 4 periods required
+   SCAN SIM 3 clock edges within 4 periods of a scan_en change
+   SCAN SIM FAIL
+
 The netlists are simulated in Verilator with cell models that Yosys writes
 from the kit's typical Liberty files of all three threshold voltages. The
 Liberty files give the clock gates no function, so the script writes their
@@ -95,9 +105,10 @@ Results
 Both levels passed in two runs of ``make scan-sim``, one on the placed and
 one on the routed databases. The tile's chains hold 721 flops (chains 0, 1,
 2, 4, 5 and 6) or 722 flops (chains 3 and 7), and each top chain holds the
-top's 835 flops and 16 tiles, 12,371 or 12,387 flops in all. Every scan flop
-is on exactly one chain at both levels (5,770 in the tile, 6,680 of the
-top's own), and every length equals the stitcher's.
+top's 842 or 843 flops and 16 tiles, 12,378 or 12,395 flops in all (top run
+T30). Every scan flop is on exactly one chain at both levels (5,770 in the
+tile, 6,738 of the top's own in T30), and every length equals the
+stitcher's.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +168,20 @@ top's own), and every length equals the stitcher's.
      - 0
      - 11,540 and 13,616
      - 91 s and 315 s
+   * - tile and top
+     - ``3_place.odb`` of tile run T25 alone, and that of top run T30 with
+       that tile, by the bench before its ``scan_en`` gap check
+     - 1,508 and 24,854
+     - 0
+     - 11,540 and 13,732
+     - 98 s and 373 s
+   * - tile and top
+     - ``6_final.odb`` of tile run T25 (MD5 ``591c2ec0``) alone, and that
+       of top run T30 (MD5 ``e0db83b4``) with that tile
+     - 1,508 and 24,854
+     - 0
+     - 11,540 and 13,732
+     - 90 s and 344 s
 
 The checks column counts the comparisons of flop outputs (and of tile
 outputs at the top) in the two snapshots, beside the scan output
@@ -164,7 +189,8 @@ comparison after each shift. Compiling takes most of the time, 80 to 100 s
 of a tile run and 143 to 183 s of a top run. The top's simulation itself
 takes 72 s placed and 87 s routed on one thread, the tile's under a second.
 Tile chains 3 and 7 have an even length, so their ``scan_out`` is not
-inverted. Every top chain has an odd length and is inverted.
+inverted. In top run T30, chains 3 and 7 have an odd length and are
+inverted, and the others are not.
 
 The check was seen to fail on a copy of the tile's ``6_final.odb`` in which
 the ``SI`` pin of flop 101 on chain 2 was moved onto the ``SI`` net of flop

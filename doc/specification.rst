@@ -73,8 +73,8 @@ Clocks and modes
 Both clocks come from the radio unit's clock generator and are timed as
 synchronous, so no synchronizer sits between them and every crossing is an
 ordinary timed path. The SDC clock names are the port names. There are two
-modes: ``func`` with ``scan_en`` at 0, and ``shift`` with ``scan_en`` at 1
-and both clocks at 100 MHz.
+modes: ``func`` with ``scan_en`` at 0, and ``shift`` with both clocks at
+100 MHz and ``scan_en`` timed from its pin.
 
 Setup is closed at SS (0.63 V, 100 C) with 5% on-chip variation and a setup
 uncertainty of 30 ps. Hold is closed at SS and at FF with an uncertainty of
@@ -493,8 +493,11 @@ Every flip-flop is a scan flip-flop. Eight scan chains start in the top, pass
 tiles 0 to 15 in chain order through matching west and east edge pins, and
 end in the top. ``scan_en`` passes through each tile as a buffered
 feedthrough (``scan_en_in`` to ``scan_en_out``) and is timed in shift mode
-only, where both clocks run at 100 MHz. The chains are balanced, and their
-length follows from the flip-flop count, which the first synthesis fixes.
+only, where both clocks run at 100 MHz. Through 16 tiles in series it takes
+longer than one shift period, so it is timed over four, and the tester runs
+no clock edge for four periods after changing it (integration notes,
+section Scan). The chains are balanced, and their length follows from the
+flip-flop count, which the first synthesis fixes.
 
 Clock gates come from ``sic_clock_gate`` with the test enable tied to
 ``scan_en``, so every gated register shifts in shift mode. They gate each
@@ -588,8 +591,8 @@ channel. For a tile W um wide and H um high the die is:
 which came to about 705 x 215 um for the planned 63 x 95 um tile. The top
 flow derives the die from the fixed tile outline by these sums, rounded to
 the routing track and placement grids: 851.472 x 269.19 um (229,208 um2)
-for release 1.2's tile (top run T27), and 913.68 x 292.95 um (267,663 um2)
-for release 1.1's (top run T25).
+for the tile of release 1.2 and of this design (top runs T27 and T30), and
+913.68 x 292.95 um (267,663 um2) for release 1.1's (top run T25).
 
 The channels between tiles are 10 um wide and hold no logic on the hops.
 The south margin holds the clock trunk and the south spine, and the centre
@@ -611,13 +614,13 @@ synthesis fixes the top's cell area.
 The width is set by the SRAM columns rather than by the cells. The four
 columns and their 2 um halos take 76.9 um, and each SRAM's pin edge must
 face a strip of rows at least 10 um wide, three strips in all, so the
-narrowest region is 98 um. At 110 um, in top run T27, the rows hold 4,761.5
-um2 of cells on 18,280.5 um2 (26.0%) at placement. A region of 98 um (top
+narrowest region is 98 um. At 110 um the rows hold 4,689.7 um2 of cells on
+18,280.5 um2 (25.7%) at placement in top run T30 (26.0% in T27). A region of 98 um (top
 run T29) filled them to 35.2% and met setup after global route, but after
 routing it missed setup by 21.4 ps at sign-off on the paths from
 ``m_res_tready`` to the residual buffer's output stage, which spread over
-the narrower strips. It would have saved 1.4% of the die. Release 1.2 keeps
-110 um (Top runs, T28 and T29).
+the narrower strips. It would have saved 1.4% of the die. The region stays
+110 um wide (Top runs, T28 and T29).
 
 The stream collectors and the registers sit at the west edge beside their
 pins. The sequencer and the ring and chain registers sit at the region's
@@ -763,26 +766,33 @@ early.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - figure, flat timing
+     - top run T30
      - top run T27
      - top run T25
      - limit
    * - insertion, SS, late derate
+     - 553.6 ps
      - 550.9 ps
      - 573.9 ps
      - 595 ps
    * - skew over the array, SS, no derate
+     - 61.7 ps
      - 58.0 ps
      - 76.6 ps
      - 100 ps
    * - skew over the array, FF, no derate
+     - 68.4 ps
      - 70.7 ps
      - 95.8 ps
      - 100 ps
 
-Top run T27 is the top of release 1.2 and T25 that of release 1.1. The
+Top run T30 is the top of this design, T27 that of release 1.2 and T25
+that of release 1.1. In T30 the tree stage put the tile clock pins at 345.1
+to 352.9 ps and the latest flip-flop, now a top register, sits at 553.6 ps
+with the late derate, so 41.4 ps of the limit are left. The
 split between the levels follows from these figures rather than from the
 first budget. In top run T27 the tree stage put the tile clock pins at
 346.6 to 354.3 ps after ``clk`` at SS, on its fitted wire figures, and flat
@@ -847,9 +857,9 @@ Every tile output is loaded in the tile's SDC with the far-end turn's net,
 8's, 144 um), and held to 150 ps of slew at its pin at SS. The turn's wire
 adds about 170 ps of slew at its far end, and tile 8's pins stay under the
 cells' 320 ps: 301.4 ps at worst in top run T25, behind outputs of at most
-123.6 ps at the pin in tile run T17. In top run T27 no tile input pin is
-over 300.7 ps (``make tile-pin-slew``, worst at tile 0's
-``ring_in_data[2]``, which the top drives). The tile's flow places the buffer of each output at its pin
+123.6 ps at the pin in tile run T17. In top run T30 no tile input pin is
+over 304.5 ps (``make tile-pin-slew``, worst at tile 0's
+``ring_in_data[15]``, which the top drives). The tile's flow places the buffer of each output at its pin
 and sizes it for that load (BUFx5 in the routed tile, BUFx10 on
 ``chain_out_reset``); the short hops along the rows see the same drivers.
 
@@ -964,6 +974,12 @@ the guard bits and the scan flip-flops, gives:
    * - tile, release 1.2
      - 58,397 (5,770 flip-flops, 5,822.5 um2 with scan)
      - tile run T24
+   * - top
+     - 30,876 (6,738 scan flip-flops)
+     - top run T30
+   * - macro (16 tiles and the top)
+     - 965,228
+     -
    * - top, release 1.2
      - 30,800 (6,680 scan flip-flops)
      - top run T27

@@ -35,6 +35,7 @@ tile   T21  T20 in LVT/RVT, 81 um     6_final, ECO     -10.1   n/a         +10.1
 tile   T22  T21, HB cells barred      6_final, ECO     +7.3    0           +2.3     0         0    6,172 (64.0%)
 tile   T23  T22, enable repair        4_cts, stopped   -52.1   -1,140.4    +14.5    n/a       n/a  n/a
 tile   T24  enable split, ECO swaps   6_final, ECO     +17.7   0           +6.6     0         0    6,213 (64.4%)
+tile   T25  T24 rebuilt, 1414ae7      6_final, ECO     +17.7   0           +6.6     0         0    6,213 (64.4%)
 top    T1   RTL at 3a5092a            synthesis        n/a     n/a         n/a      n/a       n/a  n/a
 top    T2   RTL at 3a5092a            floorplan check  n/a     n/a         n/a      n/a       n/a  n/a
 top    T3   RTL, tile 63.288 x 95.04  3_3_place_gp     +3.6    0           n/a      n/a       n/a  3,066
@@ -64,6 +65,7 @@ top    T26  T25, tree on extraction   6_final, ECO     +6.6    0           +4.1 
 top    T27  T26 on tile T24, 648151d  6_final, ECO     +6.4    0           +9.6     0         0    5,682
 top    T28  T27, region 90 um         floorplan check  n/a     n/a         n/a      n/a       n/a  n/a
 top    T29  T27, region 98 um         6_final, ECO     -21.4   -46.1       +10.1    0         0    5,656
+top    T30  mended RTL, d6ac9f6       6_final, ECO     +12.7   0           +6.2     0         0    5,723
 =====  ===  ========================  ===============  ======  ==========  =======  ========  ===  =============
 
 Setup figures are at the slow corner (SS, 0.63 V, 100 C) in functional mode
@@ -92,7 +94,60 @@ and 93.3% of branches (tile run T14, ``signoff run signoff/sic_tile.toml``
 at 0d733d6), the top at 97.4% of lines and 97.6% of branches (``signoff run
 signoff/sic_top.toml --only lock,design,bench,mutants,coverage`` at
 d634365). From here on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit message.
+or a failing test, named in its commit message. The one change since, at
+88ab4d4, mends three defects of the top that tests show: the admission took
+the clear mark one cycle before k and G, the stream ports opened on a stale
+reset bit of tile 15 after a short main reset, and the register reset
+returned G to 0 without a clear. Each test fails on the RTL of 2e474ef and
+passes on that of 88ab4d4 (section The mended design).
+
+The mended design
+-----------------
+
+Tile run T25 and top run T30 are the design at this commit. Both were
+built from an empty build folder on a machine of the same kind as the
+earlier runs: the tile with release 1.2's tile design and flow, the top
+from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and the top
+was signed off at d6ac9f6 (documents Tile runs, T25, and Top runs, T30).
+
+=================================  =====================================  ============================================
+check                              result                                 run
+=================================  =====================================  ============================================
+sign-off, tile                     SIGNOFF PASS, 28 checks                ``signoff run signoff/sic_tile.toml``, 27 min
+sign-off, top without DRC          28 checks passed, figures recorded     ``--only`` every check but DRC,
+                                                                          ``--record``, 19.6 min
+sign-off, top DRC                  3 of 3, no judged marker on 465 of     ``--only drc``, four jobs, 86 min
+                                   2,322 windows
+flat timing                        pass in all four sessions              ``make flat-timing``
+scan shift simulation              pass, both levels, placed and routed   ``make scan-sim``
+reset simulation                   pass, four cases                       ``make check-reset``
+floorplan, SLVT, pin slew, mesh    pass                                   ``make tile-place-checks vt-share
+                                                                          tile-pin-slew mesh-drop``
+power by tile                      pass, macro about 269 mW               ``make tile-power``
+=================================  =====================================  ============================================
+
+The tests of the three defects, each run on the RTL of 2e474ef (the old
+RTL) and of 88ab4d4:
+
+==============================  ==========================================  =====================================
+test                            old RTL                                     88ab4d4
+==============================  ==========================================  =====================================
+bench ``axil_reset``            fails at snapshot 36 (subband 10)           passes
+bench ``admission``             fails at snapshot 49, the write at E+3      passes, bit-exact for writes at
+                                (I 850 Q 124 against I 1062 Q -36)          E-2 to E+6
+bench ``axil_reset_waiting``    fails at snapshot 35 (I 292 Q -63 against   passes
+                                I 0 Q 0)
+reset simulation ``stale``      TREADY high at edge 6, beats accepted at    passes, TREADY at edge 22
+                                edge 7
+reset simulation ``rearm``      TREADY high at edge 5, beats accepted at    passes, TREADY at edge 22
+                                edge 6
+==============================  ==========================================  =====================================
+
+The bench cases ``admission`` and ``axil_reset_waiting`` come from
+``tests/cases/gen_cases.py`` and run as an extra bench of
+``signoff/sic_top.toml``, which the mutants and coverage checks run with no
+mutant on. On the old RTL they were run alone, as the only extra bench, so
+that ``axil_reset`` did not stop the mutants check first.
 
 Clean checkout and release 1.2
 ------------------------------
