@@ -34,7 +34,8 @@ unset_case_analysis [get_pins */scan_en_in]
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 # Repair the scan enable's hold as a one-period path: with its four-period
 # setup room, hold repair would lengthen the enable that the tester waits for.
-reset_path -from [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -127,7 +127,8 @@ unset_case_analysis [get_pins */scan_en_in]
 read_sdc $::env(TOP_SHIFT_SDC_FILE)
 # Repair the scan enable's hold as a one-period path: with its four-period
 # setup room, hold repair would lengthen the enable that the tester waits for.
-reset_path -from [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 read_sdc $::env(TOP_SDC_FILE)
 repair_timing -setup -setup_margin 5 -verbose
