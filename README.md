@@ -68,12 +68,12 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | reset simulation | no unknown control output | pass, with a reset asserted again one cycle after a release and a stale reset bit ahead of the reset wave (TREADY at edge 22 after the last release) | `make reset-sim` |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
 
-The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`. The flow's shift-mode hold repairs drop that exception (8eec8c6). A rebuild at 8eec8c6 in a clean clone gave T30's database through the tree stage byte for byte (`4_cts.odb` `6077b3d8`, and the same `4_cts.sdc`). Its global route reported T30's figures (setup -2.1 ps at SS, hold +14.3 ps at FF, 1,492 hold buffers) but wrote a database 108 bytes shorter, and its detailed routing passed T30's first violation counts (9,263 and 1,355); its final database had not been written when these records were made, so it was not compared with T30's. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
+The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`. The flow's shift-mode hold repairs drop that exception (8eec8c6). A rebuild at 8eec8c6 in a clean clone gave T30's database through the tree stage byte for byte (`4_cts.odb` `6077b3d8`, and the same `4_cts.sdc`). Its global route reported T30's figures (setup -2.1 ps at SS, hold +14.3 ps at FF, 1,492 hold buffers) in a database 108 bytes shorter, and its routed database (`5_2_route.odb`, MD5 `479cbc11`) and filled database (`5_3_fillcell.odb`, `ea22164f`) are T30's byte for byte. Its ECO and final database had not been written when these records were made, so they were not compared with T30's. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
 
 ## Known gaps
 
 - `scan_en` crosses the 16 tiles' feedthroughs in series, and each tile drives its `scan_en_out` from the far end of its own SE buffer chain, 28 buffers from `scan_en_in` (1.45 ns a tile in its view), so the enable settles 26.1 ns after its pin at SS (flat timing of top run T30). Timed at one shift period it missed setup by 20.0 ns. The shift constraints therefore time it over four shift periods, and the integration notes (section Scan) require the tester to run no clock edge for 40 ns after a change; the scan shift simulation checks its own clock against that gap. Timing it within one period needs the tile to drive `scan_en_out` from its input, which means a new tile and top layout.
-- No clean-checkout `make signoff` was run at this commit. The flow of this commit rebuilt top run T30 byte for byte through the tree stage in a clean clone, and its global route gave the same timing in a database of other bytes; the rest of that rebuild was not compared, and its databases were not signed off.
+- No clean-checkout `make signoff` was run at this commit. The flow of this commit rebuilt top run T30 byte for byte through routing and fill in a clean clone; its ECO and final database were not compared, and its databases were not signed off.
 - The two bench cases that test the admission edge (`admission`) and a pair waiting across a register reset (`axil_reset_waiting`) run as an extra bench of the top's sign-off configuration, because the design's bench is limited to 12 runs. The mutants and coverage checks run them on the RTL, so `make test` fails if either fails, but gate-level simulation does not run them, and they do not count at a `--release` run.
 - The top's worst hold slack is +6.2 ps, in shift mode at FF on `scan_en` to an SE pin of the residual unit with the tester's minimum input delay of 0 (top run T30); in functional mode it is +10.7 ps.
 - Sign-off gives M8 and M9, which have no resistance in the kit, M7's 0.401 ohm a square and feeds the mesh over its M9 pins, so the top's 0.55% (`VDD`) and 0.84% (`VSS`) include the drop along M8. `make mesh-drop` bounds the mesh's own drop at 0.35% and 0.36% and finds that the top's 1.0% share holds (top run T30, document Drop along the top's supply mesh).
