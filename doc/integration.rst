@@ -289,21 +289,32 @@ again from zero weights.
 
 If your chip simulation starts with unknown values, the macro's control
 outputs are known from the third edge of each clock after its reset is
-asserted. ``make reset-sim`` checks this on the RTL in Icarus Verilog 13
-(about 15 s). Every flip-flop and SRAM word starts unknown, as do the data
-inputs and the ready inputs, while the valid inputs and ``scan_en`` are held
-at 0. It runs twice, once with both resets held for 4 cycles of their clocks
-and the main reset released first, and once with the main reset held for
-100 clk cycles so that the register reset ends first. In each run the stream
-TREADYs, the ``m_res_tvalid``, ``m_res_tlast`` and ``m_res_tuser`` outputs,
-the AXI4-Lite readies, valids and responses, and ``scan_out`` must be 0 or 1
-in every clk cycle through 600 idle cycles and one read of ID, which must
-return 0x53494301 with OKAY. ``m_res_tdata`` and ``s_axil_rdata`` are data,
-qualified by their valid, and are not judged. The stream TREADYs rose 22 clk
-edges after the release of ``rst_n`` in both runs. The check reads the RTL
-only, where ``scan_out`` is a constant 0 because the chains are inserted in
-the flow, and Icarus takes an unknown ``if`` or ``case`` condition as false,
-so an unknown that steers only such a branch is not seen.
+asserted. ``make check-reset`` checks this in Icarus Verilog 13, on the RTL
+(``make reset-sim``, about 20 s) and on the synthesized netlists of the top
+and the tile with the kit's cell models (``make reset-netlist-sim``, about
+5 minutes and 10 GB of memory). Every flip-flop and SRAM word starts
+unknown, as do the data inputs and the ready inputs, while the valid inputs
+and ``scan_en`` are held at 0. Each mode runs four cases: both resets held
+for 4 cycles of their clocks with the main reset released first, the main
+reset held for 100 clk cycles so that the register reset ends first, tile
+15's reset bit at 1 ahead of the reset wave, and ``rst_n`` asserted again
+one cycle after a release. In every case the stream TREADYs, the
+``m_res_tvalid``, ``m_res_tlast`` and ``m_res_tuser`` outputs, the AXI4-Lite
+readies, valids and responses, and ``scan_out`` must be 0 or 1 in every clk
+cycle through the idle cycles and the reads that follow. The read of ID must
+return 0x53494301 with OKAY, and the reads of SATURATION and the four
+counters must return OKAY and known data. ``m_res_tdata`` and
+``s_axil_rdata`` are otherwise data, qualified by their valid, and are not
+judged. The stream TREADYs rise 22 clk edges after the last release of
+``rst_n`` in every case. In the RTL, Icarus takes an unknown ``if`` or
+``case`` condition as false, so an unknown that steers only such a branch is
+not seen there, and ``scan_out`` is a constant 0 because the chains are
+inserted in the flow. The netlists are those of synthesis, before scan
+insertion and the flow's buffering, and in them the stale reset bits are
+loaded at the first clk edge. In the final netlists each ``scan_out`` bit
+comes from the last register of its chain, a data register without a reset
+(for chain 0, bit 31 of the residual unit's second port), so it can stay
+unknown in functional operation. Ignore ``scan_out`` outside scan.
 
 Residual output
 ---------------

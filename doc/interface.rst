@@ -726,7 +726,8 @@ Reset cases in the testbench
 
 Each reset is tested alone, in traffic, and with an access on every port in
 the first cycle after it ends. The testbench runs are these. The four-state
-reset simulation (``make reset-sim``) adds power-up with tile 15's reset bit
+reset simulation (``make check-reset``, on the RTL and on the synthesized
+netlists) adds power-up with tile 15's reset bit
 at 1 ahead of the reset wave, and ``rst_n`` asserted again one cycle after
 a release, both with TREADY and STATUS bit 2 checked at every edge up to
 edge 22 after the last release.

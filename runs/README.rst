@@ -120,7 +120,7 @@ sign-off, top DRC                  3 of 3, no judged marker on 465 of     ``--on
                                    2,322 windows
 flat timing                        pass in all four sessions              ``make flat-timing``
 scan shift simulation              pass, both levels, placed and routed   ``make scan-sim``
-reset simulation                   pass, four cases                       ``make check-reset``
+reset simulation                   pass, four cases, RTL and netlists     ``make check-reset``
 floorplan, SLVT, pin slew, mesh    pass                                   ``make tile-place-checks vt-share
                                                                           tile-pin-slew mesh-drop``
 power by tile                      pass, macro about 269 mW               ``make tile-power``
@@ -141,6 +141,11 @@ reset simulation ``stale``      TREADY high at edge 6, beats accepted at    pass
                                 edge 7
 reset simulation ``rearm``      TREADY high at edge 5, beats accepted at    passes, TREADY at edge 22
                                 edge 6
+reset simulation, netlists      ``short``: TREADY and ``m_res_tvalid``      passes in all four cases
+                                unknown from the release on, SATURATION
+                                and DISCARDS read unknown; ``stale`` and
+                                ``rearm``: TREADY high at edge 5;
+                                ``long`` passes
 ==============================  ==========================================  =====================================
 
 The bench cases ``admission`` and ``axil_reset_waiting`` come from
@@ -148,6 +153,11 @@ The bench cases ``admission`` and ``axil_reset_waiting`` come from
 ``signoff/sic_top.toml``, which the mutants and coverage checks run with no
 mutant on. On the old RTL they were run alone, as the only extra bench, so
 that ``axil_reset`` did not stop the mutants check first.
+
+The netlist mode of the reset simulation (``make reset-netlist-sim``) ran on
+the synthesized netlists of top run T30 and tile run T25 (324 s, 9.3 GB to
+compile), and on a top synthesized from the old RTL by the project's own
+top synthesis with only the RTL set swapped, against the same tile netlist.
 
 Clean checkout and release 1.2
 ------------------------------

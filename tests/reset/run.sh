@@ -3,16 +3,40 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-$root/build/reset}
-seconds=${SECONDS_LIMIT:-300}
+mode=${1:-rtl}
+case $mode in
+  rtl)
+    label="RESET SIM"
+    build=${BUILD:-$root/build/reset}
+    seconds=${SECONDS_LIMIT:-300}
+    ;;
+  netlist)
+    label="RESET NETLIST SIM"
+    build=${BUILD:-$root/build/reset-netlist}
+    seconds=${SECONDS_LIMIT:-600}
+    ;;
+  *)
+    echo "RESET SIM FAIL usage: run.sh [rtl|netlist]"
+    exit 1
+    ;;
+esac
 # RTL_SUBSTITUTE lists files that stand in for the RTL files of the same name
 substitute=${RTL_SUBSTITUTE:-}
 mkdir -p "$build"
 start=$(date +%s)
 
 fail() {
-  echo "RESET SIM FAIL $*"
+  echo "$label FAIL $*"
   exit 1
+}
+
+peak_memory() {
+  local kilobytes
+  kilobytes=$(tail -1 "$1" 2> /dev/null)
+  case $kilobytes in
+    '' | *[!0-9]*) echo "peak memory not recorded" ;;
+    *) echo "peak memory $(( kilobytes / 1024 )) MB" ;;
+  esac
 }
 
 # Find the tools
@@ -21,36 +45,98 @@ for tool in iverilog vvp python3 timeout; do
 done
 echo "using $(iverilog -V 2>&1 | head -1)"
 
-# Collect the RTL from the design description
-files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$root/designs/sic_top.json") || fail "cannot read designs/sic_top.json"
-sources=()
-for file in $files; do
-  source="$root/$file"
-  for replacement in $substitute; do
-    if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
-      source=$(cd "$(dirname "$replacement")" && pwd)/$(basename "$replacement")
-      echo "substituting $replacement for $file"
-    fi
+if [ "$mode" = rtl ]; then
+  # Collect the RTL from the design description
+  files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+    "$root/designs/sic_top.json") || fail "cannot read designs/sic_top.json"
+  sources=()
+  for file in $files; do
+    source="$root/$file"
+    for replacement in $substitute; do
+      if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
+        source=$(cd "$(dirname "$replacement")" && pwd)/$(basename "$replacement")
+        echo "substituting $replacement for $file"
+      fi
+    done
+    [ -f "$source" ] || fail "missing file $source"
+    sources+=("$source")
   done
-  [ -f "$source" ] || fail "missing file $source"
-  sources+=("$source")
-done
-for replacement in $substitute; do
-  printf '%s\n' $files | grep -qx "rtl/$(basename "$replacement")" || fail "no RTL file matches $replacement"
-done
+  for replacement in $substitute; do
+    printf '%s\n' $files | grep -qx "rtl/$(basename "$replacement")" || fail "no RTL file matches $replacement"
+  done
 
-# Compile with the models of the clock gate cell and the SRAM macro
-# Icarus notes that some always_comb blocks are sensitive to whole vectors;
-# that only adds evaluations, so those notes are counted and not shown.
-echo "compiling sic_top_reset_tb (${#sources[@]} RTL files) in $build"
-iverilog -g2012 -s sic_top_reset_tb -o "$build/sic_top_reset_tb.vvp" \
-  "$root/tests/tile/clock_gate_model.sv" "$root/tb/fakeram_256x128.sv" "${sources[@]}" \
-  "$root/tests/reset/sic_top_reset_tb.sv" > "$build/compile.log" 2>&1 \
-  || { grep -v "sorry: constant selects" "$build/compile.log" | tail -20; fail "compile"; }
-notes=$(grep -c "sorry: constant selects" "$build/compile.log")
-echo "compiled with $notes sensitivity notes"
-grep -v "sorry: constant selects" "$build/compile.log"
+  # Compile with the models of the clock gate cell and the SRAM macro
+  # Icarus notes that some always_comb blocks are sensitive to whole vectors;
+  # that only adds evaluations, so those notes are counted and not shown.
+  echo "compiling sic_top_reset_tb (${#sources[@]} RTL files) in $build"
+  iverilog -g2012 -s sic_top_reset_tb -o "$build/sic_top_reset_tb.vvp" \
+    "$root/tests/tile/clock_gate_model.sv" "$root/tb/fakeram_256x128.sv" "${sources[@]}" \
+    "$root/tests/reset/sic_top_reset_tb.sv" > "$build/compile.log" 2>&1 \
+    || { grep -v "sorry: constant selects" "$build/compile.log" | tail -20; fail "compile"; }
+  notes=$(grep -c "sorry: constant selects" "$build/compile.log")
+  echo "compiled with $notes sensitivity notes"
+  grep -v "sorry: constant selects" "$build/compile.log"
+else
+  # Check the netlists and the kit
+  top_netlist=${TOP_NETLIST:-}
+  tile_netlist=${TILE_NETLIST:-}
+  platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+  [ -n "$top_netlist" ] || fail "TOP_NETLIST not given"
+  [ -n "$tile_netlist" ] || fail "TILE_NETLIST not given"
+  for file in "$top_netlist" "$tile_netlist" "$root/rtl/sic_pkg.sv" "$root/tb/fakeram_256x128.sv"; do
+    [ -f "$file" ] || fail "missing file $file"
+  done
+  [ -d "$platform/verilog/stdcell" ] || fail "missing cell models in $platform/verilog/stdcell"
+  [ -x /usr/bin/time ] || fail "missing tool /usr/bin/time"
+  echo "== netlist mode in $build"
+  echo "top netlist $top_netlist ($(date -r "$top_netlist" '+%F %T'))"
+  echo "tile netlist $tile_netlist ($(date -r "$tile_netlist" '+%F %T'))"
+
+  # Rename the kit's RVT models for every cell the netlists use
+  python3 "$root/tests/reset/cell_models.py" --netlist "$top_netlist" --netlist "$tile_netlist" \
+    --provided fakeram_256x128 --platform "$platform" --out "$build/cells.v" || fail "cell models"
+
+  # Find each tile's reset flop for the stale case
+  # The force goes on the flop's internal data net for the first clk edge,
+  # because a forced output net returns to the flop's unknown state on release.
+  # That net carries the inverse of D, so odd tiles get 0 on it.
+  tiles=$(grep -oE '^ *sic_tile +\\g_tile\[[0-9]+\]\.u_tile ' "$top_netlist" | awk '{print $2}')
+  [ "$(echo "$tiles" | grep -c .)" -eq 16 ] || fail "$(echo "$tiles" | grep -c .) tile instances in $top_netlist, expected 16"
+  flop=$(awk '/^ *[A-Za-z0-9_]+ +\\/ { cell = $1; name = $2 } /^ *\.D\(chain_in_reset\),?$/ { print cell, name }' "$tile_netlist")
+  [ "$(echo "$flop" | grep -c .)" -eq 1 ] || fail "no single flop with D on chain_in_reset in $tile_netlist"
+  case ${flop%% *} in
+    DFFHQN*) ;;
+    *) fail "reset flop ${flop#* } is a ${flop%% *}, expected a DFFHQN cell" ;;
+  esac
+  flop=${flop#* }
+  echo "tile reset flop $flop"
+  for tile in $tiles; do
+    index=$(echo "$tile" | sed 's/^\\g_tile\[\([0-9]*\)\].*/\1/')
+    cat << EOF
+  initial begin
+    if (\$test\$plusargs("stale_chain")) begin
+      force dut.$tile .$flop .int_fwire_d = 1'b$(( 1 - index % 2 ));
+      #0.75;
+      release dut.$tile .$flop .int_fwire_d;
+    end
+  end
+EOF
+  done > "$build/reset_stale_netlist.svh"
+
+  # Compile the netlists with the cell models and the SRAM model
+  # Icarus cannot use the kit's ifnone paths and ignores the specify blocks,
+  # so those notes are counted and not shown.
+  echo "compiling sic_top_reset_tb from the netlists in $build"
+  compile_start=$(date +%s)
+  /usr/bin/time -f "%M" -o "$build/compile.memory" \
+    iverilog -g2012 -DNETLIST -I "$build" -s sic_top_reset_tb -o "$build/sic_top_reset_tb.vvp" \
+    "$build/cells.v" "$root/tb/fakeram_256x128.sv" "$root/rtl/sic_pkg.sv" "$top_netlist" "$tile_netlist" \
+    "$root/tests/reset/sic_top_reset_tb.sv" > "$build/compile.log" 2>&1 \
+    || { grep -v "sorry: ifnone" "$build/compile.log" | tail -20; fail "compile, log $build/compile.log"; }
+  notes=$(grep -c "sorry: ifnone" "$build/compile.log")
+  echo "compiled in $(( $(date +%s) - compile_start )) s, $(peak_memory "$build/compile.memory"), with $notes notes on specify paths"
+  grep -v "sorry: ifnone" "$build/compile.log"
+fi
 
 # Run each reset order
 # The short case holds both resets for the minimum of 4 cycles of their
@@ -62,7 +148,7 @@ grep -v "sorry: constant selects" "$build/compile.log"
 # after the last release and read STATUS across it, the stale case up to the
 # last edge that must see bit 2 set and the rearm case from the first that
 # must see it clear. The simulation's own verdicts are held back and printed
-# last.
+# last. In the netlists the stale bits are loaded at the first clk edge.
 verdicts=()
 for case in "short 4 4" "long 100 4" \
   "stale 4 4 +stale_chain +offer_beats +poll_status +idle_cycles=20 +tail_cycles=10" \
@@ -74,9 +160,18 @@ for case in "short 4 4" "long 100 4" \
   shift 3
   echo "== case $name: main reset $main clk cycles, register reset $register axil_clk cycles $* (time limit $seconds s)"
   log="$build/run_$name.log"
-  timeout "$seconds" vvp -n "$build/sic_top_reset_tb.vvp" +main_reset_cycles=$main +register_reset_cycles=$register "$@" 2>&1 \
-    | tee "$log" | grep --line-buffered -v "^RESET SIM"
-  status=${PIPESTATUS[0]}
+  if [ "$mode" = rtl ]; then
+    timeout "$seconds" vvp -n "$build/sic_top_reset_tb.vvp" +main_reset_cycles=$main +register_reset_cycles=$register "$@" 2>&1 \
+      | tee "$log" | grep --line-buffered -v "^RESET SIM"
+    status=${PIPESTATUS[0]}
+  else
+    case_start=$(date +%s)
+    /usr/bin/time -f "%M" -o "$build/run_$name.memory" \
+      timeout "$seconds" vvp -n "$build/sic_top_reset_tb.vvp" +main_reset_cycles=$main +register_reset_cycles=$register "$@" 2>&1 \
+      | tee "$log" | grep --line-buffered -v "^RESET SIM"
+    status=${PIPESTATUS[0]}
+    echo "case $name ran $(( $(date +%s) - case_start )) s, $(peak_memory "$build/run_$name.memory")"
+  fi
   [ "$status" -eq 124 ] && fail "case $name simulator time-out after $seconds s"
   [ "$status" -eq 0 ] || fail "case $name simulator exit status $status"
   last=$(grep -E "^RESET SIM (PASS|FAIL)" "$log" | tail -1)
@@ -90,4 +185,4 @@ printf 'case %s\n' "${verdicts[@]}"
 for verdict in "${verdicts[@]}"; do
   [ "${verdict#*: }" = "RESET SIM PASS" ] || fail "in case ${verdict%%:*}"
 done
-echo "RESET SIM PASS"
+echo "$label PASS"

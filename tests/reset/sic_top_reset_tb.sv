@@ -7,6 +7,8 @@ module sic_top_reset_tb;
 
   localparam logic [31:0] IDENTIFICATION = 32'h5349_4301;
   localparam logic [7:0]  STATUS = 8'h0C;
+  // SATURATION and the counters SNAPSHOTS, CHANGES, FRAMING_ERRORS and DISCARDS
+  localparam logic [39:0] KNOWN_REGISTERS = {8'h3C, 8'h38, 8'h34, 8'h30, 8'h10};
   localparam int READY_LIMIT = 40;
 
   // Edges after the last release of rst_n, edge 1 being the first clk edge after it
@@ -225,7 +227,12 @@ module sic_top_reset_tb;
 
   // Start tile 15's reset bit at 1 and the one behind it at 0
   // Odd tiles start at 1 and even tiles at 0, so the end of the chain shows a
-  // 1 and then a 0 ahead of the reset wave, however long the reset is.
+  // 1 and then a 0 ahead of the reset wave, however long the reset is. With
+  // the netlists, run.sh writes the forces on each tile's reset flop, and the
+  // bits are loaded at the first clk edge.
+`ifdef NETLIST
+  `include "reset_stale_netlist.svh"
+`else
   for (genvar t = 0; t < TILES; t++) begin : g_stale
     initial begin
       if ($test$plusargs("stale_chain")) begin
@@ -235,6 +242,7 @@ module sic_top_reset_tb;
       end
     end
   end
+`endif
 
   initial begin
     if ($test$plusargs("stale_chain")) begin
@@ -406,6 +414,44 @@ module sic_top_reset_tb;
     poll_done = 1'b1;
   end
 
+  // Read one register and report its response
+  // Each step looks at the outputs a quarter cycle after an axil_clk edge,
+  // which is what the next edge samples.
+  task automatic read_register(input logic [7:0] address, output bit done, output logic [1:0] response,
+                               output logic [31:0] data);
+    bit address_taken;
+    bit response_taken;
+
+    @(posedge axil_clk);
+    #0.25;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    done = 1'b0;
+    for (int i = 0; i < 16 && !done; i++) begin
+      address_taken = s_axil_arvalid && s_axil_arready === 1'b1;
+      response_taken = s_axil_rvalid === 1'b1;
+      response = s_axil_rresp;
+      data = s_axil_rdata;
+      @(posedge axil_clk);
+      #0.25;
+      if (address_taken) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = 'x;
+        $display("read address %h accepted at axil_clk edge %0d", address, axil_edges);
+      end
+      if (response_taken) begin
+        done = 1'b1;
+        $display("read response accepted at axil_clk edge %0d: rresp %b, rdata %h", axil_edges, response, data);
+      end
+    end
+    if (!done) begin
+      $display("ERROR no response to a read of %h within 16 axil_clk edges (arready %b, rvalid %b)", address,
+               s_axil_arready, s_axil_rvalid);
+      errors++;
+    end
+  endtask
+
   // Stop a run that hangs
   initial begin
     #100us;
@@ -418,8 +464,6 @@ module sic_top_reset_tb;
     bit          ready_seen;
     longint      ready_edge;
     bit          read_done;
-    bit          address_taken;
-    bit          response_taken;
     logic [1:0]  response;
     logic [31:0] data;
 
@@ -471,43 +515,26 @@ module sic_top_reset_tb;
     $display("idle done at clk edge %0d, %0d samples so far", clk_edges, samples);
 
     // Read the identification register
-    // Each step looks at the outputs a quarter cycle after an axil_clk edge,
-    // which is what the next edge samples.
-    @(posedge axil_clk);
-    #0.25;
-    s_axil_araddr = 8'h00;
-    s_axil_arvalid = 1'b1;
-    s_axil_rready = 1'b1;
-    read_done = 1'b0;
-    for (int i = 0; i < 16 && !read_done; i++) begin
-      address_taken = s_axil_arvalid && s_axil_arready === 1'b1;
-      response_taken = s_axil_rvalid === 1'b1;
-      response = s_axil_rresp;
-      data = s_axil_rdata;
-      @(posedge axil_clk);
-      #0.25;
-      if (address_taken) begin
-        s_axil_arvalid = 1'b0;
-        s_axil_araddr = 'x;
-        $display("read address accepted at axil_clk edge %0d", axil_edges);
-      end
-      if (response_taken) begin
-        read_done = 1'b1;
-        $display("read response accepted at axil_clk edge %0d: rresp %b, rdata %h", axil_edges, response, data);
-        if (response !== 2'b00 || data !== IDENTIFICATION) begin
-          $display("ERROR ID read returned rresp %b and rdata %h, expected 00 and %h", response, data,
-                   IDENTIFICATION);
-          errors++;
-        end
-      end
-    end
-    if (!read_done) begin
-      $display("ERROR no read response within 16 axil_clk edges (arready %b, rvalid %b)", s_axil_arready,
-               s_axil_rvalid);
+    read_register(8'h00, read_done, response, data);
+    if (read_done && (response !== 2'b00 || data !== IDENTIFICATION)) begin
+      $display("ERROR ID read returned rresp %b and rdata %h, expected 00 and %h", response, data,
+               IDENTIFICATION);
       errors++;
     end
 
-    // Idle after the read
+    // Read the sticky saturation bits and the counters
+    // Their values depend on the beats offered, so only the response and
+    // known data are checked.
+    for (int i = 0; i < 5; i++) begin
+      read_register(KNOWN_REGISTERS[8*i +: 8], read_done, response, data);
+      if (read_done && (response !== 2'b00 || $isunknown(data))) begin
+        $display("ERROR read of %h returned rresp %b and rdata %h, expected 00 and known data",
+                 KNOWN_REGISTERS[8*i +: 8], response, data);
+        errors++;
+      end
+    end
+
+    // Idle after the reads
     s_axil_rready = 1'bx;
     repeat (tail_cycles) @(negedge clk);
 

@@ -65,7 +65,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | coverage | 90% lines and branches | tile 93.3% and 93.3%, top 97.4% and 97.6% | tile run T25, top run T30 |
 | mutants | 26 of 30, 14 of 20 in control | tile 28 and 18, top 26 and 18 | tile run T25, top run T30 |
 | scan shift simulation | every chain, flop by flop | 8 chains pass at both levels (tile 721 or 722 flops, top 12,378 or 12,395 with the top's flops behind tile 15), with no clock edge within four shift periods of a `scan_en` change | `make scan-sim` on the placed and the routed databases of tile run T25 and top run T30 |
-| reset simulation | no unknown control output | pass, with a reset asserted again one cycle after a release and a stale reset bit ahead of the reset wave (TREADY at edge 22 after the last release) | `make reset-sim` |
+| reset simulation | no unknown control output | pass on the RTL and on the synthesized netlists of the top and the tile, with a reset asserted again one cycle after a release and a stale reset bit ahead of the reset wave (TREADY at edge 22 after the last release) | `make check-reset` (`reset-sim` and `reset-netlist-sim`), netlists of top run T30 and tile run T25 |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
 
 The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`. The flow's shift-mode hold repairs drop that exception (8eec8c6). A rebuild at 8eec8c6 in a clean clone gave T30's database through the tree stage byte for byte (`4_cts.odb` `6077b3d8`, and the same `4_cts.sdc`). Its global route reported T30's figures (setup -2.1 ps at SS, hold +14.3 ps at FF, 1,492 hold buffers) in a database 108 bytes shorter, and its routed database (`5_2_route.odb`, MD5 `479cbc11`) and filled database (`5_3_fillcell.odb`, `ea22164f`) are T30's byte for byte. Its ECO and final database had not been written when these records were made, so they were not compared with T30's. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
@@ -95,7 +95,7 @@ You need the installed `signoff` command (the project's sign-off; only SIGNOFF P
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: sign-off lock, design, bench and mutants at both levels, the tile and swap sequencer unit benches, the tile flow through global placement with its checks, the top's synthesis, the early sign-off runs and the reset simulation (CI runs this) |
+| `make test` | the landing checks: sign-off lock, design, bench and mutants at both levels, the tile and swap sequencer unit benches, the tile flow through global placement with its checks, the top's synthesis, the early sign-off runs and the reset simulation of the RTL and of the synthesized netlists (CI runs this) |
 | `make signoff` | both levels from a clean checkout to GDS, ECOs included, sign-off of the tile and then the top, and the project's own checks: flat timing, scan shift simulation, reset simulation, floorplan rules, SLVT share, tile pin slew, mesh drop and power by tile; `build/signoff/summary.txt` lists each verdict |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, SDC per mode, `manifest.txt`) |
 | `make tile-place`, `make top-place` | each level through placement, with the flow checks |
@@ -109,6 +109,7 @@ You need the installed `signoff` command (the project's sign-off; only SIGNOFF P
 | `make pictures`, `make pictures-routed` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi models of the state swap (needs the Debian package rumur; outside CI) |
 | `make reset-sim` | the four-state reset simulation of the top in Icarus (also in `make test`) |
+| `make reset-netlist-sim` | the same cases on the synthesized netlists of the top and its 16 tiles, with the kit's cell models (also in `make test`; about 5 minutes and 10 GB of memory) |
 | `make model-test` | the reference model's own tests (outside CI) |
 
 Open items stand in `signoff/pending`. The documents are in `doc/` (specification, interface, integration notes, flat timing, scan, power by tile, drop along the supply mesh and design review) and the run records in `runs/`.
