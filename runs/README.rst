@@ -114,10 +114,12 @@ was signed off at d6ac9f6 (documents Tile runs, T25, and Top runs, T30).
 check                              result                                 run
 =================================  =====================================  ============================================
 sign-off, tile                     SIGNOFF PASS, 28 checks                ``signoff run signoff/sic_tile.toml``, 27 min
+sign-off, top                      SIGNOFF PASS, 30 checks                ``signoff run signoff/sic_top.toml``,
+                                                                          eight jobs, 57 min, at 9ee09ed
 sign-off, top without DRC          28 checks passed, figures recorded     ``--only`` every check but DRC,
-                                                                          ``--record``, 19.6 min
-sign-off, top DRC                  3 of 3, no judged marker on 465 of     ``--only drc``, four jobs, 86 min
-                                   2,322 windows
+                                                                          ``--record``, 19.6 min, at d6ac9f6
+sign-off, top DRC                  3 of 3, no judged marker on 465 of     ``--only drc``, four jobs, 86 min,
+                                   2,322 windows                          at d6ac9f6
 flat timing                        pass in all four sessions              ``make flat-timing``
 scan shift simulation              pass, both levels, placed and routed   ``make scan-sim``
 reset simulation                   pass, four cases, RTL and netlists     ``make check-reset``

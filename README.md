@@ -2,7 +2,7 @@
 
 Shinyanga-SIC is a QR-decomposition least-squares self-interference canceller for a sub-band full-duplex radio unit: 16 reference streams by 16 receive ports, 16 subbands. It is an ASAP7 macro at 1.0 GHz in two levels: 16 hardened `sic_tile` (one row of the triangular array each) and the top `sic_top` (AXI4-Lite registers, three AXI4-Stream ports, the swap sequencer and eight 256x128 SRAMs).
 
-Both levels are signed off at this commit. The tile of tile run T25 gave **SIGNOFF PASS** (28 checks passed), and the top of top run T30 passed every check: 28 in one sign-off run with `--record` and DRC in a run of its own. The project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share, slew at the tiles' input pins, mesh drop and power by tile) all passed on these runs (Runs, The mended design).
+Both levels are signed off at this commit. The tile of tile run T25 gave **SIGNOFF PASS** (28 checks passed), and the top of top run T30 gave **SIGNOFF PASS** (30 checks passed) in one sign-off run. The project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share, slew at the tiles' input pins, mesh drop and power by tile) all passed on these runs (Runs, The mended design).
 
 This design is release 1.2 with three defects of the top's RTL mended and its scan enable timed in shift mode:
 
@@ -43,7 +43,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | tile run T25, signed off at 1414ae7 |
-| sign-off, top | SIGNOFF PASS | every check passed: 28 in one run with `--record` (SIGNOFF PARTIAL, DRC not run), DRC 3 of 3 in a run of its own | top run T30, signed off at d6ac9f6 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | top run T30, signed off at 9ee09ed (57 min on eight jobs); figures recorded at d6ac9f6 |
 | area, tile | at least 10% under 7,330.7 um2 | 6,213.1 um2 (-15.2%) | tile run T25 |
 | power, tile | at least 10% under 20.845 mW | 15.661 mW (-24.9%) | tile run T25 |
 | setup at SS, hold at SS and FF, tile | not negative | +17.7 ps setup, +6.6 ps hold (FF) | tile run T25 |
@@ -56,7 +56,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | slew, capacitance, fanout | Liberty and SDC limits | tile met, its outputs at most 121.1 ps (limit 150 ps) into 44 fF by its SDC; top met at its standard-cell pins (worst slew 0.3006 ns at SS); tiles' input pins in the routed top, which sign-off does not judge: 0 of 3,280 over 320 ps at SS, worst 304.5 ps (`make tile-pin-slew`) | tile run T25, top run T30 |
 | static IR drop | at most 1.0% per level | tile 0.61% VDD, 0.81% VSS; top 0.55% VDD, 0.84% VSS | tile run T25, top run T30 |
 | power on the workload | none | tile 15.7 mW; top 318.1 mW (with 15.7 mW per tile and 4 mW per SRAM) | tile run T25, top run T30 |
-| DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 465 of 2,322 windows | tile run T25, top run T30 (DRC alone, 86 min on four jobs) |
+| DRC, LVS, routing | clean | tile pass; top pass: LVS, router 0 violations, DRC 0 judged markers on 465 of 2,322 windows | tile run T25, top run T30 |
 | SLVT share | at most 25% per level | tile 0.9%, top 7.9% | `make vt-share` on the final databases of tile run T25 and top run T30 |
 | tile outline and utilization | 2:3, 60% | 81.432 x 122.04 um, fixed at 59.8% of the synthesis of tile run T21; 59.9% after synthesis, 64.4% routed | tile runs T21 and T25 |
 | die area | tile 12,000 um2, top 269,000 um2 | 9,938 um2, 229,208 um2 (851.472 x 269.19 um) | tile run T25, top run T30 |
@@ -68,7 +68,7 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | reset simulation | no unknown control output | pass on the RTL and on the synthesized netlists of the top and the tile, with a reset asserted again one cycle after a release and a stale reset bit ahead of the reset wave (TREADY at edge 22 after the last release) | `make check-reset` (`reset-sim` and `reset-netlist-sim`), netlists of top run T30 and tile run T25 |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
 
-The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`. The flow's shift-mode hold repairs drop that exception (8eec8c6). A rebuild at 8eec8c6 in a clean clone gave T30's database through the tree stage byte for byte (`4_cts.odb` `6077b3d8`, and the same `4_cts.sdc`). Its global route reported T30's figures (setup -2.1 ps at SS, hold +14.3 ps at FF, 1,492 hold buffers) in a database 108 bytes shorter, and its routed database (`5_2_route.odb`, MD5 `479cbc11`) and filled database (`5_3_fillcell.odb`, `ea22164f`) are T30's byte for byte. Its ECO and final database had not been written when these records were made, so they were not compared with T30's. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
+The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`, and again in one run of every check at 9ee09ed. The flow's shift-mode hold repairs drop that exception (8eec8c6). A rebuild at 8eec8c6 in a clean clone gave T30's database through the tree stage byte for byte (`4_cts.odb` `6077b3d8`, and the same `4_cts.sdc`). Its global route reported T30's figures (setup -2.1 ps at SS, hold +14.3 ps at FF, 1,492 hold buffers) in a database 108 bytes shorter, and its routed database (`5_2_route.odb`, MD5 `479cbc11`) and filled database (`5_3_fillcell.odb`, `ea22164f`) are T30's byte for byte. Its ECO and final database had not been written when these records were made, so they were not compared with T30's. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
 
 ## Known gaps
 
