@@ -74,7 +74,7 @@ The figures come from the commit that carries this README, unless a row names an
 
 - `scan_en` crosses the 16 tiles' feedthroughs in series, and each tile drives its `scan_en_out` from the far end of its own SE buffer chain, 28 buffers from `scan_en_in` (1.45 ns a tile in its view), so the enable settles 26.1 ns after its pin at SS (flat timing of top run T30). Timed at one shift period it missed setup by 20.0 ns. The shift constraints therefore time it over four shift periods, and the integration notes (section Scan) require the tester to run no clock edge for 40 ns after a change; the scan shift simulation checks its own clock against that gap. Timing it within one period needs the tile to drive `scan_en_out` from its input, which means a new tile and top layout.
 - No clean-checkout `make signoff` was run at this commit. The flow of this commit rebuilt top run T30 byte for byte through routing and fill in a clean clone; its ECO and final database were not compared, and its databases were not signed off.
-- The two bench cases that test the admission edge (`admission`) and a pair waiting across a register reset (`axil_reset_waiting`) run as an extra bench of the top's sign-off configuration, because the design's bench is limited to 12 runs. The mutants and coverage checks run them on the RTL, so `make test` fails if either fails, but gate-level simulation does not run them, and they do not count at a `--release` run.
+- The two bench cases that test the admission edge (`admission`) and a pair waiting across a register reset (`axil_reset_waiting`) run as an extra bench of the top's sign-off configuration, because the design's bench is limited to 12 runs. The mutants and coverage checks run them on the RTL, so `make test` fails if either fails, but sign-off's gate-level simulation does not run them, and they do not count at a `--release` run. Run by hand with the benches that sign-off's gate-level simulation of top run T30 had compiled (its `.cmd` lines with the case's plusargs), both passed on the synthesized and on the final netlist, from three random starts and from all ones. No check repeats that on a later netlist.
 - The top's worst hold slack is +6.2 ps, in shift mode at FF on `scan_en` to an SE pin of the residual unit with the tester's minimum input delay of 0 (top run T30); in functional mode it is +10.7 ps.
 - Sign-off gives M8 and M9, which have no resistance in the kit, M7's 0.401 ohm a square and feeds the mesh over its M9 pins, so the top's 0.55% (`VDD`) and 0.84% (`VSS`) include the drop along M8. `make mesh-drop` bounds the mesh's own drop at 0.35% and 0.36% and finds that the top's 1.0% share holds (top run T30, document Drop along the top's supply mesh).
 - Sign-off counts every tile at tile 0's activity, so the top's 318.1 mW (top run T30) has all 16 tiles as busy as tile 0. `make tile-power` estimates each tile's power from its own activity (document Power by tile).
