@@ -86,7 +86,7 @@ The figures come from the commit that carries this README, unless a row names an
 - The tile's insertion is 205.5 ps at SS with the late derate against its budget of 190 ps (tile run T24); the array's insertion, 553.6 ps against the limit of 595 ps, holds (flat timing of top run T30; specification, Tile clock tree).
 - The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
-- Sign-off's DRC judges a sample of the top's windows: on top run T30 one draw of 465 of the 2,322 windows found no judged marker. Windows outside that draw are not checked; no second draw (`--seed`) was made.
+- Sign-off's DRC judges a sample of the top's windows. On top run T30 two draws of 465 of the 2,322 windows each, the default and `--seed 2`, found no judged marker. The two draws counted 250,069 and 256,703 markers of the rules that stock blocks break too, so they covered different windows, but how far they overlap was not worked out, and windows outside both draws are not checked.
 - The mutant checks pass with survivors that the tests do not reach from the ports (listed in the runs' notes); no proof that they are unreachable was made.
 
 ## Use
