@@ -161,6 +161,49 @@ the synthesized netlists of top run T30 and tile run T25 (324 s, 9.3 GB to
 compile), and on a top synthesized from the old RTL by the project's own
 top synthesis with only the RTL set swapped, against the same tile netlist.
 
+Clean checkout of the mended design
+-----------------------------------
+
+A clone of 9ee09ed with an empty build folder ran ``make signoff``. While
+the top was being built, the clone was brought to 21dbf57, which adds the
+reset simulation's netlist mode and changes documents, so every sign-off
+step and project check ran as 21dbf57 has it. Its summary::
+
+   sic_tile     pass  SIGNOFF PASS sic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   sic_top      pass  SIGNOFF PASS sic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat         pass
+   scan         pass
+   reset        pass
+   floorplan    pass
+   vt           pass
+   pinslew      pass
+   mesh         pass
+   tilepower    pass
+
+The whole run took 251 min: 24 min for the tile's build, 93 min for the
+top's and 127 min for the sign-off runs and the checks after them, on eight
+jobs, while other runs used the rest of the machine's 15 cores. Both final
+databases are byte-identical to the project folder's (``6_final.odb`` MD5
+``591c2ec0`` for the tile, as tile run T25, and ``e0db83b4`` for the top,
+as top run T30, whose netlist ``53e9246c`` is the same too). The top GDS
+has the same size and differs in 1,764 bytes, the first in the library's
+date record. Every figure that the record checks compare equals
+``runs/signoff.csv``, and flat timing gave T30's insertion (553.6 ps) and
+skew (61.7 ps at SS). The checks after sign-off gave the project folder's
+figures: tile pin slew 304.5 ps at worst, SLVT 0.9% and 7.9%, mesh drop
+0.554% and 0.836%, and the macro at 268.6 mW with each tile's own activity.
+The reset step ran both modes, RTL and netlists. The scan step simulated
+the placed databases, its default. Lines of the run::
+
+   PASS  drc          3 of 3 items passed, 665 s        (sic_tile)
+   PASS  record       16 of 16 items passed, 0 s        (sic_tile)
+   PASS  mutants      2 of 2 items passed, 1543 s       (sic_top)
+   PASS  drc          3 of 3 items passed, 3848 s       (sic_top)
+   PASS  record       18 of 18 items passed, 0 s        (sic_top)
+   SCAN SIM 0 clock edges within 4 periods of a scan_en change
+   RESET NETLIST SIM PASS
+   FLAT PASS
+
 Clean checkout and release 1.2
 ------------------------------
 

@@ -2,7 +2,7 @@
 
 Shinyanga-SIC is a QR-decomposition least-squares self-interference canceller for a sub-band full-duplex radio unit: 16 reference streams by 16 receive ports, 16 subbands. It is an ASAP7 macro at 1.0 GHz in two levels: 16 hardened `sic_tile` (one row of the triangular array each) and the top `sic_top` (AXI4-Lite registers, three AXI4-Stream ports, the swap sequencer and eight 256x128 SRAMs).
 
-Both levels are signed off at this commit. The tile of tile run T25 gave **SIGNOFF PASS** (28 checks passed), and the top of top run T30 gave **SIGNOFF PASS** (30 checks passed) in one sign-off run. The project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share, slew at the tiles' input pins, mesh drop and power by tile) all passed on these runs (Runs, The mended design).
+Both levels are signed off at this commit. A `make signoff` in a clean clone with an empty build folder rebuilt the tile of tile run T25 and the top of top run T30 byte for byte and gave **SIGNOFF PASS** at both levels (tile 28 checks, top 30 checks, DRC included). The project's own checks (flat timing at SS and FF in both modes, scan shift, reset, floorplan rules, SLVT share, slew at the tiles' input pins, mesh drop and power by tile) all passed in the same run (Runs, Clean checkout of the mended design).
 
 This design is release 1.2 with three defects of the top's RTL mended and its scan enable timed in shift mode:
 
@@ -42,8 +42,8 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | tile run T25, signed off at 1414ae7 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | top run T30, signed off at 9ee09ed (57 min on eight jobs); figures recorded at d6ac9f6 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | tile run T25, in the clean-checkout `make signoff` at 21dbf57 and in the project folder at 1414ae7 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (30 checks passed) | top run T30, in the clean-checkout `make signoff` at 21dbf57 and in the project folder at 9ee09ed; figures recorded at d6ac9f6 |
 | area, tile | at least 10% under 7,330.7 um2 | 6,213.1 um2 (-15.2%) | tile run T25 |
 | power, tile | at least 10% under 20.845 mW | 15.661 mW (-24.9%) | tile run T25 |
 | setup at SS, hold at SS and FF, tile | not negative | +17.7 ps setup, +6.6 ps hold (FF) | tile run T25 |
@@ -68,12 +68,11 @@ SRAM timing rests on the kit's typical-only model, so every top figure that depe
 | reset simulation | no unknown control output | pass on the RTL and on the synthesized netlists of the top and the tile, with a reset asserted again one cycle after a release and a stale reset bit ahead of the reset wave (TREADY at edge 22 after the last release) | `make check-reset` (`reset-sim` and `reset-netlist-sim`), netlists of top run T30 and tile run T25 |
 | global placement of the top | converges, repeats | converges at 0.0998; two runs byte-identical | top runs T13 and T14 |
 
-The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`, and again in one run of every check at 9ee09ed. The flow's shift-mode hold repairs drop that exception (8eec8c6). A rebuild at 8eec8c6 in a clean clone gave T30's database through the tree stage byte for byte (`4_cts.odb` `6077b3d8`, and the same `4_cts.sdc`). Its global route reported T30's figures (setup -2.1 ps at SS, hold +14.3 ps at FF, 1,492 hold buffers) in a database 108 bytes shorter, and its routed database (`5_2_route.odb`, MD5 `479cbc11`) and filled database (`5_3_fillcell.odb`, `ea22164f`) are T30's byte for byte. Its ECO and final database had not been written when these records were made, so they were not compared with T30's. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
+The figures come from the commit that carries this README, unless a row names another. Tile run T25 was built from an empty build folder with the tile's design, constraints and flow of release 1.2, unchanged since, and every figure that its sign-off records equals tile run T24's. Top run T30 was built on it from the RTL of 88ab4d4 and the constraints and flow of 1414ae7, and signed off at d6ac9f6, whose shift constraints add only the four-period timing of `scan_en`, and again in one run of every check at 9ee09ed. The flow's shift-mode hold repairs drop that exception (8eec8c6). A `make signoff` in a clean clone, started at 9ee09ed with an empty build folder and brought to 21dbf57 before its first sign-off step (the commit between adds the reset simulation's netlist mode and changes documents), rebuilt the tile's final database as T25's byte for byte (`6_final.odb` MD5 `591c2ec0`) and the top's as T30's (`e0db83b4`, netlist `53e9246c`) in 117 min, then signed off both levels and passed every project check in 127 min more. The commits after 21dbf57 change documents only. The cell count is 58,397 per tile and 30,876 in the top after synthesis at 10 micro-rotations, about 965,000 in all, more than twice the plan's 382,000; the section Cells and area of the specification gives the breakdown. The RTL last changed at 88ab4d4 (see the run records in `runs/`).
 
 ## Known gaps
 
 - `scan_en` crosses the 16 tiles' feedthroughs in series, and each tile drives its `scan_en_out` from the far end of its own SE buffer chain, 28 buffers from `scan_en_in` (1.45 ns a tile in its view), so the enable settles 26.1 ns after its pin at SS (flat timing of top run T30). Timed at one shift period it missed setup by 20.0 ns. The shift constraints therefore time it over four shift periods, and the integration notes (section Scan) require the tester to run no clock edge for 40 ns after a change; the scan shift simulation checks its own clock against that gap. Timing it within one period needs the tile to drive `scan_en_out` from its input, which means a new tile and top layout.
-- No clean-checkout `make signoff` was run at this commit. The flow of this commit rebuilt top run T30 byte for byte through routing and fill in a clean clone; its ECO and final database were not compared, and its databases were not signed off.
 - The two bench cases that test the admission edge (`admission`) and a pair waiting across a register reset (`axil_reset_waiting`) run as an extra bench of the top's sign-off configuration, because the design's bench is limited to 12 runs. The mutants and coverage checks run them on the RTL, so `make test` fails if either fails, but sign-off's gate-level simulation does not run them, and they do not count at a `--release` run. Run by hand with the benches that sign-off's gate-level simulation of top run T30 had compiled (its `.cmd` lines with the case's plusargs), both passed on the synthesized and on the final netlist, from three random starts and from all ones. No check repeats that on a later netlist.
 - The top's worst hold slack is +6.2 ps, in shift mode at FF on `scan_en` to an SE pin of the residual unit with the tester's minimum input delay of 0 (top run T30); in functional mode it is +10.7 ps.
 - Sign-off gives M8 and M9, which have no resistance in the kit, M7's 0.401 ohm a square and feeds the mesh over its M9 pins, so the top's 0.55% (`VDD`) and 0.84% (`VSS`) include the drop along M8. `make mesh-drop` bounds the mesh's own drop at 0.35% and 0.36% and finds that the top's 1.0% share holds (top run T30, document Drop along the top's supply mesh).
