@@ -204,6 +204,9 @@ the placed databases, its default. Lines of the run::
    RESET NETLIST SIM PASS
    FLAT PASS
 
+``make views`` in the same clone afterwards wrote the hand-off views of
+both levels in 2 min 41 s, with a manifest that names commit 21dbf57.
+
 Clean checkout and release 1.2
 ------------------------------
 
