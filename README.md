@@ -86,6 +86,8 @@ The figures come from the commit that carries this README, unless a row names an
 - The top's ECO sizes drivers against a slew limit 5% under the cells' (304 ps), because sign-off's extraction read one rerouted net 0.9% above the ECO's (top run T23).
 - The top's views and figures rest on the SRAM's typical-only model, so SRAM paths, power and IR drop are estimates.
 - Sign-off's DRC judges a sample of the top's windows. On top run T30 two draws of 465 of the 2,322 windows each, the default and `--seed 2`, found no judged marker. The two draws counted 250,069 and 256,703 markers of the rules that stock blocks break too, so they covered different windows, but how far they overlap was not worked out, and windows outside both draws are not checked.
+- The reset simulation's netlist mode runs the synthesized netlists. On the final netlists of top run T30 and tile run T25 it was run by hand, without the stale case, and every control output was known but `scan_out`, which comes from data registers without a reset (integration notes, Resets).
+- The specification's figures for the trial synthesis at 12 micro-rotations (about 31,400 cells and 4,240 um2 a tile; sections Tile outline and Cells and area) name no run, because that run's record was not kept.
 - The mutant checks pass with survivors that the tests do not reach from the ports (listed in the runs' notes); no proof that they are unreachable was made.
 
 ## Use
